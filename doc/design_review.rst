@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by engineers with no
+part in it, who worked concrete cases through it by hand. Each row gives the
+failing case, its severity, the fix now in the specification (doc/plan.rst
+and doc/interface.rst) and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument (doc/verification.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 256-byte stride put every line in one slice, which had to park and
+       drain a line every cycle on single-port macros. The park register
+       overflowed while slot credits let the splitter keep sending.
+     - serious
+     - Lines are spread by a hash of line-address bit pairs, credits count
+       the park queue, a full park queue blocks grants to its slice, and the
+       rate of a one-slice stream is stated as one line every two cycles.
+     - bench ``strided`` (256 B and 4 KB strides, data and rate) and
+       ``indexed`` (a store confined to one slice); model
+       ``commit_pipeline``
+   * - R2
+     - A one-bit tag and one passed pointer could not order three held
+       micro-ops under L2 back-pressure: the long one's last lines never
+       became eligible, and a fault in the third dropped the first one's
+       lines.
+     - serious
+     - Two-bit tags, at most four micro-ops held, a completion back to the
+       splitter, and a passed pointer, fault state and fault index for each
+       tag in the arbiter.
+     - bench ``order`` (three back-to-back micro-ops under back-pressure);
+       both protocol models (two tags)
+   * - R3
+     - The line holding the first piece of a page-crossing faulting element
+       was never eligible, and in an indexed store that piece could
+       overwrite an earlier element's byte, so no trim was exact.
+     - serious
+     - All lines of a faulted micro-op become eligible, a line closes before
+       a piece would overwrite one of its bytes, and the splitter reports
+       the byte range of the faulting element's first piece, which the
+       slice clears.
+     - bench ``faults`` (unit-stride and indexed page-crossing faults, with
+       an overlapping earlier element); both protocol models
+   * - R4
+     - Starting a micro-op only after the previous one had passed
+       translation halved the rate of back-to-back one-beat stores.
+     - serious
+     - Address generation of a micro-op starts in the cycle after the
+       previous one's last piece, and a fault kills the younger ones.
+     - bench ``workload`` (short back-to-back stores besides the long one)
+   * - R5
+     - A younger store was written between an older store's good elements
+       and its restart, and the restart overwrote it.
+     - serious
+     - A fault kills every younger micro-op, which is reported as not
+       performed.
+     - bench ``faults`` (a faulting store followed by one to an address the
+       first would write after its fault)
+   * - R6
+     - A copy-on-write page installed without write permission faulted
+       again after every restart.
+     - serious
+     - A hit without write permission removes the entry and walks again
+       before it faults. A flush micro-op clears every entry.
+     - bench ``faults`` (permission changed between a fault and its
+       restart, flushes)
+   * - R7
+     - M6 over the slices was at the router's capacity with the full
+       broadcast, the drain chain and the head and grant buses.
+     - serious
+     - The store mask stays in the splitter, per-slice fields stop at their
+       slice, M6 capacity is set from the real tracks and via bands, and
+       buses take one track a bit.
+     - bus plan (doc/bus_plan.rst) and the first top-level global route
+   * - R8
+     - Thin slice straps fed only at the M8 crossings gave a 2.6% drop in
+       each slice, which neither level's run saw.
+     - serious
+     - M8 pairs about every 25 um, 0.4 um slice M5 straps, each partition's
+       IR run fed at the M8 crossings, the top fed at pad footprints, and
+       the two levels' drops added per rail.
+     - sign-off ``ir`` at each level, and the sum of the two levels
+   * - R9
+     - The same-cycle grant loop from slice 0 to the arbiter and on to the
+       data macros' address pins had no margin.
+     - serious
+     - The grant is registered in the slice, which ends the loop at the
+       head register, and the macros are read ``slice_id + 1`` cycles after
+       the grant.
+     - placed top timing with the partition views, and flat timing
+   * - L1
+     - The reset synchronizer's flop with asynchronous clear has no scan
+       twin.
+     - lesser
+     - Reset synchronizers stay off the chains and ``test_mode`` bypasses
+       them. They are now plain two-flop synchronizers (row S5).
+     - scan shift simulation
+   * - L2
+     - A ring packet offered during a ring reset was lost without notice.
+     - lesser
+     - The ring input has a ready, low during the ring reset.
+     - bench ``reset_ring``
+   * - L3
+     - A gated register with a synchronous reset stayed unknown after reset.
+     - lesser
+     - Its reset is part of its clock gate's enable.
+     - four-state reset simulation
+   * - L4
+     - A micro-op with vl of 0 or every element masked off made no line and
+       was never reported.
+     - lesser
+     - It is reported complete without a line.
+     - bench ``unit`` and ``indexed``
+   * - L5
+     - About 20,000 flops in chains of at most 1,000 do not fit one scan
+       port.
+     - lesser
+     - ``scan_in`` and ``scan_out`` are buses, sized per partition.
+     - floorplan and scan check in CI
+   * - L6
+     - The splitter needed about 40 um at 58%, and four macros in one slice
+       column did not fit the height.
+     - lesser
+     - The register files stand against the north and south edges.
+     - floorplan check in CI
+   * - L7
+     - Budgets that count from each level's own mean clock hide skew between
+       levels, mostly as hold on short hops.
+     - lesser
+     - Partition ports keep a hold margin.
+     - flat timing at FF
+   * - L8
+     - A grant of a line still in the park register, and a head prefetch of
+       a slot written in the same cycle, had no stated bypass.
+     - lesser
+     - A line is eligible only once parked, and the head prefetch bypasses
+       a same-cycle write.
+     - bench ``order``; model ``commit_pipeline``
+   * - L9
+     - Masked-off elements with junk indices caused refills and false
+       faults.
+     - lesser
+     - Masked-off elements are never translated.
+     - bench ``indexed`` (masked-off unmapped indices)
+   * - L10
+     - The entry rate differs by stride class.
+     - lesser
+     - The specification gives the rate of each class.
+     - bench ``strided``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A store taken after an older store's fault was resolved, but before
+       its report, was not in the killed set and was written before the
+       restart, which then overwrote it.
+     - serious
+     - From the fault's resolution every micro-op is killed until one
+       arrives with ``seq_restart``, which the sequencer sets on its first
+       issue after it sees a faulted report.
+     - bench ``faults`` (a store issued between resolution and report)
+   * - S2
+     - A younger parked line overtook an older line that was closed but not
+       yet parked, because head status came only from parked slots.
+     - serious
+     - ``hd_`` shows the slice's oldest line wherever it is, marked not
+       ready until parked, and the arbiter waits for it.
+     - bench ``order`` (two virtual lines of one physical line in two
+       slices); model ``commit_pipeline``
+   * - S3
+     - One park register could not cover the credit round trip: a line was
+       lost, or with its own credit the rate fell to about 37 bytes per
+       cycle.
+     - serious
+     - A four-entry park queue with its own credits in the splitter.
+     - bench ``strided`` (a 16 KB stride in 2 MB pages) and ``workload``;
+       model ``commit_pipeline``
+   * - S4
+     - Nobody was assigned to drop the remaining beats of faulted and killed
+       stores, so a restart could take a stale beat or hang.
+     - serious
+     - The register file sends every beat of every taken micro-op, and the
+       splitter discards the rest of a faulted or killed one.
+     - bench ``faults``
+   * - S5
+     - Asynchronous reset assertion reached synchronous resets at any time
+       relative to the clock, so registers cleared on different edges and a
+       half-reset request could cross the ring handshake.
+     - serious
+     - Each reset is taken through a plain two-flop synchronizer for
+       assertion and release, and the minimum reset lengths include its
+       delay.
+     - sign-off ``crossings`` (the raw reset reaches only the
+       synchronizers); bench ``reset_clk``, ``reset_ring`` and
+       ``reset_both``
+   * - S6
+     - The exclusive-OR hash put some adjacent lines in one slice, so an
+       unaligned unit-stride store fell to about 60 bytes per cycle.
+     - serious
+     - ``slice = (a[7:6] + a[9:8] + a[11:10] - a[13:12]) mod 4``, which
+       keeps adjacent lines apart and still spreads power-of-two strides.
+     - bench ``workload`` (unaligned start)
