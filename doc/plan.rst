@@ -2,9 +2,213 @@ Ussuri-VSU plan
 ===============
 
 Ussuri-VSU is built as one top level, ``vsu``, and two hardened partitions:
-the splitter ``vsu_splitter``, placed once at the west end, and the
-line-buffer slice ``vsu_slice``, placed four times. Every figure in this
-document that rests on the abstract SRAM models is an estimate.
+the splitter ``vsu_splitter``, placed once at the west end beside the
+register file, and the line-buffer slice ``vsu_slice``, placed four times to
+its east. The ports of ``vsu`` and its behaviour are specified in
+doc/interface.rst. This document gives the partitions, their buses and the
+budgets that the layout is built to. Every figure in it that rests on the
+abstract SRAM models is an estimate.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Signal layers
+     - Supply straps and pins
+     - Utilization at freeze
+   * - top
+     - ``vsu``
+     - 1
+     - M2 to M7
+     - M8 and M9
+     -
+   * - splitter
+     - ``vsu_splitter``
+     - 1
+     - M2 to M6
+     - M5 and M6, pins on M6
+     - 58%
+   * - slice
+     - ``vsu_slice``
+     - 4
+     - M2 to M5
+     - M5, pins on M5
+     - 48%
+
+The partitions are instantiated with no parameter override. ``LANES`` (in
+rtl/vsu_config.vh) sets the elements translated per cycle and scales the
+splitter's address generators and translation ports and the slice's lane
+placement network.
+
+Data flow
+---------
+
+A store micro-op is taken from the sequencer into a four-entry queue in the
+splitter, and its data and index beats into input registers. The splitter
+generates the element addresses of ``LANES`` elements a cycle (strided and
+indexed) or one 64-byte beat (unit-stride), breaks them into pieces at line
+boundaries, translates the pieces in order, and steers them to the four
+slices by the line hash. A batch of pieces goes to all slices at once on the
+broadcast bus. Each slice merges its pieces into its open-line register,
+closes the line by the rules below, and parks closed lines in its SRAMs. The
+commit arbiter in the top takes the oldest line over all four slices in
+program order and grants it, and the slice sends the line down the drain
+chain to the L2 port.
+
+.. list-table:: Pipeline of a data beat
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 1
+     - input registers for store data, index data and micro-op
+     - splitter, west
+   * - 2
+     - element address generation
+     - splitter
+   * - 3
+     - line and page break, translation lookup, first fault, steering
+     - splitter
+   * - 4
+     - broadcast register
+     - splitter, east edge
+   * - 5
+     - slice input station (all four slices take the same batch)
+     - slice, west edge
+   * - 6
+     - rotate or lane placement into the open-line register
+     - slice
+
+A beat is in the farthest slice's open line six edges after it is taken at the
+west port, one edge inside the bound of seven. The broadcast crosses up to
+three slices in one cycle with no register between, repeated in the channels.
+A fault is resolved in the cycle of the walk answer that decides it. The
+splitter's fault register is loaded at the end of that cycle, ``fb_`` one edge
+later and every slice's fault register one edge after that, three edges after
+the answer and inside the bound of four. Both bounds are held by simulation
+assertions in the RTL on each partition's share and on the top's wiring, and a
+planted extra register on either path makes the bench fail
+(tests/faults/).
+
+Lines
+-----
+
+A line holds one micro-op's bytes of a contiguous run of its elements, in one
+64-byte physical line. The splitter closes a slice's open line when the next
+piece for that slice belongs to another line, when that piece would overwrite
+a byte already in the line, when a piece of a later element goes to another
+slice, at the end of the micro-op and on a fault. Only the lines that the
+latest batch reached can still be open, and every other line is older than
+them and closed. Every byte of
+a line therefore belongs to exactly one element, and a line's first and last
+element indices bound exactly the elements it holds.
+
+A closed line waits in the slice's four-entry park queue until it is written
+to its slot: data in the two 64x256 single-port macros (one word each), byte
+enables and metadata (line address, first and last element) in the two 64x64
+register files, and the tag in flops. The 64 slots form a circular buffer. A
+drain read has priority over a park write on the data macros. The splitter
+holds two credit counts for each slice, free slots (64) and free park queue
+entries (4), spends one of each for every line it closes, and gets them back
+on ``cr_slot`` and ``cr_park``.
+
+The park queue depth covers the credit round trip. A close is decided in the
+steering stage (edge 3), the line is in the park queue at edge 6, written at
+the earliest at edge 7, its ``cr_park`` pulse leaves at edge 8 and reaches the
+splitter's counter at edge 9, so the entry can be spent again in the steering
+stage that ends at edge 10, seven cycles after it was spent. Each drain read
+ahead of the write adds a cycle. A stream that falls in one slice needs a
+write and a read a line, so it runs at one line every two cycles with four
+entries in the loop. A stream spread over all slices gives each slice a line
+every four cycles, which two entries already cover.
+
+Commit
+------
+
+Each slice shows its oldest line on ``hd_``, wherever that line is, with
+``hd_ready`` only once it is parked. The arbiter orders the four heads by
+micro-op age, then first element, then slice index, and takes the oldest. It
+grants that line only if it is parked, its slice's park queue is not full,
+and its last element is below its micro-op's passed pointer or its micro-op
+has ended faulted. A line of a faulted micro-op whose last element is at or
+above the fault index is trimmed when its first element is below it, and
+dropped otherwise. A line that is sent needs one of 16 L2 credits. The grant
+returns to the slice in the same cycle, where it is registered, and the next
+head is on ``hd_`` in the next cycle.
+
+A granted line is read ``slice_id + 1`` cycles after its grant, leaves the
+slice's drain register at edge ``g + 3 + slice_id`` and joins the drain chain
+at its channel's station, so every line reaches the L2 register eight edges
+after its grant cycle and lines leave in grant order. The L2 credit round
+trip is eleven cycles (the line on ``l2_`` eight cycles after its grant, the
+credit back one cycle later at the earliest, one register in the east region
+and the arbiter's counter), so 16 credits sustain a line a cycle with five
+cycles of L2 latency to spare.
+
+A micro-op is reported once the splitter has sent its end message and every
+one of its lines is granted, delayed to the cycle of its last line on
+``l2_``. The report also returns the tag to the splitter.
+
+Register ring
+-------------
+
+One ring node stands in the splitter, in each slice and in the top (nodes 0
+to 5), each with its ID, CONTROL and four counters. The ring runs on
+``ring_clk``. A node reaches its ``clk`` registers by a four-phase request and
+acknowledge handshake through two-flop synchronizers, with address, data and
+read data held while the request or acknowledge is high, and it sees its
+``clk`` domain's reset through a third synchronizer. Only one access is on
+the ring at a time, so the nodes need no flow control between them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 40 ps for setup and 8 ps for hold in both modes, with 5% OCV on
+cells and nets and 10% on the SRAM macros, which have a typical view only.
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF. In ``func``,
+``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks
+run at 100 MHz.
+
+Every partition and the top take ``rst_n`` and ``ring_rst_n`` through their
+own reset synchronizers, plain two-flop synchronizers for both assertion and
+release, so that no register sees a reset edge at an arbitrary time. All other
+registers reset synchronously. ``test_mode`` bypasses each synchronizer with
+its reset port. The minimum reset lengths in doc/interface.rst follow from the
+synchronizers and the ring handshake. For ``rst_n``: three ``clk`` edges to
+enter reset, three ``ring_clk`` edges for the ring node to see it, one to drop
+a pending request and three ``clk`` edges for that fall to reach the ``clk``
+side, about 50 ns, rounded up to 64 ``clk`` cycles. For ``ring_rst_n``: three
+``ring_clk`` edges, then three ``clk`` edges for the request to fall and three
+``ring_clk`` edges for the acknowledge to fall back, rounded up to six
+``ring_clk`` cycles.
+
+Scan
+----
+
+Every flop except those of the reset synchronizers is on a scan chain.
+Flops are swapped to scan flops after the floorplan and stitched by location
+after the first global placement, with separate chains for each clock domain
+and none over 1,000 flops. No chain ends on a synchronizer's first stage.
+Clock gates are ``ICGx1`` with their test enable on ``scan_en``.
 
 Partition ports
 ---------------
