@@ -15,6 +15,8 @@ module vsu_reset_sync (
     .q   (synced_n)
   );
 
-  assign rst_sync_n = test_mode ? rst_n : synced_n;
+  // written as a gate rather than a mux, so that synthesis cannot add a
+  // consensus term that lets the raw reset through in functional mode
+  assign rst_sync_n = synced_n & (rst_n | ~test_mode);
 
 endmodule

@@ -1,0 +1,77 @@
+{
+  "top": "vsu_slice",
+  "files": [
+    "rtl/*.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vsu_tb",
+    "files": [
+      "model/vsu_model_pkg.sv",
+      "tb/vsu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=unit",
+      "+test=strided",
+      "+test=indexed",
+      "+test=faults",
+      "+test=order",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring",
+      "+test=workload",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vsu_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vsu_slice/config.mk",
+    "sdc": [
+      "constraints/vsu_slice/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
