@@ -17,6 +17,6 @@ module vsu_reset_sync (
 
   // written as a gate rather than a mux, so that synthesis cannot add a
   // consensus term that lets the raw reset through in functional mode
-  assign rst_sync_n = synced_n & (rst_n | ~test_mode);
+  assign rst_sync_n = (synced_n | test_mode) & (rst_n | ~test_mode);
 
 endmodule
