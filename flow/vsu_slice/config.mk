@@ -1,0 +1,34 @@
+export DESIGN_NAME = vsu_slice
+export DESIGN_NICKNAME = vsu_slice
+export PLATFORM = asap7
+
+export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu_slice/func.sdc
+
+# floorplan
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* ASYNC_DFF* \
+  DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+
+# macros, taps and supply
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl

@@ -1,0 +1,57 @@
+# The two data macros stand stacked against the east edge of the core, and the two register
+# files against its north and south edges further west, all with their pins facing west.
+# The channel in front of each pin face leaves room for pin access and hold buffers.
+set block [ord::get_db_block]
+set to_dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $to_dbu}]
+set core_ly [expr {double([$core yMin]) / $to_dbu}]
+set core_ux [expr {double([$core xMax]) / $to_dbu}]
+set core_uy [expr {double([$core yMax]) / $to_dbu}]
+set site 0.054
+set row 0.270
+set channel 10.8
+
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc put_macro {inst x y to_dbu} {
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $to_dbu)}] [expr {round($y * $to_dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "macro %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $x $y]
+}
+
+set rams [macros_of $block fakeram7_64x256]
+set files [macros_of $block fakeregfile_64x64]
+if {[llength $rams] != 2 || [llength $files] != 2} {
+  error "the slice needs two fakeram7_64x256 and two fakeregfile_64x64, found [llength $rams] and [llength $files]"
+}
+
+# data macros, stacked on the east side
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [expr {double([$ram_master getWidth]) / $to_dbu}]
+set ram_height [expr {double([$ram_master getHeight]) / $to_dbu}]
+set ram_x [expr {$core_lx + floor(($core_ux - $ram_width - $core_lx) / $site) * $site}]
+set stack_y [expr {$core_ly + round((($core_uy - $core_ly) - 2 * $ram_height) / 2 / $row) * $row}]
+put_macro [lindex $rams 0] $ram_x $stack_y $to_dbu
+put_macro [lindex $rams 1] $ram_x [expr {$stack_y + ceil($ram_height / $row) * $row}] $to_dbu
+
+# register files, against the south and north edges
+set file_master [[lindex $files 0] getMaster]
+set file_width [expr {double([$file_master getWidth]) / $to_dbu}]
+set file_height [expr {double([$file_master getHeight]) / $to_dbu}]
+set file_x [expr {$core_lx + floor(($ram_x - $channel - $file_width - $core_lx) / $site) * $site}]
+if {$file_x - $core_lx < $channel} {
+  error [format "macros: the core is too narrow, the register files leave %.2f um in front of their pins" [expr {$file_x - $core_lx}]]
+}
+set north_y [expr {$core_ly + floor(($core_uy - $file_height - $core_ly) / $row) * $row}]
+put_macro [lindex $files 0] $file_x $core_ly $to_dbu
+put_macro [lindex $files 1] $file_x $north_y $to_dbu

@@ -1,0 +1,27 @@
+export DESIGN_NAME = vsu_splitter
+export DESIGN_NICKNAME = vsu_splitter
+export PLATFORM = asap7
+
+export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu_splitter/func.sdc
+
+# floorplan
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* ASYNC_DFF* \
+  DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+
+# taps and supply
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
