@@ -41,10 +41,10 @@ Clocks and resets
      - in
      - Test mode. Held at 0 in functional operation. When 1, every reset
        synchronizer is bypassed by its reset port.
-   * - ``scan_in[41:0]``
+   * - ``scan_in[42:0]``
      - in
      - Scan chain inputs.
-   * - ``scan_out[41:0]``
+   * - ``scan_out[42:0]``
      - out
      - Scan chain outputs.
 
@@ -343,7 +343,7 @@ Rates
    * - unit-stride store of any alignment, L2 credit returned each cycle
      - one 64-byte data beat per cycle
    * - strided or indexed store, lines spread over the slices
-     - eight elements per cycle entering, one line per cycle leaving
+     - four elements per cycle entering, one line per cycle leaving
    * - strided or indexed store whose lines all fall in one slice
      - one line every two cycles
    * - strided store with a 64-byte stride
@@ -352,7 +352,7 @@ Rates
 Lines are spread over four slices by ``slice = (a[7:6] + a[9:8] + a[11:10] -
 a[13:12]) mod 4`` of the virtual line address ``a``, so adjacent lines always
 go to different slices. A slice takes at most one line per cycle. The
-translator handles eight pieces a cycle, where a piece is the bytes of one
+translator handles four pieces a cycle, where a piece is the bytes of one
 element (for unit-stride, of one beat) in one line.
 
 Register ring

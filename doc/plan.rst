@@ -448,8 +448,8 @@ Clocks, resets, test and straps
 
 Every partition has ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
 ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. The slice has seven
-chains (six for ``clk``, one for ``ring_clk``), the splitter eight (seven and
-one), and the top's own logic six (five and one). The top's ``scan_in[41:0]``
-gives bits 5:0 to the top, 13:6 to the splitter, and seven bits to each slice
-from bit 14 up, in slice order. The slice's ``slice_id[1:0]`` input is tied in
-the top.
+chains (six for ``clk``, one for ``ring_clk``), the splitter nine (eight and
+one), and the top's own logic six (five and one). In each share the last bit
+is the ``ring_clk`` chain. The top's ``scan_in[42:0]`` gives bits 5:0 to the
+top, 14:6 to the splitter, and seven bits to each slice from bit 15 up, in
+slice order. The slice's ``slice_id[1:0]`` input is tied in the top.

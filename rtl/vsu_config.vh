@@ -2,6 +2,6 @@
 `define VSU_CONFIG_VH
 
 // elements translated per cycle, 4 to 12
-`define VSU_LANES 8
+`define VSU_LANES 4
 
 `endif

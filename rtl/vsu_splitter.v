@@ -12,9 +12,9 @@ module vsu_splitter #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire                 test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [7:0]           scan_in,
+  input  wire [8:0]           scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [7:0]           scan_out,
+  output wire [8:0]           scan_out,
   input  wire                 seq_valid,
   output wire                 seq_ready,
   input  wire [1:0]           seq_kind,
@@ -103,7 +103,7 @@ module vsu_splitter #(
   wire rst_sync_n;
   wire ring_rst_sync_n;
 
-  assign scan_out = 8'd0;
+  assign scan_out = 9'd0;
 
   // reset synchronizers
   vsu_reset_sync u_reset_sync (

@@ -54,10 +54,10 @@ set_input_delay {*}$main -min 0 [get_ports l2_credit]
 
 # scan chains of clk, in the top and in each partition, with a quarter
 # of the shift period for the tester each way
-set scan_inputs [get_ports {scan_in[4:0] scan_in[12:6] scan_in[19:14] scan_in[26:21] scan_in[33:28] scan_in[40:35]}]
+set scan_inputs [get_ports {scan_in[4:0] scan_in[13:6] scan_in[20:15] scan_in[27:22] scan_in[34:29] scan_in[41:36]}]
 set_input_delay {*}$main -max 2500 $scan_inputs
 set_input_delay {*}$main -min 0 $scan_inputs
-set scan_outputs [get_ports {scan_out[4:0] scan_out[12:6] scan_out[19:14] scan_out[26:21] scan_out[33:28] scan_out[40:35]}]
+set scan_outputs [get_ports {scan_out[4:0] scan_out[13:6] scan_out[20:15] scan_out[27:22] scan_out[34:29] scan_out[41:36]}]
 set_output_delay {*}$main -max 2500 $scan_outputs
 set_output_delay {*}$main -min 0 $scan_outputs
 
@@ -72,10 +72,10 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_in_ready ring_out_*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_*}]
 
 # scan chains of ring_clk, the last bit of each level's share, as those of clk
-set ring_scan_inputs [get_ports {scan_in[5] scan_in[13] scan_in[20] scan_in[27] scan_in[34] scan_in[41]}]
+set ring_scan_inputs [get_ports {scan_in[5] scan_in[14] scan_in[21] scan_in[28] scan_in[35] scan_in[42]}]
 set_input_delay {*}$ring -max 2500 $ring_scan_inputs
 set_input_delay {*}$ring -min 0 $ring_scan_inputs
-set ring_scan_outputs [get_ports {scan_out[5] scan_out[13] scan_out[20] scan_out[27] scan_out[34] scan_out[41]}]
+set ring_scan_outputs [get_ports {scan_out[5] scan_out[14] scan_out[21] scan_out[28] scan_out[35] scan_out[42]}]
 set_output_delay {*}$ring -max 2500 $ring_scan_outputs
 set_output_delay {*}$ring -min 0 $ring_scan_outputs
 

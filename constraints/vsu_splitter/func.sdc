@@ -54,10 +54,10 @@ set_input_delay {*}$main -max 500 [get_ports {cr_* flt_*}]
 set_input_delay {*}$main -min -20 [get_ports {cr_* flt_*}]
 
 # scan chains of clk, whose ends sit where stitching puts them
-set_input_delay {*}$main -max 625 [get_ports {scan_in[6:0]}]
-set_input_delay {*}$main -min -20 [get_ports {scan_in[6:0]}]
-set_output_delay {*}$main -max 625 [get_ports {scan_out[6:0]}]
-set_output_delay {*}$main -min 0 [get_ports {scan_out[6:0]}]
+set_input_delay {*}$main -max 625 [get_ports {scan_in[7:0]}]
+set_input_delay {*}$main -min -20 [get_ports {scan_in[7:0]}]
+set_output_delay {*}$main -max 625 [get_ports {scan_out[7:0]}]
+set_output_delay {*}$main -min 0 [get_ports {scan_out[7:0]}]
 
 # ring_clk
 set ring [at_mean_arrival ring_clk]
@@ -69,10 +69,10 @@ set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # scan chain of ring_clk, as those of clk
-set_input_delay {*}$ring -max 625 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring -min -20 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 625 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$ring -max 625 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min -20 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 625 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # crossings between clk and ring_clk
 
