@@ -411,7 +411,8 @@ The ring carries one register access at a time on ``ring_clk``.
      - ring
      - read
      - constant
-     - bits 31:16 0x5653, bits 10:8 node number, bits 3:0 ``LANES``
+     - bits 31:16 0x5653, bits 10:8 node number, bits 3:0 ``LANES``,
+       the pieces translated per cycle, which is 4 in this build
    * - 1 ``CONTROL``
      - clk
      - read, write
