@@ -52,7 +52,8 @@
       "+test=reset_both",
       "+test=ring",
       "+test=workload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,325 @@
+Ussuri-VSU verification
+=======================
+
+The top level ``vsu`` is verified by one self-checking testbench, ``vsu_tb``,
+written from the interface specification (doc/interface.rst) alone. It drives
+every port of ``vsu`` with models of the sequencer, the register file, the page
+walker, the L2 and the register ring master, and compares everything that
+comes out with a transaction-level reference model. The bench reads no signal
+inside the design, overrides no parameter, uses no DPI and writes no file.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/vsu_model_pkg.sv``
+     - Reference model: page tables, the 16-entry translation buffer, the
+       micro-op and its expected outcome, the memory image
+   * - ``tb/vsu_tb.sv``
+     - Top module ``vsu_tb``: clocks, the instance ``dut``, the port drivers
+       and the checkers of both clock domains
+   * - ``tb/vsu_tb_tasks.svh``
+     - Resets, page-table set-up, micro-op generators, ring accesses,
+       counter checks, rate measurement and the end-of-run checks
+   * - ``tb/vsu_tb_tests.svh``
+     - One task for each run
+
+Building and running
+--------------------
+
+The bench builds with Verilator (``--binary --timing``) from
+``model/vsu_model_pkg.sv``, the design's sources and ``tb/vsu_tb.sv``, with
+``tb`` on the include path. Sign-off takes the design's file list and the
+runs from ``designs/vsu.json``. Every run takes ``+test=NAME``,
+``+period_ns=N``, the ``clk`` period (1.25 by default), and ``+seed=N`` (1 by
+default). ``+timeout_us=N`` sets the watchdog, 2,000 us of simulated time by
+default.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 --top-module vsu_tb -Itb -Irtl \
+     model/vsu_model_pkg.sv rtl/*.v rtl/macro_models/*.v icg_model.v tb/vsu_tb.sv
+   obj_dir/Vvsu_tb +test=unit +seed=1 +period_ns=1.25
+
+Outside sign-off, ``icg_model.v`` is a behavioural model of the kit's clock
+gate cell, which the project does not hold.
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line that starts with ``BENCH FAIL`` and gives the cycle, and the run ends
+after 20 of them. A run that stops making progress (no line, report or walk
+request for 30,000 cycles with micro-ops held) or exceeds the watchdog prints
+the bench's view of the held micro-ops and fails.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at the given period. ``ring_clk`` runs at 10.0713 ns and starts
+3.1416 ns late, so the two clocks drift through every phase.
+Inputs of each domain change a quarter period after the rising edge and
+outputs are sampled at half period. Each reset port changes at 0.4 of a
+period, so the bench knows the edge at which the reset acts: a domain is in
+reset from the third edge after its port falls up to, but not including, the
+third edge after it rises. No output is judged before the first reset has
+acted.
+
+Reference model
+---------------
+
+The model decides the whole outcome of a micro-op in the cycle it is taken,
+from its kind, width, length, base, stride, the data, mask and index beats
+that the bench will send, and the page tables. Translation is done piece by
+piece in program order through a 16-entry buffer with round-robin
+replacement, so the model gives the exact sequence of walk requests. A present
+answer is installed whether writable or not, a hit without write permission
+removes the entry and walks again, and a flush clears every entry. The model
+gives:
+
+- the bytes that reach memory, each with its physical address, value and
+  element, in element order,
+- the report status and fault index,
+- the kill state, opened by a faulted micro-op and closed by the next
+  micro-op taken with ``seq_restart``,
+- the physical line of the faulting element's first piece, where that piece
+  translated,
+- the memory image after every report.
+
+The bench changes page tables only while no micro-op that will translate is
+held, either at rest or between a faulted report and its restart, so the walk
+answers always agree with the tables that the model used. Changes without a
+flush are allowed and the model follows the entries that the buffer still
+holds.
+
+Port models
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Behaviour
+   * - Sequencer
+     - Issues queued micro-ops with random gaps and keeps each offered until
+       taken. Sets ``seq_restart`` on its first issue after a faulted report,
+       also on an offer that is still waiting when the report comes. Sets it
+       at random while no fault is pending. Holds back a flush while a fault
+       is pending until it can be the restart.
+   * - Register file
+     - Sends every data and index beat of every taken micro-op in issue
+       order from the cycle after the take, with random gaps, also for
+       faulted and killed micro-ops. Masks are set per element and are 0 past
+       the last element.
+   * - Page walker
+     - Answers each request once after 1 to N cycles from the current page
+       tables, with random values on fields that the answer does not define
+       (bits 8:0 of the PPN of a 2 MB page, every field of an absent page).
+       After a ``clk`` reset that cut an outstanding request it sends the
+       stray answer in the first cycle after the reset.
+   * - L2
+     - Takes every line and returns its credit after a random latency, at
+       most one a cycle. Returns none during a ``clk`` reset and forgets
+       those due.
+   * - Ring master
+     - One access at a time, offered until taken. Abandons an access that a
+       ring reset catches.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Lines
+     - an enabled byte is not a remaining byte of the oldest micro-op that
+       still has bytes to write, its value differs, a byte at an address that
+       several elements write does not come from the lowest such element not
+       yet written, or a line starts at a lower element than the line before
+       it
+   * - Empty lines
+     - a line with no byte enabled is not the trimmed line of a faulted
+       micro-op still held
+   * - Credits
+     - ``l2_valid`` is 1 with no credit left (16 after reset, one back for
+       each ``l2_credit`` pulse)
+   * - Reports
+     - a report comes with no micro-op held, its tag, status or index
+       differ from the model, or it comes before the last byte of its
+       micro-op is written
+   * - Walks
+     - a request comes while one is outstanding, its VPN is not the next
+       that the model walks, or a walk that the model makes never comes
+   * - Issue
+     - ``seq_ready`` is 1 with four micro-ops held, counting a report free
+       only in the cycle after it
+   * - Reset
+     - any ready, ``l2_valid``, ``flt_valid`` or ``ptw_req_valid`` is 1
+       while ``clk`` is in reset, ``ring_in_ready`` or ``ring_out_valid`` is
+       1 while the ring is in reset, or ``seq_ready`` or ``ring_in_ready`` is
+       0 in the first cycle after its reset
+   * - Ring handshake
+     - ``ring_out_valid`` comes with no access on the ring, its write bit,
+       address or write data differ from the access, ``ring_in_ready`` is 1
+       from the cycle after a take until the access comes out or 0 in the
+       cycle after, or an access takes over 400 ``ring_clk`` cycles
+   * - Ring registers
+     - ``ID`` fields (bits 31:16, 10:8, 3:0) differ, an unknown node or
+       register gives no error, a read with an error returns data, a ``clk``
+       register gives an error outside a ``clk`` reset or none inside one,
+       or ``CONTROL`` bits 1:0 differ from the last write performed
+   * - Counters
+     - at rest, splitter ``COUNT0`` (micro-ops taken), ``COUNT2`` (walk
+       requests), ``COUNT3`` (faults), top ``COUNT0`` (lines written) and
+       ``COUNT1`` (reports) differ from the bench's own counts; any counter
+       moves while ``CONTROL`` bit 0 is 0, or is not 0 after a clear or a
+       reset
+   * - Memory
+     - at the end, the memory written through ``l2_`` differs from the
+       model's image in any byte
+   * - Completion
+     - at the end, a micro-op is still held or a walk the model makes has
+       not come
+
+A ``clk`` register access whose take lies at least three ``clk`` and five
+``ring_clk`` cycles after ``rst_n`` falls and ten ``ring_clk`` cycles before
+it rises must end with an error. One that ends before the fall, or is taken
+more than three ``clk`` and six ``ring_clk`` cycles after the rise, must not.
+Either outcome is accepted in between.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Covers
+   * - ``+test=unit``
+     - unit-stride stores of every width, aligned, element-aligned and
+       unaligned starts, masks from all to none, vl 0, 1 to 2048, page
+       crossings in 4 KB pages, across a 2 MB boundary, and across the top
+       of the address space
+   * - ``+test=strided``
+     - strides of 256 B, 4 KB, 64 B, 16 KB, negative, below the element
+       width (overlap) and 0, at every width; line rates of 256-line streams
+       with a credit back every cycle, the 16 KB stream once in each slice
+   * - ``+test=indexed``
+     - random indices with bits 63:48 set, duplicate and partly overlapping
+       elements, masked-off elements with unmapped indices (no walk, no
+       fault), and stores whose lines all fall in one slice or spread over
+       all, with their line rates
+   * - ``+test=faults``
+     - refills beyond 16 pages; unit-stride and indexed elements whose first
+       piece is in a good page and whose second faults, the indexed one with
+       an earlier element overlapping that piece; a younger store to an
+       address the faulting one would write after its fault; a store taken
+       after the fault is resolved but before its report; a page made
+       writable between a fault and its restart; flushes with a stale
+       mapping before and the new one after; a refill against a flush; a
+       flush that waits to become the restart; random faults in traffic
+   * - ``+test=order``
+     - a 2048-element store and one-line stores back to back under L2
+       back-pressure; several micro-ops writing one line; stores whose
+       virtual lines in different slices map to one physical line; bursts of
+       one-slice streams against drain traffic
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone in mid-traffic, four times, twice at its minimum of
+       64 cycles, each with a walk outstanding and a ``CONTROL`` access in
+       flight; ``ID``, ``CONTROL`` and counter accesses during the reset; a
+       micro-op offered in the first cycle after it; the stray walk answer;
+       ``CONTROL`` and the counters after it
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic at 6 cycles and longer, and acting
+       in each cycle of a ``CONTROL`` or counter access from its take to
+       after it comes out; an access offered in the first cycle after each
+       reset; stores and counters checked throughout
+   * - ``+test=reset_both``
+     - four times: random values on every input with checks off, then both
+       resets at their minimum lengths in either order with random overlap,
+       an ``ID`` and a ``CONTROL`` read at once after the ring reset, every
+       register at its reset value, then traffic
+   * - ``+test=ring``
+     - the register map of every node, unknown nodes and registers read and
+       written, writes to ``ID`` and the counters, counters exact, cleared,
+       stopped, and cleared in mid-traffic (the count must lie between the
+       events after the write came out and after it was taken); ``clk``
+       registers during a 1,000-cycle ``clk`` reset, and ``CONTROL`` after it
+   * - ``+test=workload``
+     - the rate figures below, 200 one-beat stores back to back, then
+       sustained mixed traffic and 40 full-length unit-stride stores for
+       activity
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - ten rounds of random mixes with random gaps and latencies, pages
+       without permission or mapping, page-table changes at rest, flushes
+       and spurious restarts
+
+Every run ends with the completion, memory and counter checks and prints
+``FIGURE cycles N``.
+
+Rates
+-----
+
+The workload run prints the figures that sign-off judges. Each is measured
+with no gap on any input, every 2 MB page already in the translation buffer,
+walk answers after one or two cycles and every L2 credit returned in the cycle
+after its line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured over
+   * - ``unit_stride_bytes_per_cycle``
+     - 64 bytes for each data beat taken from the first to the last beat of
+       a 256-beat unit-stride store, divided by the cycles between them
+       inclusive; the lower of an aligned and an unaligned start
+   * - ``strided_lines_per_cycle``
+     - lines on ``l2_`` from the first to the last line of a 512-line store
+       with a 256 B stride, divided by the cycles between them inclusive
+   * - ``short_store_bytes_per_cycle``
+     - the same as the first, over 200 one-beat stores issued back to back
+
+The strided and indexed runs check line rates against the specification's
+sustained rates, at 0.9 lines a cycle for streams spread over the slices and
+0.45 for streams in one slice. With the slice hash of the specification,
+strides of 256 B and 4 KB spread over all four slices, so the one-slice rate
+is measured with a 16 KB stride, once in each slice, and with indices 16 KB
+apart.
+
+Latency bounds
+--------------
+
+The two latency bounds of the store pipeline, a data beat reaching the open
+line of the farthest slice within seven cycles of the west port and a
+resolved fault reaching all four slices within four cycles, cannot be seen at
+the ports of ``vsu``. They are assertions in the RTL. Every run above carries
+them: the unit and workload runs send beats at full rate to every slice and
+the faults and random runs resolve faults in every kind of store. A failed
+assertion fails the run.
+
+Rules the bench applies beyond the specification
+------------------------------------------------
+
+These points are not fixed by the interface specification. The bench applies
+the rule given and is changed where the specification settles otherwise.
+
+- A flush behind a faulting micro-op is never issued before the restart, so
+  the bench does not decide whether a killed flush clears the buffer.
+- A trimmed line may come out with no byte enabled, but only at the line of
+  the faulting element's first piece.
+- ``seq_ready`` is 1 in the first cycle after a ``clk`` reset, and
+  ``ring_in_ready`` in the cycle after an access comes out and in the first
+  cycle after a ring reset.
+- A credit returned in a cycle may be spent by a line in the same cycle.
+- The round-robin pointer of the translation buffer advances on installs
+  only and does not skip entries removed by a hit without write permission.
+- ``COUNT3`` of the splitter counts faulted micro-ops.
+- A write to ``ID`` or to a counter completes without an error and changes
+  nothing. Bits of ``ID`` outside its fields and bits 31:2 of ``CONTROL``
+  are not checked, except that ``CONTROL`` reads 0x1 after reset.
+- ``seq_restart`` may rise while a micro-op is offered and not yet taken,
+  when the faulted report arrives in that time.
