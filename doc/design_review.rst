@@ -27,7 +27,8 @@ First review
      - Lines are spread by a hash of line-address bit pairs, credits count
        the park queue, a full park queue blocks grants to its slice, and the
        rate of a one-slice stream is stated as one line every two cycles.
-     - bench ``strided`` (256 B and 4 KB strides, data and rate) and
+     - bench ``strided`` (256 B and 4 KB strides, which the hash spreads, and
+       a 16 KB stride, which falls in one slice: data and rate) and
        ``indexed`` (a store confined to one slice); model
        ``commit_pipeline``
    * - R2

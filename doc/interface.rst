@@ -240,7 +240,9 @@ A flush micro-op clears every entry. It takes effect in program order, after
 every element of the micro-ops ahead of it has been translated and before any
 element of the micro-ops behind it. A refill can never meet a flush: the
 flush waits behind the incomplete translation that sent the request, so the
-answer is installed first and then cleared. A flush is reported complete.
+answer is installed first and then cleared. A flush is reported complete. A flush that is killed is reported as not
+performed and leaves the buffer as it was. The round-robin pointer moves one
+entry for each install and does not move when an entry is removed.
 
 The walker must answer every request exactly once. A walker answer with no
 outstanding request, as after a reset of the ``clk`` domain, is ignored.
@@ -279,7 +281,9 @@ their first elements. Every byte of a line belongs to exactly one element.
 The unit starts with 16 L2 credits after reset and spends one for each line
 that it writes. The L2 returns one credit, with a pulse on ``l2_credit``, for
 each line that it has taken out of its queue. ``l2_valid`` is never 1 without
-a credit. Credits returned during a reset of the ``clk`` domain are ignored, so
+a credit, and a credit returned in one cycle may be spent from the next. A
+trimmed line whose remaining bytes are all masked off is still written, with
+every enable 0. Credits returned during a reset of the ``clk`` domain are ignored, so
 the L2 side must be reset or drained together with ``rst_n``.
 
 A line of bytes that is written by two micro-ops is written twice, the older
@@ -302,7 +306,8 @@ faulting one, whether taken before or after that cycle, is killed until the
 unit takes a micro-op with ``seq_restart`` set. A killed micro-op writes
 nothing and is reported as not performed. The micro-op with ``seq_restart``
 and those after it run normally. ``seq_restart`` on a micro-op taken while no
-fault is pending has no effect.
+fault is pending has no effect. The flag counts in the cycle the micro-op is
+taken, so it may be raised on a micro-op already offered.
 
 Reports
 ~~~~~~~
@@ -409,7 +414,7 @@ The ring carries one register access at a time on ``ring_clk``.
      - Contents
    * - 0 ``ID``
      - ring
-     - read
+     - read (writes are ignored)
      - constant
      - bits 31:16 0x5653, bits 10:8 node number, bits 3:0 ``LANES``,
        the pieces translated per cycle, which is 4 in this build
@@ -438,7 +443,7 @@ The ring carries one register access at a time on ``ring_clk``.
      - micro-ops taken
      - cycles in which pieces were sent to the slices
      - walk requests
-     - faults
+     - micro-ops that faulted
    * - slice
      - lines closed
      - lines parked
@@ -462,7 +467,7 @@ Resets of one domain
 that is not yet on ``l2_`` is lost. ``seq_ready``, ``rf_st_ready`` and
 ``rf_ix_ready`` are 0 and ``l2_valid``, ``flt_valid`` and ``ptw_req_valid``
 are 0 from the third ``clk`` edge after ``rst_n`` falls until the third edge
-after it rises. After that the unit is as after power-up: 16 L2 credits, tag
+after it rises, and the three readies are 1 from that edge on. After that the unit is as after power-up: 16 L2 credits, tag
 0 next, the translation buffer empty, the counters 0 and ``CONTROL`` 0x1. The
 sequencer, register file, page walker and L2 port of this unit must be reset
 with it. The ring keeps running: an ID read completes normally, and an access
@@ -472,8 +477,8 @@ completes the same way.
 
 ``ring_rst_n`` alone: the access on the ring, if any, is lost and never comes
 out. ``ring_in_ready`` and ``ring_out_valid`` are 0 while the ring domain is in
-reset. A write that had reached the ``clk`` side before the reset may have been
-performed. Stores are not affected. The first access taken after the reset
+reset, and ``ring_in_ready`` is 1 from the first cycle after it. A write that
+had reached the ``clk`` side before the reset may have been performed. Stores are not affected. The first access taken after the reset
 ends completes normally.
 
 Accesses that meet
