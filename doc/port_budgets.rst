@@ -234,11 +234,11 @@ that is farthest from its neighbour for setup and the nearest for hold.
      - the head register at the west edge keeps 180
    * - ``gnt_``
      - in
-     - 1,030
-     - 220 are left for the grant register and the head mux behind it.
-       The top keeps 850 for about 230 um of wire each way between slice 0
-       and c2 (370 ps together) and 480 for the arbiter, its uncertainty
-       included
+     - 1,090
+     - 160 are left for the 2:1 select into the ``hd_`` registers and the
+       grant register, the only loads of ``gnt_``. The top keeps 910 for
+       about 230 um of wire each way between slice 0 and c2 (370 ps
+       together) and 540 for the arbiter, its uncertainty included
    * - ``dr_``
      - out
      - 900

@@ -129,10 +129,14 @@ module vsu_slice_store (
     .wdata (queue_be)
   );
 
+  // the head register takes a grant from the grant register, one cycle
+  // late, so that the live gnt_valid reaches only the hd_ registers
+  wire head_pop = grant_valid[0];
+
   // head prefetch from the metadata file, whose read word waits until the
   // head register has room; a fetch is issued only if that word moves on
-  // at the next edge whatever the grant
-  wire head_room = ~arrival_valid | ~head_valid[1];
+  // at the next edge
+  wire head_room = ~arrival_valid | ~head_valid[1] | head_pop;
   wire fetch = head_room & ((fetch_slot != park_slot) | park_write);
   wire bypass = park_write & (fetch_slot == park_slot);
 
@@ -210,7 +214,7 @@ module vsu_slice_store (
   end
 
   // fetched word, with the bypass of a slot written on the same edge
-  wire arrival_moves = arrival_valid & (gnt_valid | ~head_valid[1]);
+  wire arrival_moves = arrival_valid & (head_pop | ~head_valid[1]);
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -235,15 +239,16 @@ module vsu_slice_store (
   wire [10:0] arrival_first = arrival_meta[21:11];
   wire [10:0] arrival_last = arrival_meta[10:0];
 
-  // two-entry head register, shifted by a grant and filled by the fetched word
+  // two-entry head register, shifted by a registered grant and filled by the
+  // fetched word
   wire hold_first_entry = ~head_valid[0];
   wire pop_first_entry = ~head_valid[1];
-  wire keep_second_entry = head_valid[1] & ~gnt_valid;
+  wire keep_second_entry = head_valid[1] & ~head_pop;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       head_valid <= 2'd0;
-    end else if (gnt_valid) begin
+    end else if (head_pop) begin
       head_valid[0] <= head_valid[1] | arrival_valid;
       head_valid[1] <= head_valid[1] & arrival_valid;
     end else begin
@@ -262,10 +267,10 @@ module vsu_slice_store (
   wire [41:0] pop_addr = pop_first_entry ? arrival_addr : head_addr[1];
 
   always @(posedge clk) begin
-    head_tag[0] <= gnt_valid ? pop_tag : hold_tag;
-    head_first[0] <= gnt_valid ? pop_first : hold_first;
-    head_last[0] <= gnt_valid ? pop_last : hold_last;
-    head_addr[0] <= gnt_valid ? pop_addr : hold_addr;
+    head_tag[0] <= head_pop ? pop_tag : hold_tag;
+    head_first[0] <= head_pop ? pop_first : hold_first;
+    head_last[0] <= head_pop ? pop_last : hold_last;
+    head_addr[0] <= head_pop ? pop_addr : hold_addr;
   end
 
   // an empty second entry may load the fetched word, valid or not
@@ -278,89 +283,49 @@ module vsu_slice_store (
     end
   end
 
-  // head status: parked lines, then the park queue, then the open line
-  reg        first_valid;
-  reg        first_ready;
-  reg [1:0]  first_tag;
-  reg [10:0] first_first;
-  reg [10:0] first_last;
-  reg        second_valid;
-  reg        second_ready;
-  reg [1:0]  second_tag;
-  reg [10:0] second_first;
-  reg [10:0] second_last;
+  // head status: parked lines, then the park queue, then the open line,
+  // each as {valid, ready, tag, first, last}
+  wire [25:0] front_entry = {2'b11, head_tag[0], head_first[0], head_last[0]};
+  wire [25:0] back_entry = {2'b11, head_tag[1], head_first[1], head_last[1]};
+  wire [25:0] arrival_entry = {2'b11, fetch_tag, arrival_first, arrival_last};
+  wire [25:0] queue_entry = {2'b10, queue_tag, queue_first, queue_last};
+  wire [25:0] open_entry = {open_valid, 1'b0, line_tag, line_first, line_last};
 
-  always @* begin
-    if (head_valid[0]) begin
-      first_valid = 1'b1;
-      first_ready = 1'b1;
-      first_tag = head_tag[0];
-      first_first = head_first[0];
-      first_last = head_last[0];
-    end else if (arrival_valid) begin
-      first_valid = 1'b1;
-      first_ready = 1'b1;
-      first_tag = fetch_tag;
-      first_first = arrival_first;
-      first_last = arrival_last;
-    end else if (queue_occupied) begin
-      first_valid = 1'b1;
-      first_ready = 1'b0;
-      first_tag = queue_tag;
-      first_first = queue_first;
-      first_last = queue_last;
-    end else begin
-      first_valid = open_valid;
-      first_ready = 1'b0;
-      first_tag = line_tag;
-      first_first = line_first;
-      first_last = line_last;
-    end
-  end
+  wire [25:0] waiting_view = queue_occupied ? queue_entry : open_entry;
+  wire [25:0] arrival_view = arrival_valid ? arrival_entry : waiting_view;
 
-  // a grant takes head_valid[0], so the line after it is the next head
-  always @* begin
-    if (head_valid[1]) begin
-      second_valid = 1'b1;
-      second_ready = 1'b1;
-      second_tag = head_tag[1];
-      second_first = head_first[1];
-      second_last = head_last[1];
-    end else if (arrival_valid) begin
-      second_valid = 1'b1;
-      second_ready = 1'b1;
-      second_tag = fetch_tag;
-      second_first = arrival_first;
-      second_last = arrival_last;
-    end else if (queue_occupied) begin
-      second_valid = 1'b1;
-      second_ready = 1'b0;
-      second_tag = queue_tag;
-      second_first = queue_first;
-      second_last = queue_last;
-    end else begin
-      second_valid = open_valid;
-      second_ready = 1'b0;
-      second_tag = line_tag;
-      second_first = line_first;
-      second_last = line_last;
-    end
-  end
+  // the oldest three lines, the second and third while the oldest is held
+  wire [25:0] oldest_view = head_valid[0] ? front_entry : arrival_view;
+  wire [25:0] second_view = head_valid[1] ? back_entry : arrival_view;
+  wire [25:0] third_view = head_valid[1] ? arrival_view : waiting_view;
+
+  // next hd_ without and with a grant; a pending pop skips the oldest line,
+  // and a grant is only taken on a ready line, so the third line is needed
+  // only behind a fetched second one
+  wire [25:0] kept_view = head_pop ? second_view : oldest_view;
+  wire [25:0] granted_view = head_pop ? third_view : second_view;
+
+  // gnt_valid arrives late in the cycle; the keep stops synthesis from
+  // folding it into the selects above, so that it drives one multiplexer a bit
+  (* keep *) wire [25:0] kept_head = kept_view;
+  (* keep *) wire [25:0] granted_head = granted_view;
+
+  wire [25:0] next_view = gnt_valid ? granted_head : kept_head;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       hd_valid <= 1'b0;
       hd_ready <= 1'b0;
     end else begin
-      hd_valid <= gnt_valid ? second_valid : first_valid;
-      hd_ready <= gnt_valid ? second_ready : first_ready;
+      hd_valid <= next_view[25];
+      hd_ready <= next_view[24];
     end
   end
 
   always @(posedge clk) begin
-    hd_tag <= gnt_valid ? second_tag : first_tag;
-    hd_first <= gnt_valid ? second_first : first_first;
-    hd_last <= gnt_valid ? second_last : first_last;
+    hd_tag <= next_view[23:22];
+    hd_first <= next_view[21:11];
+    hd_last <= next_view[10:0];
   end
 
   // grant register and the slice_id delay
@@ -388,8 +353,11 @@ module vsu_slice_store (
 
   assign grant_word[GRANT_BITS-1:0] = first_grant;
 
+  // address of the line on hd_, behind a pending pop
+  wire [41:0] shown_addr = ~head_pop ? head_addr[0] : head_valid[1] ? head_addr[1] : arrival_addr;
+
   always @(posedge grant_clk[0]) begin
-    first_grant <= head_addr[0];
+    first_grant <= shown_addr;
   end
 
   generate

@@ -35,7 +35,7 @@ set_input_delay {*}$main -min -20 $broadcast
 # head status out, grant back in the same cycle through the arbiter in c2
 set_output_delay {*}$main -max 1070 [get_ports hd_*]
 set_output_delay {*}$main -min 0 [get_ports hd_*]
-set_input_delay {*}$main -max 1030 [get_ports gnt_*]
+set_input_delay {*}$main -max 1090 [get_ports gnt_*]
 set_input_delay {*}$main -min -20 [get_ports gnt_*]
 
 # drain line to the station in the channel west of the slice
