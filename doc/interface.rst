@@ -353,6 +353,10 @@ Rates
      - one line every two cycles
    * - strided store with a 64-byte stride
      - four elements per cycle entering
+   * - one-beat unit-stride stores back to back, L2 credit returned each
+       cycle
+     - 13.5 bytes per cycle (four stores every 19 cycles), since each holds
+       one of the four tags until the cycle after its report
 
 Lines are spread over four slices by ``slice = (a[7:6] + a[9:8] + a[11:10] -
 a[13:12]) mod 4`` of the virtual line address ``a``, so adjacent lines always

@@ -118,15 +118,30 @@ holds two credit counts for each slice, free slots (64) and free park queue
 entries (4), spends one of each for every line it closes, and gets them back
 on ``cr_slot`` and ``cr_park``.
 
-The park queue depth covers the credit round trip. A close is decided in the
-steering stage (edge 3), the line is in the park queue at edge 6, written at
-the earliest at edge 7, its ``cr_park`` pulse leaves at edge 8 and reaches the
-splitter's counter at edge 9, so the entry can be spent again in the steering
-stage that ends at edge 10, seven cycles after it was spent. Each drain read
-ahead of the write adds a cycle. A stream that falls in one slice needs a
-write and a read a line, so it runs at one line every two cycles with four
-entries in the loop. A stream spread over all slices gives each slice a line
-every four cycles, which two entries already cover.
+The park queue covers the credit round trip. A close is decided in the
+steering stage (edge 3), the line is in the park queue at edge 6 and written at
+the earliest at edge 7, and its ``cr_park`` pulse leaves a register loaded at
+that same edge. The pulse reaches the splitter's counter at edge 8, so the
+entry can be spent again in the steering stage that ends at edge 9, six cycles
+after it was spent. Each drain read ahead of the write adds a cycle.
+
+A stream that falls in one slice needs a write and a read of the same
+single-port macros for each line, so it runs at one line every two cycles at
+best. A line is read ``3 + slice_id`` cycles after its park write at the
+earliest, since ``hd_ready`` follows the write by one edge, the grant comes in
+the next cycle and the read ``slice_id + 1`` cycles after the grant. If the
+splitter spent four entries in four cycles in a row, the four lines would be
+written, granted and read as a group, and each group's writes would wait behind
+the reads of the group before. Four lines would then take ``7 + slice_id``
+cycles and no fewer than eight, 0.44 lines a cycle in slice 2 and 0.40 in slice
+3, and only a queue of ``3 + slice_id`` entries, six for slice 3, would keep
+one line every two cycles. The splitter therefore lets a new piece spend a
+slice's park credit in two cycles in a row only while at least three of its
+entries are free. The lines of such a stream then enter the park queue every
+other cycle, writes and reads alternate, and four entries keep one line every
+two cycles in every slice. A close without a piece, as at the end of a
+micro-op, is not held back. A stream spread over all slices gives each slice a
+line every four cycles, which two entries already cover.
 
 Commit
 ------
@@ -154,6 +169,46 @@ cycles of L2 latency to spare.
 A micro-op is reported once the splitter has sent its end message and every
 one of its lines is granted, delayed to the cycle of its last line on
 ``l2_``. The report also returns the tag to the splitter.
+
+A micro-op holds its tag from issue until the cycle after its report, so the
+four tags bound the rate of short stores. A one-beat unit-stride store,
+measured in simulation with its beat offered in the cycle after issue and an
+L2 credit returned every cycle, holds its tag for 19 cycles, counted from the
+edge that takes it (edge 0). Four tags therefore carry four such stores every
+19 cycles, 13.5 bytes a cycle. Of these cycles, the close at edge 4 is the one
+that a line closed by the end of its micro-op takes beyond a line closed by the
+next piece, since ``bc_close`` comes in a cycle without ``bc_hit``.
+
+.. list-table:: Tag lifetime of a one-beat store
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - data beat in the input register
+   * - 2
+     - element address generation
+   * - 3
+     - translation and steering, the piece in the steering register
+   * - 4
+     - piece in the broadcast register, the close of the line in the steering
+       register
+   * - 5
+     - piece in the slice input station, ``bc_close`` on the broadcast
+   * - 6
+     - piece merged into the open line, the close in the input station
+   * - 7
+     - line in the park queue
+   * - 8
+     - park write
+   * - 9
+     - ``hd_ready``, with the grant in the next cycle
+   * - 17
+     - line on ``l2_`` eight edges after the grant cycle, report on ``flt_``
+   * - 18
+     - tag free, ``seq_ready`` high
+   * - 19
+     - the tag taken again
 
 Register ring
 -------------

@@ -649,6 +649,7 @@ module vsu_splitter #(
   reg  [5:0]  tail_high2;
   reg  [6:0]  slot_credit [0:3];
   reg  [2:0]  park_credit [0:3];
+  reg  [3:0]  park_spent;
   reg         walk_pending;
   reg         fault_event;
 
@@ -662,11 +663,17 @@ module vsu_splitter #(
     end
   endgenerate
 
+  reg  [3:0]  close_ok;
   reg  [3:0]  credit_ok;
 
+  // a new piece spends a park credit in two cycles in a row only while three
+  // entries are free, so that a slice's park writes and drain reads alternate
+  // instead of blocking each other in groups of four
   always @(*) begin
-    for (s = 0; s < 4; s = s + 1)
-      credit_ok[s] = (slot_credit[s] != 7'd0) & (park_credit[s] != 3'd0);
+    for (s = 0; s < 4; s = s + 1) begin
+      close_ok[s] = (slot_credit[s] != 7'd0) & (park_credit[s] != 3'd0);
+      credit_ok[s] = close_ok[s] & ~(park_spent[s] & (park_credit[s] < 3'd3));
+    end
   end
 
   // first remaining lane against the element before it
@@ -990,7 +997,7 @@ module vsu_splitter #(
       end
     end
     for (s = 0; s < 4; s = s + 1)
-      close[s] = hold[s] & ~keep[s] & ~hit[s] & credit_ok[s];
+      close[s] = hold[s] & ~keep[s] & ~hit[s] & close_ok[s];
   end
 
   // element that ends the batch, and the window state after it
@@ -1060,6 +1067,7 @@ module vsu_splitter #(
       tail_second <= 1'b0;
       hold <= 4'd0;
       keep <= 4'd0;
+      park_spent <= 4'd0;
       for (s = 0; s < 4; s = s + 1) begin
         slot_credit[s] <= SLOTS;
         park_credit[s] <= PARKS;
@@ -1088,6 +1096,7 @@ module vsu_splitter #(
         keep <= 4'd0;
       else if (any_full | half_next)
         keep <= keep_next;
+      park_spent <= close | (start & hold);
       for (s = 0; s < 4; s = s + 1) begin
         slot_credit[s] <= slot_credit[s] - {6'd0, close[s] | (start[s] & hold[s])} + {6'd0, cr_slot[s]};
         park_credit[s] <= park_credit[s] - {2'd0, close[s] | (start[s] & hold[s])} + {2'd0, cr_park[s]};
