@@ -222,3 +222,52 @@ Second review
      - ``slice = (a[7:6] + a[9:8] + a[11:10] - a[13:12]) mod 4``, which
        keeps adjacent lines apart and still spreads power-of-two strides.
      - bench ``workload`` (unaligned start)
+
+Found in the first runs
+-----------------------
+
+These were found by the bench, the sign-off command and the first
+placements rather than by a review. A fix that changes the architecture is
+reviewed like the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A one-slice stream spent all four park credits in four cycles, so
+       lines were written, granted and read in groups and the rate fell to
+       0.40 lines per cycle in slice 3.
+     - serious
+     - A slice's park credit is spent two cycles in a row only while three
+       entries are free.
+     - bench ``strided`` (16 KB stride in each slice)
+   * - F2
+     - Back-to-back one-beat unit-stride stores reach 13.5 bytes per cycle,
+       because four tags cover a 19-cycle lifetime from issue to the tag's
+       reuse.
+     - serious
+     - None yet. More tags, or an earlier report, change the architecture
+       and need a review. Listed in signoff/pending.
+     - bench ``workload`` (``short_store_bytes_per_cycle``)
+   * - F3
+     - Synthesis built the reset synchronizer's test-mode mux with a
+       consensus term, so the raw reset reached 2,000 registers in
+       functional mode.
+     - serious
+     - The bypass is written as a gate, which leaves no such term.
+     - sign-off ``crossings``
+   * - F4
+     - The head-to-grant loop of slice 0 missed by 190 ps at the first top
+       placement: 711 ps in an area-mapped arbiter and 190 ps from
+       ``gnt_`` to flops in the slice.
+     - serious
+     - The live grant only selects the next head into the ``hd_``
+       registers, and synthesis holds the arbiter to 400 ps
+       (constraints/vsu/synth.sdc). Slice 0's loop then met with margin.
+     - placed top timing, runs/RECORD.rst
