@@ -256,6 +256,43 @@ side, about 50 ns, rounded up to 64 ``clk`` cycles. For ``ring_rst_n``: three
 ``ring_clk`` edges for the acknowledge to fall back, rounded up to six
 ``ring_clk`` cycles.
 
+Size and LANES
+--------------
+
+``LANES`` was set after the first synthesis of every level, at the SS corner
+on LVT cells with the flops kept as written. The top's own logic gave 11,300
+cells at every setting, since ``LANES`` does not reach it.
+
+.. list-table:: Synthesized cells by LANES
+   :header-rows: 1
+
+   * - LANES
+     - Slice
+     - Splitter
+     - Unit (four slices, splitter, top)
+   * - 8
+     - 24,388
+     - 48,950
+     - 157,800
+   * - 6
+     - 22,792
+     - 43,217
+     - 145,700
+   * - 4
+     - 21,249
+     - 36,000
+     - 132,300
+
+The unit is above the planned 115,000 cells at every setting, so ``LANES``
+is 4, the setting nearest the plan and the lowest that the requirements
+accept. Strided and indexed stores then enter at four elements a cycle, which
+still fills the drain at one line a cycle, since each such element makes a
+line of its own when the stride is 64 bytes or more. The main excess over the
+plan is in the splitter: its 16-entry translation buffer with one lookup port
+a lane and two for the unit-stride beat comes to about 11,600 cells, and it
+holds about 7,150 flops against the plan's 20,000 cells in all. Placed cell
+counts, with taps and repair buffers, are in runs/runs.csv.
+
 Scan
 ----
 
