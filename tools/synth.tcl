@@ -1,5 +1,7 @@
-# gatesyn tools/synth.tcl -top TOP -sdc SDC -out DIR -netlist FILE [-threads N] [-keep MODULES] [-include DIR] -- SOURCES
-set options [dict create -threads 1 -keep {} -include {}]
+# gatesyn tools/synth.tcl -top TOP -sdc SDC -out DIR -netlist FILE [-threads N] [-keep MODULES] [-include DIR]
+#   [-box_libs FILES] [-box_lefs FILES] -- SOURCES
+# The boxes are hardened partitions, read from their Liberty and LEF views rather than their RTL.
+set options [dict create -threads 1 -keep {} -include {} -box_libs {} -box_lefs {}]
 while {[llength $argv] && [lindex $argv 0] ne "--"} {
   set argv [lassign $argv name value]
   dict set options $name $value
@@ -17,6 +19,7 @@ foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_
 }
 # the macros come last, since the first library sets the units
 lappend libs $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeregfile_64x64.lib
+lappend libs {*}[dict get $options -box_libs]
 
 # only flops with a scan twin (DFFHQN to SDFH), and the one clock gate of the wrappers
 set dont_use {
@@ -27,6 +30,9 @@ set dont_use {
 read_liberty -dont_use $dont_use {*}$libs
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef [dict get $options -box_lefs] {
+  read_lef $lef
+}
 set_thread_count [dict get $options -threads]
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port

@@ -6,8 +6,11 @@
 #   $(call eqcheck_stage,LEVEL)   eqcheck of the placed netlist against the RTL
 #
 # A level sets LEVEL_SDC, LEVEL_CONFIG (ORFS config.mk), LEVEL_HEIGHT and LEVEL_UTILIZATION, and
-# may set LEVEL_KEEP (modules whose hierarchy synthesis keeps), LEVEL_MACRO_LEFS and
-# LEVEL_PIN_FOLLOW (the pins.txt of a partition whose pins of the same name this level's meet).
+# may set LEVEL_KEEP (modules whose hierarchy synthesis keeps), LEVEL_MACRO_LEFS,
+# LEVEL_PIN_FOLLOW (the pins.txt of a partition whose pins of the same name this level's meet),
+# LEVEL_BOXES with LEVEL_BOX_LIBS and LEVEL_BOX_LEFS (hardened partitions, which synthesis
+# reads from their slow Liberty and LEF views instead of their RTL), and LEVEL_SYNTH_SDC (the
+# constraints of synthesis alone, LEVEL_SDC by default).
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -27,15 +30,17 @@ TOOLS_FILES := tools/tools.mk tools/redo tools/synth.tcl tools/rtl_files tools/o
 COMMON_FLOW := $(wildcard flow/common/*.tcl)
 RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-rtl_files = $(shell tools/rtl_files $(1) $(RTL_DIR))
+rtl_files = $(shell tools/rtl_files $(1) $(RTL_DIR) $($(1)_BOXES))
+synth_sdc = $(or $($(1)_SYNTH_SDC),$($(1)_SDC))
 
 define synth_stage
 $(if $(call rtl_files,$(1)),,$(error no $(RTL_DIR)/$(1).v))
 @mkdir -p $(BUILD)/$(1)/synth
-$(REDO) $(BUILD)/$(1)/synth.stamp $(call rtl_files,$(1)) $(wildcard $(RTL_DIR)/*.vh) $($(1)_SDC) \
-  $(TOOLS_FILES) -- \
-  sh -c '$(GATESYN) tools/synth.tcl -top $(1) -sdc $($(1)_SDC) -out $(BUILD)/$(1)/synth \
-    -netlist $(BUILD)/$(1)/synth.v -threads $(THREADS) -keep "$($(1)_KEEP)" -include $(RTL_DIR) -- $(call rtl_files,$(1)) \
+$(REDO) $(BUILD)/$(1)/synth.stamp $(call rtl_files,$(1)) $(wildcard $(RTL_DIR)/*.vh) $($(1)_SDC) $($(1)_SYNTH_SDC) \
+  $($(1)_BOX_LIBS) $($(1)_BOX_LEFS) $(TOOLS_FILES) -- \
+  sh -c '$(GATESYN) tools/synth.tcl -top $(1) -sdc $(call synth_sdc,$(1)) -out $(BUILD)/$(1)/synth \
+    -netlist $(BUILD)/$(1)/synth.v -threads $(THREADS) -keep "$($(1)_KEEP)" -include $(RTL_DIR) \
+    -box_libs "$($(1)_BOX_LIBS)" -box_lefs "$($(1)_BOX_LEFS)" -- $(call rtl_files,$(1)) \
     > $(BUILD)/$(1)/synth/synth.log 2>&1 || { grep -i error $(BUILD)/$(1)/synth/synth.log | head -20; exit 1; }'
 @grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(BUILD)/$(1)/synth/results.txt
 endef
