@@ -14,9 +14,11 @@ vsu_splitter_HEIGHT := 140
 vsu_splitter_UTILIZATION := 0.58
 vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 
-.PHONY: all ci ci-flow check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) eqcheck-$(level))
+include flow/vsu/vsu.mk
 
-all: $(foreach level,$(LEVELS),check-floorplan-$(level) eqcheck-$(level))
+.PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) eqcheck-$(level))
+
+all: $(foreach level,$(LEVELS),check-floorplan-$(level) eqcheck-$(level)) place-vsu
 
 $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 	$(call synth_stage,$*)
@@ -34,6 +36,14 @@ $(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: place-%
 	python3 scripts/check_floorplan.py $* --def $(BUILD)/$*/placed.def --netlist $(BUILD)/$*/synth.v \
 	  --config $($*_CONFIG) $(if $($*_PIN_FOLLOW),--follow $($*_PIN_FOLLOW))
 
+# small copies of the pictures for runs/, about 800 pixels wide
+RUN_PICTURES := $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_6_place_repair_timing, \
+  $(level)/$(level).$(stage).png)) vsu/vsu.3_6_place_repair_timing.png
+
+pictures:
+	$(foreach picture,$(RUN_PICTURES),mkdir -p runs/$(dir $(picture)) && \
+	  magick $(BUILD)/$(dir $(picture))pictures/$(notdir $(picture)) -resize 800x -colors 8 -strip runs/$(picture);)
+
 # the floorplan check must fail on a layout that breaks the plan
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
@@ -44,6 +54,7 @@ check-floorplan-bad:
 	grep -q 'routing layers M2 to M6' $(BUILD)/check_floorplan_bad.log
 	grep -q 'chains by clock' $(BUILD)/check_floorplan_bad.log
 	grep -q 'inside the 1.08 um keep-out' $(BUILD)/check_floorplan_bad.log
+	grep -q 'ends on u_ring_node.u_clk_reset_sync.stage1' $(BUILD)/check_floorplan_bad.log
 	@echo "check_floorplan: the bad slice fails as it should"
 
 # the slice through placement, its proof and its floorplan check, and the check's bad case
@@ -52,4 +63,27 @@ ci-flow: place-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 
-ci: ci-flow
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF := signoff run -j $(THREADS)
+CI_OUT := $(BUILD)/signoff/ci
+
+# Sign-off's checks of the design and its bench, the slice's flow, then sign-off's early run on
+# each level, one at a time: the slice and the splitter placed, the top synthesized on their
+# views. Every step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in \
+	  "$(CI_SIGNOFF) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu" \
+	  "$(MAKE) --no-print-directory ci-flow" \
+	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
+	  "$(MAKE) --no-print-directory place-vsu_splitter && \
+	   $(CI_SIGNOFF) signoff/vsu_splitter.toml --early $(BUILD)/vsu_splitter/placed.def --out $(CI_OUT)/vsu_splitter.early" \
+	  "$(MAKE) --no-print-directory synth-vsu && \
+	   $(CI_SIGNOFF) signoff/vsu.toml --early $(BUILD)/vsu/synth.v --out $(CI_OUT)/vsu.early"; do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if sh -c "$$step"; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "ci: $$result in $$(( $$(date +%s) - start )) s: $$step"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

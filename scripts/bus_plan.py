@@ -14,6 +14,14 @@ M6_WIDTH = 0.032
 M6_SPACING = 0.032
 SLICES = 4
 
+
+def read_lanes():
+    with open(os.path.join(ROOT, "rtl", "vsu_config.vh")) as handle:
+        return int(re.search(r"`define\s+VSU_LANES\s+(\d+)", handle.read()).group(1))
+
+
+LANES = read_lanes()
+
 PLANNED = {
     "VSU_MARGIN": 5.0,
     "VSU_CHANNEL": 10.0,
@@ -28,7 +36,7 @@ PLANNED_SPLITTER = (40.0, 140.0)
 
 SHARED_BROADCAST = [
     ("bc_valid", 1), ("bc_tag", 2), ("bc_unit", 1), ("bc_eew", 2),
-    ("bc_rot", 6), ("bc_data", 512), ("bc_mask", 64), ("bc_lane", 96),
+    ("bc_rot", 6), ("bc_data", 512), ("bc_mask", 64), ("bc_lane", 12 * LANES),
 ]
 SLICE_BROADCAST = [
     ("bc_hit", 1), ("bc_new", 1), ("bc_close", 1), ("bc_upper", 1),
@@ -417,7 +425,7 @@ def document(plan, buses, slice_macro, splitter_macro, slacks, route):
         "The buses between the partitions run east and west on M6 over the slice row, one",
         "track a bit in bit order, so that a bit keeps one y in every slice, channel station",
         "and trunk. Steps north and south are made on M7 in the channels. M8 and M9 carry",
-        "power only, and the top routes no signal above M7. Widths are for ``LANES`` = 8.",
+        f"power only, and the top routes no signal above M7. Widths are for ``LANES`` = {LANES}.",
         "",
         "Buses",
         "-----",

@@ -62,6 +62,8 @@ TARGETS = {
 }
 
 THROUGH = re.compile(r"^(BUF|INV|HB|CKBUF|CKINV)")
+# the first stage of a vsu_sync instance, whose data may come through logic rather than from a flop
+SYNC_FIRST = re.compile(r"(^|[./])u_\w*sync[./]stage1(\$|\[|$)")
 
 
 def glob_match(pattern, name):
@@ -470,8 +472,9 @@ def main():
             clock = sorted(str(c) for c in clocks)[0]
             counts[clock] = counts.get(clock, 0) + 1
             source, _ = netlist.source(netlist.net_of.get((chain[-1], "D")))
-            check(not (source and source != "PIN" and components[source][0].startswith(("SDFH", "DFF"))
-                       and netlist.domain(source) != clock),
+            crossing = (source and source != "PIN" and components[source][0].startswith(("SDFH", "DFF"))
+                        and netlist.domain(source) != clock)
+            check(not crossing and not SYNC_FIRST.search(chain[-1]),
                   "chain %d ends on %s, a synchronizer's first stage" % (bit, chain[-1]))
             notes.append("chain %d on %s, %d flops" % (bit, clock, len(chain)))
         bit += 1

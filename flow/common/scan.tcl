@@ -62,6 +62,17 @@ namespace eval scan {
     regexp {^(DFFHQN|SDFH)x} [[$inst getMaster] getName]
   }
 
+  # A synchronizer's first stage is a flop whose data come from a flop of another clock, or the
+  # stage1 of a vsu_sync instance (u_..._sync), whose data can come through logic instead, as in
+  # the ring node's synchronizer of the clk reset.
+  proc first_stage {inst clock} {
+    if {[regexp {(^|[./])u_[A-Za-z0-9_]*sync[./]stage1(\$|\[|$)} [$inst getName]]} {
+      return 1
+    }
+    lassign [source [[$inst findITerm D] getNet]] kind what
+    expr {$kind eq "inst" && [is_flop $what] && [domain $what] ne $clock}
+  }
+
   # the clock port of a register, through buffers and clock gates
   proc domain {inst} {
     set net [[$inst findITerm CLK] getNet]

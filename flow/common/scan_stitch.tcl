@@ -38,12 +38,6 @@ foreach clock [dict keys $by_domain] {
   }
 }
 
-# a synchronizer's first stage takes its data from another clock domain
-proc scan::first_stage {inst clock} {
-  lassign [scan::source [[$inst findITerm D] getNet]] kind what
-  expr {$kind eq "inst" && [scan::is_flop $what] && [scan::domain $what] ne $clock}
-}
-
 set bit 0
 set report {}
 dict for {clock count} $scan_chains {
@@ -110,6 +104,11 @@ foreach line $report {
   lassign $line index clock length first last
   puts "scan: chain $index on $clock, $length flops, from $first to $last"
 }
-if {[$block findBTerm scan_in\[$bit\]] ne "NULL"} {
-  error "scan: scan_in\[$bit\] and above are left over"
+
+# the bits above belong to the chains of hardened partitions, where a level has them
+for {set rest $bit} {[$block findBTerm scan_in\[$rest\]] ne "NULL"} {incr rest} {
+  set net [[$block findBTerm scan_in\[$rest\]] getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    error "scan: scan_in\[$rest\] is left over"
+  }
 }

@@ -30,6 +30,7 @@ export VSU_CHANNEL = 10
 export VSU_EAST = 16
 export VSU_HALO = 1.08
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
@@ -56,8 +57,9 @@ export PLACE_DENSITY = 0.45
 # the stations' regions hold during global placement only, so the placer
 # adds no buffers then, which would join no group
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/release.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/dont_use.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
 
 # global route
 export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl

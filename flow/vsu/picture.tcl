@@ -6,13 +6,8 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/names" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -resolution 0.25 $::env(PICTURE_OUT)
+# the cells and partitions, without the straps and wires
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Misc/Instances/names true} $::env(PICTURE_OUT)

@@ -16,6 +16,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 export REMOVE_ABC_BUFFERS = 0
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
 # macros, taps and supply
@@ -32,3 +33,5 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M3
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl

@@ -13,6 +13,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export REMOVE_ABC_BUFFERS = 0
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
 # taps and supply
@@ -25,3 +26,5 @@ export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
