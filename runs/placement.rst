@@ -6,7 +6,8 @@ check-floorplan-vsu_splitter`` on the RTL of 23 December, 04:52 UTC (the slice a
 69336ea, the splitter from the working tree), with the constraints of
 ``constraints/LEVEL/func.sdc`` from the working tree. Timing is at the slow corner (SS, 0.63 V,
 100 C), with ideal clocks, 40 ps of setup uncertainty and 5% derates, scan flops and clock gates
-in place. The pictures of each placement are in ``runs/vsu_slice`` and ``runs/vsu_splitter``.
+in place. The pictures in ``runs/vsu_slice`` and ``runs/vsu_splitter`` are those of the later
+run at ``LANES`` = 4 (``RECORD.rst``).
 
 Results
 -------

@@ -1,0 +1,222 @@
+Run record
+==========
+
+Each entry gives a run of the make flow, its cause and fix, its report lines, a comparison with
+the run before it, and what failed or went unchecked. Timing is at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks and placement parasitics unless an entry says otherwise. ``runs.csv``
+holds one row for each run, and the pictures of the latest runs are in ``runs/LEVEL``.
+
+Partitions at LANES 4
+---------------------
+
+Both partitions were synthesized and placed by ``make place-vsu_slice place-vsu_splitter`` with
+``LANES`` at 4, first with the flow as committed in b67ad62, then with the two fixes below on the
+same RTL (f7f1992), and last on the RTL of 3268596, in which the live grant only selects the next
+head into the ``hd_`` registers.
+
+The repairs at the end of the floorplan and after placement load the design afresh and never apply
+``DONT_USE_CELLS``, so they placed fractional-drive cells (``*xp*``, among them ``HB1xp67``) that
+synthesis may not use. The slice held 4,966 such cells after its floorplan and 8,398 after
+repair, a third of its cells, and the splitter 11,324 after repair. ``flow/common/dont_use.tcl``
+now sets the list ahead of both repairs at every level, and ``dont_use_check.tcl`` stops the flow
+if a cell of the list is left. Without those cells the slice's repair on f7f1992 left 113 failing
+endpoints where it had left 85.
+
+At LANES 8 the slice's ``ring_clk`` chain ended on ``u_ring_node.u_clk_reset_sync.stage1``, the
+first stage of the ring node's synchronizer of the ``clk`` reset. Its data come through the reset
+bypass gate rather than from a flop, so the stitch's test for data from another clock domain
+missed it. The stitch and ``scripts/check_floorplan.py`` now also take the ``stage1`` of every
+``u_..._sync`` instance as a first stage, and the bad case has a chain that ends on one. The
+``ring_clk`` chains now end on ``u_ring_node.ring_out_valid`` in the slice and
+``u_ring_node.ring_out_data[11]`` in the splitter.
+
+Report lines of the slice after repair, on 3268596::
+
+   place: vsu_slice worst setup slack 0.7 ps, total negative slack 0.0 ps, worst hold slack 18.2 ps (slow corner, ideal clocks)
+   place: vsu_slice 26543 cells, 5373 flops (5369 scan), 4 macros, 240 SLVT cells (0.9%)
+   place: vsu_slice worst from inputs 0.7 ps (gnt_valid to u_store.hd_last[3]$_DFF_P_/D)
+   place: vsu_slice worst from outputs 26.0 ps (u_store.hd_full$_DFF_P_/QN to hd_full)
+   dont use: no cell of the list is placed
+   check_floorplan: vsu_slice: pass, 0 failed
+   eqcheck: vsu_slice exit 0 in 4 s
+
+.. list-table:: Slice after the repair that follows placement
+   :header-rows: 1
+
+   * - Figure
+     - f7f1992, list ignored
+     - f7f1992, list held
+     - 3268596
+   * - cells after synthesis (registers)
+     - 21,249 (5,373)
+     - 21,249 (5,373)
+     - 21,473 (5,373)
+   * - die (um)
+     - 80.352 x 140
+     - 80.352 x 140
+     - 80.784 x 140
+   * - cells placed (no taps)
+     - 25,304
+     - 26,231
+     - 26,543
+   * - cells of the dont-use list
+     - 8,398
+     - 0
+     - 0
+   * - standard-cell area (um2)
+     - 3,713.9
+     - 3,852.5
+     - 3,878.9
+   * - SLVT cells
+     - 2.7%
+     - 2.1%
+     - 0.9%
+   * - worst and total negative setup slack (ps)
+     - -17.9, -777.1
+     - -26.3, -1,527.8
+     - 0.7, 0
+   * - worst hold slack (ps)
+     - 26.6
+     - 26.9
+     - 18.2
+
+.. list-table:: Splitter after the repair that follows placement, 36,140 cells (7,147 registers) after synthesis, 70.848 x 140 um
+   :header-rows: 1
+
+   * - Figure
+     - f7f1992, list ignored
+     - f7f1992, list held
+     - 3268596
+   * - cells placed (no taps)
+     - 40,544
+     - 40,689
+     - 40,673
+   * - cells of the dont-use list
+     - 11,324
+     - 0
+     - 0
+   * - standard-cell area (um2)
+     - 5,763.0
+     - 5,870.0
+     - 5,861.6
+   * - SLVT cells
+     - 0.6%
+     - 0.5%
+     - 1.0%
+   * - worst setup slack (ps), none failing
+     - 61.3
+     - 55.6
+     - 59.4
+   * - worst hold slack (ps)
+     - 27.1
+     - 26.8
+     - 27.8
+
+At LANES 8 the slice was 85.536 um wide with 28,807 cells placed and the splitter 90.720 um with
+54,692 (``placement.rst``). The splitter's floorplan check now passes with eight ``clk`` chains of
+887 flops or fewer. On the runs that hold the list, equivalence with the RTL is proved for both
+(eqcheck, 4 s and 10 s), the floorplan check passes on both, and it fails on the bad case as it
+should.
+
+Hold is not repaired before the clock tree, the fast corner is not timed, and the slice keeps
+0.7 ps at the grant inputs.
+
+First placement of the top
+--------------------------
+
+``make place-vsu`` builds the top from a clean tree. ``make views-vsu_slice`` and
+``views-vsu_splitter`` write each partition's LEF and its slow, typical and fast Liberty, one
+laypnr session a corner, from an SDC without the ``set_driving_cell`` lines. ``make synth-vsu``
+reads both partitions as black boxes from their slow views, and the ORFS flow places the top
+around them. The top's 3,555 scan flops (the four reset synchronizer flops stay off) form five
+``clk`` chains of 701 flops or fewer and one ``ring_clk`` chain of 52. The top's pins are placed
+with its floorplan, so the flow skips its first global placement, and the chains are stitched
+after the second.
+
+Synthesized from ``constraints/vsu/func.sdc``, the arbiter met its clock in synthesis, which sees
+no wire between the partitions, and the head and grant loop failed after placement for slices 0,
+1 and 3. ``constraints/vsu/synth.sdc``, which holds the loop through the arbiter to 400 ps in
+synthesis alone, is read when it exists (``vsu_SYNTH_SDC``). It was not yet committed at this run.
+The placed timing is always judged against ``func.sdc``.
+
+Report lines of the placed top, on 3268596 with ``synth.sdc``::
+
+   vsu timing: hd_ to gnt_, slice 0     slack 269.4 ps
+   vsu timing: bc_ to slice 3           slack 622.9 ps
+   vsu timing: worst setup 175.6 ps, total 0.0 ps, worst hold 9.3 ps
+   vsu timing: 13 of 3607 station registers outside their areas
+   dont use: no cell of the list is placed
+
+.. list-table:: Slack of the top at its first global route (ps)
+   :header-rows: 1
+
+   * - Path
+     - f7f1992, ``func.sdc``
+     - 3268596, ``func.sdc``
+     - 3268596, ``synth.sdc``
+   * - ``hd_`` to ``gnt_``, slice 0
+     - -173.3
+     - -104.9
+     - 168.7
+   * - ``hd_`` to ``gnt_``, slice 1
+     - -70.7
+     - -174.2
+     - 311.5
+   * - ``hd_`` to ``gnt_``, slice 2
+     - 72.9
+     - 21.4
+     - 556.0
+   * - ``hd_`` to ``gnt_``, slice 3
+     - -135.8
+     - -56.9
+     - 376.2
+   * - ``bc_`` to slice 3
+     - 474.9
+     - 363.6
+     - 520.7
+   * - ``dr_`` from slice 0
+     - 75.9
+     - 195.4
+     - 250.8
+   * - ``fb_`` to the slices
+     - 611.8
+     - 617.3
+     - 650.5
+   * - ``cp_`` to the station in c1
+     - 386.1
+     - 275.3
+     - 382.2
+   * - ``cr_`` to the splitter
+     - 377.0
+     - 385.4
+     - 426.2
+   * - worst setup, total negative slack
+     - -173.3, -1,337.9
+     - -186.8, -6,407.1
+     - 98.3, 0
+   * - worst hold
+     - 4.1
+     - 5.6
+     - 4.7
+   * - overflow (tracks)
+     - 46
+     - 50
+     - 8
+   * - cells placed (no taps), synthesized
+     - 23,679, 11,264
+     - 23,960, 11,254
+     - 20,548, 11,712
+
+With ``func.sdc`` alone the worst ends at global route on 3268596 were ``l2_data`` outputs of the
+east region (-186.8 ps), beside the loop. With ``synth.sdc`` the repairs added 6,523 buffers for
+slew and load and 2,637 for timing, and removed 2,391. The floorplan's bring-up had ended at
+-190 ps on slice 0's loop, 432 ps on ``bc_`` to slice 3 and 101 tracks of overflow.
+
+In slice 0's loop ``hd_tag[0]`` leaves the slice 84 ps after the clock, reaches the arbiter in c2
+at 253 ps, leaves it at 659 ps and is at ``gnt_valid`` at 813 ps, and the slice's view asks for
+127 ps of setup there.
+
+Unchecked at the top: there is no floorplan or scan check of its own (the stitch log gives the
+chains), no equivalence run, no clock tree, and no fast corner. The timing of the partitions'
+views against flat timing is not compared, and the station registers outside their areas are not
+looked into.

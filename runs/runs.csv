@@ -1,0 +1,12 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
+lanes8,vsu_slice,3_6_place_repair_timing,-8.4,-84,,,,,28807,69336ea
+lanes8,vsu_splitter,3_6_place_repair_timing,64.9,0,,,,,54692,
+lanes4-dont-use-ignored,vsu_slice,3_6_place_repair_timing,-17.9,-777.1,26.6,,,3713.9,25304,b67ad62
+lanes4-dont-use-ignored,vsu_splitter,3_6_place_repair_timing,61.3,0.0,27.1,,,5763.0,40544,b67ad62
+lanes4,vsu_slice,3_6_place_repair_timing,-26.3,-1527.8,26.9,,,3852.5,26231,f7f1992
+lanes4,vsu_splitter,3_6_place_repair_timing,55.6,0.0,26.8,,,5870.0,40689,f7f1992
+top-first,vsu,3_6_place_repair_timing,-200.1,-971.0,10.5,46,,3136.3,23679,f7f1992
+grant-select,vsu_slice,3_6_place_repair_timing,0.7,0.0,18.2,,,3878.9,26543,3268596
+grant-select,vsu_splitter,3_6_place_repair_timing,59.4,0.0,27.8,,,5861.6,40673,3268596
+grant-select,vsu,3_6_place_repair_timing,-95.4,-521.6,9.6,50,,3141.0,23960,3268596
+top-synthesis-sdc,vsu,3_6_place_repair_timing,175.6,0.0,9.3,8,,2990.9,20548,3268596
