@@ -64,7 +64,9 @@ ci-flow: place-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-CI_SIGNOFF := signoff run -j $(THREADS)
+# sign-off runs alone in CI, so it takes most of the machine
+CI_SIGNOFF_THREADS ?= 12
+CI_SIGNOFF := signoff run -j $(CI_SIGNOFF_THREADS)
 CI_OUT := $(BUILD)/signoff/ci
 
 # Sign-off's checks of the design and its bench, the slice's flow, then sign-off's early run on
