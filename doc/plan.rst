@@ -256,6 +256,84 @@ side, about 50 ns, rounded up to 64 ``clk`` cycles. For ``ring_rst_n``: three
 ``ring_clk`` edges for the acknowledge to fall back, rounded up to six
 ``ring_clk`` cycles.
 
+Floorplan, pins and buses
+-------------------------
+
+The floorplan is derived in doc/floorplan.rst and the bus plan, with the M6
+track budget over each slice, is generated into doc/bus_plan.rst from the
+latest build. Each partition is 140 um tall, and its width follows from its
+synthesized area at the utilization of the Levels table (outline derived by
+flow/common/outline.tcl). At ``LANES`` = 4 the slice is 80.8 um wide and the
+splitter 70.8 um.
+
+.. list-table:: Signal pins per edge
+   :header-rows: 1
+
+   * - Level
+     - West
+     - North
+     - East
+     - South
+   * - slice
+     - 1,371 (``bc_`` 704, ``fb_`` 16, ``gnt_`` 3, ``hd_`` 27, ``dr_`` 619,
+       ``cr_`` 2)
+     -
+     -
+     - 110 (clocks, resets, test, scan 14, ``slice_id``, ring 88)
+   * - splitter
+     - 1,092 (``rf_st_`` 578, ``rf_ix_`` 514)
+     - 192 (``seq_`` 115, ``ptw_`` 77)
+     - 966 (``bc_`` 908, ``fb_`` 16, ``cp_`` 31, ``cr_`` 8, ``flt_`` 3)
+     - 112 (clocks, resets, test, scan 18, ring 88)
+   * - top
+     - 1,092
+     - 208 (``seq_``, ``ptw_``, ``flt_`` 16)
+     - 620 (``l2_``)
+     - 178 (clocks, resets, test, scan 86, ring 86)
+
+The slice's west edge takes 1,371 pins on M4 in 140 um, one pin for every
+two tracks of the 0.048 um pitch, with the ``bc_`` and ``dr_`` bits in bit
+order at the same y in every slice.
+
+Budgets
+-------
+
+The port budgets of both partitions are derived from the top's and from the
+edge timing above in doc/port_budgets.rst. The same-cycle head-to-grant loop
+is the one path that crosses both levels within a cycle. Of its 1,250 ps, the
+slice keeps 180 ps for the ``hd_`` register and 160 ps behind ``gnt_``, and
+the top keeps 910 ps for about 230 um of wire each way to slice 0 and the
+arbiter's logic, which synthesis holds to 400 ps because it cannot see the
+wire (constraints/vsu/synth.sdc). The broadcast leaves the splitter's
+register and reaches slice 3's input station in the same cycle, across three
+slices and four channels, with 1,000 ps of the period allowed for it. Measured
+slacks of both, at placement, are in runs/RECORD.rst.
+
+Clock latency
+-------------
+
+Insertion delay from ``clk`` is at most 595 ps to every flop and SRAM, and
+skew at most 100 ps, across both levels. Every partition's tree is built to
+one latency of about 280 ps at SS from its clock pin, and the top's tree
+reaches each partition's clock pin at about 280 ps, leaving 35 ps of the
+insertion limit for the spread between them. The skew budget is shared as
+40 ps inside a partition, 40 ps across the top's tree to the partition pins
+and the top's own registers, and 20 ps between the partitions' trees.
+Because each level's port budgets count from its own mean clock, skew between
+levels is seen only in flat timing, and partition inputs keep a 20 ps hold
+margin for it.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 2.5% per rail over both levels, shared as 1.5% in
+the top and 1.0% in each partition. The top's M9 straps are fed at pad
+footprints of 16 um, 50 um apart on each rail, and M8 pairs run about every
+25 um over the die. Each partition's own IR run is fed only where the M8
+pairs cross its pins (M5 straps of about 0.4 um in the slice, M6 in the
+splitter), so that the drop it reports is the one it will see under the top.
+Each 64x256 macro draws 3 mW and each 64x64 macro 1.5 mW, 36 mW for the 16.
+
 Size and LANES
 --------------
 
