@@ -15,6 +15,7 @@ vsu_splitter_UTILIZATION := 0.58
 vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 
 include flow/vsu/vsu.mk
+include model/murphi/model.mk
 
 .PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) eqcheck-$(level))
 
