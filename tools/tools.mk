@@ -3,7 +3,7 @@
 #
 #   $(call synth_stage,LEVEL)     gatesyn into $(BUILD)/LEVEL/synth.v, reports in $(BUILD)/LEVEL/synth/
 #   $(call place_stage,LEVEL)     outline, then laypnr in the ORFS flow through placement
-#   $(call eqcheck_stage,LEVEL)   eqcheck of the placed netlist against the RTL
+#   $(call equiv_stage,LEVEL)   eqcheck of the placed netlist against the RTL
 #
 # A level sets LEVEL_SDC, LEVEL_CONFIG (ORFS config.mk), LEVEL_HEIGHT and LEVEL_UTILIZATION, and
 # may set LEVEL_KEEP (modules whose hierarchy synthesis keeps), LEVEL_MACRO_LEFS,
@@ -57,7 +57,7 @@ $(REDO) $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/outline.mk
     $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/outline.mk $(BUILD)/$(1) $(THREADS)
 endef
 
-define eqcheck_stage
+define equiv_stage
 $(REDO) $(BUILD)/$(1)/eqcheck.stamp $(BUILD)/$(1)/place.stamp $(call rtl_files,$(1)) $(wildcard $(RTL_DIR)/*.vh) \
   $(TOOLS_FILES) -- tools/eqcheck_level $(1) $(RTL_DIR) $(BUILD)/$(1) $(THREADS) $(call rtl_files,$(1))
 endef
