@@ -14,12 +14,12 @@ vsu_splitter_HEIGHT := 140
 vsu_splitter_UTILIZATION := 0.58
 vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 
-include flow/vsu/vsu.mk
+include tools/vsu.mk
 include model/murphi/model.mk
 
-.PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) eqcheck-$(level))
+.PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) equiv-$(level))
 
-all: $(foreach level,$(LEVELS),check-floorplan-$(level) eqcheck-$(level)) place-vsu
+all: $(foreach level,$(LEVELS),check-floorplan-$(level) equiv-$(level)) place-vsu
 
 $(foreach level,$(LEVELS),synth-$(level)): synth-%:
 	$(call synth_stage,$*)
@@ -30,8 +30,8 @@ $(foreach level,$(LEVELS),place-$(level)): place-%: synth-%
 # the splitter's broadcast pins line up with the slice's
 place-vsu_splitter: place-vsu_slice
 
-$(foreach level,$(LEVELS),eqcheck-$(level)): eqcheck-%: place-%
-	$(call eqcheck_stage,$*)
+$(foreach level,$(LEVELS),equiv-$(level)): equiv-%: place-%
+	$(call equiv_stage,$*)
 
 $(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: place-%
 	python3 scripts/check_floorplan.py $* --def $(BUILD)/$*/placed.def --netlist $(BUILD)/$*/synth.v \
@@ -60,7 +60,7 @@ check-floorplan-bad:
 
 # the slice through placement, its proof and its floorplan check, and the check's bad case
 ci-flow: place-vsu_slice
-	$(MAKE) --no-print-directory eqcheck-vsu_slice
+	$(MAKE) --no-print-directory equiv-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 

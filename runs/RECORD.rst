@@ -38,7 +38,7 @@ Report lines of the slice after repair, on 3268596::
    place: vsu_slice worst from outputs 26.0 ps (u_store.hd_full$_DFF_P_/QN to hd_full)
    dont use: no cell of the list is placed
    check_floorplan: vsu_slice: pass, 0 failed
-   eqcheck: vsu_slice exit 0 in 4 s
+   equivalence: vsu_slice exit 0 in 4 s
 
 .. list-table:: Slice after the repair that follows placement
    :header-rows: 1
@@ -115,7 +115,7 @@ Report lines of the slice after repair, on 3268596::
 At LANES 8 the slice was 85.536 um wide with 28,807 cells placed and the splitter 90.720 um with
 54,692 (``placement.rst``). The splitter's floorplan check now passes with eight ``clk`` chains of
 887 flops or fewer. On the runs that hold the list, equivalence with the RTL is proved for both
-(eqcheck, 4 s and 10 s), the floorplan check passes on both, and it fails on the bad case as it
+(4 s and 10 s), the floorplan check passes on both, and it fails on the bad case as it
 should.
 
 Hold is not repaired before the clock tree, the fast corner is not timed, and the slice keeps
@@ -126,7 +126,7 @@ First placement of the top
 
 ``make place-vsu`` builds the top from a clean tree. ``make views-vsu_slice`` and
 ``views-vsu_splitter`` write each partition's LEF and its slow, typical and fast Liberty, one
-laypnr session a corner, from an SDC without the ``set_driving_cell`` lines. ``make synth-vsu``
+place-and-route session a corner, from an SDC without the ``set_driving_cell`` lines. ``make synth-vsu``
 reads both partitions as black boxes from their slow views, and the ORFS flow places the top
 around them. The top's 3,555 scan flops (the four reset synchronizer flops stay off) form five
 ``clk`` chains of 701 flops or fewer and one ``ring_clk`` chain of 52. The top's pins are placed

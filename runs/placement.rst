@@ -43,8 +43,8 @@ Results
      - 6 of 895 or fewer on ``clk``, 1 of 50 on ``ring_clk``
      - 7 of 1,093 or fewer on ``clk``, 1 of 50 on ``ring_clk``
    * - equivalence with the RTL
-     - proved (eqcheck, 5 s)
-     - proved (eqcheck, 15 s)
+     - proved (5 s)
+     - proved (15 s)
    * - floorplan check
      - pass
      - fails, with seven chains over 1,000 flops
@@ -117,7 +117,7 @@ Cause and fix during bring-up
        ``reports/unconstrained.txt``
    * - with SLVT in the flow, 566 endpoints were unconstrained in the report
      - the report read the LVT libraries alone
-     - the report and eqcheck read LVT and SLVT
+     - the report and the equivalence check read LVT and SLVT
    * - a constraint that matches nothing went unseen for cells, clocks and nets
      - the flow looked for the port and pin warnings alone
      - it looks for every STA warning of an object not found or a constraint that does nothing
