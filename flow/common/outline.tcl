@@ -1,6 +1,3 @@
-# Derives the partition outline from the synthesized netlist: a fixed height, and the width at
-# which the standard cells, with every flop counted at its scan twin, fill the frozen share of
-# the core area that the macros leave.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

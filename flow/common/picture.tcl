@@ -1,5 +1,3 @@
-# openroad -no_init -exit flow/common/picture.tcl, with QT_QPA_PLATFORM=offscreen:
-# draws PICTURE_DEF into PICTURE_FILE, without the supply straps so that the cells show.
 set lefs $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lefs/asap7_tech_1x_201209.lef
 foreach flavor {L SL} {

@@ -1,10 +1,3 @@
-# Places the pins by query. pin_plan lists {side layer patterns} rows, and the first row whose
-# pattern fits a port takes it. On each side the buses follow the mean position of the registers
-# and macros that their bits reach, so that a bus enters where its logic stands. The bits of the
-# buses that match pin_bit_order keep their bit order within the band of their bus, and the bits of
-# other buses follow their own registers. Where pin_follow_file names a pins file of another
-# partition, the pins of pin_follow that it holds take the y or x of their namesakes, so that a
-# bus runs straight across. pins_file gets one pin a line.
 namespace eval pins {
   proc is_register {inst} {
     set master [$inst getMaster]

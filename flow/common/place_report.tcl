@@ -1,7 +1,3 @@
-# Placed timing at the slow corner, with the worst paths, and the checks that stop the flow:
-# an unconstrained endpoint, an illegal macro or cell placement, and an unconnected supply.
-# A constraint that matches nothing shows in this log as an STA warning that an object is not
-# found or that a constraint does nothing, which tools/orfs_place looks for.
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavor {LVT SLVT} {
   foreach group {AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz OA_${flavor}_SS_nldm_211120.lib.gz

@@ -1,5 +1,3 @@
-# Shared by the scan flop swap and the scan stitch: tracing through buffers, clock domains and
-# the reset synchronizers, which stay off the chains.
 namespace eval scan {
   variable through {^(BUF|INV|HB|CKINVDC|CKBUF)}
 

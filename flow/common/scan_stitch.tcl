@@ -1,8 +1,3 @@
-# Stitches the scan flops into chains by location, after the first global placement. Each clock
-# domain gets its own chains (scan_chains: clock port, then the number of chains), which take
-# the scan_in and scan_out bits in that order. A domain is cut into as many columns as it has
-# chains, and each chain runs north up the west half of its column and back south down the
-# east half, so that it starts and ends near the south edge where the scan pins stand.
 source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]

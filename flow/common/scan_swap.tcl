@@ -1,5 +1,3 @@
-# Swaps every DFFHQN for the SDFH of the same drive, but for the reset synchronizers, and ties
-# the scan enables to scan_en. The scan inputs stay open until the chains are stitched.
 source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]

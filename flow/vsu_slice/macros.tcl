@@ -1,6 +1,3 @@
-# The two data macros stand stacked against the east edge of the core, and the two register
-# files against its north and south edges further west, all with their pins facing west.
-# The channel in front of each pin face leaves room for pin access and hold buffers.
 set block [ord::get_db_block]
 set to_dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

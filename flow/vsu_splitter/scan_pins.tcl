@@ -1,4 +1,4 @@
-# seven chains on clk and one on ring_clk
+# eight chains on clk and one on ring_clk
 set scan_chains {clk 8 ring_clk 1}
 source $::env(DESIGN_DIR)/../common/scan_stitch.tcl
 
