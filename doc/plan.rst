@@ -210,6 +210,29 @@ next piece, since ``bc_close`` comes in a cycle without ``bc_hit``.
    * - 19
      - the tag taken again
 
+Rules settled by the protocol models
+------------------------------------
+
+Writing the Murphi models of the commit protocol (doc/protocol_models.rst)
+needed these rules, which the RTL follows.
+
+- The end message on ``cp_`` has the timing of the passed pointer: it leaves
+  the splitter no earlier than two edges after the broadcast register held
+  the last piece or close of its micro-op, and so for a faulted micro-op at
+  least two edges after the slices' fault registers are loaded.
+- A line is eligible when its last element is strictly below the passed
+  pointer, or when its micro-op has ended faulted or killed.
+- Two heads of one micro-op with the same first element (the two pieces of
+  an element that crosses a line) go in slice order. They hold different
+  line addresses, so their order at the L2 is free.
+- A dropped line takes no L2 credit. It passes the same ``slice_id + 1``
+  cycles as a read and frees its slot in the cycle its read would take, so
+  slots are freed in grant order and ``cr_slot`` pulses at most once a cycle.
+- A killed micro-op never has a line, since translation is in order.
+- One fault register in each slice is enough, because a second fault is
+  resolved only after the restart, which follows the report of the first
+  fault and so the read of its trimmed line.
+
 Register ring
 -------------
 
