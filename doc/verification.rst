@@ -177,6 +177,11 @@ Checks
        ``COUNT1`` (reports) differ from the bench's own counts; any counter
        moves while ``CONTROL`` bit 0 is 0, or is not 0 after a clear or a
        reset
+   * - Slice counters
+     - at rest after fault-free traffic since a clear, a slice's lines
+       drained differ from its lines closed, its lines parked exceed them,
+       or the lines closed or drained over the four slices differ from the
+       lines written
    * - Memory
      - at the end, the memory written through ``l2_`` differs from the
        model's image in any byte
@@ -205,13 +210,22 @@ Runs
        of the address space
    * - ``+test=strided``
      - strides of 256 B, 4 KB, 64 B, 16 KB, negative, below the element
-       width (overlap) and 0, at every width; line rates of 256-line streams
-       with a credit back every cycle, the 16 KB stream once in each slice
+       width (overlap) and 0, at every width; line-crossing elements of 2 to
+       8 bytes in every lane, at seven strides from 70 B to 1030 B and three
+       negative ones, and a 16 KB stride from the end of a line in each
+       slice, with no input gap, once with a credit back every cycle and
+       once with the L2 taking 40 to 80 cycles; line rates of 256-line
+       streams with a credit back every cycle, the 16 KB stream once in each
+       slice
    * - ``+test=indexed``
      - random indices with bits 63:48 set, duplicate and partly overlapping
        elements, masked-off elements with unmapped indices (no walk, no
        fault), and stores whose lines all fall in one slice or spread over
-       all, with their line rates
+       all, with their line rates; for each slice and each width from 2 to
+       8 bytes, a store whose elements all touch that slice, 60% of them
+       line-crossing elements whose second piece lands there, so that the
+       second piece meets the slice of an earlier element of its batch, at
+       full rate and under L2 back-pressure
    * - ``+test=faults``
      - refills beyond 16 pages; unit-stride and indexed elements whose first
        piece is in a good page and whose second faults, the indexed one with
@@ -246,10 +260,16 @@ Runs
      - the register map of every node, unknown nodes and registers read and
        written, writes to ``ID`` and the counters, counters exact, cleared,
        stopped, and cleared in mid-traffic (the count must lie between the
-       events after the write came out and after it was taken); ``clk``
-       registers during a 1,000-cycle ``clk`` reset, and ``CONTROL`` after it
+       events after the write came out and after it was taken); the slice
+       counters after fault-free traffic; ``clk`` registers during a
+       1,000-cycle ``clk`` reset, written with random data, and ``CONTROL``
+       after it; at every node, ``CONTROL`` writes of random data met by a
+       64-cycle ``clk`` reset from 0 to 11 ``ring_clk`` cycles after the
+       access starts, so that the reset finds some waiting on the ``clk``
+       side
    * - ``+test=workload``
-     - the rate figures below, 200 one-beat stores back to back, then
+     - the rate figures below, each checked against the specification,
+       200 one-beat stores back to back, then
        sustained mixed traffic and 40 full-length unit-stride stores for
        activity
    * - ``+test=random +seed=1``, ``+seed=2``
@@ -283,12 +303,15 @@ after its line.
    * - ``short_store_bytes_per_cycle``
      - the same as the first, over 200 one-beat stores issued back to back
 
-The strided and indexed runs check line rates against the specification's
-sustained rates, at 0.9 lines a cycle for streams spread over the slices and
-0.45 for streams in one slice. With the slice hash of the specification,
-strides of 256 B and 4 KB spread over all four slices, so the one-slice rate
-is measured with a 16 KB stride, once in each slice, and with indices 16 KB
-apart.
+The workload run fails when a figure is below 0.9 of the specification's
+sustained rate, 57.6 bytes a cycle for the aligned and the unaligned
+unit-stride store, 0.9 lines a cycle for the strided store and 12.15 bytes a
+cycle for the one-beat stores. The strided and indexed runs check line rates
+against the specification's sustained rates, at 0.9 lines a cycle for
+streams spread over the slices and 0.45 for streams in one slice. With the
+slice hash of the specification, strides of 256 B and 4 KB spread over all
+four slices, so the one-slice rate is measured with a 16 KB stride, once in
+each slice, and with indices 16 KB apart.
 
 Latency bounds
 --------------
@@ -300,6 +323,54 @@ the ports of ``vsu``. They are assertions in the RTL. Every run above carries
 them: the unit and workload runs send beats at full rate to every slice and
 the faults and random runs resolve faults in every kind of store. A failed
 assertion fails the run.
+
+Mutants that no port shows
+--------------------------
+
+A mutant of the design, one bit inverted or stuck, is answered with a better
+test. The mutants below change no output under any input that the
+specification allows, so no test can show them. Each entry gives what the
+mutant changes and why no port sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``fault_hi`` of a slice loaded with bit 3 set
+     - The splitter sends the fault range's upper byte as 63 on every trim,
+       so the loaded value is 63 with or without the fault. The range is
+       used only for the trimmed line, whose trim broadcast always comes
+       first.
+   * - bit 1 of the line byte inverted in the second-piece test of the lane
+       placement, for one byte and one lane
+     - It changes the test only where the element's offset is one or two
+       above that byte. Such a byte lies 62 or 63 bytes past the offset,
+       beyond any element of at most 8 bytes, so the byte is outside the
+       element whatever the test gives.
+   * - the fault event left out of the splitter's completion-message valid
+     - A fault event follows a walk answer, and a walk is issued only from
+       a valid window, which cannot move on while the piece that walks is
+       cut from it. The window is therefore still valid in the fault event's
+       cycle, where the end term already sets the message valid.
+   * - the splitter's fault tag loaded in every cycle but that of the
+       faulting answer
+     - The tag it loads is the walk's tag, which changes only when a walk is
+       issued. A walk is issued only while none is outstanding, and the
+       walker answers no earlier than the cycle after the request, so the
+       walk's tag is the same in the cycle before the answer and the fault
+       tag ends the same.
+   * - the reset of a slice's drain valid left out
+     - The valid follows the line read, which is itself reset, so it differs
+       only in the first cycle of the reset. The drain station takes the
+       line then but keeps its own valid at 0, and the next station and the
+       L2 port take a line only behind that valid, so the bits are
+       overwritten before any line leaves.
+   * - the unit-stride flag left out of the lane batch term that feeds the
+       window's progress
+     - A unit-stride window always holds one lane, and lane 0 has its own
+       unit-stride terms, so the lane terms of lanes 1 and up are 0 either
+       way.
 
 Rules the bench applies beyond the specification
 ------------------------------------------------
