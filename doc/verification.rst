@@ -229,7 +229,10 @@ Runs
    * - ``+test=faults``
      - refills beyond 16 pages; unit-stride and indexed elements whose first
        piece is in a good page and whose second faults, the indexed one with
-       an earlier element overlapping that piece; a younger store to an
+       an earlier element overlapping that piece; the protocol models'
+       traces (a masked element 0 before a crossing element 1 that faults,
+       a crossing element 0 that faults, and element 0 sharing a line with
+       the sent first piece of a faulting element 1); a younger store to an
        address the faulting one would write after its fault; a store taken
        after the fault is resolved but before its report; a page made
        writable between a fault and its restart; flushes with a stale
