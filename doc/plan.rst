@@ -105,9 +105,9 @@ piece for that slice belongs to another line, when that piece would overwrite
 a byte already in the line, when a piece of a later element goes to another
 slice, at the end of the micro-op and on a fault. Only the lines that the
 latest batch reached can still be open, and every other line is older than
-them and closed. Every byte of
-a line therefore belongs to exactly one element, and a line's first and last
-element indices bound exactly the elements it holds.
+them and closed. Every byte of a line therefore belongs to exactly one
+element, and a line's first and last element indices bound exactly the
+elements it holds.
 
 A closed line waits in the slice's four-entry park queue until it is written
 to its slot: data in the two 64x256 single-port macros (one word each), byte
