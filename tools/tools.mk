@@ -4,13 +4,17 @@
 #   $(call synth_stage,LEVEL)     gatesyn into $(BUILD)/LEVEL/synth.v, reports in $(BUILD)/LEVEL/synth/
 #   $(call place_stage,LEVEL)     outline, then laypnr in the ORFS flow through placement
 #   $(call equiv_stage,LEVEL)   eqcheck of the placed netlist against the RTL
+#   $(call route_stage,LEVEL)     laypnr in the ORFS flow from placement through the clock tree,
+#                                 global and detailed route and filler cells
+#   $(call gds_stage,LEVEL)       the final database, DEF, netlist and SDC, and the GDS merge
 #
 # A level sets LEVEL_SDC, LEVEL_CONFIG (ORFS config.mk), LEVEL_HEIGHT and LEVEL_UTILIZATION, and
 # may set LEVEL_KEEP (modules whose hierarchy synthesis keeps), LEVEL_MACRO_LEFS,
 # LEVEL_PIN_FOLLOW (the pins.txt of a partition whose pins of the same name this level's meet),
 # LEVEL_BOXES with LEVEL_BOX_LIBS and LEVEL_BOX_LEFS (hardened partitions, which synthesis
 # reads from their slow Liberty and LEF views instead of their RTL), and LEVEL_SYNTH_SDC (the
-# constraints of synthesis alone, LEVEL_SDC by default).
+# constraints of synthesis alone, LEVEL_SDC by default). The route and GDS stages read
+# LEVEL_ROUTE_CONFIG, an ORFS config.mk that includes LEVEL_CONFIG and adds the later stages.
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -60,4 +64,15 @@ endef
 define equiv_stage
 $(REDO) $(BUILD)/$(1)/eqcheck.stamp $(BUILD)/$(1)/place.stamp $(call rtl_files,$(1)) $(wildcard $(RTL_DIR)/*.vh) \
   $(TOOLS_FILES) -- tools/eqcheck_level $(1) $(RTL_DIR) $(BUILD)/$(1) $(THREADS) $(call rtl_files,$(1))
+endef
+
+define route_stage
+$(REDO) $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/place.stamp $($(1)_SDC) $(wildcard $(dir $($(1)_CONFIG))*) \
+  $(COMMON_FLOW) $(TOOLS_FILES) tools/orfs_route tools/route_options.mk -- \
+  tools/orfs_route route $(1) $($(1)_ROUTE_CONFIG) $($(1)_SDC) $(BUILD)/$(1) $(THREADS)
+endef
+
+define gds_stage
+$(REDO) $(BUILD)/$(1)/gds.stamp $(BUILD)/$(1)/route.stamp $(TOOLS_FILES) tools/orfs_route -- \
+  tools/orfs_route gds $(1) $($(1)_ROUTE_CONFIG) $($(1)_SDC) $(BUILD)/$(1) $(THREADS)
 endef
