@@ -7,6 +7,7 @@ vsu_slice_CONFIG := flow/vsu_slice/config.mk
 vsu_slice_HEIGHT := 140
 vsu_slice_UTILIZATION := 0.48
 vsu_slice_MACRO_LEFS := $(RAM_LEFS)
+vsu_slice_ROUTE_CONFIG := flow/vsu_slice/route.mk
 
 vsu_splitter_SDC ?= constraints/vsu_splitter/func.sdc
 vsu_splitter_CONFIG := flow/vsu_splitter/config.mk
@@ -16,6 +17,7 @@ vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 
 include tools/vsu.mk
 include model/murphi/model.mk
+include tools/sim.mk
 
 .PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) equiv-$(level))
 
@@ -29,6 +31,17 @@ $(foreach level,$(LEVELS),place-$(level)): place-%: synth-%
 
 # the splitter's broadcast pins line up with the slice's
 place-vsu_splitter: place-vsu_slice
+
+# the levels with a route configuration go on through routing to GDS
+ROUTED_LEVELS := $(foreach level,$(LEVELS),$(if $($(level)_ROUTE_CONFIG),$(level)))
+
+.PHONY: $(foreach level,$(ROUTED_LEVELS),route-$(level) gds-$(level))
+
+$(foreach level,$(ROUTED_LEVELS),route-$(level)): route-%: place-%
+	$(call route_stage,$*)
+
+$(foreach level,$(ROUTED_LEVELS),gds-$(level)): gds-%: route-%
+	$(call gds_stage,$*)
 
 $(foreach level,$(LEVELS),equiv-$(level)): equiv-%: place-%
 	$(call equiv_stage,$*)
@@ -78,6 +91,7 @@ ci:
 	for step in \
 	  "$(CI_SIGNOFF) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu" \
 	  "$(MAKE) --no-print-directory ci-flow" \
+	  "$(MAKE) --no-print-directory reset-x reset-x-fault" \
 	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
 	  "$(MAKE) --no-print-directory place-vsu_splitter && \
 	   $(CI_SIGNOFF) signoff/vsu_splitter.toml --early $(BUILD)/vsu_splitter/placed.def --out $(CI_OUT)/vsu_splitter.early" \

@@ -17,6 +17,8 @@ import sys
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 SITE = 0.054
 ROW = 0.270
+# macros stand on the grid where rows and M4 tracks meet
+MACRO_GRID = 2.16
 OUTLINE_GRID = 0.432
 KEEP_OUT = 1.08
 HALO = 2.16
@@ -418,8 +420,8 @@ def main():
     files = sorted((boxes[n] for n, c in placed_macros.items() if c[0] == "fakeregfile_64x64"), key=lambda b: b[1])
     if len(rams) == 2 and len(files) == 2:
         check(all(core[2] - r[2] < SITE for r in rams), "the data macros do not stand against the east edge")
-        check(rams[0][0] == rams[1][0] and 0 <= rams[1][1] - rams[0][3] <= ROW, "the data macros are not stacked")
-        check(files[0][1] - core[1] < ROW and core[3] - files[1][3] < ROW,
+        check(rams[0][0] == rams[1][0] and 0 <= rams[1][1] - rams[0][3] < MACRO_GRID, "the data macros are not stacked")
+        check(files[0][1] - core[1] < MACRO_GRID and core[3] - files[1][3] < MACRO_GRID,
               "the register files do not stand against the south and north edges")
         check(all(f[2] + PIN_ROOM <= rams[0][0] for f in files),
               "less than %.0f um in front of the data macros' pins" % PIN_ROOM)

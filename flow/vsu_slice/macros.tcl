@@ -8,6 +8,8 @@ set core_uy [expr {double([$core yMax]) / $to_dbu}]
 set site 0.054
 set row 0.270
 set channel 10.8
+# rows and M4 tracks meet every 2.16 um
+set grid 2.16
 
 proc macros_of {block master} {
   set found {}
@@ -37,9 +39,9 @@ set ram_master [[lindex $rams 0] getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $to_dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $to_dbu}]
 set ram_x [expr {$core_lx + floor(($core_ux - $ram_width - $core_lx) / $site) * $site}]
-set stack_y [expr {$core_ly + round((($core_uy - $core_ly) - 2 * $ram_height) / 2 / $row) * $row}]
+set stack_y [expr {round(($core_ly + (($core_uy - $core_ly) - 2 * $ram_height) / 2) / $grid) * $grid}]
 put_macro [lindex $rams 0] $ram_x $stack_y $to_dbu
-put_macro [lindex $rams 1] $ram_x [expr {$stack_y + ceil($ram_height / $row) * $row}] $to_dbu
+put_macro [lindex $rams 1] $ram_x [expr {$stack_y + ceil($ram_height / $grid) * $grid}] $to_dbu
 
 # register files, against the south and north edges
 set file_master [[lindex $files 0] getMaster]
@@ -49,6 +51,7 @@ set file_x [expr {$core_lx + floor(($ram_x - $channel - $file_width - $core_lx) 
 if {$file_x - $core_lx < $channel} {
   error [format "macros: the core is too narrow, the register files leave %.2f um in front of their pins" [expr {$file_x - $core_lx}]]
 }
-set north_y [expr {$core_ly + floor(($core_uy - $file_height - $core_ly) / $row) * $row}]
-put_macro [lindex $files 0] $file_x $core_ly $to_dbu
+set north_y [expr {floor(($core_uy - $file_height) / $grid) * $grid}]
+set south_y [expr {ceil($core_ly / $grid) * $grid}]
+put_macro [lindex $files 0] $file_x $south_y $to_dbu
 put_macro [lindex $files 1] $file_x $north_y $to_dbu
