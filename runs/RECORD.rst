@@ -220,3 +220,105 @@ Unchecked at the top: there is no floorplan or scan check of its own (the stitch
 chains), no equivalence run, no clock tree, and no fast corner. The timing of the partitions'
 views against flat timing is not compared, and the station registers outside their areas are not
 looked into.
+
+First route of the slice
+------------------------
+
+``make route-vsu_slice`` takes the placed slice through the clock tree, global route, detailed
+route and filler cells, and ``make gds-vsu_slice`` writes ``final.odb``, ``final.def``,
+``final.v``, ``final.sdc`` and ``final.gds`` in ``build/vsu_slice``. Both ran on e36b524 with the
+route stages uncommitted. In the committed floorplan every macro's M4 pins lie 12 to 36 nm off the
+M4 tracks (0.048 um pitch from 0.012 um), since the macros stand on the row grid alone, and global
+route stops at pin access. The route stage therefore stops before the tree, with ``macro tracks:
+pins off their tracks``. The run below used a copy of the flow in which
+``flow/vsu_slice/macros.tcl`` puts each macro's origin on a multiple of 2.16 um, where rows and M4
+tracks meet. That change is now committed, and the floorplan check holds the
+macros to that grid.
+
+The tree is built on BUFx12, its skew bounded to 30 ps, with clock wires estimated on M5. The
+macros' clock pins leave the clock net before the tree, and each macro then gets a leaf buffer of
+its own on the net that feeds the leaf of its nearest register. Hanging them on a register leaf
+instead put two macros and 35 um of wire on one leaf, spread the latency at the slow corner over 70
+ps instead of 35, and broke the ring node's counter by 140 ps at global route. Each clock gate with
+more than 40 registers is split into copies on the same enable before the tree (14 gates, 125
+copies), since a gate of 645 registers sat 170 ps ahead of them and its enable, from ``bc_valid``,
+failed by 78 ps. The tree met its latency without the delay buffers at the root that
+``cts_post.tcl`` can add. On the same tree with a target of 330 ps, two BUFx4 there took the mean
+to 334.7 ps. After the tree the SDC is read again with ``::clock_tree_built`` set, and setup and
+hold are repaired at both corners with 5 ps of margin on each.
+
+Report lines::
+
+   cts: clk mean latency 285.6 ps at the slow corner against 280, 0 delay buffers at the root
+   5_1_grt: slow setup -56.8 ps (total -2152.2 ps, 74 ends), hold -3.7 ps (total -3.7 ps, 1 ends), global_routing parasitics
+   5_1_grt: fast setup 7.5 ps (total 0.0 ps, 0 ends), hold -9.6 ps (total -38.8 ps, 15 ends), global_routing parasitics
+   PASS  clocks       16 of 16 items passed, 345 s
+   SIGNOFF FAIL vsu_slice (not signed off): 4 passed; failed: routing, slack, electrical
+
+.. list-table:: Slice by stage, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - placed
+     - tree
+     - global route
+     - detailed route
+     - sign-off
+   * - worst setup (ps)
+     - -5.5 (ideal clocks)
+     - -42.3
+     - -56.8
+     - -58.7
+     - -57.6
+   * - total negative setup (ps)
+     - -66.0
+     - -1,855.0
+     - -2,152.2
+     - -1,852.1
+     - -1,839
+   * - worst hold, slow and fast (ps)
+     - 25.8, not timed
+     - -12.4, -17.3
+     - -3.7, -9.6
+     - -3.4, -10.6
+     - -2.2, -9.3
+   * - cells (no taps or fill)
+     - 26,528
+     - 31,859
+     - 32,596
+     - 32,596
+     - 32,596
+   * - clk latency, spread (ps)
+     -
+     - 293.6 to 328.4
+     - 308.6 to 359.0
+     - 284.8 to 326.5
+     - mean 278.4, skew 39.5
+
+The detailed-route figures come from an extraction that only warned of the faults. The tree and
+sign-off rows are from different measures: the flow gives each register's late arrival, sign-off
+the mean of early and late and the skew between registers on a path. Sign-off gave a port skew of
+16.1 ps and a clock slew of 24.2 ps. Hold repair added 7,747 buffers after the tree and 1,495 at
+global route, for the ``-20`` ps input hold of every ``bc_`` and ``fb_`` bit and about 50 ps of
+hold at each macro input, with the HB delay cells barred.
+
+Global route at the stock 0.25 on M2 to M5 left 761 gcell edges over their adjusted capacity by
+1,249 tracks, most on the vertical layers (M3 500, M5 446), with M5 the least used layer (37%). At
+0.25, 0.15, 0.10 and 0.10 on M2 to M5 it left 356 edges by 530 tracks, all with free tracks, and
+the crowding stayed in the channel between the south register file and the lower data macro, up to
+133% of what detailed routing can fill near (38.8, 28.5) um. Detailed route ran 18 minutes on six
+threads and left 13 violations at the corners of the south register file and at the lower data
+macro's pin face, among them four shorts. A second call on those wires left 9 after ten more
+minutes. The stage then stops, and the final report's extraction refuses the layout for its eight
+faults. The GDS of the sign-off run was streamed from that database by hand, with the macros as
+empty cells (``GDS_ALLOW_EMPTY``).
+
+Sign-off (``--only slack,electrical,clocks,routing,placement,macros,grid``): placement, grid,
+macros and clocks pass. Setup fails at SS on 57 ends: the ``gnt_`` loop, ``fb_valid`` and
+``bc_valid`` to the gate enables and ``hd_`` outputs. Hold fails by 9.3 ps at FF on 11 ends,
+``gnt_valid`` to ``grant_valid[0]``. Slew is over 320 ps on 14 pins at SS. Routing fails on the
+violations that detailed route left.
+
+Unchecked: the route was not closed, so drc, lvs, antenna, power, ir and equivalence of the final
+netlist did not run; the split clock gates have not been through the equivalence check, and the
+splitter was not routed.

@@ -10,3 +10,7 @@ grant-select,vsu_slice,3_6_place_repair_timing,0.7,0.0,18.2,,,3878.9,26543,32685
 grant-select,vsu_splitter,3_6_place_repair_timing,59.4,0.0,27.8,,,5861.6,40673,3268596
 grant-select,vsu,3_6_place_repair_timing,-95.4,-521.6,9.6,50,,3141.0,23960,3268596
 top-synthesis-sdc,vsu,3_6_place_repair_timing,175.6,0.0,9.3,8,,2990.9,20548,3268596
+route-first,vsu_slice,3_6_place_repair_timing,-5.5,-66.0,25.8,,,,26528,e36b524
+route-first,vsu_slice,4_cts,-42.3,-1855.0,-17.3,,,4400.9,31859,e36b524
+route-first,vsu_slice,5_1_grt,-56.8,-2152.2,-9.6,530,,4472.0,32596,e36b524
+route-first,vsu_slice,5_route,-58.7,-1852.1,-10.6,,13,4472.0,32596,e36b524
