@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 LEVELS := vsu_slice vsu_splitter
@@ -14,10 +16,12 @@ vsu_splitter_CONFIG := flow/vsu_splitter/config.mk
 vsu_splitter_HEIGHT := 140
 vsu_splitter_UTILIZATION := 0.58
 vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
+vsu_splitter_ROUTE_CONFIG := flow/vsu_splitter/route.mk
 
 include tools/vsu.mk
 include model/murphi/model.mk
 include tools/sim.mk
+include tools/scan.mk
 
 .PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) equiv-$(level))
 
