@@ -322,3 +322,81 @@ violations that detailed route left.
 Unchecked: the route was not closed, so drc, lvs, antenna, power, ir and equivalence of the final
 netlist did not run; the split clock gates have not been through the equivalence check, and the
 splitter was not routed.
+
+First route of the splitter
+---------------------------
+
+``make route-vsu_splitter gds-vsu_splitter`` takes the placed splitter through the same stages as
+the slice, with ``flow/vsu_splitter/route.mk``. It ran on 1732648 with the route configuration
+uncommitted, synthesized afresh from the committed RTL, on six threads. A second run gave a
+byte-identical ``final.def``.
+
+The splitter has no macros and no clock gates, so the macro clock leaves and the gate split have
+nothing to do. The tree is built as in the slice, and three BUFx4 at the root bring the mean
+latency to its 280 ps target. Hold repair added 3,645 buffers after the tree and 395 at global
+route, and the worst ends it worked on were the store data registers behind ``rf_st_data`` and
+their scan inputs. Global route keeps the kit's 0.25 of capacity held back on M2 to M6. Its first
+routes overflowed by 5,728 tracks on 2,959 gcell edges, and four extra iterations cleared them all,
+with layer use of 27% on M2 and 43 to 46% on M3 to M6. The tightest gcell, near (45, 47) um, is at
+100% of what detailed routing can fill, so no layer needed an adjustment. Detailed route went from
+4,274 violations after its first pass to none after its sixth.
+
+Report lines::
+
+   cts: clk mean latency 280.0 ps at the slow corner against 280, 3 delay buffers at the root
+   5_1_grt: slow setup 37.7 ps (total 0.0 ps, 0 ends), hold 18.3 ps (total 0.0 ps, 0 ends), global_routing parasitics
+   5_1_grt: fast setup 120.4 ps (total 0.0 ps, 0 ends), hold 4.5 ps (total 0.0 ps, 0 ends), global_routing parasitics
+   route: detailed route is clean
+   PASS  clocks       16 of 16 items passed, 885 s
+   SIGNOFF PARTIAL vsu_splitter (not signed off): 6 passed; not run: lock, design, bench, ...
+
+.. list-table:: Splitter by stage, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - placed
+     - tree
+     - global route
+     - detailed route
+     - sign-off
+   * - worst setup (ps)
+     - 57.9 (ideal clocks)
+     - 55.6
+     - 37.7
+     - 57.6
+     - 74.3
+   * - total negative setup (ps)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - worst hold, slow and fast (ps)
+     - 26.5, not timed
+     - 19.0, 5.1
+     - 18.3, 4.5
+     - 17.9, 3.1
+     - 18.1, 3.1
+   * - cells (no taps or fill)
+     - 40,508
+     - 43,802
+     - 44,206
+     - 44,206
+     - 44,206
+   * - clk latency, spread (ps)
+     -
+     - 297.5 to 301.4
+     - 302.2 to 314.1
+     - 281.9 to 291.1
+     - mean 268.1, skew 6.6
+
+As for the slice, the tree rows give each register's late arrival and the sign-off row the mean of
+early and late. The sign-off mean is 10.3 ps below the slice's 278.4 ps above, inside the 20 ps
+allowed between the partitions' trees. Sign-off
+(``--only slack,electrical,clocks,routing,placement,grid``) passed all six checks. The worst setup
+end is ``seq_valid`` to ``seq_ready_q`` at SS, and the worst hold 3.1 ps at FF from
+``rf_st_data[315]`` into the store data register, below the 5 ps that the repair aimed for, since
+that repair saw only global-route wires. Port skew is 3.4 ps and the clock slew 24.1 ps.
+
+Unchecked: drc, lvs, antenna, power, ir, equivalence of the final netlist and the other checks
+outside the six were not run on the routed splitter.

@@ -14,3 +14,7 @@ route-first,vsu_slice,3_6_place_repair_timing,-5.5,-66.0,25.8,,,,26528,e36b524
 route-first,vsu_slice,4_cts,-42.3,-1855.0,-17.3,,,4400.9,31859,e36b524
 route-first,vsu_slice,5_1_grt,-56.8,-2152.2,-9.6,530,,4472.0,32596,e36b524
 route-first,vsu_slice,5_route,-58.7,-1852.1,-10.6,,13,4472.0,32596,e36b524
+route-splitter,vsu_splitter,3_6_place_repair_timing,57.9,0.0,26.5,,,,40508,1732648
+route-splitter,vsu_splitter,4_cts,55.6,0.0,5.1,,,6178.5,43802,1732648
+route-splitter,vsu_splitter,5_1_grt,37.7,0.0,4.5,0,,6221.4,44206,1732648
+route-splitter,vsu_splitter,5_route,57.6,0.0,3.1,,0,6221.4,44206,1732648
