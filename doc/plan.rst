@@ -324,12 +324,14 @@ Budgets
 The port budgets of both partitions are derived from the top's and from the
 edge timing above in doc/port_budgets.rst. The same-cycle head-to-grant loop
 is the one path that crosses both levels within a cycle. Of its 1,250 ps, the
-slice keeps 180 ps for the ``hd_`` register and 160 ps behind ``gnt_``, and
-the top keeps 910 ps for about 230 um of wire each way to slice 0 and the
+slice keeps 200 ps for the ``hd_`` register and 210 ps behind ``gnt_``, and
+the top keeps 840 ps for about 230 um of wire each way to slice 0 and the
 arbiter's logic, which synthesis holds to 400 ps because it cannot see the
 wire (constraints/vsu/synth.sdc). The broadcast leaves the splitter's
 register and reaches slice 3's input station in the same cycle, across three
-slices and four channels, with 1,000 ps of the period allowed for it. Measured
+slices and four channels, with 900 ps of the period allowed for it. Both
+figures were moved from the top to the slice after the top's first placement
+showed the slack. Measured
 slacks of both, at placement, are in runs/RECORD.rst.
 
 Clock latency

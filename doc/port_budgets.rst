@@ -56,13 +56,15 @@ Hold
 ~~~~
 
 The specification sets the earliest arrival at the top's ports to 0. A
-partition input has a minimum budget of -20 ps and a partition output one of
-0. The receiving partition therefore holds 20 ps more than the sender's own
-clock-to-output and the top's wire give, as a margin for skew between the
-levels' mean clocks, which each level's own timing cannot see. The short hops
-need it most: ``bc_`` and ``fb_`` into slice 0, ``gnt_`` into slice 2,
-``dr_`` into each channel station, and the ring. Flat timing at FF measures
-the real margin.
+partition output has a minimum budget of 0, and a partition input one of
+-20 ps, which holds 20 ps more than the sender's own clock-to-output and the
+top's wire give, as a margin for skew between the levels' mean clocks that
+each level's own timing cannot see. The slice's ``bc_``, ``fb_`` and
+``gnt_`` inputs have a minimum budget of 30 ps instead. Each of them leaves a
+register no earlier than its clock-to-output at FF, at least 49 ps in the
+splitter's fast view, and the 20 ps margin is taken off that. At -20 ps the
+slice's first route needed about 7,700 hold buffers on these 600 inputs
+(runs/RECORD.rst). Flat timing at FF measures the real margin.
 
 Top level
 ~~~~~~~~~
@@ -174,9 +176,9 @@ top's budget.
    * - ``bc_``, ``fb_``
      - out
      - 1,000
-     - the broadcast register at the east edge keeps 250, the top 750 for
+     - the broadcast register at the east edge keeps 250, the top 650 for
        at most 303 um to slice 3 (about 280 ps with the turns), and slice 3
-       250 for its input station
+       350 for its input station
    * - ``cp_``
      - out
      - 1,000
@@ -225,20 +227,23 @@ that is farthest from its neighbour for setup and the nearest for hold.
      - Reason
    * - ``bc_``, ``fb_``
      - in
-     - 1,000
-     - the splitter's 250 and the top's 750 to slice 3, which leaves 250
-       for the input station and the fault register at the west edge
+     - 900
+     - the splitter's 250 and the top's 650 to slice 3, which leaves 350
+       for the input station's clock gates and the fault register. The
+       top's placement had 521 ps to spare on this path at 1,000
    * - ``hd_``
      - out
-     - 1,070
-     - the head register at the west edge keeps 180
+     - 1,050
+     - the head register at the west edge keeps 200
    * - ``gnt_``
      - in
-     - 1,090
-     - 160 are left for the 2:1 select into the ``hd_`` registers and the
-       grant register, the only loads of ``gnt_``. The top keeps 910 for
+     - 1,040
+     - 210 are left for the 2:1 select into the ``hd_`` registers and the
+       grant register, the only loads of ``gnt_``. The top keeps 840 for
        about 230 um of wire each way between slice 0 and c2 (370 ps
-       together) and 540 for the arbiter, its uncertainty included
+       together) and 470 for the arbiter, its uncertainty included. The
+       top's placement had 169 ps to spare on this loop with 70 ps less
+       for the slice
    * - ``dr_``
      - out
      - 900

@@ -22,19 +22,19 @@ load_ff = 3
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [-0.020, 1.000]
+input_ns = [0.030, 0.900]
 
 [[timing.port]]
 name = "fb_*"
-input_ns = [-0.020, 1.000]
+input_ns = [0.030, 0.900]
 
 [[timing.port]]
 name = "hd_*"
-output_ns = [0.0, 1.070]
+output_ns = [0.0, 1.050]
 
 [[timing.port]]
 name = "gnt_*"
-input_ns = [-0.020, 1.030]
+input_ns = [0.030, 1.040]
 
 [[timing.port]]
 name = "dr_*"

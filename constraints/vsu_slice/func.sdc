@@ -27,16 +27,19 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 
-# broadcast and fault broadcast, splitter register to the input station
+# broadcast and fault broadcast, splitter register to the input station.
+# The earliest arrival is the splitter register's clock-to-output at FF,
+# less 20 ps for skew between the levels' mean clocks.
 set broadcast [get_ports {bc_* fb_*}]
-set_input_delay {*}$main -max 1000 $broadcast
-set_input_delay {*}$main -min -20 $broadcast
+set_input_delay {*}$main -max 900 $broadcast
+set_input_delay {*}$main -min 30 $broadcast
 
-# head status out, grant back in the same cycle through the arbiter in c2
-set_output_delay {*}$main -max 1070 [get_ports hd_*]
+# head status out, grant back in the same cycle through the arbiter in
+# c2; the grant leaves no earlier than a head register's clock-to-output
+set_output_delay {*}$main -max 1050 [get_ports hd_*]
 set_output_delay {*}$main -min 0 [get_ports hd_*]
-set_input_delay {*}$main -max 1090 [get_ports gnt_*]
-set_input_delay {*}$main -min -20 [get_ports gnt_*]
+set_input_delay {*}$main -max 1040 [get_ports gnt_*]
+set_input_delay {*}$main -min 30 [get_ports gnt_*]
 
 # drain line to the station in the channel west of the slice
 set_output_delay {*}$main -max 900 [get_ports dr_*]
