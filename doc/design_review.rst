@@ -133,7 +133,9 @@ First review
      - The splitter needed about 40 um at 58%, and four macros in one slice
        column did not fit the height.
      - lesser
-     - The register files stand against the north and south edges.
+     - The data macros stand against the north-east corner, the byte-enable
+       file under them in the south-east corner, and the metadata file
+       against the north edge west of them (runs/RECORD.rst).
      - floorplan check in CI
    * - L7
      - Budgets that count from each level's own mean clock hide skew between

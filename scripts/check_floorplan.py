@@ -421,10 +421,11 @@ def main():
     if len(rams) == 2 and len(files) == 2:
         check(all(core[2] - r[2] < SITE for r in rams), "the data macros do not stand against the east edge")
         check(rams[0][0] == rams[1][0] and 0 <= rams[1][1] - rams[0][3] < MACRO_GRID, "the data macros are not stacked")
-        check(files[0][1] - core[1] < MACRO_GRID and core[3] - files[1][3] < MACRO_GRID,
-              "the register files do not stand against the south and north edges")
-        check(all(f[2] + PIN_ROOM <= rams[0][0] for f in files),
-              "less than %.0f um in front of the data macros' pins" % PIN_ROOM)
+        check(core[3] - rams[1][3] < MACRO_GRID, "the data macros do not stand against the north edge")
+        check(files[0][1] - core[1] < MACRO_GRID and core[2] - files[0][2] < SITE and files[0][3] + HALO <= rams[0][1],
+              "the byte-enable file does not stand in the south-east corner under the data macros")
+        check(core[3] - files[1][3] < MACRO_GRID, "the metadata file does not stand against the north edge")
+        check(files[1][2] + PIN_ROOM <= rams[0][0], "less than %.0f um in front of the data macros' pins" % PIN_ROOM)
         check(all(f[0] - core[0] >= PIN_ROOM for f in files),
               "less than %.0f um in front of the register files' pins" % PIN_ROOM)
 
