@@ -15,8 +15,12 @@ module vsu_reset_sync (
     .q   (synced_n)
   );
 
-  // written as a gate rather than a mux, so that synthesis cannot add a
-  // consensus term that lets the raw reset through in functional mode
-  assign rst_sync_n = (synced_n | test_mode) & (rst_n | ~test_mode);
+  // The bypass is two kept terms and a gate. Written as one expression,
+  // synthesis mapped it to a multiplexer with a consensus term, through
+  // which the raw reset reaches the domain in functional mode.
+  (* keep *) wire release_n = synced_n | test_mode;
+  (* keep *) wire bypass_n = rst_n | ~test_mode;
+
+  assign rst_sync_n = release_n & bypass_n;
 
 endmodule
