@@ -83,6 +83,29 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.000]
 
+# the top's bench, which every level runs, holds the slices and their macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = [
+  "rf_ix_data[48]", "rf_ix_data[49]", "rf_ix_data[50]", "rf_ix_data[51]", "rf_ix_data[52]", "rf_ix_data[53]", "rf_ix_data[54]", "rf_ix_data[55]", "rf_ix_data[56]", "rf_ix_data[57]", "rf_ix_data[58]", "rf_ix_data[59]", "rf_ix_data[60]", "rf_ix_data[61]", "rf_ix_data[62]", "rf_ix_data[63]",
+  "rf_ix_data[112]", "rf_ix_data[113]", "rf_ix_data[114]", "rf_ix_data[115]", "rf_ix_data[116]", "rf_ix_data[117]", "rf_ix_data[118]", "rf_ix_data[119]", "rf_ix_data[120]", "rf_ix_data[121]", "rf_ix_data[122]", "rf_ix_data[123]", "rf_ix_data[124]", "rf_ix_data[125]", "rf_ix_data[126]", "rf_ix_data[127]",
+  "rf_ix_data[176]", "rf_ix_data[177]", "rf_ix_data[178]", "rf_ix_data[179]", "rf_ix_data[180]", "rf_ix_data[181]", "rf_ix_data[182]", "rf_ix_data[183]", "rf_ix_data[184]", "rf_ix_data[185]", "rf_ix_data[186]", "rf_ix_data[187]", "rf_ix_data[188]", "rf_ix_data[189]", "rf_ix_data[190]", "rf_ix_data[191]",
+  "rf_ix_data[240]", "rf_ix_data[241]", "rf_ix_data[242]", "rf_ix_data[243]", "rf_ix_data[244]", "rf_ix_data[245]", "rf_ix_data[246]", "rf_ix_data[247]", "rf_ix_data[248]", "rf_ix_data[249]", "rf_ix_data[250]", "rf_ix_data[251]", "rf_ix_data[252]", "rf_ix_data[253]", "rf_ix_data[254]", "rf_ix_data[255]",
+  "rf_ix_data[304]", "rf_ix_data[305]", "rf_ix_data[306]", "rf_ix_data[307]", "rf_ix_data[308]", "rf_ix_data[309]", "rf_ix_data[310]", "rf_ix_data[311]", "rf_ix_data[312]", "rf_ix_data[313]", "rf_ix_data[314]", "rf_ix_data[315]", "rf_ix_data[316]", "rf_ix_data[317]", "rf_ix_data[318]", "rf_ix_data[319]",
+  "rf_ix_data[368]", "rf_ix_data[369]", "rf_ix_data[370]", "rf_ix_data[371]", "rf_ix_data[372]", "rf_ix_data[373]", "rf_ix_data[374]", "rf_ix_data[375]", "rf_ix_data[376]", "rf_ix_data[377]", "rf_ix_data[378]", "rf_ix_data[379]", "rf_ix_data[380]", "rf_ix_data[381]", "rf_ix_data[382]", "rf_ix_data[383]",
+  "rf_ix_data[432]", "rf_ix_data[433]", "rf_ix_data[434]", "rf_ix_data[435]", "rf_ix_data[436]", "rf_ix_data[437]", "rf_ix_data[438]", "rf_ix_data[439]", "rf_ix_data[440]", "rf_ix_data[441]", "rf_ix_data[442]", "rf_ix_data[443]", "rf_ix_data[444]", "rf_ix_data[445]", "rf_ix_data[446]", "rf_ix_data[447]",
+  "rf_ix_data[496]", "rf_ix_data[497]", "rf_ix_data[498]", "rf_ix_data[499]", "rf_ix_data[500]", "rf_ix_data[501]", "rf_ix_data[502]", "rf_ix_data[503]", "rf_ix_data[504]", "rf_ix_data[505]", "rf_ix_data[506]", "rf_ix_data[507]", "rf_ix_data[508]", "rf_ix_data[509]", "rf_ix_data[510]", "rf_ix_data[511]",
+]
+reason = "only the low 48 bits of each 64-bit index offset are used, as the interface specification's section on the register-file ports states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

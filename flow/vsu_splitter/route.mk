@@ -8,7 +8,8 @@ export TREE_LATENCY = clk 280
 export TREE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_post.tcl
-export HOLD_SLACK_MARGIN = 5
+# the register-file inputs' hold grew by up to 11 ps from global-route wires to extraction
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 
 # Global route keeps the kit's 0.25 of capacity held back on M2 to M6, which leaves no overflow
