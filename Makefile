@@ -19,9 +19,11 @@ vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 vsu_splitter_ROUTE_CONFIG := flow/vsu_splitter/route.mk
 
 include tools/vsu.mk
+include tools/flat.mk
 include model/murphi/model.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/checks.mk
 
 .PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) equiv-$(level))
 
@@ -81,7 +83,7 @@ ci-flow: place-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # sign-off runs alone in CI, so it takes most of the machine
 CI_SIGNOFF_THREADS ?= 12
 CI_SIGNOFF := signoff run -j $(CI_SIGNOFF_THREADS)

@@ -262,7 +262,10 @@ reviewed like the plan.
        consensus term, so the raw reset reached 2,000 registers in
        functional mode.
      - serious
-     - The bypass is written as a gate, which leaves no such term.
+     - The bypass is written as a gate, which leaves no such term. The
+       routed splitter showed that synthesis still found one (an OA222
+       with the term ``~rst_n | x``), so each of the gate's two terms now
+       has a kept net of its own.
      - sign-off ``crossings``
    * - F4
      - The head-to-grant loop of slice 0 missed by 190 ps at the first top
@@ -273,3 +276,20 @@ reviewed like the plan.
        registers, and synthesis holds the arbiter to 400 ps
        (constraints/vsu/synth.sdc). Slice 0's loop then met with margin.
      - placed top timing, runs/RECORD.rst
+   * - F5
+     - The slice's first route missed setup by 58.7 ps on its clock-gate
+       enables from ``bc_valid`` and ``fb_valid`` and on its grant select,
+       and needed about 7,700 hold buffers for the -20 ps hold budget of
+       its register inputs.
+     - serious
+     - The top's measured slack moves 100 ps to the broadcast inputs and
+       50 ps to the grant inputs, and the hold floor of those inputs is
+       the sender's clock-to-output less 20 ps (doc/port_budgets.rst).
+     - slice route and sign-off ``slack``; flat timing at FF
+   * - F6
+     - Global route of the slice left 1,300 tracks of overflow at the
+       mouths of the pockets above and below its data macros.
+     - serious
+     - The data macros stand against the north edge and the byte-enable
+       file in the south-east corner, facing west.
+     - slice route; floorplan check in CI

@@ -298,7 +298,7 @@ splitter 70.8 um.
      - East
      - South
    * - slice
-     - 1,371 (``bc_`` 704, ``fb_`` 16, ``gnt_`` 3, ``hd_`` 27, ``dr_`` 619,
+     - 1,369 (``bc_`` 704, ``fb_`` 14, ``gnt_`` 3, ``hd_`` 27, ``dr_`` 619,
        ``cr_`` 2)
      -
      -
@@ -306,7 +306,7 @@ splitter 70.8 um.
    * - splitter
      - 1,092 (``rf_st_`` 578, ``rf_ix_`` 514)
      - 192 (``seq_`` 115, ``ptw_`` 77)
-     - 966 (``bc_`` 908, ``fb_`` 16, ``cp_`` 31, ``cr_`` 8, ``flt_`` 3)
+     - 964 (``bc_`` 908, ``fb_`` 14, ``cp_`` 31, ``cr_`` 8, ``flt_`` 3)
      - 112 (clocks, resets, test, scan 18, ring 88)
    * - top
      - 1,092
@@ -314,7 +314,7 @@ splitter 70.8 um.
      - 620 (``l2_``)
      - 178 (clocks, resets, test, scan 86, ring 86)
 
-The slice's west edge takes 1,371 pins on M4 in 140 um, one pin for every
+The slice's west edge takes 1,369 pins on M4 in 140 um, one pin for every
 two tracks of the 0.048 um pitch, with the ``bc_`` and ``dr_`` bits in bit
 order at the same y in every slice.
 
@@ -516,9 +516,6 @@ Fault broadcast (``fb_``), splitter to every slice
    * - ``fb_valid``
      - 1
      - one cycle: a fault was resolved
-   * - ``fb_tag``
-     - 2
-     - its micro-op
    * - ``fb_trim``
      - 1
      - the faulting element's first piece was sent

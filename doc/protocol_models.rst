@@ -222,8 +222,9 @@ state.
    elements inside its run do not count.
 #. The slice's one fault register is enough, because a second fault can only
    be resolved after the restart, which follows the report of the first
-   fault, which follows the read of its trimmed line. The slice should assert
-   that a trimmed line's tag equals ``fb_tag``.
+   fault, which follows the read of its trimmed line. The broadcast carries
+   no tag for that reason, and the bench's reference model checks the bytes
+   of every trimmed line.
 #. ``hd_`` shows the slot table and park queue as they are after the edge
    (the head advance on a grant and the bypass of a park write), and an open
    line one edge after its merge.

@@ -316,6 +316,34 @@ slice hash of the specification, strides of 256 B and 4 KB spread over all
 four slices, so the one-slice rate is measured with a 16 KB stride, once in
 each slice, and with indices 16 KB apart.
 
+Coverage
+--------
+
+Sign-off's ``coverage`` check runs the bench on the RTL and counts the lines
+and branches that it reaches. ``make ci`` runs it. No code is excluded and no
+pragma switches coverage off. Two points in constant code are not counted by
+the check itself.
+
+.. list-table:: Coverage of the RTL by the bench, LANES = 4
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+     - Bar
+   * - lines
+     - 1,102 of 1,104 (99.8%)
+     - 90%
+   * - branches
+     - 416 of 418 (99.5%)
+     - 90%
+
+The points not reached are two, both in the splitter's lane window and both
+unreachable at four lanes. A window starts on a multiple of four elements and
+a beat holds a multiple of eight, so fewer than four elements are never left
+in a beat (rtl/vsu_splitter.v, the ``beat_left`` limit), and a window of four
+never spans more than eight index elements (the ``index_span > 8`` branch).
+Both are reached at other ``LANES`` settings and stay in the RTL.
+
 Latency bounds
 --------------
 

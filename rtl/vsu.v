@@ -95,7 +95,6 @@ module vsu (
   wire [43:0]          bc_first;
   wire [43:0]          bc_last;
   wire                 fb_valid;
-  wire [1:0]           fb_tag;
   wire                 fb_trim;
   wire [5:0]           fb_lo;
   wire [5:0]           fb_hi;
@@ -117,7 +116,6 @@ module vsu (
   wire [10:0]          slice_bc_first [0:3];
   wire [10:0]          slice_bc_last [0:3];
   wire                 slice_fb_valid [0:3];
-  wire [1:0]           slice_fb_tag [0:3];
   wire                 slice_fb_trim [0:3];
   wire [5:0]           slice_fb_lo [0:3];
   wire [5:0]           slice_fb_hi [0:3];
@@ -218,7 +216,6 @@ module vsu (
     .bc_first         (bc_first),
     .bc_last          (bc_last),
     .fb_valid         (fb_valid),
-    .fb_tag           (fb_tag),
     .fb_trim          (fb_trim),
     .fb_lo            (fb_lo),
     .fb_hi            (fb_hi),
@@ -269,7 +266,6 @@ module vsu (
 
     for (s = 0; s < 4; s = s + 1) begin : g_fault_broadcast
       assign slice_fb_valid[s] = fb_valid;
-      assign slice_fb_tag[s] = fb_tag;
       assign slice_fb_trim[s] = fb_trim;
       assign slice_fb_lo[s] = fb_lo;
       assign slice_fb_hi[s] = fb_hi;
@@ -303,7 +299,6 @@ module vsu (
     .bc_first       (slice_bc_first[0]),
     .bc_last        (slice_bc_last[0]),
     .fb_valid       (slice_fb_valid[0]),
-    .fb_tag         (slice_fb_tag[0]),
     .fb_trim        (slice_fb_trim[0]),
     .fb_lo          (slice_fb_lo[0]),
     .fb_hi          (slice_fb_hi[0]),
@@ -363,7 +358,6 @@ module vsu (
     .bc_first       (slice_bc_first[1]),
     .bc_last        (slice_bc_last[1]),
     .fb_valid       (slice_fb_valid[1]),
-    .fb_tag         (slice_fb_tag[1]),
     .fb_trim        (slice_fb_trim[1]),
     .fb_lo          (slice_fb_lo[1]),
     .fb_hi          (slice_fb_hi[1]),
@@ -423,7 +417,6 @@ module vsu (
     .bc_first       (slice_bc_first[2]),
     .bc_last        (slice_bc_last[2]),
     .fb_valid       (slice_fb_valid[2]),
-    .fb_tag         (slice_fb_tag[2]),
     .fb_trim        (slice_fb_trim[2]),
     .fb_lo          (slice_fb_lo[2]),
     .fb_hi          (slice_fb_hi[2]),
@@ -483,7 +476,6 @@ module vsu (
     .bc_first       (slice_bc_first[3]),
     .bc_last        (slice_bc_last[3]),
     .fb_valid       (slice_fb_valid[3]),
-    .fb_tag         (slice_fb_tag[3]),
     .fb_trim        (slice_fb_trim[3]),
     .fb_lo          (slice_fb_lo[3]),
     .fb_hi          (slice_fb_hi[3]),
@@ -735,7 +727,6 @@ module vsu (
       assert (slice_bc_first[k] === bc_first[11*k+:11]);
       assert (slice_bc_last[k] === bc_last[11*k+:11]);
       assert (slice_fb_valid[k] === fb_valid);
-      assert (slice_fb_tag[k] === fb_tag);
       assert (slice_fb_trim[k] === fb_trim);
       assert (slice_fb_lo[k] === fb_lo);
       assert (slice_fb_hi[k] === fb_hi);

@@ -31,7 +31,6 @@ module vsu_slice #(
   input  wire [10:0]          bc_last,
   input  wire                 fb_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [1:0]           fb_tag,
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire                 fb_trim,
   input  wire [5:0]           fb_lo,

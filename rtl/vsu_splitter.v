@@ -53,7 +53,6 @@ module vsu_splitter #(
   output wire [43:0]          bc_first,
   output wire [43:0]          bc_last,
   output wire                 fb_valid,
-  output wire [1:0]           fb_tag,
   output wire                 fb_trim,
   output wire [5:0]           fb_lo,
   output wire [5:0]           fb_hi,
@@ -1164,7 +1163,6 @@ module vsu_splitter #(
   reg         fault_trim;
   reg  [5:0]  fault_low;
   reg         fb_valid_q;
-  reg  [1:0]  fb_tag_q;
   reg         fb_trim_q;
   reg  [5:0]  fb_lo_q;
 
@@ -1205,7 +1203,6 @@ module vsu_splitter #(
       fault_low <= walk_low_q;
     end
     if (fault_event) begin
-      fb_tag_q <= fault_tag;
       fb_trim_q <= fault_trim;
       fb_lo_q <= fault_trim ? fault_low : 6'd0;
     end
@@ -1214,7 +1211,6 @@ module vsu_splitter #(
   assign ptw_req_valid = ptw_req_valid_q;
   assign ptw_req_vpn = ptw_req_vpn_q;
   assign fb_valid = fb_valid_q;
-  assign fb_tag = fb_tag_q;
   assign fb_trim = fb_trim_q;
   assign fb_lo = fb_lo_q;
   assign fb_hi = fb_trim_q ? 6'h3f : 6'd0;
