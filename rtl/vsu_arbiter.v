@@ -203,9 +203,16 @@ module vsu_arbiter (
     end
   endgenerate
 
+  // The checks wait until the domain has been in reset once, since from a
+  // random start state rst_sync_n can be high before the port reset reaches
+  // its synchronizer. The flag has no load and leaves no cell.
+  reg reset_seen = 1'b0;
+
   // protocol checks
   always @(posedge clk) begin
-    if (rst_sync_n) begin
+    if (!rst_sync_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_sync_n) begin
       assert (!(cp_valid && ended[cp_tag]));
       assert (!(ended[oldest] && granted[oldest] > lines[oldest]));
     end

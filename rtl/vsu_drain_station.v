@@ -55,9 +55,16 @@ module vsu_drain_station (
 
   assign {down_addr, down_be, down_data} = line;
 
+  // The checks wait until the domain has been in reset once, since from a
+  // random start state rst_sync_n can be high before the port reset reaches
+  // its synchronizer. The flag has no load and leaves no cell.
+  reg reset_seen = 1'b0;
+
   // the slot timing gives each grant its own cycle at every station
   always @(posedge clk) begin
-    if (rst_sync_n)
+    if (!rst_sync_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_sync_n)
       assert (!(up_valid && dr_valid));
   end
 

@@ -1524,8 +1524,15 @@ module vsu_splitter #(
     end
   end
 
+  // The checks wait until the domain has been in reset once, since from a
+  // random start state rst_sync_n can be high before the port reset reaches
+  // its synchronizer. The flag has no load and leaves no cell.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_sync_n) begin
+    if (!rst_sync_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_sync_n) begin
       assert (~(bc_valid_q & d_direct) | (beat_age == BEAT_EDGES));
       assert (fb_valid_q == fault_trace[FAULT_EDGES-1]);
     end

@@ -94,10 +94,9 @@ set acknowledge_sync [get_cells u_ring_node.u_acknowledge_sync.stage1*]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# the ring side learns of a clk reset only through its own synchronizer
-set clk_reset_sync [get_cells u_ring_node.u_clk_reset_sync.stage1*]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to $clk_reset_sync
-set_false_path -hold -from [get_clocks clk] -to $clk_reset_sync
+# With the reset synchronizers bypassed, the ring side's synchronizer of the
+# clk reset takes rst_n itself, which the bound on rst_n below covers, so no
+# clk path reaches it.
 
 # read data is loaded before the acknowledge rises and stays still until
 # the request falls, so the ring side takes it unsynchronized
