@@ -59,7 +59,10 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/vsu_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/vsu_splitter/config.mk",

@@ -400,3 +400,126 @@ that repair saw only global-route wires. Port skew is 3.4 ps and the clock slew 
 
 Unchecked: drc, lvs, antenna, power, ir, equivalence of the final netlist and the other checks
 outside the six were not run on the routed splitter.
+
+Second route of the partitions
+------------------------------
+
+The slice's first route missed setup by 58.7 ps and hold by 9 ps. Its misses
+were the clock-gate enables behind ``bc_valid`` and ``fb_valid``, the grant
+select behind ``gnt_``, and the ``hd_`` outputs, against budgets that left the
+slice 250, 160 and 180 ps. The top's placement had 521 ps to spare on the
+broadcast and 169 ps on the loop, so 541e4ae moved 100 ps to the broadcast
+inputs, 50 to the grant inputs and 20 to ``hd_``. It also raised the hold floor
+of those inputs from -20 to 30 ps, the sender's least clock-to-output at FF
+less the 20 ps margin, which had cost about 7,700 hold buffers.
+
+With the new budgets the tree met setup by 17.6 ps, but global route stopped
+with 1,357 tracks over capacity on 1,129 edges. The overflow lay in two
+patches, at the mouths of the pockets of logic above and below the data
+macros, each between a register file's corner and the data macros' pin face.
+
+.. list-table:: Overflow of the first routes by 10 um square (x from 30 um)
+   :header-rows: 1
+
+   * - y (um)
+     - 30 to 40
+     - 40 to 50
+   * - 110 to 120
+     - 378
+     - 413
+   * - 100 to 110
+     - 154
+     - 152
+   * - 30 to 40
+     - 504
+     - 620
+   * - 20 to 30
+     - 152
+     - 221
+
+9bd3829 stacked the data macros against the north edge, which removes the
+upper pocket, and put the byte-enable file in the south-east corner facing
+west, which opens the lower one along its whole west side. Global route then
+left three edges one track over the adjusted capacity, each with free
+tracks, and tools/orfs_route now lets such a result go on to detailed route
+(8381639), which finished clean.
+
+Sign-off of the routed splitter then failed ``crossings``::
+
+   fail reset/rst_n: ... rst_n to b_half: stage 1 of 2 (b_half) must feed one
+   flip-flop of its own clock and nothing else, and feeds b_address[0] ...
+
+Synthesis had mapped the reset bypass, written as a gate, to an OA222 with the
+consensus term ``~rst_n | x``, which no constant on ``test_mode`` cuts. The
+same cell stood in the slice and the top. 7e2be91 gives each of the bypass's
+two terms a kept net, and the next slice sign-off passed ``crossings``. With
+that netlist the splitter met hold at FF by only -5.8 ps on seven
+``rf_st_mask`` inputs, whose wires grew by up to 11 ps from global route to
+extraction; a hold margin of 15 ps in its repair (26d59df) met it by 6.7 ps.
+The slice's sign-off failed ``structure`` on the unread ``fb_tag``, which no
+slice logic needs, and 8da01ea removed it from the fault broadcast.
+
+.. list-table:: Partitions by run, routed, extracted, at SS (hold the worse of SS and FF)
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Overflow at global route
+     - Router violations
+     - Cells
+   * - ``route-first``
+     - slice
+     - -58.7
+     - -10.6
+     - 530
+     - 13
+     - 32,596
+   * - ``slice-budgets``
+     - slice
+     - 17.6 after the tree
+     - 5.0 after the tree
+     - 1,357
+     - not routed
+     - 29,044 after the tree
+   * - ``slice-floorplan``
+     - slice
+     - 12.7
+     - 5.6
+     - 3
+     - 0
+     - 28,775
+   * - ``fault-tag``
+     - slice
+     - 14.5
+     - 4.6
+     - 3
+     - 0
+     - 29,346
+   * - ``route-splitter``
+     - splitter
+     - 57.6
+     - 3.1
+     - 0
+     - 0
+     - 44,206
+   * - ``reset-gate``
+     - splitter
+     - 24.3
+     - -5.8
+     - 50
+     - 0
+     - 44,679
+   * - ``fault-tag``
+     - splitter
+     - 34.9
+     - 11.1
+     - 1
+     - 0
+     - 47,289
+
+Every run of both partitions now takes about a minute and a half from
+synthesis to GDS on eight threads. The figures are the flow's own report on
+its extraction; the sign-off figures follow below. The top was still placed
+on the partitions' earlier views when these ran.

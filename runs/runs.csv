@@ -18,3 +18,17 @@ route-splitter,vsu_splitter,3_6_place_repair_timing,57.9,0.0,26.5,,,,40508,17326
 route-splitter,vsu_splitter,4_cts,55.6,0.0,5.1,,,6178.5,43802,1732648
 route-splitter,vsu_splitter,5_1_grt,37.7,0.0,4.5,0,,6221.4,44206,1732648
 route-splitter,vsu_splitter,5_route,57.6,0.0,3.1,,0,6221.4,44206,1732648
+slice-budgets,vsu_slice,3_6_place_repair_timing,53.2,0.0,29.1,,,,24886,541e4ae
+slice-budgets,vsu_slice,4_cts,17.6,0.0,5.0,,,4153.0,29044,541e4ae
+slice-budgets,vsu_slice,5_1_grt,,,,1357,,,,541e4ae
+slice-floorplan,vsu_slice,4_cts,8.3,0.0,5.4,,,4072.8,28212,9bd3829
+slice-floorplan,vsu_slice,5_1_grt,9.0,0.0,5.2,3,,4120.3,28775,9bd3829
+slice-floorplan,vsu_slice,5_route,12.7,0.0,5.6,,0,4120.3,28775,9bd3829
+reset-gate,vsu_slice,3_6_place_repair_timing,69.2,0.0,29.2,,,,24879,7e2be91
+reset-gate,vsu_slice,5_route,29.7,0.0,5.5,,0,4126.1,28696,7e2be91
+reset-gate,vsu_splitter,5_1_grt,6.5,0.0,4.9,50,,6246.7,44679,7e2be91
+reset-gate,vsu_splitter,5_route,24.3,0.0,-5.8,,0,6246.7,44679,7e2be91
+splitter-hold-margin,vsu_splitter,5_1_grt,1.9,0.0,14.9,22,,6495.3,47714,26d59df
+splitter-hold-margin,vsu_splitter,5_route,16.5,0.0,6.7,,0,6495.3,47714,26d59df
+fault-tag,vsu_splitter,5_route,34.9,0.0,11.1,,0,6441.2,47289,8da01ea
+fault-tag,vsu_slice,5_route,14.5,0.0,4.6,,0,4173.0,29346,68e5a76

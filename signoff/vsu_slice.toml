@@ -128,18 +128,18 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 # slice. They follow the grid scripts of both levels.
 [power]
 sources.VDD = [
-  ["M5", 3.98, 5.91], ["M5", 14.78, 5.91], ["M5", 25.58, 5.91], ["M5", 36.38, 5.91], ["M5", 47.18, 5.91], ["M5", 57.98, 5.91], ["M5", 68.78, 5.91], ["M5", 79.58, 5.91],
-  ["M5", 3.98, 30.91], ["M5", 14.78, 30.91], ["M5", 25.58, 30.91], ["M5", 36.38, 30.91], ["M5", 47.18, 30.91], ["M5", 57.98, 30.91], ["M5", 68.78, 30.91], ["M5", 79.58, 30.91],
-  ["M5", 3.98, 55.91], ["M5", 14.78, 55.91], ["M5", 25.58, 55.91], ["M5", 36.38, 55.91], ["M5", 47.18, 55.91], ["M5", 57.98, 55.91], ["M5", 68.78, 55.91], ["M5", 79.58, 55.91],
-  ["M5", 3.98, 80.91], ["M5", 14.78, 80.91], ["M5", 25.58, 80.91], ["M5", 36.38, 80.91], ["M5", 47.18, 80.91], ["M5", 57.98, 80.91], ["M5", 68.78, 80.91], ["M5", 79.58, 80.91],
-  ["M5", 3.98, 105.91], ["M5", 14.78, 105.91], ["M5", 25.58, 105.91], ["M5", 36.38, 105.91], ["M5", 47.18, 105.91], ["M5", 57.98, 105.91], ["M5", 68.78, 105.91], ["M5", 79.58, 105.91],
-  ["M5", 3.98, 130.91], ["M5", 14.78, 130.91], ["M5", 25.58, 130.91], ["M5", 36.38, 130.91], ["M5", 47.18, 130.91], ["M5", 57.98, 130.91], ["M5", 68.78, 130.91], ["M5", 79.58, 130.91],
+  ["M5", 5.244, 5.91], ["M5", 16.044, 5.91], ["M5", 26.844, 5.91], ["M5", 37.644, 5.91], ["M5", 48.444, 5.91], ["M5", 59.244, 5.91], ["M5", 70.044, 5.91],
+  ["M5", 5.244, 30.91], ["M5", 16.044, 30.91], ["M5", 26.844, 30.91], ["M5", 37.644, 30.91], ["M5", 48.444, 30.91], ["M5", 59.244, 30.91], ["M5", 70.044, 30.91],
+  ["M5", 5.244, 55.91], ["M5", 16.044, 55.91], ["M5", 26.844, 55.91], ["M5", 37.644, 55.91], ["M5", 48.444, 55.91], ["M5", 59.244, 55.91], ["M5", 70.044, 55.91],
+  ["M5", 5.244, 80.91], ["M5", 16.044, 80.91], ["M5", 26.844, 80.91], ["M5", 37.644, 80.91], ["M5", 48.444, 80.91], ["M5", 59.244, 80.91], ["M5", 70.044, 80.91],
+  ["M5", 5.244, 105.91], ["M5", 16.044, 105.91], ["M5", 26.844, 105.91], ["M5", 37.644, 105.91], ["M5", 48.444, 105.91], ["M5", 59.244, 105.91], ["M5", 70.044, 105.91],
+  ["M5", 5.244, 130.91], ["M5", 16.044, 130.91], ["M5", 26.844, 130.91], ["M5", 37.644, 130.91], ["M5", 48.444, 130.91], ["M5", 59.244, 130.91], ["M5", 70.044, 130.91],
 ]
 sources.VSS = [
-  ["M5", 5.47, 9.11], ["M5", 16.27, 9.11], ["M5", 27.07, 9.11], ["M5", 37.87, 9.11], ["M5", 48.67, 9.11], ["M5", 59.47, 9.11], ["M5", 70.27, 9.11], ["M5", 81.07, 9.11],
-  ["M5", 5.47, 34.11], ["M5", 16.27, 34.11], ["M5", 27.07, 34.11], ["M5", 37.87, 34.11], ["M5", 48.67, 34.11], ["M5", 59.47, 34.11], ["M5", 70.27, 34.11], ["M5", 81.07, 34.11],
-  ["M5", 5.47, 59.11], ["M5", 16.27, 59.11], ["M5", 27.07, 59.11], ["M5", 37.87, 59.11], ["M5", 48.67, 59.11], ["M5", 59.47, 59.11], ["M5", 70.27, 59.11], ["M5", 81.07, 59.11],
-  ["M5", 5.47, 84.11], ["M5", 16.27, 84.11], ["M5", 27.07, 84.11], ["M5", 37.87, 84.11], ["M5", 48.67, 84.11], ["M5", 59.47, 84.11], ["M5", 70.27, 84.11], ["M5", 81.07, 84.11],
-  ["M5", 5.47, 109.11], ["M5", 16.27, 109.11], ["M5", 27.07, 109.11], ["M5", 37.87, 109.11], ["M5", 48.67, 109.11], ["M5", 59.47, 109.11], ["M5", 70.27, 109.11], ["M5", 81.07, 109.11],
-  ["M5", 5.47, 134.11], ["M5", 16.27, 134.11], ["M5", 27.07, 134.11], ["M5", 37.87, 134.11], ["M5", 48.67, 134.11], ["M5", 59.47, 134.11], ["M5", 70.27, 134.11], ["M5", 81.07, 134.11],
+  ["M5", 3.756, 9.11], ["M5", 14.556, 9.11], ["M5", 25.356, 9.11], ["M5", 36.156, 9.11], ["M5", 46.956, 9.11], ["M5", 57.756, 9.11], ["M5", 68.556, 9.11], ["M5", 79.356, 9.11],
+  ["M5", 3.756, 34.11], ["M5", 14.556, 34.11], ["M5", 25.356, 34.11], ["M5", 36.156, 34.11], ["M5", 46.956, 34.11], ["M5", 57.756, 34.11], ["M5", 68.556, 34.11], ["M5", 79.356, 34.11],
+  ["M5", 3.756, 59.11], ["M5", 14.556, 59.11], ["M5", 25.356, 59.11], ["M5", 36.156, 59.11], ["M5", 46.956, 59.11], ["M5", 57.756, 59.11], ["M5", 68.556, 59.11], ["M5", 79.356, 59.11],
+  ["M5", 3.756, 84.11], ["M5", 14.556, 84.11], ["M5", 25.356, 84.11], ["M5", 36.156, 84.11], ["M5", 46.956, 84.11], ["M5", 57.756, 84.11], ["M5", 68.556, 84.11], ["M5", 79.356, 84.11],
+  ["M5", 3.756, 109.11], ["M5", 14.556, 109.11], ["M5", 25.356, 109.11], ["M5", 36.156, 109.11], ["M5", 46.956, 109.11], ["M5", 57.756, 109.11], ["M5", 68.556, 109.11], ["M5", 79.356, 109.11],
+  ["M5", 3.756, 134.11], ["M5", 14.556, 134.11], ["M5", 25.356, 134.11], ["M5", 36.156, 134.11], ["M5", 46.956, 134.11], ["M5", 57.756, 134.11], ["M5", 68.556, 134.11], ["M5", 79.356, 134.11],
 ]
