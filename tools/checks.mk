@@ -1,0 +1,56 @@
+CHECKS_BUILD ?= $(BUILD)/checks
+
+.PHONY: project-checks project-checks-bad check-slvt check-utilization check-ir \
+  check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad
+
+# the unit's figures that sign-off does not judge, read from what the builds and sign-off left
+project-checks: check-slvt check-utilization check-ir
+
+check-slvt:
+	python3 scripts/check_slvt.py --build $(BUILD)
+
+check-utilization:
+	python3 scripts/check_utilization.py --build $(BUILD)
+
+check-ir:
+	python3 scripts/check_ir.py --signoff $(BUILD)/signoff
+
+# each check must fail on its planted case with the expected message
+project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad
+
+check-slvt-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	! python3 scripts/check_slvt.py $(foreach level,vsu vsu_splitter vsu_slice,--netlist $(level)=tests/cases/slvt/$(level).v) \
+	  > $(CHECKS_BUILD)/slvt_bad.log
+	grep -q "53.3% of the unit's cells are SLVT, over 25%" $(CHECKS_BUILD)/slvt_bad.log
+	@echo "check_slvt: the unit with an SLVT-heavy slice fails as it should"
+
+UTILIZATION_CASE := tests/cases/utilization
+check-utilization-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	! python3 scripts/check_utilization.py vsu_slice $(foreach stage,outline.mk synth.v placed.def final.def, \
+	  --$(basename $(stage))=vsu_slice=$(UTILIZATION_CASE)/$(stage)) > $(CHECKS_BUILD)/utilization_bad.log
+	grep -q "vsu_slice placed 0.7%" $(CHECKS_BUILD)/utilization_bad.log
+	grep -q "the core of $(UTILIZATION_CASE)/final.def is 147.0 um2, not the outline's 122.5 um2" \
+	  $(CHECKS_BUILD)/utilization_bad.log
+	@echo "check_utilization: the final database on another core fails as it should"
+
+IR_CASE := tests/cases/ir
+check-ir-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	! python3 scripts/check_ir.py $(foreach level,vsu vsu_splitter vsu_slice,--report $(level)=$(IR_CASE)/$(level).json) \
+	  > $(CHECKS_BUILD)/ir_bad.log
+	grep -q "VDD drops 2.600% over both levels, over 2.5%" $(CHECKS_BUILD)/ir_bad.log
+	grep -q "vsu_splitter has no figure for VSS" $(CHECKS_BUILD)/ir_bad.log
+	@echo "check_ir: the reports over the bar and without a figure fail as they should"
+
+BUS_PLAN_CASE := tests/cases/bus_plan
+bus-plan-bad:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/bus_plan_bad.rst
+	! python3 scripts/bus_plan.py --config flow/vsu/config.mk --floorplan $(BUS_PLAN_CASE)/floorplan.txt \
+	  --straps $(BUS_PLAN_CASE)/straps.txt --routed $(BUS_PLAN_CASE)/routed.def \
+	  --timing $(BUS_PLAN_CASE)/buses.txt --output $(CHECKS_BUILD)/bus_plan_bad.rst > $(CHECKS_BUILD)/bus_plan_bad.log
+	grep -q "no register of u_cp_station in $(BUS_PLAN_CASE)/routed.def" $(CHECKS_BUILD)/bus_plan_bad.log
+	grep -q "M6 wires cross slice 1 on 1 track in the via bands" $(CHECKS_BUILD)/bus_plan_bad.log
+	test ! -e $(CHECKS_BUILD)/bus_plan_bad.rst
+	@echo "bus_plan: the routed top without a station and with a wire in a via band fails as it should"
