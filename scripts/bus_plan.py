@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -42,7 +43,7 @@ SLICE_BROADCAST = [
     ("bc_hit", 1), ("bc_new", 1), ("bc_close", 1), ("bc_upper", 1),
     ("bc_addr", 42), ("bc_first", 11), ("bc_last", 11),
 ]
-FAULT = [("fb_valid", 1), ("fb_tag", 2), ("fb_trim", 1), ("fb_lo", 6), ("fb_hi", 6)]
+FAULT = [("fb_valid", 1), ("fb_trim", 1), ("fb_lo", 6), ("fb_hi", 6)]
 DRAIN = [("dr_valid", 1), ("dr_addr", 42), ("dr_be", 64), ("dr_data", 512)]
 HEAD = [
     ("hd_valid", 1), ("hd_ready", 1), ("hd_full", 1), ("hd_tag", 2),
@@ -218,7 +219,7 @@ def capacity(plan):
 
 
 class Bus:
-    def __init__(self, name, fields, source, sink, layer, stations, spans, copies=None, timing=()):
+    def __init__(self, name, fields, source, sink, layer, stations, spans, copies=None, timing=(), pins=()):
         self.name = name
         self.fields = fields
         self.source = source
@@ -228,6 +229,7 @@ class Bus:
         self.spans = spans
         self.copies = copies
         self.timing = timing
+        self.pins = pins
 
     def bits(self):
         return width(self.fields) * (len(self.copies) if self.copies else 1)
@@ -242,29 +244,35 @@ def bus_list():
     return [
         Bus("bc_ shared", SHARED_BROADCAST, "splitter broadcast register",
             "input station of every slice", "M6", "repeaters in c0, c1 and c2", {0, 1, 2},
-            timing=[f"bc_ to slice {index}" for index in range(SLICES)]),
+            timing=[f"bc_ to slice {index}" for index in range(SLICES)],
+            pins=[("u_splitter", SHARED_BROADCAST, "out")]),
         Bus("bc_ own", SLICE_BROADCAST, "splitter broadcast register",
             "input station of its slice", "M6", "repeaters in the channels up to its slice", None,
             {index: set(range(index)) for index in range(SLICES)},
-            timing=[f"bc_ to slice {index}" for index in range(SLICES)]),
+            timing=[f"bc_ to slice {index}" for index in range(SLICES)],
+            pins=[("u_splitter", SLICE_BROADCAST, "out")]),
         Bus("fb_", FAULT, "splitter fault broadcast register", "fault register of every slice",
-            "M6", "repeaters in c0, c1 and c2", {0, 1, 2}, timing=["fb_ to the slices"]),
+            "M6", "repeaters in c0, c1 and c2", {0, 1, 2}, timing=["fb_ to the slices"],
+            pins=[("u_splitter", FAULT, "out")]),
         Bus("dr_", DRAIN, "drain register of each slice", "L2 register in the east region",
             "M6", "one drain station in each of c0 to c3", {0, 1, 2, 3},
-            timing=[f"dr_ from slice {index}" for index in range(SLICES)]),
+            timing=[f"dr_ from slice {index}" for index in range(SLICES)],
+            pins=[("u_slice_*", DRAIN, "out")] + CHAIN),
         Bus("hd_, gnt_", HEAD, "head register of each slice",
             "arbiter in c2, and back in the same cycle", "M6, M7 across the channels", "none",
             None, {0: {0, 1}, 1: {1}, 2: set(), 3: {2}},
-            timing=[f"hd_ to gnt_, slice {index}" for index in range(SLICES)]),
+            timing=[f"hd_ to gnt_, slice {index}" for index in range(SLICES)],
+            pins=[("u_slice_*", HEAD[:6], "out"), ("u_slice_*", HEAD[6:], "in")]),
         Bus("cp_", PROGRESS, "splitter progress register", "arbiter in c2", "M6",
-            "one register in c1", {0, 1}, timing=["cp_ to c1"]),
+            "one register in c1", {0, 1}, timing=["cp_ to c1"], pins=[("u_splitter", PROGRESS, "out")]),
         Bus("cr_", CREDIT, "credit register of each slice", "splitter credit counters",
             "M6", "none", None, {index: set(range(index)) for index in range(SLICES)},
-            timing=["cr_ to the splitter"]),
+            timing=["cr_ to the splitter"], pins=[("u_slice_*", CREDIT, "out")]),
         Bus("flt_", COMPLETION, "arbiter report register", "splitter tag release",
-            "M6", "none", {0, 1}, timing=["flt_ to the splitter"]),
+            "M6", "none", {0, 1}, timing=["flt_ to the splitter"], pins=[("u_splitter", COMPLETION, "in")]),
         Bus("ring_", RING, "ring node of each partition", "next ring node on ring_clk",
-            "M4 and M6 in the south margin", "none between the nodes", set()),
+            "M4 and M6 in the south margin", "none between the nodes", set(),
+            pins=[("u_*", RING_OUT, "out")]),
     ]
 
 
@@ -363,6 +371,276 @@ def read_route(path):
     return layers or None
 
 
+CELL_LEFS = [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
+                          f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
+THROUGH = re.compile(r"^(BUF|HB[0-9]|CKBUF|INV|CKINV)")
+REGISTER = re.compile(r"^(SDFH|DFF)")
+LAYER_SHARE = 0.05
+RING_OUT = [(name.replace("ring_in_", "ring_out_"), bits) for name, bits in RING]
+
+# the drain chain, each station to the next and the last to the L2 register
+CHAIN = [("u_drain_0", None, "out", "u_drain_1"), ("u_drain_1", None, "out", "u_drain_2"),
+         ("u_drain_2", None, "out", "u_drain_3"), ("u_drain_3", None, "out", "u_l2")]
+STATIONS = [
+    ("u_drain_0", "drain station 0", "c0", [("u_slice_0", DRAIN, "out")], ["dr_ from slice 0"]),
+    ("u_drain_1", "drain station 1", "c1", [("u_slice_1", DRAIN, "out"), CHAIN[0]], ["dr_ from slice 1"]),
+    ("u_drain_2", "drain station 2", "c2", [("u_slice_2", DRAIN, "out"), CHAIN[1]], ["dr_ from slice 2"]),
+    ("u_drain_3", "drain station 3", "c3", [("u_slice_3", DRAIN, "out"), CHAIN[2]], ["dr_ from slice 3"]),
+    ("u_cp_station", "``cp_`` register", "c1", [("u_splitter", PROGRESS, "out")], ["cp_ to c1"]),
+    ("u_arbiter", "arbiter", "c2", [("u_slice_*", HEAD[:6], "out"), ("u_slice_*", HEAD[6:], "in")],
+     [f"hd_ to gnt_, slice {index}" for index in range(SLICES)] + ["flt_ to the splitter"]),
+    ("u_l2", "L2 register and credit counter", "east region", [CHAIN[3]], []),
+    ("u_ring", "ring node", "south margin", [("u_slice_3", RING_OUT, "out")], []),
+]
+
+
+def read_cell_pins(paths):
+    pins = {}
+    macro = pin = None
+    for path in paths:
+        if not os.path.exists(path):
+            continue
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "DIRECTION":
+                    pins[macro][pin] = words[1]
+    return pins
+
+
+class Routed:
+    """Cells, connections and signal wires of a routed DEF, in um."""
+
+    def __init__(self, path, cell_pins):
+        self.path = path
+        self.cell_pins = cell_pins
+        self.components = {}
+        self.loads = {}
+        self.driver = {}
+        self.net_of = {}
+        self.lengths = {}
+        self.m6 = []
+        self.scale = 1000.0
+        section, statement = None, []
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if section is None:
+                    if words[0] == "UNITS":
+                        self.scale = float(words[3])
+                    elif words[0] in ("COMPONENTS", "NETS"):
+                        section = words[0]
+                    continue
+                if words[0] == "END" and words[1:2] == [section]:
+                    section = None
+                    continue
+                statement += words
+                if words[-1] != ";":
+                    continue
+                if section == "COMPONENTS":
+                    self.component(statement)
+                else:
+                    self.net(statement)
+                statement = []
+
+    def component(self, words):
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                x, y = float(words[index + 2]) / self.scale, float(words[index + 3]) / self.scale
+                self.components[words[1]] = (words[2], x, y)
+                return
+        self.components[words[1]] = (words[2], None, None)
+
+    def net(self, words):
+        name = words[1]
+        index = 2
+        while index + 3 < len(words) and words[index] == "(":
+            inst, pin = words[index + 1], words[index + 2]
+            index += 4
+            if inst == "PIN":
+                continue
+            self.net_of[(inst, pin)] = name
+            master = self.components.get(inst, ("",))[0]
+            if self.cell_pins.get(master, {}).get(pin) == "OUTPUT":
+                self.driver[name] = (inst, pin)
+            else:
+                self.loads.setdefault(name, []).append((inst, pin))
+        lengths = self.lengths.setdefault(name, {})
+        layer, last, skip = None, None, False
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                layer, last = words[index + 1], None
+                index += 2
+                continue
+            if word in ("RECT", "VIRTUAL"):
+                skip = True
+            elif word == "(":
+                end = words.index(")", index)
+                values = words[index + 1:end]
+                index = end + 1
+                if skip:
+                    skip = False
+                    continue
+                x = last[0] if values[0] == "*" else float(values[0]) / self.scale
+                y = last[1] if values[1] == "*" else float(values[1]) / self.scale
+                if last is not None and layer:
+                    lengths[layer] = lengths.get(layer, 0.0) + abs(x - last[0]) + abs(y - last[1])
+                    if layer == "M6" and y == last[1] and x != last[0]:
+                        self.m6.append((name, round(y, 4), min(x, last[0]), max(x, last[0])))
+                last = (x, y)
+                continue
+            index += 1
+
+    def through(self, inst):
+        return bool(THROUGH.match(self.components.get(inst, ("",))[0]))
+
+    def downstream(self, net):
+        """The nets of a tree through buffers and inverters, and its repeaters."""
+        nets, repeaters, todo = [], [], [net]
+        while todo:
+            net = todo.pop()
+            nets.append(net)
+            for inst, pin in self.loads.get(net, []):
+                if self.through(inst) and pin == "A" and (inst, "Y") in self.net_of:
+                    repeaters.append(inst)
+                    todo.append(self.net_of[(inst, "Y")])
+        return nets, repeaters
+
+    def upstream(self, net):
+        for _ in range(64):
+            inst, _ = self.driver.get(net, (None, None))
+            if inst is None or not self.through(inst) or (inst, "A") not in self.net_of:
+                return net
+            net = self.net_of[(inst, "A")]
+        return net
+
+    def bus_nets(self, pins):
+        """The nets and repeaters between the given partition or station pins and their far ends."""
+        nets, repeaters = set(), set()
+        for pattern, fields, direction, *reach in pins:
+            names = {name for name, _ in fields} if fields else None
+            for (inst, pin), net in self.net_of.items():
+                if not fnmatch.fnmatchcase(inst.split(".")[0], pattern):
+                    continue
+                if names is not None and pin.split("[")[0] not in names:
+                    continue
+                if names is None and self.driver.get(net) != (inst, pin):
+                    continue
+                root = net if direction == "out" else self.upstream(net)
+                found, through = self.downstream(root)
+                if reach and not any(inst.startswith(reach[0] + ".") for net in found
+                                     for inst, _ in self.loads.get(net, [])):
+                    continue
+                nets.update(found)
+                repeaters.update(through)
+        return nets, repeaters
+
+    def layers(self, nets):
+        total = {}
+        for net in nets:
+            for layer, length in self.lengths.get(net, {}).items():
+                total[layer] = total.get(layer, 0.0) + length
+        length = sum(total.values())
+        if not length:
+            return "no wires"
+        shares = sorted(((value / length, layer) for layer, value in total.items()), reverse=True)
+        return ", ".join(f"{layer} {100 * share:.0f}%" for share, layer in shares if share >= LAYER_SHARE)
+
+
+def region_of(plan, x, y):
+    if y < plan.bottom:
+        return "south margin"
+    if y > plan.top:
+        return "north margin"
+    for index, (low, high) in enumerate(plan.channels):
+        if low <= x < high:
+            return f"c{index}"
+    if x >= plan.east[0]:
+        return "east region"
+    if x < plan.splitter[0]:
+        return "west margin"
+    return "over a partition"
+
+
+def routed_stations(plan, routed, slacks):
+    rows, failures = [], []
+    for name, held, region, pins, timing in STATIONS:
+        registers = [(x, y) for inst, (master, x, y) in routed.components.items()
+                     if inst.startswith(name + ".") and REGISTER.match(master) and x is not None]
+        if not registers:
+            failures.append(f"no register of {name} in {routed.path}")
+            continue
+        outside = sum(region_of(plan, x, y) != region for x, y in registers)
+        xs, ys = [x for x, _ in registers], [y for _, y in registers]
+        place = f"x {min(xs):.1f} to {max(xs):.1f}, y {min(ys):.1f} to {max(ys):.1f}"
+        nets, _ = routed.bus_nets(pins)
+        found = [slacks[path] for path in timing if path in slacks]
+        if timing and len(found) < len(timing):
+            failures.append(f"no routed slack of {', '.join(p for p in timing if p not in slacks)}")
+        slack = f"{min(found):.0f}" if found else "not timed"
+        rows.append([f"{held} (``{name}``)", region, place, f"{outside} of {len(registers)}",
+                     routed.layers(nets), slack])
+    repeaters = {}
+    _, found = routed.bus_nets([("u_splitter", SHARED_BROADCAST + SLICE_BROADCAST + FAULT, "out")])
+    for inst in found:
+        _, x, y = routed.components[inst]
+        repeaters.setdefault(region_of(plan, x, y), []).append(inst)
+    slack = [slacks[f"bc_ to slice {index}"] for index in range(SLICES) if f"bc_ to slice {index}" in slacks]
+    slack += [slacks["fb_ to the slices"]] if "fb_ to the slices" in slacks else []
+    for region, cells in sorted(repeaters.items()):
+        xs = [routed.components[inst][1] for inst in cells]
+        ys = [routed.components[inst][2] for inst in cells]
+        driven = [routed.net_of[(inst, "Y")] for inst in cells]
+        count = f"{len(cells)} cell" + ("s" if len(cells) > 1 else "")
+        rows.append(["``bc_`` and ``fb_`` repeaters", region,
+                     f"{count}, x {min(xs):.1f} to {max(xs):.1f}, y {min(ys):.1f} to {max(ys):.1f}",
+                     "none", routed.layers(driven), f"{min(slack):.0f}" if slack else "not timed"])
+    return rows, failures
+
+
+def routed_tracks(plan, routed, buses):
+    """M6 tracks with wire over each slice, those crossing it end to end, and those in via bands."""
+    _, free, _ = capacity(plan)
+    reach = M6_SPACING + M6_WIDTH / 2
+    rows, failures = [], []
+    for index in range(SLICES):
+        x, _, size, _ = plan.slices[index]
+        low, high = x, x + size
+        spans = {}
+        for net, y, start, end in routed.m6:
+            if end > low and start < high and plan.bottom <= y <= plan.top:
+                spans.setdefault((net, y), []).append((start, end))
+        used, crossing = set(), set()
+        for (net, y), pieces in spans.items():
+            used.add(y)
+            reach_x = low
+            for start, end in sorted(pieces):
+                if start > reach_x + M6_PITCH:
+                    break
+                reach_x = max(reach_x, end)
+            if min(start for start, _ in pieces) <= low + M6_PITCH and reach_x >= high - M6_PITCH:
+                crossing.add(y)
+        banded = sorted(y for y in crossing if any(a - reach < y < b + reach for a, b in plan.straps))
+        if banded:
+            tracks = f"{len(banded)} track" + ("s" if len(banded) > 1 else "")
+            failures.append(f"M6 wires cross slice {index} on {tracks} in the via bands, "
+                            f"such as y {banded[0]:.3f} um")
+        planned = sum(bus.bits_over(index) for bus in buses)
+        rows.append([f"slice {index}", str(planned), str(len(used)), str(len(crossing)),
+                     f"{100.0 * len(crossing) / len(free):.0f}%"])
+    return rows, failures
+
+
 def pin_y(macro, name):
     pin = macro["pins"].get(name)
     if not pin or not pin["rects"]:
@@ -404,10 +682,12 @@ def alignment(slice_macro, splitter_macro):
     return rows, missing
 
 
-def document(plan, buses, slice_macro, splitter_macro, slacks, route):
+def document(plan, buses, slice_macro, splitter_macro, slacks, route, routed=None):
     tracks_all, free, inside = capacity(plan)
     tracks, order = assign_tracks(plan, buses)
     sources = []
+    if routed:
+        sources.append(f"the routed top ({routed['path']})")
     sources.append("the placed floorplan" if plan.placed else "the planned floorplan")
     sources.append("the M8 straps as built" if plan.built_straps else "the planned M8 straps")
     if slice_macro and splitter_macro:
@@ -415,7 +695,8 @@ def document(plan, buses, slice_macro, splitter_macro, slacks, route):
     else:
         sources.append("the planned partition sizes")
     if slacks:
-        sources.append("the placed timing with the partitions' views")
+        sources.append("the routed top's timing" if routed
+                       else "the placed timing with the partitions' views")
     lines = ["Ussuri-VSU bus plan", "===================", ""]
     lines += textwrap.wrap(
         "This document is generated by scripts/bus_plan.py (``make bus-plan``) from "
@@ -435,9 +716,19 @@ def document(plan, buses, slice_macro, splitter_macro, slacks, route):
     for bus in buses:
         bits = f"{width(bus.fields)} a slice, {bus.bits()} in all" if bus.copies else str(bus.bits())
         rows.append([f"``{bus.name}``", bits, bus.source, bus.sink, bus.layer, bus.stations,
-                     worst(bus, slacks)])
-    lines += table(rows, ["Bus", "Bits", "From", "To", "Layer", "Stations", "Worst slack (ps)"])
-    if slacks:
+                     worst(bus, slacks)] + ([routed["layers"][bus.name]] if routed else []))
+    lines += table(rows, ["Bus", "Bits", "From", "To", "Layer", "Stations", "Worst slack (ps)"]
+                   + (["Wire as routed"] if routed else []))
+    if routed:
+        lines += textwrap.wrap(
+            f"Slacks are from the routed top's timing report ({routed['timing']}) and cover the whole "
+            "hop between the partitions' registers and the stations. The head and grant loop is the "
+            "same-cycle path from a slice's head register through the arbiter to that slice's grant "
+            "register. The wire of a bus is the routed length of the nets from its partition pins "
+            "through the repeaters to the first logic cell, and of the drain chain from station to "
+            "station, by layer, with layers under 5% left out.", 78)
+        lines += [""]
+    elif slacks:
         lines += [
             "Slacks are from the placed top at SS with the partitions' timing views and the",
             "wires of a first global route, with ideal clocks, and cover the whole hop",
@@ -475,16 +766,26 @@ def document(plan, buses, slice_macro, splitter_macro, slacks, route):
     lines += table(rows, ["Region", "West edge (um)", "East edge (um)", "Width (um)"])
 
     lines += ["Stations", "--------", ""]
-    held = {0: "drain station 0", 1: "drain station 1 and the ``cp_`` register",
-            2: "drain station 2 and the arbiter", 3: "drain station 3"}
-    rows = []
-    for index in range(SLICES):
-        low, high = plan.channels[index]
-        rows.append([f"c{index}", held[index],
-                     "``bc_`` and ``fb_`` repeaters" if index < 3 else "none"])
-    rows.append(["east region", "L2 register and credit counter", "none"])
-    rows.append(["south margin", "ring node and reset synchronizers", "none"])
-    lines += table(rows, ["Place", "Holds", "Repeaters"])
+    if routed:
+        lines += textwrap.wrap(
+            "Each station stands where the routed top placed its registers. The place is the box "
+            "around them, and the count outside is of those that stand outside the station's region. "
+            "The wire is that of the nets that reach the station, and the slack the worst of the "
+            "buses that end there.", 78)
+        lines += [""]
+        lines += table(routed["stations"], ["Station", "Region", "Place of its registers (um)",
+                                            "Outside the region", "Wire as routed", "Worst slack (ps)"])
+    else:
+        held = {0: "drain station 0", 1: "drain station 1 and the ``cp_`` register",
+                2: "drain station 2 and the arbiter", 3: "drain station 3"}
+        rows = []
+        for index in range(SLICES):
+            low, high = plan.channels[index]
+            rows.append([f"c{index}", held[index],
+                         "``bc_`` and ``fb_`` repeaters" if index < 3 else "none"])
+        rows.append(["east region", "L2 register and credit counter", "none"])
+        rows.append(["south margin", "ring node and reset synchronizers", "none"])
+        lines += table(rows, ["Place", "Holds", "Repeaters"])
 
     lines += ["M6 tracks", "---------", ""]
     lines += [
@@ -504,6 +805,15 @@ def document(plan, buses, slice_macro, splitter_macro, slacks, route):
                           if bus.bits_over(index))
         rows.append([f"slice {index}", str(used), f"{100.0 * used / len(free):.0f}%", parts])
     lines += table(rows, ["Over", "Tracks used", f"Share of {len(free)}", "Buses"])
+    if routed:
+        lines += textwrap.wrap(
+            "As routed, a track is used over a slice where a signal wire on M6 lies over any part "
+            "of it, and crosses it where one net's wires on that track span the slice from edge to "
+            "edge. A via band holds only short wires between the stacked vias, and no track in a "
+            "band may cross a slice. The share is that of the crossing tracks.", 78)
+        lines += [""]
+        lines += table(routed["tracks"], ["Over", "Tracks planned", "Tracks used as routed",
+                                          "Crossing end to end", f"Share of {len(free)}"])
     if route and "M6" in route:
         layer = route["M6"]
         others = sum(values["overflow"] for name, values in route.items() if name != "M6")
@@ -580,8 +890,9 @@ def main():
     parser.add_argument("--splitter-lef")
     parser.add_argument("--floorplan", help="the floorplan that the top's flow wrote")
     parser.add_argument("--straps", help="the M8 straps that the top's grid built")
-    parser.add_argument("--timing", help="the bus slacks of the placed top")
+    parser.add_argument("--timing", help="the bus slacks of the placed top, or of the routed one")
     parser.add_argument("--route", help="the log of a global route of the placed top")
+    parser.add_argument("--routed", help="the routed top's DEF, from which the stations and M6 use are read")
     parser.add_argument("--output", default=os.path.join(ROOT, "doc/bus_plan.rst"))
     parser.add_argument("--pins", nargs=2, metavar=("PARTITION", "FILE"),
                         help="write the partition's bus pins and their y from its own origin")
@@ -601,9 +912,32 @@ def main():
                     slacks[name.strip()] = float(value)
     buses = bus_list()
 
+    # the routed top, whose figures must all be there
+    routed = None
+    if arguments.routed:
+        failures = []
+        if not plan.placed or not plan.built_straps:
+            failures.append("the routed top needs the floorplan and straps that its flow wrote")
+        if not os.path.exists(arguments.routed):
+            failures.append(f"no routed top {arguments.routed}")
+        if not slacks:
+            failures.append(f"no slacks of the routed top in {arguments.timing}")
+        if not failures:
+            wires = Routed(arguments.routed, read_cell_pins(CELL_LEFS))
+            stations, missing = routed_stations(plan, wires, slacks)
+            tracks, crowded = routed_tracks(plan, wires, buses)
+            failures += missing + crowded
+            layers = {bus.name: wires.layers(wires.bus_nets(bus.pins)[0]) for bus in buses}
+            routed = {"path": arguments.routed, "timing": arguments.timing, "stations": stations,
+                      "tracks": tracks, "layers": layers}
+        for failure in failures:
+            print(f"bus plan: FAIL {failure}")
+        if failures:
+            sys.exit(1)
+
     with open(arguments.output, "w") as handle:
         handle.write(document(plan, buses, slice_macro, splitter_macro, slacks,
-                              read_route(arguments.route)))
+                              read_route(arguments.route), routed))
 
     if arguments.pins:
         partition, path = arguments.pins
