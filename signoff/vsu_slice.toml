@@ -124,22 +124,22 @@ from = ["u_ring_node.read_data*"]
 reason = "loaded before the acknowledge rises and held until the request falls, and taken on the ring side only behind the acknowledge synchronizer"
 
 # planned feed points: the top's M8 pairs, 25 um apart, cross the slice's
-# M5 straps, 10.8 um apart, by stacked vias, and nothing else feeds the
-# slice. They follow the grid scripts of both levels.
+# M5 straps, 10.8 um apart, and the straps over its register files, by
+# stacked vias, and nothing else feeds the slice. They follow the grid scripts of both levels.
 [power]
 sources.VDD = [
-  ["M5", 5.244, 5.91], ["M5", 16.044, 5.91], ["M5", 26.844, 5.91], ["M5", 37.644, 5.91], ["M5", 48.444, 5.91], ["M5", 59.244, 5.91], ["M5", 70.044, 5.91],
-  ["M5", 5.244, 30.91], ["M5", 16.044, 30.91], ["M5", 26.844, 30.91], ["M5", 37.644, 30.91], ["M5", 48.444, 30.91], ["M5", 59.244, 30.91], ["M5", 70.044, 30.91],
+  ["M5", 5.244, 5.91], ["M5", 16.044, 5.91], ["M5", 26.844, 5.91], ["M5", 37.644, 5.91], ["M5", 48.444, 5.91], ["M5", 59.244, 5.91], ["M5", 70.044, 5.91], ["M5", 75.516, 5.91],
+  ["M5", 5.244, 30.91], ["M5", 16.044, 30.91], ["M5", 26.844, 30.91], ["M5", 37.644, 30.91], ["M5", 48.444, 30.91], ["M5", 59.244, 30.91], ["M5", 70.044, 30.91], ["M5", 75.516, 30.91],
   ["M5", 5.244, 55.91], ["M5", 16.044, 55.91], ["M5", 26.844, 55.91], ["M5", 37.644, 55.91], ["M5", 48.444, 55.91], ["M5", 59.244, 55.91], ["M5", 70.044, 55.91],
   ["M5", 5.244, 80.91], ["M5", 16.044, 80.91], ["M5", 26.844, 80.91], ["M5", 37.644, 80.91], ["M5", 48.444, 80.91], ["M5", 59.244, 80.91], ["M5", 70.044, 80.91],
-  ["M5", 5.244, 105.91], ["M5", 16.044, 105.91], ["M5", 26.844, 105.91], ["M5", 37.644, 105.91], ["M5", 48.444, 105.91], ["M5", 59.244, 105.91], ["M5", 70.044, 105.91],
-  ["M5", 5.244, 130.91], ["M5", 16.044, 130.91], ["M5", 26.844, 130.91], ["M5", 37.644, 130.91], ["M5", 48.444, 130.91], ["M5", 59.244, 130.91], ["M5", 70.044, 130.91],
+  ["M5", 5.244, 105.91], ["M5", 16.044, 105.91], ["M5", 26.844, 105.91], ["M5", 29.388, 105.91], ["M5", 37.644, 105.91], ["M5", 48.444, 105.91], ["M5", 59.244, 105.91], ["M5", 70.044, 105.91],
+  ["M5", 5.244, 130.91], ["M5", 16.044, 130.91], ["M5", 26.844, 130.91], ["M5", 29.388, 130.91], ["M5", 37.644, 130.91], ["M5", 48.444, 130.91], ["M5", 59.244, 130.91], ["M5", 70.044, 130.91],
 ]
 sources.VSS = [
   ["M5", 3.756, 9.11], ["M5", 14.556, 9.11], ["M5", 25.356, 9.11], ["M5", 36.156, 9.11], ["M5", 46.956, 9.11], ["M5", 57.756, 9.11], ["M5", 68.556, 9.11], ["M5", 79.356, 9.11],
   ["M5", 3.756, 34.11], ["M5", 14.556, 34.11], ["M5", 25.356, 34.11], ["M5", 36.156, 34.11], ["M5", 46.956, 34.11], ["M5", 57.756, 34.11], ["M5", 68.556, 34.11], ["M5", 79.356, 34.11],
   ["M5", 3.756, 59.11], ["M5", 14.556, 59.11], ["M5", 25.356, 59.11], ["M5", 36.156, 59.11], ["M5", 46.956, 59.11], ["M5", 57.756, 59.11], ["M5", 68.556, 59.11], ["M5", 79.356, 59.11],
   ["M5", 3.756, 84.11], ["M5", 14.556, 84.11], ["M5", 25.356, 84.11], ["M5", 36.156, 84.11], ["M5", 46.956, 84.11], ["M5", 57.756, 84.11], ["M5", 68.556, 84.11], ["M5", 79.356, 84.11],
-  ["M5", 3.756, 109.11], ["M5", 14.556, 109.11], ["M5", 25.356, 109.11], ["M5", 36.156, 109.11], ["M5", 46.956, 109.11], ["M5", 57.756, 109.11], ["M5", 68.556, 109.11], ["M5", 79.356, 109.11],
-  ["M5", 3.756, 134.11], ["M5", 14.556, 134.11], ["M5", 25.356, 134.11], ["M5", 36.156, 134.11], ["M5", 46.956, 134.11], ["M5", 57.756, 134.11], ["M5", 68.556, 134.11], ["M5", 79.356, 134.11],
+  ["M5", 3.756, 109.11], ["M5", 14.556, 109.11], ["M5", 25.356, 109.11], ["M5", 31.452, 109.11], ["M5", 36.156, 109.11], ["M5", 41.052, 109.11], ["M5", 46.956, 109.11], ["M5", 57.756, 109.11], ["M5", 68.556, 109.11], ["M5", 79.356, 109.11],
+  ["M5", 3.756, 134.11], ["M5", 14.556, 134.11], ["M5", 25.356, 134.11], ["M5", 31.452, 134.11], ["M5", 36.156, 134.11], ["M5", 41.052, 134.11], ["M5", 46.956, 134.11], ["M5", 57.756, 134.11], ["M5", 68.556, 134.11], ["M5", 79.356, 134.11],
 ]

@@ -144,23 +144,23 @@ scheme = "qualified"
 from = ["u_ring_node.read_data*"]
 reason = "loaded before the acknowledge rises and held until the request falls, and taken on the ring side only behind the acknowledge synchronizer"
 
-# planned feed points: the top's M7 straps, 10.8 um apart, carry its M8
-# pairs down to the splitter's M6 straps, and each point is the M6 strap
-# nearest an M8 pair. They follow the grid scripts of both levels.
+# planned feed points: the top's M7 straps, 10.8 um apart across the whole
+# splitter, carry its M8 pairs down to the splitter's M6 straps, and each
+# point is the M6 strap nearest an M8 pair. They follow the grid scripts of both levels.
 [power]
 sources.VDD = [
-  ["M6", 2.27, 7.14], ["M6", 13.07, 7.14], ["M6", 23.87, 7.14], ["M6", 34.67, 7.14],
-  ["M6", 2.27, 28.74], ["M6", 13.07, 28.74], ["M6", 23.87, 28.74], ["M6", 34.67, 28.74],
-  ["M6", 2.27, 55.74], ["M6", 13.07, 55.74], ["M6", 23.87, 55.74], ["M6", 34.67, 55.74],
-  ["M6", 2.27, 82.74], ["M6", 13.07, 82.74], ["M6", 23.87, 82.74], ["M6", 34.67, 82.74],
-  ["M6", 2.27, 104.34], ["M6", 13.07, 104.34], ["M6", 23.87, 104.34], ["M6", 34.67, 104.34],
-  ["M6", 2.27, 131.34], ["M6", 13.07, 131.34], ["M6", 23.87, 131.34], ["M6", 34.67, 131.34],
+  ["M6", 2.27, 7.376], ["M6", 13.07, 7.376], ["M6", 23.87, 7.376], ["M6", 34.67, 7.376], ["M6", 45.47, 7.376], ["M6", 56.27, 7.376], ["M6", 67.07, 7.376],
+  ["M6", 2.27, 29.008], ["M6", 13.07, 29.008], ["M6", 23.87, 29.008], ["M6", 34.67, 29.008], ["M6", 45.47, 29.008], ["M6", 56.27, 29.008], ["M6", 67.07, 29.008],
+  ["M6", 2.27, 55.952], ["M6", 13.07, 55.952], ["M6", 23.87, 55.952], ["M6", 34.67, 55.952], ["M6", 45.47, 55.952], ["M6", 56.27, 55.952], ["M6", 67.07, 55.952],
+  ["M6", 2.27, 82.960], ["M6", 13.07, 82.960], ["M6", 23.87, 82.960], ["M6", 34.67, 82.960], ["M6", 45.47, 82.960], ["M6", 56.27, 82.960], ["M6", 67.07, 82.960],
+  ["M6", 2.27, 104.592], ["M6", 13.07, 104.592], ["M6", 23.87, 104.592], ["M6", 34.67, 104.592], ["M6", 45.47, 104.592], ["M6", 56.27, 104.592], ["M6", 67.07, 104.592],
+  ["M6", 2.27, 131.600], ["M6", 13.07, 131.600], ["M6", 23.87, 131.600], ["M6", 34.67, 131.600], ["M6", 45.47, 131.600], ["M6", 56.27, 131.600], ["M6", 67.07, 131.600],
 ]
 sources.VSS = [
-  ["M6", 3.36, 7.52], ["M6", 14.16, 7.52], ["M6", 24.96, 7.52], ["M6", 35.76, 7.52],
-  ["M6", 3.36, 34.52], ["M6", 14.16, 34.52], ["M6", 24.96, 34.52], ["M6", 35.76, 34.52],
-  ["M6", 3.36, 61.52], ["M6", 14.16, 61.52], ["M6", 24.96, 61.52], ["M6", 35.76, 61.52],
-  ["M6", 3.36, 83.12], ["M6", 14.16, 83.12], ["M6", 24.96, 83.12], ["M6", 35.76, 83.12],
-  ["M6", 3.36, 110.12], ["M6", 14.16, 110.12], ["M6", 24.96, 110.12], ["M6", 35.76, 110.12],
-  ["M6", 3.36, 131.72], ["M6", 14.16, 131.72], ["M6", 24.96, 131.72], ["M6", 35.76, 131.72],
+  ["M6", 3.36, 6.992], ["M6", 14.16, 6.992], ["M6", 24.96, 6.992], ["M6", 35.76, 6.992], ["M6", 46.56, 6.992], ["M6", 57.36, 6.992], ["M6", 68.16, 6.992],
+  ["M6", 3.36, 34.000], ["M6", 14.16, 34.000], ["M6", 24.96, 34.000], ["M6", 35.76, 34.000], ["M6", 46.56, 34.000], ["M6", 57.36, 34.000], ["M6", 68.16, 34.000],
+  ["M6", 3.36, 61.008], ["M6", 14.16, 61.008], ["M6", 24.96, 61.008], ["M6", 35.76, 61.008], ["M6", 46.56, 61.008], ["M6", 57.36, 61.008], ["M6", 68.16, 61.008],
+  ["M6", 3.36, 82.576], ["M6", 14.16, 82.576], ["M6", 24.96, 82.576], ["M6", 35.76, 82.576], ["M6", 46.56, 82.576], ["M6", 57.36, 82.576], ["M6", 68.16, 82.576],
+  ["M6", 3.36, 109.584], ["M6", 14.16, 109.584], ["M6", 24.96, 109.584], ["M6", 35.76, 109.584], ["M6", 46.56, 109.584], ["M6", 57.36, 109.584], ["M6", 68.16, 109.584],
+  ["M6", 3.36, 131.216], ["M6", 14.16, 131.216], ["M6", 24.96, 131.216], ["M6", 35.76, 131.216], ["M6", 46.56, 131.216], ["M6", 57.36, 131.216], ["M6", 68.16, 131.216],
 ]

@@ -16,6 +16,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 export REMOVE_ABC_BUFFERS = 0
+# timing repair keeps the port buffers, which it would otherwise remove where a
+# buffer costs delay, leaving a port on logic
+export SKIP_BUFFER_REMOVAL = 1
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 

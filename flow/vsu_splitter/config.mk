@@ -13,6 +13,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export REMOVE_ABC_BUFFERS = 0
+# timing repair keeps the port buffers, which it would otherwise remove where a
+# buffer costs delay, leaving a port on logic
+export SKIP_BUFFER_REMOVAL = 1
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 
