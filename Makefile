@@ -19,6 +19,7 @@ vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 vsu_splitter_ROUTE_CONFIG := flow/vsu_splitter/route.mk
 
 include tools/vsu.mk
+include tools/flat.mk
 include model/murphi/model.mk
 include tools/sim.mk
 include tools/scan.mk

@@ -1,0 +1,151 @@
+Ussuri-VSU flat timing
+======================
+
+Each level is timed on its own against its port budgets (doc/port_budgets.rst),
+and the top sees each partition only through its timing view. Two targets time
+the unit as one design once the top is routed. They link the top's netlist and
+every partition's netlist hierarchically, read the extracted parasitics of each
+level and of each partition copy, and so see the paths that cross both levels
+and the clock from the ``clk`` port down to every register of both levels.
+
+.. code-block:: sh
+
+   make flat-timing    # slack at SS and FF, in func and shift
+   make clock-tree     # insertion delay and skew at SS and FF
+
+Each corner and mode runs in a session of its own, with that corner's
+libraries of every threshold flavour and the SRAM macros' Liberty. No
+partition Liberty is read.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Parasitics, for each corner
+   * - top
+     - ``build/vsu/final.v``
+     - ``build/vsu/reports/6_final/stage.spef`` at both corners
+   * - splitter, at ``u_splitter``
+     - ``build/vsu/views/vsu_splitter.v``
+     - ``build/vsu/views/vsu_splitter_slow.spef`` and
+       ``vsu_splitter_fast.spef``
+   * - slice, at ``u_slice_0`` to ``u_slice_3``
+     - ``build/vsu/views/vsu_slice.v``
+     - ``build/vsu/views/vsu_slice_slow.spef`` and ``vsu_slice_fast.spef``,
+       read once for each copy under its instance path
+
+The kit has one set of extraction rules, so the SPEF of each corner holds the
+same figures, and the corners differ in their cell libraries.
+
+Make variables of the same names as in tools/flat.mk (``FLAT_TOP_NETLIST``,
+``FLAT_SLICE_SPEF_slow`` and so on) point the targets at other files. The
+head of every summary names the files read and their dates.
+
+A run stops with an error, and the target fails, when it cannot time the
+unit as built.
+
+- A netlist, SPEF or library is missing.
+- A leaf cell has no timing model and is not one of the kit's tap, filler and
+  decap cells, or a partition instance is not linked to its netlist.
+- A net with a load has no driver, as when the top connects a partition port
+  that the partition's netlist lacks.
+- A SPEF does not fit its level's netlist as the top connects it, or a net
+  with a load lacks parasitics in whole or in part. A net without loads has no wire,
+  so its missing parasitics are counted and allowed.
+
+Constraints
+-----------
+
+The top's ``func.sdc`` and ``shift.sdc`` give the clocks, the port budgets,
+the derates and the top's own crossings, as at sign-off. Their budgets count
+from the mean clock arrival of every register of both levels. The top's files
+name none of the partitions' crossings, so each partition copy also takes the
+exceptions and derates of its own constraints of that mode, under its instance
+path, with the reasons given there. Commands of a partition's constraints that
+name its ports or its own clock arrival are left out, since the top's ports
+and clocks stand for them.
+
+Timing results
+--------------
+
+``build/flat/summary.txt`` collects one summary for each corner and mode.
+Negative slack is reported and does not fail the target. Each line gives the
+worst setup or hold slack of a group and the start and end of its path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Paths
+   * - all paths
+     - every path, with the total negative slack and the number of failing
+       ends
+   * - across a partition edge
+     - every path through a partition pin other than a clock pin
+   * - grant loop to slice k
+     - from the head register of any slice through its ``hd_`` pins and the
+       arbiter in c2 to the ``gnt_`` loads of slice k, in one cycle
+   * - broadcast to slice k
+     - from a splitter register through the ``bc_`` and ``fb_`` pins of slice
+       k to its input station
+   * - drain slice k to ck
+     - from the drain register of slice k through its ``dr_`` pins to the
+       drain station in channel ck
+   * - drain c0 to c1, c1 to c2, c2 to c3, c3 to L2
+     - from one drain station to the next, and from the station in c3 to the
+       L2 register
+
+The folder ``build/flat/CORNER_MODE/`` holds the full paths of each group
+(``setup.txt``, ``hold.txt``, ``crossing_setup.txt``, ``crossing_hold.txt``,
+``grant_loop.txt``, ``broadcast.txt``, ``drain.txt``) and the list of the
+drivers that lack parasitics (``unannotated.txt``).
+
+Clock insertion and skew
+------------------------
+
+The sinks of ``clk`` are every edge-triggered register of both levels and the
+clock pins of every SRAM macro. Clock gates pass the clock on and are not
+sinks. The insertion delay of a sink is the propagated arrival of the rising
+edge at its clock pin from the ``clk`` port, through the top's tree and the
+partition's own, midway between the early and late arrival so that the derates
+of on-chip variation cancel. The skew is the spread of the insertion delay over
+all sinks of both levels.
+
+``build/flat/clock_tree.txt`` gives, at each corner, the number of sinks and
+the minimum, maximum, mean and spread of the insertion delay for the top, the
+splitter and each slice copy, then for all sinks together, and the earliest
+and latest sink. For each partition copy it also gives the entry, the arrival
+at the first cells on its ``clk`` port where the top's tree ends, and the mean
+of its own tree beyond that. ``build/flat/clock_CORNER/insertion.txt`` lists
+every sink. The target fails when, at either corner, the insertion delay
+exceeds 595 ps at any sink or the skew exceeds 100 ps, the limits of the
+requirements, or when the clock does not reach a sink.
+
+Failure tests
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Planted input
+     - Passes only on
+   * - ``make flat-timing-bad``
+     - a copy of the slice's slow SPEF without the first internal net that has
+       a driver and a load (tests/cases/drop_spef_net.py), read for
+       ``u_slice_2``
+     - a failed run that names that net of ``u_slice_2``
+   * - ``make clock-tree-bad``
+     - limits of 200 ps insertion and 20 ps skew (tests/cases/clock_tree_bad.mk)
+     - a failed run that reports the insertion at SS and the skew at FF above
+       them
+
+Not covered
+-----------
+
+Coupling capacitance is grounded, so crosstalk is not timed. The timing
+views that the top is built on are not compared here with the flat result.
