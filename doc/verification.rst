@@ -63,7 +63,9 @@ Inputs of each domain change a quarter period after the rising edge and
 outputs are sampled at half period. Each reset port changes at 0.4 of a
 period, so the bench knows the edge at which the reset acts: a domain is in
 reset from the third edge after its port falls up to, but not including, the
-third edge after it rises. No output is judged before the first reset has
+third edge after it rises. In test mode the synchronizers are bypassed, and
+the bench counts the domain in reset from the first edge after the fall up to
+the first edge after the rise. No output is judged before the first reset has
 acted.
 
 Reference model
@@ -171,6 +173,10 @@ Checks
        register gives no error, a read with an error returns data, a ``clk``
        register gives an error outside a ``clk`` reset or none inside one,
        or ``CONTROL`` bits 1:0 differ from the last write performed
+   * - Cut writes
+     - a ``CONTROL`` write comes out, or is performed, when a ring reset acts
+       at its take or at the next ``ring_clk`` edge, before any node can have
+       raised its request to the ``clk`` side
    * - Counters
      - at rest, splitter ``COUNT0`` (micro-ops taken), ``COUNT2`` (walk
        requests), ``COUNT3`` (faults), top ``COUNT0`` (lines written) and
@@ -182,6 +188,11 @@ Checks
        drained differ from its lines closed, its lines parked exceed them,
        or the lines closed or drained over the four slices differ from the
        lines written
+   * - Slice waits
+     - a slice counts a cycle waited for the data macros while each of its
+       lines was alone in it, or counts more such cycles over a stretch of
+       traffic than lines drained in it, since a closed line waits only in a
+       cycle in which another line of its slice is read
    * - Memory
      - at the end, the memory written through ``l2_`` differs from the
        model's image in any byte
@@ -194,6 +205,13 @@ A ``clk`` register access whose take lies at least three ``clk`` and five
 it rises must end with an error. One that ends before the fall, or is taken
 more than three ``clk`` and six ``ring_clk`` cycles after the rise, must not.
 Either outcome is accepted in between.
+
+A packet enters the splitter's ring node at the edge that takes it, and a node
+raises its request to the ``clk`` side from a register, at the earliest one
+edge after it holds the packet (Ussuri-VSU plan, Register ring). A ring reset
+that acts at the take or at the next edge therefore clears the access before
+any ``clk`` side has seen it, and the bench holds such a write to not
+performed.
 
 Runs
 ----
@@ -237,7 +255,11 @@ Runs
        after the fault is resolved but before its report; a page made
        writable between a fault and its restart; flushes with a stale
        mapping before and the new one after; a refill against a flush; a
-       flush that waits to become the restart; random faults in traffic
+       flush that waits to become the restart; unit-stride elements of 8
+       and 4 bytes that cross into an unmapped page with 1 to 7 and 1 to 3
+       bytes in a page already in the translation buffer, so that the
+       second piece walks at once, one after another with a different
+       trimmed range each; random faults in traffic
    * - ``+test=order``
      - a 2048-element store and one-line stores back to back under L2
        back-pressure; several micro-ops writing one line; stores whose
@@ -253,7 +275,9 @@ Runs
      - ``ring_rst_n`` alone in mid-traffic at 6 cycles and longer, and acting
        in each cycle of a ``CONTROL`` or counter access from its take to
        after it comes out; an access offered in the first cycle after each
-       reset; stores and counters checked throughout
+       reset; stores and counters checked throughout; then in test mode, at
+       every node, a ``CONTROL`` write of 0 that the ring reset cuts at its
+       take and at the edge after it
    * - ``+test=reset_both``
      - four times: random values on every input with checks off, then both
        resets at their minimum lengths in either order with random overlap,
@@ -264,7 +288,10 @@ Runs
        written, writes to ``ID`` and the counters, counters exact, cleared,
        stopped, and cleared in mid-traffic (the count must lie between the
        events after the write came out and after it was taken); the slice
-       counters after fault-free traffic; ``clk`` registers during a
+       counters after fault-free traffic; the slices' waits for the data
+       macros over 16 stores that each put one line in every slice, one
+       store at a time, and over a 16-line stream in every slice at once;
+       ``clk`` registers during a
        1,000-cycle ``clk`` reset, written with random data, and ``CONTROL``
        after it; at every node, ``CONTROL`` writes of random data met by a
        64-cycle ``clk`` reset from 0 to 11 ``ring_clk`` cycles after the
@@ -331,10 +358,10 @@ the check itself.
      - Covered
      - Bar
    * - lines
-     - 1,102 of 1,104 (99.8%)
+     - 1,109 of 1,111 (99.8%)
      - 90%
    * - branches
-     - 416 of 418 (99.5%)
+     - 422 of 424 (99.5%)
      - 90%
 
 The points not reached are two, both in the splitter's lane window and both
@@ -361,7 +388,10 @@ Mutants that no port shows
 A mutant of the design, one bit inverted or stuck, is answered with a better
 test. The mutants below change no output under any input that the
 specification allows, so no test can show them. Each entry gives what the
-mutant changes and why no port sees it.
+mutant changes and why no port sees it. Most of them change a partition's
+outputs only under inputs that the other partition never sends, so sign-off,
+which judges a partition with its inputs free, cannot prove them equivalent
+and counts them as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +432,67 @@ mutant changes and why no port sees it.
      - A unit-stride window always holds one lane, and lane 0 has its own
        unit-stride terms, so the lane terms of lanes 1 and up are 0 either
        way.
+   * - one compare of a slice's trim mask changed for a line byte below 57,
+       in four mutants: the upper bound of byte 51 compared as for byte 50,
+       that of byte 11 compared with 62 in place of the range's end, the
+       lower bound of byte 32 compared as for byte 40, and that of byte 8
+       stuck at 0
+     - A trim range is the first piece of a faulting element that crosses
+       into the next line, so it ends at byte 63 and, as an element has at
+       most 8 bytes, starts at byte 57 or above. The lower bound of every
+       byte below 57 is therefore false, also when compared as for byte 40,
+       and the byte's trim bit is 0 whatever the upper bound gives.
+   * - bit 4 of lane 1's offset stuck at 1 in the second-piece test of the
+       lane placement
+     - The test counts only for an element that crosses into the next
+       line, and such an element starts at byte 57 or above, where bit 4 of
+       the offset is already 1.
+   * - a slice's or the splitter's ring node setting its write flag in every
+       cycle without a packet
+     - The next node reads the flag only with a valid packet. The node's own
+       ``clk`` side reads it in the first ``clk`` cycle in which it sees the
+       request, within three ``clk`` cycles of its rise. The request rises
+       only while the node holds a packet, whose flag was loaded with it, and
+       the node lets the packet go no earlier than the next ``ring_clk``
+       edge, so both readers see the packet's own flag.
+   * - the test-mode term of a ring reset synchronizer's bypass stuck at 0,
+       so that the raw ``ring_rst_n`` also resets that partition's ring node
+     - In test mode the term is 0 anyway. In functional operation the node
+       enters reset at the first ``ring_clk`` edge after the port falls, two
+       edges before the rest of the ring domain, and leaves it with the rest.
+       A packet that the node drops in those two edges would be dropped by
+       the reset of the nodes after it before it came out. A ``CONTROL``
+       write that the early reset keeps from the node's ``clk`` side is one
+       on the ring when the reset comes, which the interface specification
+       lets be performed or not.
+   * - the splitter's last active byte of a unit-stride beat's second piece
+       taken as byte 37 where it is byte 53
+     - The byte sets only the line's last element on ``hd_``, which the
+       arbiter compares with the micro-op's passed pointer. For a unit-stride
+       store the splitter moves that pointer by whole beats, and the two
+       elements lie in one beat, so the line becomes eligible in the same
+       cycle. After a fault the pointer is the fault index, which lies above
+       every element of a piece that translated, so the line is sent whole
+       either way.
+   * - the half-sent flag stuck at 1 in the splitter's go term for the
+       second piece of a unit-stride beat
+     - The term is the flag AND ``half_ok``, and ``half_ok`` holds the flag
+       as a factor, so the term is unchanged.
+   * - bit 39 of lane 1's element data inverted unless the lane takes the
+       one-byte element at beat byte 57
+     - The inverted bit survives the selection only where no later case
+       matches, that is for elements of 1, 2 and 4 bytes and for lanes past
+       the end of the beat. The data of the former is cut to its width,
+       which drops bit 39, and a lane past the end of the beat holds no
+       active element, so its data is never placed.
+   * - the splitter's term for the second piece of a unit-stride beat
+       inverted in its progress flag
+     - Where the term is 1 the beat is full, so the flag stays 1 through the
+       other term. Where it is 0 the splitter sends a ``cp_`` message in
+       cycles in which nothing passed, with no end and with the passed
+       pointer of the window's current place. That is the value it sent last
+       for the micro-op, or 0, which the arbiter holds from the report that
+       freed the tag, so the arbiter's state does not change.
 
 Rules the bench applies beyond the specification
 ------------------------------------------------
