@@ -31,11 +31,23 @@ foreach line [split $text \n] {
 close $out
 read_sdc $sdc
 
+# A routed partition is timed on its extracted wires with its own clock tree,
+# so that the arcs count from the clock pin through the tree. A placed one
+# has no tree yet and keeps ideal clocks.
 source $platform/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
 write_timing_model -library_name $::env(VIEW_TOP)_$::env(VIEW_CORNER) \
   $::env(VIEW_OUT)/$::env(VIEW_TOP)_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/$::env(VIEW_TOP).lef
+
+# the tree's mean latency at this corner
+if {$::env(VIEW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  puts [format "views: %s %s clk mean latency %.1f ps" $::env(VIEW_TOP) $::env(VIEW_CORNER) \
+    [mean_clock_arrival clk]]
 }

@@ -1,0 +1,28 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../../tools/route_options.mk
+
+# clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
+export GATE_SINKS = 40
+# a BUFx4 moved a partition by about 25 ps, more than the tolerance
+export BALANCE_TOLERANCE = 10
+export BALANCE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
+
+# detailed route and fill
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
+
+# the final report's drop analysis needs the values of M8 and M9 that setRC.tcl gives
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/setRC.tcl
+
+# GDS, with the partitions' own; their SRAMs are empty cells in it
+export VSU_PARTITION_GDS ?=
+export ADDITIONAL_GDS = $(VSU_PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*
