@@ -123,6 +123,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_splitter.rst_n", "u_splitter.ring_rst_n", "u_slice_*.rst_n", "u_slice_*.ring_rst_n"]
+reason = "each partition takes both resets through two-flop reset synchronizers of its own, which the partition's own sign-off judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
