@@ -58,9 +58,16 @@ $(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: place-%
 
 # small copies of the pictures for runs/, about 800 pixels wide
 RUN_PICTURES := $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_6_place_repair_timing, \
-  $(level)/$(level).$(stage).png)) vsu/vsu.3_6_place_repair_timing.png
+  $(level)/$(level).$(stage).png)) vsu/vsu.3_6_place_repair_timing.png vsu/vsu.6_final.png
 
-pictures:
+# the routed top, drawn from its final DEF with the partitions' abstracts
+$(BUILD)/vsu/pictures/vsu.6_final.png: $(BUILD)/vsu/final.def
+	@mkdir -p $(dir $@)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  PICTURE_LEFS="$(VSU_VIEWS)/vsu_slice.lef $(VSU_VIEWS)/vsu_splitter.lef" \
+	  $(OPENROAD) -no_init -exit flow/vsu/picture.tcl > $(BUILD)/vsu/picture_final.log 2>&1
+
+pictures: $(BUILD)/vsu/pictures/vsu.6_final.png
 	$(foreach picture,$(RUN_PICTURES),mkdir -p runs/$(dir $(picture)) && \
 	  magick $(BUILD)/$(dir $(picture))pictures/$(notdir $(picture)) -resize 800x -colors 8 -strip runs/$(picture);)
 
@@ -98,6 +105,7 @@ ci:
 	  "$(CI_SIGNOFF) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu" \
 	  "$(MAKE) --no-print-directory ci-flow" \
 	  "$(MAKE) --no-print-directory reset-x reset-x-fault" \
+	  "$(MAKE) --no-print-directory project-checks-bad" \
 	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
 	  "$(MAKE) --no-print-directory place-vsu_splitter && \
 	   $(CI_SIGNOFF) signoff/vsu_splitter.toml --early $(BUILD)/vsu_splitter/placed.def --out $(CI_OUT)/vsu_splitter.early" \

@@ -32,3 +32,10 @@ splitter-hold-margin,vsu_splitter,5_1_grt,1.9,0.0,14.9,22,,6495.3,47714,26d59df
 splitter-hold-margin,vsu_splitter,5_route,16.5,0.0,6.7,,0,6495.3,47714,26d59df
 fault-tag,vsu_splitter,5_route,34.9,0.0,11.1,,0,6441.2,47289,8da01ea
 fault-tag,vsu_slice,5_route,14.5,0.0,4.6,,0,4173.0,29346,68e5a76
+route-top,vsu,3_6_place_repair_timing,39.2,0.0,24.3,1,,2590.2,19895,0596eb5
+route-top,vsu,4_cts,142.1,0.0,6.6,,,2634.3,19901,0596eb5
+route-top,vsu,5_1_grt,131.2,0.0,-27.3,2,,2649.5,20016,0596eb5
+route-top,vsu,5_route,164.8,0.0,4.7,,0,2649.5,20016,0596eb5
+route-top,vsu,signoff,152.5,0.0,4.1,,,2649.5,20016,0596eb5
+port-buffers,vsu_slice,5_route,34.6,0.0,4.7,,0,4168.2,29349,8994322
+port-buffers,vsu_splitter,5_route,54.6,0.0,12.1,,0,6451.8,47302,8994322
