@@ -286,8 +286,50 @@ The floorplan is derived in doc/floorplan.rst and the bus plan, with the M6
 track budget over each slice, is generated into doc/bus_plan.rst from the
 latest build. Each partition is 140 um tall, and its width follows from its
 synthesized area at the utilization of the Levels table (outline derived by
-flow/common/outline.tcl). At ``LANES`` = 4 the slice is 80.8 um wide and the
-splitter 70.8 um.
+flow/common/outline.tcl).
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The core of a partition is 137.7 um tall, 510 rows of 0.27 um inside a
+margin of 1.08 um. Its width is the macro area plus the synthesized cell area
+over the utilization, divided by that height, with every flop counted as its
+scan flop. The die's width is rounded up to a multiple of 0.432 um, where the
+site and M5 track grids meet at both edges. The top's die follows from the
+partitions' widths, the four 9.936 um channels, the 5 um register-file margin,
+the 16 um east region and the 5 um margins north and south (doc/floorplan.rst).
+
+.. list-table:: Outline of each level at RTL freeze, LANES = 4
+   :header-rows: 1
+
+   * - Level
+     - Cell area, synthesized (um2)
+     - Macro area (um2)
+     - Utilization
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+   * - slice
+     - 3,459.8
+     - 3,580.4
+     - 48%, 47.7% on the rounded core
+     - 78.624 x 137.700
+     - 80.784 x 140.000
+     - 11,309.8
+   * - splitter
+     - 5,488.1
+     - none
+     - 58%, 57.7% on the rounded core
+     - 69.120 x 137.700
+     - 71.280 x 140.000
+     - 9,979.2
+   * - top
+     - 2,649.5 routed
+     - five partitions
+     -
+     -
+     - 455.382 x 150.120
+     - 68,361.9
 
 .. list-table:: Signal pins per edge
    :header-rows: 1

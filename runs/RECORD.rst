@@ -715,3 +715,54 @@ its first passes with no violation. The gate now follows the partitions' rule (a
 free tracks goes on), and ``make gds-vsu`` on 0596eb5 with the partitions of 09:30 and 09:32
 gave the same figures through the make targets alone. The whole sign-off and flat timing of this top follow below. Hold at FF is 4.7 ps after extraction against the repair's 5 ps margin; signoff
 reads 4.1 ps. 
+
+Whole sign-off of each level
+----------------------------
+
+Each level's whole sign-off (``signoff run --record signoff/LEVEL.toml``) ran
+once on the routed database of each fix above, one at a time, twelve cores.
+The first runs found the reset bypass's consensus term (``crossings``), the
+unread ``fb_tag`` (``structure``), the splitter's missing port buffer on
+``ptw_rsp_present`` (``electrical``), gate-level runs that failed from random
+start states at 1 ns because the top's and splitter's assertions ran before
+reset (``gatesim``), a shift-mode bound that matched no path
+(``exceptions``), the SRAM models missing from the splitter's bench
+(``design``, ``bench``) and IR feed points that lay on no strap (``ir``).
+Each was fixed in the commits named in the sections above.
+
+Slice, last run on 8994322 (13 minutes)::
+
+   FAIL  mutants      1 of 2 items passed, 582 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught
+   FAIL  ir           0 of 2 items passed, 642 s
+           fail drop/VDD: 2.2681 % (at most 1), 15.9 mV at u_store.u_metadata.u_macro (31.45, 124.08)
+           fail drop/VSS: 3.0134 % (at most 1), 21.1 mV at u_store.u_byte_enables.u_macro (75.514, 16.08)
+   SIGNOFF FAIL vsu_slice (not signed off): 25 passed; failed: mutants, ir
+
+.. list-table:: Slice IR drop by feed points (static, SS)
+   :header-rows: 1
+
+   * - Feed points
+     - VDD
+     - VSS
+   * - on the 10.8 um straps only
+     - 19.18%, at the byte-enable file
+     - 12.53%, at the metadata file
+   * - also on the strap over each register file
+     - 2.27%, at the metadata file
+     - 3.01%, at the byte-enable file
+
+The drop is all at the register files, whose M4 supply bars reach one M5
+strap of each net. Straps of their own over the files, in the macro grid,
+were tried and dropped: with nothing but the files' own pins below them they
+form islands, and the placement's grid check stopped the flow
+(PSM-0069). A macro grid joined to the core grid is the fix still to make.
+
+The bench changes of b95f1d2 came after this run. With them the slice's
+mutants are 25 of 30 (83.3%) and 19 of 20, run alone with ``--only
+bench,mutants``; the five survivors left are argued in doc/verification.rst
+and stand in signoff/pending. Every other check passed: setup 35.0 ps at SS
+and hold 4.7 ps at FF in both modes, clock latency 274.2 ps mean with 24.3 ps
+of skew, 0 router violations, DRC with no marker beyond the stock blocks'
+classes, LVS, equivalence of the final netlist, crossings, and the gate-level
+runs from three random starts and all ones.
