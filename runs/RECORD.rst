@@ -766,3 +766,34 @@ and hold 4.7 ps at FF in both modes, clock latency 274.2 ps mean with 24.3 ps
 of skew, 0 router violations, DRC with no marker beyond the stock blocks'
 classes, LVS, equivalence of the final netlist, crossings, and the gate-level
 runs from three random starts and all ones.
+
+Top, last run on 0596eb5 (the partitions of 8994322, 20 minutes)::
+
+   FAIL  crossings    7 of 8 items passed, 33 s
+           fail reset/rst_n: ring_rst_n reaches u_slice_0.ring_rst_n, which is no flip-flop, ...
+   FAIL  ir           0 of 2 items passed, 459 s
+           fail drop/VDD: 6.967 % (at most 1.5), 48.8 mV at u_slice_1 (218.054, 74.937)
+           fail drop/VSS: 5.2887 % (at most 1.5), 37 mV at u_slice_3 (399.055, 85.235)
+   FAIL  drc          3 of 5 items passed, 1169 s
+           fail rule/M6.W.2: 261 of 'Max. vertical width of M6 : 640nm' at (259.55, 65.47) ...
+           fail rule/V7.M7.EN.1: 21 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+   FAIL  levels       0 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1155 s
+   SIGNOFF FAIL vsu (not signed off): 25 passed; failed: crossings, ir, drc, levels
+
+Setup 152.5 ps and hold 4.1 ps, bench, coverage, mutants, gate-level runs,
+LVS, equivalence, clocks and power passed. The crossing entry for the
+partitions' reset pins came after this run, and ``crossings`` alone then
+passed 9 of 9. The DRC markers lie in channel c2 over the arbiter and were
+not traced. A trial with M9 straps 8 um wide instead of 1.6 brought the drop
+to 4.89% on VDD and 4.51% on VSS (``--only ir``), still over 1.5%, and was
+not kept, since DRC had not judged it. The splitter's whole sign-off did not
+run again on its final layout, so ``levels`` fails.
+
+Flat timing and clock measure on the same builds (``make flat-timing
+clock-tree``, 40 s on three threads): worst setup 56.7 ps at SS in func and
+380.1 ps in shift, worst hold 11.4 ps at SS and 4.7 ps at FF, head-to-grant
+loop 236.3 ps, broadcast 455.3 ps and drain chain 344.2 ps at SS, 21 nets
+without parasitics, all without loads. Insertion 412.0 to 461.8 ps at SS
+with 49.8 ps of skew, and 246.5 to 276.8 ps at FF with 30.3 ps, over 31,910
+flops and 24 SRAM clock pins.
