@@ -797,3 +797,17 @@ loop 236.3 ps, broadcast 455.3 ps and drain chain 344.2 ps at SS, 21 nets
 without parasitics, all without loads. Insertion 412.0 to 461.8 ps at SS
 with 49.8 ps of skew, and 246.5 to 276.8 ps at FF with 30.3 ps, over 31,910
 flops and 24 SRAM clock pins.
+
+Splitter, last run on db9d67d (the layout of 8994322, 21 minutes, beside a
+CI run)::
+
+   FAIL  electrical   12 of 13 items passed, 206 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: ptw_rsp_present
+   PASS  ir           2 of 2 items passed, 1228 s
+   PASS  mutants      2 of 2 items passed, 1246 s
+   SIGNOFF FAIL vsu_splitter (not signed off): 25 passed; failed: electrical
+
+Setup 73.9 ps at SS and hold 11.3 ps at FF, static drop 0.93% against 1.0%,
+mutants 27 of 30 and 18 of 20. The port buffer of ``ptw_rsp_present`` is
+still missing with buffer removal off in timing repair, so another step
+drops it; that step was not found.

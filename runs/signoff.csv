@@ -37,16 +37,16 @@ vsu_splitter,bench_cycles,48264
 vsu_splitter,bench_short_store_bytes_per_cycle,13.6898
 vsu_splitter,bench_strided_lines_per_cycle,1
 vsu_splitter,bench_unit_stride_bytes_per_cycle,64
-vsu_splitter,cell_area_um2,6441.2
+vsu_splitter,cell_area_um2,6451.8
 vsu_splitter,core_area_um2,9517.82
 vsu_splitter,die_area_um2,9979.2
 vsu_splitter,excepted_endpoints,1516
 vsu_splitter,exceptions,30
-vsu_splitter,hold_slack_ns,0.009414
+vsu_splitter,hold_slack_ns,0.011333
 vsu_splitter,max_delays_ns,6.75
 vsu_splitter,period_ns,1.25
-vsu_splitter,power_mw,13.3298
-vsu_splitter,setup_slack_ns,0.057928
+vsu_splitter,power_mw,13.4501
+vsu_splitter,setup_slack_ns,0.073905
 vsu_splitter,synth_cells,35999
 vsu_splitter,timed_endpoints,30682
-vsu_splitter,wire_length_um,285696
+vsu_splitter,wire_length_um,284828
