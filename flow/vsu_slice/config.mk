@@ -28,6 +28,7 @@ export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/pdn_trim.tcl
 
 # placement
 export MIN_ROUTING_LAYER = M2

@@ -9,6 +9,40 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 1.08 -pitch 10.8 -offset 2.7 -snap_to_grid
+
+# Register-file straps. A file's supply bars on M4 span its 8.36 um width, which the regular
+# pairs, 10.8 um apart, cross once at most. Pairs of the same shape at a quarter of the pitch
+# therefore cross each file. pdn_trim.tcl then shortens them to the file and the rows beside it,
+# where they meet the rails, and they are pins wherever the top's M8 pairs cross them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_ux [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set file_pitch 2.7
+set pairs {}
+set ::file_strap_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set file_lx [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set file_ux [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  for {set step 0} {2.7 + $step * $file_pitch < $core_ux - $core_lx} {incr step} {
+    set ground [expr {$core_lx + 2.7 + $step * $file_pitch}]
+    set power [expr {$ground + 1.488}]
+    if {$step % 4 == 0 || $power < $file_lx || $ground > $file_ux || $power + 0.204 > $core_ux} {
+      continue
+    }
+    if {$step ni $pairs} {
+      lappend pairs $step
+      lappend ::file_strap_centres [list $ground [expr {$ground + 1.488}] $inst]
+      add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 1.08 -pitch 10.8 \
+        -offset [expr {2.7 + $step * $file_pitch}] -number_of_straps 1 -snap_to_grid
+    }
+  }
+}
+puts "pdn: register-file strap pairs at steps $pairs of $file_pitch um"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
