@@ -30,7 +30,7 @@ input_ns = [0.030, 0.900]
 
 [[timing.port]]
 name = "hd_*"
-output_ns = [0.0, 1.050]
+output_ns = [-0.020, 1.050]
 
 [[timing.port]]
 name = "gnt_*"
@@ -38,11 +38,11 @@ input_ns = [0.030, 1.040]
 
 [[timing.port]]
 name = "dr_*"
-output_ns = [0.0, 0.900]
+output_ns = [-0.020, 0.900]
 
 [[timing.port]]
 name = "cr_*"
-output_ns = [0.0, 1.000]
+output_ns = [-0.020, 1.000]
 
 [[timing.port]]
 name = "ring_in_*"
@@ -50,7 +50,7 @@ input_ns = [-0.020, 5.000]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 5.000]
+output_ns = [-0.020, 5.000]
 
 [[timing.port]]
 name = "scan_in*"
@@ -60,7 +60,7 @@ input_ns = [-0.020, 0.625]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.625]
+output_ns = [-0.020, 0.625]
 
 [[timing.port]]
 name = "scan_in*"
@@ -70,7 +70,7 @@ input_ns = [-0.020, 5.000]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 5.000]
+output_ns = [-0.020, 5.000]
 
 [[macro]]
 name = "fakeram7_64x256"

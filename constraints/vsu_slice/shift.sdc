@@ -27,6 +27,9 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 
+# Every output holds its data 20 ps past the edge, since its receiver in the top may be clocked
+# up to 20 ps after the slice's mean clock (8.6 ps seen at the drain line in flat timing).
+
 # broadcast and fault broadcast, splitter register to the input station.
 # The earliest arrival is the splitter register's clock-to-output at FF,
 # less 20 ps for skew between the levels' mean clocks.
@@ -37,23 +40,23 @@ set_input_delay {*}$main -min 30 $broadcast
 # head status out, grant back in the same cycle through the arbiter in
 # c2; the grant leaves no earlier than a head register's clock-to-output
 set_output_delay {*}$main -max 1050 [get_ports hd_*]
-set_output_delay {*}$main -min 0 [get_ports hd_*]
+set_output_delay {*}$main -min -20 [get_ports hd_*]
 set_input_delay {*}$main -max 1040 [get_ports gnt_*]
 set_input_delay {*}$main -min 30 [get_ports gnt_*]
 
 # drain line to the station in the channel west of the slice
 set_output_delay {*}$main -max 900 [get_ports dr_*]
-set_output_delay {*}$main -min 0 [get_ports dr_*]
+set_output_delay {*}$main -min -20 [get_ports dr_*]
 
 # credits to the station in c0
 set_output_delay {*}$main -max 1000 [get_ports cr_*]
-set_output_delay {*}$main -min 0 [get_ports cr_*]
+set_output_delay {*}$main -min -20 [get_ports cr_*]
 
 # scan chains of clk, half the shift period each way
 set_input_delay {*}$main -max 5000 [get_ports {scan_in[5:0]}]
 set_input_delay {*}$main -min -20 [get_ports {scan_in[5:0]}]
 set_output_delay {*}$main -max 5000 [get_ports {scan_out[5:0]}]
-set_output_delay {*}$main -min 0 [get_ports {scan_out[5:0]}]
+set_output_delay {*}$main -min -20 [get_ports {scan_out[5:0]}]
 
 # ring_clk
 set ring [at_mean_arrival ring_clk]
@@ -62,13 +65,13 @@ set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 5000 [get_ports ring_in_*]
 set_input_delay {*}$ring -min -20 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+set_output_delay {*}$ring -min -20 [get_ports ring_out_*]
 
 # scan chain of ring_clk, as those of clk
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[6]}]
 set_input_delay {*}$ring -min -20 [get_ports {scan_in[6]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[6]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[6]}]
+set_output_delay {*}$ring -min -20 [get_ports {scan_out[6]}]
 
 # crossings between clk and ring_clk
 
