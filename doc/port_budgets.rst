@@ -1,5 +1,5 @@
-Port budgets
-------------
+Ussuri-VSU port budgets
+=======================
 
 Every level is timed on its own with its own constraints, so each port
 carries a budget: the part of the cycle that lies outside the level. An
@@ -10,47 +10,34 @@ neighbours and the partitions are built to one insertion delay. The
 constraints read that arrival from the clock tree once it is built and use
 the ideal clock before.
 
+The budgets of the partitions are set in their constraints
+(constraints/vsu_splitter and constraints/vsu_slice, ``func.sdc`` and
+``shift.sdc``) and repeated as ``[[timing.port]]`` entries in their sign-off
+configurations (signoff/vsu_splitter.toml and signoff/vsu_slice.toml), which
+sign-off reads. The resets and ``slice_id`` are bounds rather than budgets
+and stand in the constraints alone. ``make check-port-budgets`` fails when the
+two sources disagree on any port.
+
+Sharing the cycle
+-----------------
+
 A path between two partitions is shared out so that the sender's share, the
 top's wire and the receiver's share add up to the 1,250 ps cycle. Each level
 takes the 40 ps setup uncertainty off its own share, so a flat path has 40
 to 80 ps more than its three parts need, which covers the setup side of the
-skew between levels.
+skew between levels. Cells and nets are derated by 5% early and late inside
+every share, and the SRAM macros, which have a typical view only, by 10%.
 
-Wire figures are estimates of 80 ps per 100 um of repeated M6 at SS, the
-upper end of the 60 to 80 ps expected, on the planned floorplan of a die
-about 450 by 150 um. They are replaced by measured figures after the first
-placement of the top.
+Wire figures in the derivations are estimates of 80 ps per 100 um of
+repeated M6 at SS, the upper end of the 60 to 80 ps expected. The distances
+are those of the floorplan as built, from the bus plan (Ussuri-VSU bus plan, doc/bus_plan.rst, Floorplan and Stations). The slices have every signal pin on their west
+edge, and the splitter has its broadcast, progress and credit pins on its
+east edge. Flat timing measures what the wire really takes (Budgets against
+flat timing, below).
 
-.. list-table:: Planned positions, west to east
-   :header-rows: 1
-
-   * - Region
-     - x (um)
-   * - register-file port margin
-     - 0 to 5
-   * - splitter
-     - 5 to 45
-   * - channel c0, with the credit station
-     - 45 to 57
-   * - slice 0
-     - 57 to 142
-   * - channel c1, with the progress station
-     - 142 to 154
-   * - slice 1
-     - 154 to 239
-   * - channel c2, with the commit arbiter
-     - 239 to 251
-   * - slice 2
-     - 251 to 336
-   * - channel c3
-     - 336 to 348
-   * - slice 3
-     - 348 to 433
-   * - east region, with the L2 register
-     - 433 to 449
-
-The slices have every signal pin on their west edge, and the splitter has its
-broadcast, progress and credit pins on its east edge.
+Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_L``. A
+partition output drives 3 fF (a channel repeater and its stub) and a top
+output 5 fF (the neighbour's port buffer).
 
 Hold
 ~~~~
@@ -67,13 +54,13 @@ slice's first route needed about 7,700 hold buffers on these 600 inputs
 (runs/RECORD.rst). Flat timing at FF measures the real margin.
 
 Top level
-~~~~~~~~~
+---------
 
 Each neighbour is given the same share of the cycle in both directions. The
 specification states one direction of each interface, and the budgets that
 it leaves open take the figure of the same interface. Every output here
 leaves a register, and every input comes from a register in the
-neighbour.
+neighbour. The budgets are set in constraints/vsu.
 
 .. list-table::
    :header-rows: 1
@@ -135,158 +122,450 @@ neighbour.
        period. In shift the tester has a quarter of the period each way
    * - ``rst_n``
      - in
-     - bound of 1,250
+     - bound of 1,250 (func), 10,000 (shift)
      - asynchronous, and reaches a reset synchronizer in the top and in
-       every partition within one ``clk`` period (10,000 in shift)
+       every partition within one ``clk`` period
    * - ``ring_rst_n``
      - in
      - bound of 10,000
      - asynchronous, within one ``ring_clk`` period
 
 Splitter
-~~~~~~~~
+--------
 
-The top's port buffers and the wire of at most 20 um between a die edge and
-the splitter's west or north edge are given 100 ps, which is added to the
-top's budget.
+A budget holds in both modes unless the table gives one for each. The top's
+share is the part of the budget that the top's own port buffers, wires,
+repeaters and stations take, and for an output the receiver's part lies
+beside it. The top's port buffers and the wire of at most 20 um between a
+die edge and the splitter's west or north edge are given 100 ps.
 
-.. list-table::
+.. list-table:: Budgets of the splitter
    :header-rows: 1
 
    * - Ports
      - Direction
-     - Budget (ps)
-     - Reason
+     - Latest (ps)
+     - Earliest (ps)
+     - Top's share (ps)
+     - Derivation
    * - ``rf_`` data, mask and valid
      - in
      - 600
-     - 500 outside and 100 in the top
+     - -20
+     - 100
+     - the register file's budget at the top, then 5 um of west margin
+       and the port buffers
    * - ``rf_st_ready``, ``rf_ix_ready``
      - out
      - 600
-     - 500 outside and 100 in the top
+     - 0
+     - 100
+     - as for the data, the other way
    * - ``seq_`` fields and valid, ``seq_ready``
      - in, out
      - 725
-     - 625 outside and 100 in the top
+     - -20, 0
+     - 100
+     - the sequencer's budget at the top and the north margin
    * - ``ptw_rsp_``, ``ptw_req_``
      - in, out
      - 660
-     - 560 outside and 100 in the top
+     - -20, 0
+     - 100
+     - the page walker's budget at the top and the north margin
    * - ``bc_``, ``fb_``
      - out
      - 1,000
-     - the broadcast register at the east edge keeps 250, the top 650 for
-       at most 303 um to slice 3 (about 280 ps with the turns), and slice 3
-       350 for its input station
+     - 0
+     - 650
+     - The broadcast register at the east edge keeps 250 for its
+       clock-to-output and port buffer. The top's wire runs 282 um to slice
+       3's pins, about 230 ps with the steps on M7 and the repeaters in c0
+       to c2, and slice 3 keeps 350 for its input station
    * - ``cp_``
      - out
      - 1,000
-     - 250 in the splitter, 1,000 for 103 um to the station in c1 (about
-       100 ps)
+     - 0
+     - 1,000
+     - 250 in the splitter. The station in c1 stands about 95 um from the
+       east edge, about 75 ps of wire
    * - ``cr_``
      - in
      - 500
-     - from the station in c0, at most 12 um away, which leaves 750 for
-       the credit counters
+     - -20
+     - 250
+     - Each slice's credit register keeps 250, and the top's wire from
+       slice 3 runs 282 um, about 230 ps. The splitter keeps 750 for the
+       credit counters
    * - ``flt_valid``, ``flt_tag``
      - in
      - 500
-     - from the arbiter's report register in c2, 200 um and about 260 ps
-       with its clock-to-output away, which leaves 750 to free the tag
+     - -20
+     - 500
+     - from the arbiter's report register in c2, about 185 um and 150 ps
+       of wire from the east edge with the register's clock-to-output
+       besides, which leaves 750 to free the tag
    * - ``ring_in_``, ``ring_out_``
      - in, out
      - 5,000 on ``ring_clk``
-     - half the ring cycle to each side of a hop
+     - -20, 0
+     - 1,000 from the ``ring_in_`` ports, none towards slice 0
+     - half the ring cycle to each side of a hop. The top's ring input
+       budget leaves 1,000 for its wire, and between two nodes the wire
+       lies in the half that neither node uses
    * - ``scan_in``, ``scan_out``
      - in, out
      - 625 (func), 5,000 (shift)
+     - -20, 0
+     - 325 (func), 2,500 (shift)
      - half the period each way, since stitching by location decides where
-       a chain's ends lie
+       a chain's ends lie. The top's share is what its scan port budget
+       leaves
    * - ``rst_n``
      - in
-     - bound of 500
-     - leaves the top 750 of its 1,250 (5,000 in shift)
+     - bound of 500 (func), 5,000 (shift)
+     -
+     - 750 (func), 5,000 (shift)
+     - the rest of the top's bound
    * - ``ring_rst_n``
      - in
      - bound of 5,000
+     -
+     - 5,000
      - half of the top's bound
 
+``scan_en`` and ``test_mode`` are held by case analysis in each mode and
+have no budget.
+
+.. flat slack of vsu_splitter, generated by make port-budgets-doc
+
+.. list-table:: Flat timing of the splitter's port groups
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS in func (ps)
+     - Setup slack at SS in shift (ps)
+     - Left of the setup budget (ps)
+     - Hold slack at FF (ps)
+     - Left of the hold budget (ps)
+   * - ``bc_`` out
+     - 454.5
+     - 9204.5
+     - 381.9
+     - 35.4
+     - 8.3 in func, 8.4 in shift
+   * - ``cp_`` out
+     - 443.7
+     - 9193.7
+     - 387.8
+     - 52.7
+     - 32.9
+   * - ``cr_`` in
+     - 401.7
+     - 9151.7
+     - 102.6
+     - 97.7
+     - 56.9
+   * - ``fb_`` out
+     - 581.2
+     - 9331.2
+     - 514.6
+     - 56.6
+     - 31.3
+   * - ``flt_`` in
+     - 521.0
+     - 9271.0
+     - 177.6
+     - 176.4
+     - 133.4
+   * - ``ptw_`` in
+     - 182.2
+     - 8932.2
+     - 46.8
+     - 26.6
+     - 8.0
+   * - ``ptw_`` out
+     - 326.1
+     - 9076.1
+     - -2.0
+     - 51.6
+     - 6.8
+   * - ``rf_`` in
+     - 171.4
+     - 8921.4
+     - 7.7
+     - 25.8
+     - 7.2
+   * - ``rf_`` out
+     - 442.5
+     - 9192.5
+     - 29.9
+     - 49.8
+     - 6.6
+   * - ``ring_in_`` in
+     - 5074.5
+     - 5074.5
+     - 578.3
+     - 26.5
+     - 17.3
+   * - ``ring_out_`` out
+     - 9196.7
+     - 9196.7
+     - 4385.0
+     - 106.4
+     - 67.3
+   * - ``ring_rst_n`` in
+     - 9448.5
+     - 8983.7
+     - 4499.5
+     - no check
+     - no check
+   * - ``rst_n`` in
+     - 907.3
+     - 9006.3
+     - 452.7 in func, 4702.7 in shift
+     - no check
+     - no check
+   * - ``scan_in[7:0]`` in
+     - 638.5
+     - 7188.5
+     - 247.6 in func, 2422.6 in shift
+     - 30.7
+     - 10.6
+   * - ``scan_in[8]`` in
+     - 9462.5
+     - 7262.5
+     - 282.8 in func, 2457.8 in shift
+     - 30.5
+     - 18.4
+   * - ``scan_out[7:0]`` out
+     - 616.2
+     - 7166.2
+     - 209.9 in func, 2384.9 in shift
+     - 31.9
+     - 7.9
+   * - ``scan_out[8]`` out
+     - 9499.5
+     - 7299.5
+     - 284.5 in func, 2459.5 in shift
+     - 43.7
+     - 18.0
+   * - ``seq_`` in
+     - 149.3
+     - 8899.3
+     - -11.5
+     - 21.9
+     - 7.6
+   * - ``seq_`` out
+     - 225.2
+     - 8975.2
+     - 25.4
+     - 100.8
+     - 12.8
+
+.. end of the flat slack of vsu_splitter
+
 Slice
-~~~~~
+-----
 
 One view of the slice serves all four copies, so each budget covers the copy
 that is farthest from its neighbour for setup and the nearest for hold.
 
-.. list-table::
+.. list-table:: Budgets of the slice
    :header-rows: 1
 
    * - Ports
      - Direction
-     - Budget (ps)
-     - Reason
+     - Latest (ps)
+     - Earliest (ps)
+     - Top's share (ps)
+     - Derivation
    * - ``bc_``, ``fb_``
      - in
      - 900
-     - the splitter's 250 and the top's 650 to slice 3, which leaves 350
+     - 30
+     - 650
+     - the splitter's 250 and the top's wire to slice 3, which leaves 350
        for the input station's clock gates and the fault register. The
        top's placement had 521 ps to spare on this path at 1,000
    * - ``hd_``
      - out
      - 1,050
+     - 0
+     - 840, shared with ``gnt_``
      - the head register at the west edge keeps 200
    * - ``gnt_``
      - in
      - 1,040
+     - 30
+     - 840, shared with ``hd_``
      - 210 are left for the 2:1 select into the ``hd_`` registers and the
-       grant register, the only loads of ``gnt_``. The top keeps 840 for
-       about 230 um of wire each way between slice 0 and c2 (370 ps
-       together) and 470 for the arbiter, its uncertainty included. The
-       top's placement had 169 ps to spare on this loop with 70 ps less
-       for the slice
+       grant register, the only loads of ``gnt_``. Slice 0's pins stand
+       about 175 um from the arbiter in c2, about 280 ps of wire both
+       ways, which leaves the arbiter 560 with its uncertainty. The top's
+       placement had 169 ps to spare on this loop with 70 ps less for
+       the slice
    * - ``dr_``
      - out
      - 900
-     - the drain register stands near the data macros, about 50 um inside,
-       and keeps 350. The station in the next channel west is at most
-       12 um away
+     - 0
+     - 900
+     - The drain register stands near the data macros, about 50 um inside,
+       and keeps 350. The station in the channel west of the slice is at
+       most 10 um from the pins
    * - ``cr_``
      - out
      - 1,000
-     - 250 in the slice, 1,000 for at most 297 um to the station in c0
-       (about 240 ps)
+     - 0
+     - 250
+     - 250 in the slice, then the top's wire to the splitter and the
+       splitter's credit counters
    * - ``slice_id``
      - in
      - bound of 1,250
+     -
+     - none, tied
      - tied in the top and read by both clocks, so it is bounded like a
        reset and listed as a static crossing
    * - ``ring_in_``, ``ring_out_``
      - in, out
      - 5,000 on ``ring_clk``
+     - -20, 0
+     - none
      - half the ring cycle to each side of a hop
    * - ``scan_in``, ``scan_out``
      - in, out
      - 625 (func), 5,000 (shift)
+     - -20, 0
+     - 325 (func), 2,500 (shift)
      - as in the splitter
    * - ``rst_n``
      - in
-     - bound of 500
+     - bound of 500 (func), 5,000 (shift)
+     -
+     - 750 (func), 5,000 (shift)
      - as in the splitter
    * - ``ring_rst_n``
      - in
      - bound of 5,000
+     -
+     - 5,000
      - as in the splitter
 
+.. flat slack of vsu_slice, generated by make port-budgets-doc
+
+.. list-table:: Flat timing of the slice's port groups
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS in func (ps)
+     - Setup slack at SS in shift (ps)
+     - Left of the setup budget (ps)
+     - Hold slack at FF (ps)
+     - Left of the hold budget (ps)
+   * - ``bc_`` in
+     - 454.5 (slice 3)
+     - 9204.5 (slice 3)
+     - 261.6 (slice 3)
+     - 35.4 (slice 0)
+     - 4.1 (slice 0)
+   * - ``cr_`` out
+     - 401.7 (slice 3)
+     - 9151.7 (slice 3)
+     - 338.3 (slice 3)
+     - 97.7 (slice 0)
+     - 71.5 (slice 0)
+   * - ``dr_`` out
+     - 344.4 (slice 2)
+     - 9094.4 (slice 2)
+     - 171.7 (slice 2)
+     - 11.2 (slice 3)
+     - -8.6 (slice 2)
+   * - ``fb_`` in
+     - 581.2 (slice 3)
+     - 9331.2 (slice 3)
+     - 459.5 (slice 3)
+     - 56.6 (slice 0)
+     - 14.2 (slice 0)
+   * - ``gnt_`` in
+     - 235.2 (slice 1)
+     - 8985.2 (slice 1)
+     - 141.3 (slice 0)
+     - 126.5 (slice 3)
+     - 77.2 (slice 2)
+   * - ``hd_`` out
+     - 204.7 (slice 0)
+     - 8954.7 (slice 0)
+     - 178.1 (slice 3)
+     - 82.5 (slice 1)
+     - 57.8 (slice 1)
+   * - ``ring_in_`` in
+     - 9121.2 (slice 2)
+     - 9121.2 (slice 2)
+     - 4686.1 (slice 2)
+     - 100.5 (slice 2)
+     - 77.0 (slice 0)
+   * - ``ring_out_`` out
+     - 9121.2 (slice 1)
+     - 9121.2 (slice 1)
+     - 4313.9 (slice 1)
+     - 36.8 (slice 3)
+     - -3.3 (slice 3)
+   * - ``ring_rst_n`` in
+     - 9449.9 (slice 0)
+     - 8855.3 (slice 0)
+     - 4506.6 (slice 0)
+     - no check
+     - no check
+   * - ``rst_n`` in
+     - 975.0 (slice 0)
+     - 9314.0 (slice 0)
+     - 526.0 (slice 0) in func, 4776.0 (slice 0) in shift
+     - no check
+     - no check
+   * - ``scan_in[5:0]`` in
+     - 615.0 (slice 3)
+     - 7164.9 (slice 3)
+     - 261.7 (slice 3) in func, 2436.7 (slice 3) in shift
+     - 35.6 (slice 0)
+     - 10.9 (slice 0)
+   * - ``scan_in[6]`` in
+     - 9480.6 (slice 3)
+     - 7280.6 (slice 3)
+     - 277.6 (slice 3) in func, 2452.6 (slice 3) in shift
+     - 20.8 (slice 2)
+     - 20.3 (slice 2)
+   * - ``scan_out[5:0]`` out
+     - 669.0 (slice 0)
+     - 7219.0 (slice 0)
+     - 246.4 (slice 0) in func, 2421.4 (slice 0) in shift
+     - 24.5 (slice 3)
+     - -0.5 (slice 3)
+   * - ``scan_out[6]`` out
+     - 9470.6 (slice 2)
+     - 7270.6 (slice 2)
+     - 283.6 (slice 2) in func, 2458.6 (slice 2) in shift
+     - 48.0 (slice 0)
+     - 9.2 (slice 0)
+   * - ``slice_id`` in
+     - tied in the top
+     -
+     -
+     -
+     -
+
+.. end of the flat slack of vsu_slice
+
 Scan chains
-~~~~~~~~~~~
+-----------
 
 Each level's last scan bit carries its ``ring_clk`` chain and the others its
-``clk`` chains: bit 6 of the slice, bit 7 of the splitter, and bits 5, 13,
-20, 27, 34 and 41 at the top. A chain's ports are timed on its own clock,
+``clk`` chains: bit 6 of the slice, bit 8 of the splitter, and bits 5, 14,
+21, 28, 35 and 42 at the top. A chain's ports are timed on its own clock,
 with the same figures as those of ``clk``.
 
 Crossings and resets
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 The two clocks are asynchronous. Every path between them is bounded to one
 ``clk`` period, counted without clock latency, and has no hold check. The
@@ -304,14 +583,131 @@ Any other path between the clocks stays timed as a synchronous one and
 fails, so that a new crossing cannot pass unseen. The reset ports have an
 arrival without a clock and are bounded as the tables give. In shift mode
 ``test_mode`` bypasses the reset synchronizers, so each reset port reaches
-its whole domain. The tester holds it still while the chains shift, and the
-bound is then half the shift period at a partition and the whole period at
-the top.
+its whole domain. The tester holds it still while the chains shift.
 
-Drivers, loads and derates
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Budgets against flat timing
+---------------------------
 
-Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_L``. A
-partition output drives 3 fF (a channel repeater and its stub) and a top
-output 5 fF (the neighbour's port buffer). Cells and nets are derated by 5%
-early and late, and the SRAM macros, which have a typical view only, by 10%.
+Flat timing (Ussuri-VSU flat timing, doc/flat_timing.rst) links both levels and so sees each
+budget's real use. ``make port-groups`` runs scripts/flat_port_groups.tcl in
+the flat sessions of ``make flat-timing``, one for each corner and mode, and
+writes ``build/flat/CORNER_MODE/port_groups.txt``. The pins of each partition
+copy are grouped by the prefix of their port name and their direction, with
+each level's last scan bit a group of its own on ``ring_clk``. For every
+group and every copy the report gives the worst setup and hold slack of the
+paths through its pins and the time at the pins that reaches furthest into
+the budget. The time is taken at the cells inside the copy on each pin's
+net, the arrival at its loads for an input and the required time at its
+driver for an output, and counted from the mean clock arrival of the copy's
+registers, as the budgets are. The flat run reads the top's constraints, so
+its arrivals at the top's ports are the top's budgets.
+
+.. list-table:: Lines of ``port_groups.txt``
+   :header-rows: 1
+
+   * - Line
+     - Holds
+   * - ``session CORNER MODE``
+     - the session
+   * - ``read FILE of DATE``
+     - each netlist and SPEF read, with its date
+   * - ``copy INSTANCE MODULE``
+     - each partition copy
+   * - ``mean INSTANCE CLOCK PS``
+     - the mean clock arrival of the copy's registers, midway between
+       early and late, macros and clock gates left out
+   * - ``port MODULE PORT GROUP DIRECTION``
+     - each port or bus of a module, once, with its group
+   * - ``group INSTANCE GROUP DIRECTION SIDE CLOCK pins N timed N slack PS
+       at PIN time PS extreme PS at PIN``
+     - the worst slack, the time at its pin, and the time furthest into
+       the budget with its pin
+   * - ``group ... tied N``, ``group ... untimed N``
+     - a group tied to constants in the top, or with no timed path
+
+What is left of a budget is the amount by which the flat path is better
+than the budget predicts. For an input it is the budget less the latest
+arrival, and for an output the required time at the pin less the one that
+the budget sets (the period less the setup uncertainty and the budget). For
+hold it is the earliest arrival above the input's minimum budget, or for an
+output the margin between the budget's required time (the hold uncertainty
+less the minimum budget) and the flat one. The flat slack less what is left
+is the slack that the partition's own timing gives the same pin, since the
+cells inside the copy and their parasitics are the same at both levels.
+
+``make check-port-budgets`` runs scripts/check_port_budgets.py on the four
+reports. It fails on any of these.
+
+- A flat path fails setup at SS, or hold at SS or FF. The message says
+  whether the partition meets its budget there, so that the top's share is
+  at fault, or misses its own budget too.
+- The top's share goes over a partition's budget by more than that level's
+  uncertainty (40 ps for setup at SS, 8 ps for hold at SS and FF) while the
+  flat path passes. The partition was then built against a budget that the
+  top does not keep, and its own margin, not the budget, holds the path.
+- The constraints and the sign-off configuration give a port different
+  budgets, a group mixes budgets, or a port has none.
+- A report is missing, holds another session, or has a line that it cannot
+  read. A group lacks its setup or hold line in a copy, a group line names
+  no port, or the constraints or configuration name a port that the report
+  lacks. A group is untimed where its budget has a hold check or a bound,
+  or tied where its configuration lists no static crossing.
+
+Two cases print a note and do not fail. Where the top's share is over the
+budget by less than the uncertainty, that uncertainty covers it. Where the
+tightest copy of a group at SS in func leaves more of its budget than the
+uncertainty of each level that times its own part on the far side (the top,
+and the other partition when the far register stands in one) and the 20 ps
+of skew between the partitions' mean clocks (Ussuri-VSU plan, Clock
+latency) explain, the budget is generous and could give time back to the
+partition. The note covers the groups whose budget was derived from a wire:
+``rf_``, ``seq_``, ``ptw_``, ``bc_``, ``fb_``, ``cp_``, ``cr_``, ``flt_``,
+``hd_``, ``gnt_`` and ``dr_``. The ring, scan, reset and strap budgets split
+a long period by convention and predict nothing.
+
+``make port-budgets-doc`` writes the two generated tables above from the
+same reports, for setup at SS and hold at FF, with the worst copy of each
+slice group, and judges nothing. ``PORT_BUDGETS_FLAT`` points both targets at
+another folder. ``make check-port-budgets-bad`` passes only if the check
+fails on tests/cases/port_budgets/port_groups.txt, in which slice 2's
+``gnt_`` fails flat while the slice meets its budget.
+
+.. flat run, generated by make port-budgets-doc
+
+The generated tables of this document come from ``make port-groups`` and
+``make port-budgets-doc`` with the reports in build/work/budgets/flat, on these
+netlists and parasitics, at both corners and in both modes.
+
+- ``build/vsu/final.v`` of 2026-12-23 13:03
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-23 13:03
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-23 13:00
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-23 13:00
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-23 13:00
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-23 13:01
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-23 13:01
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-23 13:01
+
+.. end of the flat run
+
+At that run no flat path fails, and ``make check-port-budgets`` fails on
+eleven groups whose tightest copy leaves more of its budget than the margin:
+the splitter's ``bc_``, ``fb_``, ``cp_``, ``cr_`` and ``flt_`` and the
+slice's ``bc_``, ``fb_``, ``hd_``, ``gnt_``, ``dr_`` and ``cr_``. Their
+budgets can give the difference back to the partitions. The top's share is
+over its budget, with the flat path passing, for setup on the splitter's
+``seq_`` inputs and ``ptw_`` outputs, where the top's port buffers and wire
+take more than their share. For hold it is over on the slice's ``dr_`` and
+``clk`` scan outputs at both corners and on its ``ring_out_`` at FF. The
+receivers of these outputs clock later than the slice's mean, and an output
+has no hold margin for that skew. At slice 0 the ``bc_`` inputs keep little
+of their 20 ps hold margin, since the splitter's registers reach them
+earlier in flat timing than its fast view gives (Hold, above).
+
+Not covered
+~~~~~~~~~~~
+
+The partitions' own sign-off reports are not read. The slack that a
+partition's timing gives a pin is inferred from the flat path, as above. The
+model driver that the partition's timing puts on an input and the stub of
+wire inside it are counted in the flat arrival, a few picoseconds against
+the budget. Setup at FF is reported and not judged.

@@ -1,0 +1,273 @@
+Ussuri-VSU integration notes
+============================
+
+These notes give the chip team what it needs to place ``vsu`` beside the
+vector register file, the sequencer, the page walker and the L2: its ports
+by edge and their budgets, the clock, the resets, the power connection, the
+scan chains, the register ring, and what a replacement for the SRAM models
+must provide. The behaviour at the ports is specified in Ussuri-VSU
+interface (doc/interface.rst). Every figure marked as an estimate rests on
+the abstract SRAM models, whose timing, power and footprint are not those
+of a real macro.
+
+The unit is one row of five hardened partitions on a die of 455.382 by
+150.120 um (Ussuri-VSU plan, Outline at RTL freeze). The width follows from
+the slices' outline, which holds their macros, and is an estimate until the
+macros are real.
+
+Ports by edge
+-------------
+
+Every port is timed on the rising edge of ``clk``, except the ring ports on
+``ring_clk`` and the resets. A budget is the part of the cycle that the
+neighbour keeps, counted from the mean clock arrival of the unit's
+registers (Clock, below). An input budget is the latest arrival at the pin,
+and an output budget the time the receiver needs before the next edge. The
+earliest arrival at every input is 0, and so is the minimum budget of every
+output. Every output leaves a register. The unit times each input as
+driven by a ``BUFx4_ASAP7_75t_L`` and each output into 5 fF, the
+neighbour's port buffer. The reasons for each figure are in Ussuri-VSU port
+budgets (doc/port_budgets.rst), Top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer and pins
+     - Inputs
+     - Outputs
+     - Budget (ps)
+     - Neighbour
+   * - west, M4, 1,092
+     - ``rf_st_valid``, ``rf_st_data[511:0]``, ``rf_st_mask[63:0]``,
+       ``rf_ix_valid``, ``rf_ix_data[511:0]``
+     - ``rf_st_ready``, ``rf_ix_ready``
+     - 500
+     - register file
+   * - north, M5, 208
+     - ``seq_valid``, ``seq_kind``, ``seq_eew``, ``seq_vl``, ``seq_base``,
+       ``seq_stride``, ``seq_restart``, above the splitter
+     - ``seq_ready`` above the splitter, ``flt_valid``, ``flt_tag``,
+       ``flt_status``, ``flt_index`` above channel c2
+     - 625
+     - sequencer
+   * -
+     - ``ptw_rsp_valid``, ``ptw_rsp_present``, ``ptw_rsp_huge``,
+       ``ptw_rsp_writable``, ``ptw_rsp_ppn``, above the splitter
+     - ``ptw_req_valid``, ``ptw_req_vpn``
+     - 560
+     - page walker
+   * - east, M4, 620
+     - ``l2_credit``
+     - ``l2_valid``, ``l2_addr[41:0]``, ``l2_data[511:0]``, ``l2_be[63:0]``
+     - 680
+     - L2
+   * - south, M5, 178
+     - ``ring_in_valid``, ``ring_in_write``, ``ring_in_addr``,
+       ``ring_in_data``
+     - ``ring_in_ready``, ``ring_out_``
+     - 4,000 on ``ring_clk``
+     - the chip's ring
+   * -
+     - ``scan_in[42:0]``
+     - ``scan_out[42:0]``
+     - 300 in func, 2,500 in shift
+     - tester
+   * -
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``
+     -
+     - as below
+     -
+
+Along each edge the pins stand in the order of the registers that they
+reach, so the ``rf_`` pins stand at the y of the splitter's and the ``l2_``
+pins at the y of the slices' drain pins (Ussuri-VSU top floorplan, Pins).
+Only the low 48 bits of each 64-bit index offset on ``rf_ix_data`` are used
+(Ussuri-VSU interface, Index data).
+
+Clock
+-----
+
+``clk`` runs at 1.25 ns in func and 10 ns in shift, and ``ring_clk`` at
+10 ns, asynchronous to ``clk``. The unit's tree limits are 595 ps of
+insertion delay from the ``clk`` port to every flop and SRAM clock pin, and
+100 ps of skew, over both levels (Ussuri-VSU plan, Clock latency).
+
+.. list-table:: Insertion delay from the ``clk`` port, over 31,910 flops and 24 SRAM clock pins
+   :header-rows: 1
+
+   * - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - SS
+     - 412.0
+     - 461.8
+     - 438.0
+     - 49.8
+   * - FF
+     - 246.5
+     - 276.8
+     - 262.2
+     - 30.3
+
+The figures are those of ``make clock-tree`` on the routed unit
+(build/flat/clock_tree.txt, as in the README's Status). The port budgets
+count from the mean, so the register file, sequencer, page walker and L2
+must be built to the same insertion delay at their registers that face the
+unit, or their difference from the mean be taken off the budgets above.
+``ring_clk`` has no insertion limit and its figures are not measured.
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each level takes them through
+its own two-flop synchronizers, for assertion as well as release, so a reset
+acts three edges of its clock after the port falls and ends three edges
+after it rises. Both clocks must run while either reset is asserted. The two
+may be asserted together in any order and overlap, as long as each one alone
+meets its minimum (Ussuri-VSU interface, Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Bound from the port to every synchronizer
+   * - ``rst_n``
+     - 64 cycles of ``clk`` (80 ns)
+     - 1,250 ps in func, 10,000 ps in shift
+   * - ``ring_rst_n``
+     - 6 cycles of ``ring_clk`` (60 ns)
+     - 10,000 ps
+
+The sequencer, register file, page walker and L2 port must be reset with
+``rst_n``, since the unit forgets every held micro-op and line and ignores
+credits returned during the reset (Ussuri-VSU interface, Resets of one
+domain). In shift, ``test_mode`` bypasses every reset synchronizer, so each
+reset port reaches its whole domain, and the tester holds both still while
+the chains shift.
+
+Power
+-----
+
+The unit has one supply, VDD and VSS. Its top grid runs VDD and VSS pairs on
+M8 east and west across the whole die, a pair every 25 um, and straps on M9
+north and south, each rail every 50 um with VDD and VSS 25 um apart. Every
+strap of both layers is 1.6 um wide. The chip grid connects to M9 at pad
+footprints of 16 um, one centred on each M9 strap at each crossing of the
+pad grid. The flow lists these footprints in
+``vsu_pads.txt`` among its results, and they are the pad model of the
+unit's IR analysis (Ussuri-VSU top floorplan, Power grid).
+
+Static IR drop is limited to 2.5% per rail over both levels, of which the
+top takes 1.5% and each partition 1.0% (Ussuri-VSU plan, Power and IR drop).
+The drop that the chip grid adds above the footprints is the chip's own.
+The SRAM macros draw 36 mW in all, an estimate from the models, and the IR
+figures rest on it. At the last sign-off the top's drop is over its share,
+6.97% on VDD and 5.29% on VSS in its M9 straps between the footprints, and
+the slice's is over its share at its register files (README, Open). Both are
+estimates.
+
+Scan
+----
+
+Every flop except those of the reset synchronizers is on a scan chain, with
+separate chains for each clock, none over 1,000 flops and none ending on a
+synchronizer's first stage. Clock gates take their test enable from
+``scan_en`` (Ussuri-VSU plan, Scan). In shift both ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. In func both are held
+at 0.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Level
+     - ``ring_clk`` chain
+   * - 5:0
+     - top
+     - bit 5
+   * - 14:6
+     - splitter
+     - bit 14
+   * - 21:15, 28:22, 35:29, 42:36
+     - slices 0 to 3
+     - the last bit of each
+
+Every other bit is a ``clk`` chain.
+
+Register ring
+-------------
+
+The unit's register ring carries one access at a time on ``ring_clk``, in by
+``ring_in_`` and out by ``ring_out_``, through six nodes: the splitter
+(node 0), slices 0 to 3 (nodes 1 to 4) and the top (node 5). Bits 7:5 of
+the address select the node and bits 4:0 the register. Every node has
+``ID``, ``CONTROL`` and four event counters, and an access to an address
+that no node has comes out with ``ring_out_error`` set (Ussuri-VSU
+interface, Register ring). The chip joins the unit into its ring by these
+ports alone. ``ring_in_ready`` is low from the cycle after an access is
+taken until the cycle after it comes out, so the chip's ring needs no other
+flow control towards the unit.
+
+SRAM and register file replacements
+-----------------------------------
+
+Each slice holds two 64x256 single-port macros for its line data and two
+64x64 register files for its byte enables and line metadata, sixteen macros
+in the unit (Ussuri-VSU plan, Lines). They are built on the kit's abstract
+models, ``fakeram7_64x256`` and ``fakeregfile_64x64`` (rtl/macro_models),
+whose timing views are typical only and carry a 10% derate in the unit's
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Ports
+     - Footprint (um), an estimate
+     - Clock to read data, an estimate
+     - Setup of the inputs, an estimate
+     - Power, an estimate
+   * - ``fakeram7_64x256``
+     - ``clk``, ``ce_in``, ``we_in``, ``addr_in[5:0]``, ``wd_in[255:0]``,
+       ``rd_out[255:0]``
+     - 33.25 by 46.80
+     - 218 ps
+     - 50 ps
+     - 3 mW
+   * - ``fakeregfile_64x64``
+     - ``rclk``, ``ren_in``, ``raddr_in[5:0]``, ``rdata_out[63:0]``,
+       ``wclk``, ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]``,
+       ``wmask_in[63:0]``
+     - 8.36 by 28.00
+     - 218 ps
+     - 50 ps
+     - 1.5 mW
+
+A replacement must provide the following, or the slice must change.
+
+- The same ports and function: a single port that reads or writes one
+  256-bit word a cycle for the data, and for the register file a read port
+  and a write port on their own clocks with a write mask of one bit per data
+  bit. A read of the register-file word written on the same edge returns the
+  old word.
+- Read data held until the next read. The slice relies on the register file
+  holding its read word while its read enable is low, which is true of our
+  model only (rtl/macro_models/fakeregfile_64x64.v). A replacement register
+  file must hold its read data until the next read, or the slice must change.
+  The data model also keeps its read data through a write and while
+  ``ce_in`` is low. Whether the slice relies on that has not been checked.
+- Timing no worse than the model's, at SS with the derate. The slice's
+  timing through the macros was closed on the model's figures above, so
+  every path through them is an estimate until a real view replaces it.
+- A footprint and pin face that fit the slice's macro places. The slice's
+  outline, and with it the unit's width, is sized from the model footprints
+  (Ussuri-VSU plan, Outline at RTL freeze).
+- Power within the model's, and supply pins that the slice's M5 straps can
+  reach. The slice's IR drop at its register files is already over its
+  share with one strap of each net across each file (README, Open).
+- Clock pins that are sinks of the ``clk`` tree. The 24 SRAM clock pins of
+  the unit are counted in the insertion figures above.
