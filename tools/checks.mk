@@ -1,10 +1,11 @@
 CHECKS_BUILD ?= $(BUILD)/checks
 
 .PHONY: project-checks project-checks-bad check-slvt check-utilization check-ir \
-  check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad
+  check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad \
+  check-port-budgets check-port-budgets-bad port-budgets-doc
 
 # the unit's figures that sign-off does not judge, read from what the builds and sign-off left
-project-checks: check-slvt check-utilization check-ir
+project-checks: check-slvt check-utilization check-ir check-port-budgets
 
 check-slvt:
 	python3 scripts/check_slvt.py --build $(BUILD)
@@ -16,7 +17,7 @@ check-ir:
 	python3 scripts/check_ir.py --signoff $(BUILD)/signoff
 
 # each check must fail on its planted case with the expected message
-project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad
+project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad check-port-budgets-bad
 
 check-slvt-bad:
 	@mkdir -p $(CHECKS_BUILD)
@@ -54,3 +55,21 @@ bus-plan-bad:
 	grep -q "M6 wires cross slice 1 on 1 track in the via bands" $(CHECKS_BUILD)/bus_plan_bad.log
 	test ! -e $(CHECKS_BUILD)/bus_plan_bad.rst
 	@echo "bus_plan: the routed top without a station and with a wire in a via band fails as it should"
+
+# the port groups of make port-groups against the partitions' budgets
+PORT_BUDGETS_FLAT ?= $(FLAT_OUT)
+check-port-budgets:
+	python3 scripts/check_port_budgets.py --flat $(PORT_BUDGETS_FLAT)
+
+# the flat slack tables of doc/port_budgets.rst, written whatever the verdict
+port-budgets-doc:
+	python3 scripts/check_port_budgets.py --flat $(PORT_BUDGETS_FLAT) --doc doc/port_budgets.rst
+
+PORT_BUDGETS_CASE := tests/cases/port_budgets
+check-port-budgets-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	! python3 scripts/check_port_budgets.py --sessions slow_func --levels vsu_slice \
+	  --report slow_func=$(PORT_BUDGETS_CASE)/port_groups.txt > $(CHECKS_BUILD)/port_budgets_bad.log
+	grep -q "slice gnt_ in at u_slice_2, slow func setup: flat slack -25.0 ps fails while the slice meets its budget by 35.0 ps" \
+	  $(CHECKS_BUILD)/port_budgets_bad.log
+	@echo "check_port_budgets: the grant failing flat within its budget fails as it should"

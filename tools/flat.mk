@@ -5,6 +5,7 @@
 #
 #   make flat-timing        build/flat/summary.txt, and the reports of each corner and mode
 #   make clock-tree         build/flat/clock_tree.txt, insertion and skew at each corner
+#   make port-groups        build/flat/CORNER_MODE/port_groups.txt, slack of each partition pin group
 #   make flat-timing-bad    passes only if flat timing fails on a SPEF that lacks a net
 #   make clock-tree-bad     passes only if the clock measure fails on limits no tree meets
 
@@ -92,3 +93,13 @@ clock-tree-bad:
 	grep -q '^clock: error: insertion .* is above the limit of 200 ps at slow' $(FLAT_OUT)/bad/clock_tree.log
 	grep -q '^clock: error: skew .* is above the limit of 20 ps at fast' $(FLAT_OUT)/bad/clock_tree.log
 	@echo "clock tree: the limits of tests/cases/clock_tree_bad.mk fail as they should"
+
+# worst slack and pin times of every partition pin group of every copy, for
+# scripts/check_port_budgets.py; like flat-timing, negative slack does not fail
+.PHONY: port-groups
+port-groups:
+	@mkdir -p $(FLAT_OUT)
+	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  echo "port groups: $(corner) $(mode), $(FLAT_OUT)/$(corner)_$(mode)/port_groups.txt"; \
+	  $(call flat_run,scripts/flat_port_groups.tcl,$(corner),$(mode),$(FLAT_OUT)/port_groups_$(corner)_$(mode).log) \
+	  || { grep '^flat: ' $(FLAT_OUT)/port_groups_$(corner)_$(mode).log; tail -3 $(FLAT_OUT)/port_groups_$(corner)_$(mode).log; exit 1; };))
