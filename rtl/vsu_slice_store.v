@@ -134,8 +134,7 @@ module vsu_slice_store (
   wire head_pop = grant_valid[0];
 
   // head prefetch from the metadata file, whose read word waits until the
-  // head register has room; a fetch is issued only if that word moves on
-  // at the next edge
+  // head register has room
   wire head_room = ~arrival_valid | ~head_valid[1] | head_pop;
   wire fetch = head_room & ((fetch_slot != park_slot) | park_write);
   wire bypass = park_write & (fetch_slot == park_slot);
@@ -234,7 +233,26 @@ module vsu_slice_store (
     end
   end
 
-  wire [63:0] arrival_meta = fetch_bypass ? bypass_meta : meta_rdata;
+  // A register file holds its read word only in the cycle after the read,
+  // so a fetched word that waits is kept in a register of its own.
+  reg        arrival_fresh;
+  reg [63:0] arrival_kept;
+
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      arrival_fresh <= 1'b0;
+    end else begin
+      arrival_fresh <= fetch;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (arrival_fresh & ~arrival_moves) begin
+      arrival_kept <= meta_rdata;
+    end
+  end
+
+  wire [63:0] arrival_meta = fetch_bypass ? bypass_meta : arrival_fresh ? meta_rdata : arrival_kept;
   wire [41:0] arrival_addr = arrival_meta[63:22];
   wire [10:0] arrival_first = arrival_meta[21:11];
   wire [10:0] arrival_last = arrival_meta[10:0];

@@ -19,10 +19,18 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The Liberty times rdata_out from every rclk edge, so the macro keeps its
+  // word only up to the next edge. REGFILE_READ_X makes it unknown after an
+  // edge without a read, where this model holds the last word by default.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
+`ifdef REGFILE_READ_X
+    else begin
+      rdata_out <= {64{1'bx}};
+    end
+`endif
   end
 
 endmodule
