@@ -28,6 +28,9 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.70
+# The repairs of timing-driven global placement stay virtual. Kept, they took the port buffer
+# of ptw_rsp_present, since skipping buffer removal binds only the timing repair.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
