@@ -118,3 +118,51 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off of the whole unit: both partitions and the top to GDS with their views, the whole
+# sign-off of each level in turn, then the project's own scripts. Every step runs, one line per
+# level and per script gives its verdict, and the target fails if any fails. The thread counts
+# are pinned, so that runs of one commit repeat.
+SIGNOFF_BUILD_THREADS ?= 8
+SIGNOFF_THREADS ?= 12
+SIGNOFF_RECORD ?= --record
+SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_SCRIPTS := power-sources-check flat-timing port-groups clock-tree scan-shift-vsu reset-x project-checks bus-plan
+
+.PHONY: signoff signoff-build power-sources power-sources-check
+
+signoff-build:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_BUILD_THREADS) gds-vsu_slice gds-vsu_splitter
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_BUILD_THREADS) gds-vsu
+
+# the feed points of each level's drop analysis, from the top's grid as built
+POWER_SOURCES = python3 scripts/power_sources.py --def $(BUILD)/vsu/final.def --pads $(VSU_RESULTS)/vsu_pads.txt \
+  --slice-lef $(VSU_VIEWS)/vsu_slice.lef --splitter-lef $(VSU_VIEWS)/vsu_splitter.lef
+
+power-sources:
+	$(POWER_SOURCES)
+
+power-sources-check:
+	$(POWER_SOURCES) --check
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@if ! $(MAKE) --no-print-directory signoff-build; then echo "signoff: FAIL the build"; exit 1; fi; \
+	failed=0; verdicts=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: signoff run on $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/$$level.log | tail -1); \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=$$((failed + 1));; esac; \
+	  verdicts="$$verdicts$$level: $${verdict:-no verdict ($(SIGNOFF_OUT)/$$level.log)}\n"; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: make $$script"; \
+	  if $(MAKE) --no-print-directory THREADS=$(SIGNOFF_BUILD_THREADS) $$script > $(SIGNOFF_OUT)/$$script.log 2>&1; \
+	  then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  verdicts="$$verdicts$$script: $$result\n"; \
+	done; \
+	printf "$$verdicts" | sed 's/^/signoff: /'; \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
