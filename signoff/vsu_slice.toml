@@ -128,18 +128,20 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 # stacked vias, and nothing else feeds the slice. They follow the grid scripts of both levels.
 [power]
 sources.VDD = [
-  ["M5", 5.244, 5.91], ["M5", 16.044, 5.91], ["M5", 26.844, 5.91], ["M5", 37.644, 5.91], ["M5", 48.444, 5.91], ["M5", 59.244, 5.91], ["M5", 70.044, 5.91], ["M5", 75.516, 5.91],
-  ["M5", 5.244, 30.91], ["M5", 16.044, 30.91], ["M5", 26.844, 30.91], ["M5", 37.644, 30.91], ["M5", 48.444, 30.91], ["M5", 59.244, 30.91], ["M5", 70.044, 30.91], ["M5", 75.516, 30.91],
-  ["M5", 5.244, 55.91], ["M5", 16.044, 55.91], ["M5", 26.844, 55.91], ["M5", 37.644, 55.91], ["M5", 48.444, 55.91], ["M5", 59.244, 55.91], ["M5", 70.044, 55.91],
-  ["M5", 5.244, 80.91], ["M5", 16.044, 80.91], ["M5", 26.844, 80.91], ["M5", 37.644, 80.91], ["M5", 48.444, 80.91], ["M5", 59.244, 80.91], ["M5", 70.044, 80.91],
-  ["M5", 5.244, 105.91], ["M5", 16.044, 105.91], ["M5", 26.844, 105.91], ["M5", 29.388, 105.91], ["M5", 37.644, 105.91], ["M5", 48.444, 105.91], ["M5", 59.244, 105.91], ["M5", 70.044, 105.91],
-  ["M5", 5.244, 130.91], ["M5", 16.044, 130.91], ["M5", 26.844, 130.91], ["M5", 29.388, 130.91], ["M5", 37.644, 130.91], ["M5", 48.444, 130.91], ["M5", 59.244, 130.91], ["M5", 70.044, 130.91],
+  ["M5", 5.244, 8.698], ["M5", 16.044, 8.698], ["M5", 26.844, 8.698], ["M5", 37.644, 8.698], ["M5", 48.444, 8.698], ["M5", 59.244, 8.698], ["M5", 70.044, 8.698], ["M5", 72.78, 8.698], ["M5", 75.468, 8.698], ["M5", 78.156, 8.698],
+  ["M5", 5.244, 28.698], ["M5", 16.044, 28.698], ["M5", 26.844, 28.698], ["M5", 37.644, 28.698], ["M5", 48.444, 28.698], ["M5", 59.244, 28.698], ["M5", 70.044, 28.698], ["M5", 72.78, 28.698], ["M5", 75.468, 28.698], ["M5", 78.156, 28.698],
+  ["M5", 5.244, 48.698], ["M5", 16.044, 48.698], ["M5", 26.844, 48.698], ["M5", 37.644, 48.698], ["M5", 48.444, 48.698], ["M5", 59.244, 48.698], ["M5", 70.044, 48.698],
+  ["M5", 5.244, 68.698], ["M5", 16.044, 68.698], ["M5", 26.844, 68.698], ["M5", 37.644, 68.698], ["M5", 48.444, 68.698], ["M5", 59.244, 68.698], ["M5", 70.044, 68.698],
+  ["M5", 5.244, 88.698], ["M5", 16.044, 88.698], ["M5", 26.844, 88.698], ["M5", 37.644, 88.698], ["M5", 48.444, 88.698], ["M5", 59.244, 88.698], ["M5", 70.044, 88.698],
+  ["M5", 5.244, 108.698], ["M5", 16.044, 108.698], ["M5", 26.844, 108.698], ["M5", 29.58, 108.698], ["M5", 32.268, 108.698], ["M5", 34.956, 108.698], ["M5", 37.644, 108.698], ["M5", 48.444, 108.698], ["M5", 59.244, 108.698], ["M5", 70.044, 108.698],
+  ["M5", 5.244, 128.698], ["M5", 16.044, 128.698], ["M5", 26.844, 128.698], ["M5", 29.58, 128.698], ["M5", 32.268, 128.698], ["M5", 34.956, 128.698], ["M5", 37.644, 128.698], ["M5", 48.444, 128.698], ["M5", 59.244, 128.698], ["M5", 70.044, 128.698],
 ]
 sources.VSS = [
-  ["M5", 3.756, 9.11], ["M5", 14.556, 9.11], ["M5", 25.356, 9.11], ["M5", 36.156, 9.11], ["M5", 46.956, 9.11], ["M5", 57.756, 9.11], ["M5", 68.556, 9.11], ["M5", 79.356, 9.11],
-  ["M5", 3.756, 34.11], ["M5", 14.556, 34.11], ["M5", 25.356, 34.11], ["M5", 36.156, 34.11], ["M5", 46.956, 34.11], ["M5", 57.756, 34.11], ["M5", 68.556, 34.11], ["M5", 79.356, 34.11],
-  ["M5", 3.756, 59.11], ["M5", 14.556, 59.11], ["M5", 25.356, 59.11], ["M5", 36.156, 59.11], ["M5", 46.956, 59.11], ["M5", 57.756, 59.11], ["M5", 68.556, 59.11], ["M5", 79.356, 59.11],
-  ["M5", 3.756, 84.11], ["M5", 14.556, 84.11], ["M5", 25.356, 84.11], ["M5", 36.156, 84.11], ["M5", 46.956, 84.11], ["M5", 57.756, 84.11], ["M5", 68.556, 84.11], ["M5", 79.356, 84.11],
-  ["M5", 3.756, 109.11], ["M5", 14.556, 109.11], ["M5", 25.356, 109.11], ["M5", 31.452, 109.11], ["M5", 36.156, 109.11], ["M5", 41.052, 109.11], ["M5", 46.956, 109.11], ["M5", 57.756, 109.11], ["M5", 68.556, 109.11], ["M5", 79.356, 109.11],
-  ["M5", 3.756, 134.11], ["M5", 14.556, 134.11], ["M5", 25.356, 134.11], ["M5", 31.452, 134.11], ["M5", 36.156, 134.11], ["M5", 41.052, 134.11], ["M5", 46.956, 134.11], ["M5", 57.756, 134.11], ["M5", 68.556, 134.11], ["M5", 79.356, 134.11],
+  ["M5", 3.756, 11.298], ["M5", 14.556, 11.298], ["M5", 25.356, 11.298], ["M5", 36.156, 11.298], ["M5", 46.956, 11.298], ["M5", 57.756, 11.298], ["M5", 68.556, 11.298], ["M5", 71.292, 11.298], ["M5", 73.98, 11.298], ["M5", 76.668, 11.298], ["M5", 79.356, 11.298],
+  ["M5", 3.756, 31.298], ["M5", 14.556, 31.298], ["M5", 25.356, 31.298], ["M5", 36.156, 31.298], ["M5", 46.956, 31.298], ["M5", 57.756, 31.298], ["M5", 68.556, 31.298], ["M5", 71.292, 31.298], ["M5", 73.98, 31.298], ["M5", 76.668, 31.298], ["M5", 79.356, 31.298],
+  ["M5", 3.756, 51.298], ["M5", 14.556, 51.298], ["M5", 25.356, 51.298], ["M5", 36.156, 51.298], ["M5", 46.956, 51.298], ["M5", 57.756, 51.298], ["M5", 68.556, 51.298], ["M5", 79.356, 51.298],
+  ["M5", 3.756, 71.298], ["M5", 14.556, 71.298], ["M5", 25.356, 71.298], ["M5", 36.156, 71.298], ["M5", 46.956, 71.298], ["M5", 57.756, 71.298], ["M5", 68.556, 71.298], ["M5", 79.356, 71.298],
+  ["M5", 3.756, 91.298], ["M5", 14.556, 91.298], ["M5", 25.356, 91.298], ["M5", 36.156, 91.298], ["M5", 46.956, 91.298], ["M5", 57.756, 91.298], ["M5", 68.556, 91.298], ["M5", 79.356, 91.298],
+  ["M5", 3.756, 111.298], ["M5", 14.556, 111.298], ["M5", 25.356, 111.298], ["M5", 28.092, 111.298], ["M5", 30.78, 111.298], ["M5", 33.468, 111.298], ["M5", 36.156, 111.298], ["M5", 41.052, 111.298], ["M5", 46.956, 111.298], ["M5", 57.756, 111.298], ["M5", 68.556, 111.298], ["M5", 79.356, 111.298],
+  ["M5", 3.756, 131.298], ["M5", 14.556, 131.298], ["M5", 25.356, 131.298], ["M5", 28.092, 131.298], ["M5", 30.78, 131.298], ["M5", 33.468, 131.298], ["M5", 36.156, 131.298], ["M5", 41.052, 131.298], ["M5", 46.956, 131.298], ["M5", 57.756, 131.298], ["M5", 68.556, 131.298], ["M5", 79.356, 131.298],
 ]

@@ -149,18 +149,20 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 # point is the M6 strap nearest an M8 pair. They follow the grid scripts of both levels.
 [power]
 sources.VDD = [
-  ["M6", 2.27, 7.376], ["M6", 13.07, 7.376], ["M6", 23.87, 7.376], ["M6", 34.67, 7.376], ["M6", 45.47, 7.376], ["M6", 56.27, 7.376], ["M6", 67.07, 7.376],
-  ["M6", 2.27, 29.008], ["M6", 13.07, 29.008], ["M6", 23.87, 29.008], ["M6", 34.67, 29.008], ["M6", 45.47, 29.008], ["M6", 56.27, 29.008], ["M6", 67.07, 29.008],
-  ["M6", 2.27, 55.952], ["M6", 13.07, 55.952], ["M6", 23.87, 55.952], ["M6", 34.67, 55.952], ["M6", 45.47, 55.952], ["M6", 56.27, 55.952], ["M6", 67.07, 55.952],
-  ["M6", 2.27, 82.960], ["M6", 13.07, 82.960], ["M6", 23.87, 82.960], ["M6", 34.67, 82.960], ["M6", 45.47, 82.960], ["M6", 56.27, 82.960], ["M6", 67.07, 82.960],
-  ["M6", 2.27, 104.592], ["M6", 13.07, 104.592], ["M6", 23.87, 104.592], ["M6", 34.67, 104.592], ["M6", 45.47, 104.592], ["M6", 56.27, 104.592], ["M6", 67.07, 104.592],
-  ["M6", 2.27, 131.600], ["M6", 13.07, 131.600], ["M6", 23.87, 131.600], ["M6", 34.67, 131.600], ["M6", 45.47, 131.600], ["M6", 56.27, 131.600], ["M6", 67.07, 131.600],
+  ["M6", 3.088, 7.376], ["M6", 13.888, 7.376], ["M6", 24.688, 7.376], ["M6", 35.488, 7.376], ["M6", 46.288, 7.376], ["M6", 57.088, 7.376], ["M6", 67.888, 7.376],
+  ["M6", 3.088, 29.008], ["M6", 13.888, 29.008], ["M6", 24.688, 29.008], ["M6", 35.488, 29.008], ["M6", 46.288, 29.008], ["M6", 57.088, 29.008], ["M6", 67.888, 29.008],
+  ["M6", 3.088, 50.576], ["M6", 13.888, 50.576], ["M6", 24.688, 50.576], ["M6", 35.488, 50.576], ["M6", 46.288, 50.576], ["M6", 57.088, 50.576], ["M6", 67.888, 50.576],
+  ["M6", 3.088, 66.768], ["M6", 13.888, 66.768], ["M6", 24.688, 66.768], ["M6", 35.488, 66.768], ["M6", 46.288, 66.768], ["M6", 57.088, 66.768], ["M6", 67.888, 66.768],
+  ["M6", 3.088, 88.4], ["M6", 13.888, 88.4], ["M6", 24.688, 88.4], ["M6", 35.488, 88.4], ["M6", 46.288, 88.4], ["M6", 57.088, 88.4], ["M6", 67.888, 88.4],
+  ["M6", 3.088, 109.968], ["M6", 13.888, 109.968], ["M6", 24.688, 109.968], ["M6", 35.488, 109.968], ["M6", 46.288, 109.968], ["M6", 57.088, 109.968], ["M6", 67.888, 109.968],
+  ["M6", 3.088, 126.16], ["M6", 13.888, 126.16], ["M6", 24.688, 126.16], ["M6", 35.488, 126.16], ["M6", 46.288, 126.16], ["M6", 57.088, 126.16], ["M6", 67.888, 126.16],
 ]
 sources.VSS = [
-  ["M6", 3.36, 6.992], ["M6", 14.16, 6.992], ["M6", 24.96, 6.992], ["M6", 35.76, 6.992], ["M6", 46.56, 6.992], ["M6", 57.36, 6.992], ["M6", 68.16, 6.992],
-  ["M6", 3.36, 34.000], ["M6", 14.16, 34.000], ["M6", 24.96, 34.000], ["M6", 35.76, 34.000], ["M6", 46.56, 34.000], ["M6", 57.36, 34.000], ["M6", 68.16, 34.000],
-  ["M6", 3.36, 61.008], ["M6", 14.16, 61.008], ["M6", 24.96, 61.008], ["M6", 35.76, 61.008], ["M6", 46.56, 61.008], ["M6", 57.36, 61.008], ["M6", 68.16, 61.008],
-  ["M6", 3.36, 82.576], ["M6", 14.16, 82.576], ["M6", 24.96, 82.576], ["M6", 35.76, 82.576], ["M6", 46.56, 82.576], ["M6", 57.36, 82.576], ["M6", 68.16, 82.576],
-  ["M6", 3.36, 109.584], ["M6", 14.16, 109.584], ["M6", 24.96, 109.584], ["M6", 35.76, 109.584], ["M6", 46.56, 109.584], ["M6", 57.36, 109.584], ["M6", 68.16, 109.584],
-  ["M6", 3.36, 131.216], ["M6", 14.16, 131.216], ["M6", 24.96, 131.216], ["M6", 35.76, 131.216], ["M6", 46.56, 131.216], ["M6", 57.36, 131.216], ["M6", 68.16, 131.216],
+  ["M6", 2, 12.368], ["M6", 12.8, 12.368], ["M6", 23.6, 12.368], ["M6", 34.4, 12.368], ["M6", 45.2, 12.368], ["M6", 56, 12.368], ["M6", 66.8, 12.368],
+  ["M6", 2, 28.624], ["M6", 12.8, 28.624], ["M6", 23.6, 28.624], ["M6", 34.4, 28.624], ["M6", 45.2, 28.624], ["M6", 56, 28.624], ["M6", 66.8, 28.624],
+  ["M6", 2, 50.192], ["M6", 12.8, 50.192], ["M6", 23.6, 50.192], ["M6", 34.4, 50.192], ["M6", 45.2, 50.192], ["M6", 56, 50.192], ["M6", 66.8, 50.192],
+  ["M6", 2, 71.824], ["M6", 12.8, 71.824], ["M6", 23.6, 71.824], ["M6", 34.4, 71.824], ["M6", 45.2, 71.824], ["M6", 56, 71.824], ["M6", 66.8, 71.824],
+  ["M6", 2, 93.392], ["M6", 12.8, 93.392], ["M6", 23.6, 93.392], ["M6", 34.4, 93.392], ["M6", 45.2, 93.392], ["M6", 56, 93.392], ["M6", 66.8, 93.392],
+  ["M6", 2, 109.584], ["M6", 12.8, 109.584], ["M6", 23.6, 109.584], ["M6", 34.4, 109.584], ["M6", 45.2, 109.584], ["M6", 56, 109.584], ["M6", 66.8, 109.584],
+  ["M6", 2, 131.216], ["M6", 12.8, 131.216], ["M6", 23.6, 131.216], ["M6", 34.4, 131.216], ["M6", 45.2, 131.216], ["M6", 56, 131.216], ["M6", 66.8, 131.216],
 ]

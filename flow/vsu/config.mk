@@ -36,12 +36,17 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
-# power grid
-export VSU_M8_PITCH = 25
+# Power grid. The top's drop analysis loads each partition at the node of its pin straps nearest
+# its centre, so a pair of M8 straps 1 um apart straddles the partitions' centre line. Pairs 20 um
+# apart leave no cell in a channel more than 10 um of thin M5 strap from one.
+export VSU_M8_PITCH = 20
 export VSU_M8_WIDTH = 1.6
-export VSU_M8_SPACING = 1.6
-export VSU_M8_OFFSET = 12
-export VSU_M9_WIDTH = 1.6
+export VSU_M8_SPACING = 1.0
+export VSU_M8_OFFSET = 13.42
+export VSU_M9_WIDTH = 1.8
+export VSU_M9_GAP = 2.2
+export VSU_M9_BUNDLE = 4
+export VSU_VIA_ROWS = 7
 export VSU_PAD = 16
 export VSU_PAD_PITCH = 50
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl

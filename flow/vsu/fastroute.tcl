@@ -3,9 +3,9 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M7 0.25
 
-# M6 carries the buses at its real track count, less the bands under the M8
-# straps. Their stacked vias stand on every M5 strap of the slices, so no M6
-# track in a band crosses a slice, although the router sees only the via
+# M6 carries the buses at its real track count, less the bands of the stacked
+# vias under the M8 straps. They stand on every M5 strap of the slices, so no
+# M6 track in a band crosses a slice, although the router sees only the via
 # pads and would count the tracks between them.
 set_global_routing_layer_adjustment M6 0.0
 set block [ord::get_db_block]
@@ -14,18 +14,52 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($units)}]
 set die_height [expr {[$die yMax] / double($units)}]
 
-# the straps as built, or as planned before the grid exists
+# The bands as built: under each M8 strap, the span of the M6 pads of the stacked vias that
+# stand on it, or the whole strap where none does yet. Before the grid exists, the planned straps.
 set straps {}
 foreach net {VDD VSS} {
   set supply [$block findNet $net]
   if {$supply eq "NULL"} {
     continue
   }
+  set pads {}
+  foreach swire [$supply getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      lassign [$wire getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+          lappend pads [list [expr {($via_y + [$box yMin]) / double($units)}] [expr {($via_y + [$box yMax]) / double($units)}]]
+        }
+      }
+    }
+  }
   foreach swire [$supply getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8" &&
           [$wire xMax] - [$wire xMin] > [$die xMax] / 2} {
-        lappend straps [list [expr {[$wire yMin] / double($units)}] [expr {[$wire yMax] / double($units)}]]
+        set low [expr {[$wire yMin] / double($units)}]
+        set high [expr {[$wire yMax] / double($units)}]
+        set band_low $high
+        set band_high $low
+        foreach pad $pads {
+          lassign $pad pad_low pad_high
+          if {($pad_low + $pad_high) / 2 > $low && ($pad_low + $pad_high) / 2 < $high} {
+            set band_low [expr {min($band_low, $pad_low)}]
+            set band_high [expr {max($band_high, $pad_high)}]
+          }
+        }
+        if {$band_low > $band_high} {
+          lappend straps [list $low $high]
+        } else {
+          lappend straps [list $band_low $band_high]
+        }
       }
     }
   }

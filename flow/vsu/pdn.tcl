@@ -17,20 +17,34 @@ set m8_spacing $::env(VSU_M8_SPACING)
 set m8_offset $::env(VSU_M8_OFFSET)
 set m9_pitch $::env(VSU_PAD_PITCH)
 set m9_width $::env(VSU_M9_WIDTH)
-set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
-set m9_offset [expr {$m9_pitch / 2}]
+set m9_gap $::env(VSU_M9_GAP)
+set m9_count $::env(VSU_M9_BUNDLE)
+set via_rows $::env(VSU_VIA_ROWS)
 
 define_pdn_grid -name top -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-  -offset $m9_offset -starts_with POWER
+
+# M9 may be at most 2 um wide, so each pad footprint lands on a bundle of straps of its net,
+# VDD under the pads at odd multiples of half the pad pitch and VSS under the even ones. The
+# grid builder drops every other strap of a bundle whose straps stand less than 4 um apart.
+set bundle [expr {$m9_count * $m9_width + ($m9_count - 1) * $m9_gap}]
+for {set strap 0} {$strap < $m9_count} {incr strap} {
+  set shift [expr {$strap * ($m9_width + $m9_gap) - $bundle / 2 + $m9_width / 2}]
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -nets VDD \
+    -offset [expr {$m9_pitch / 2 + $shift}]
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -nets VSS \
+    -offset [expr {$m9_pitch + $shift}]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+
+# A stack from M5 to M8 leaves pads on M6 as tall as its cut array, and M6 may be at most
+# 640 nm across its direction, so the arrays keep to seven rows (522 nm).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $via_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: the slices' M5 pins and the splitter's M6 pins, found by the
@@ -58,7 +72,7 @@ foreach inst [$block getInsts] {
 if {[dict exists $by_layer M5]} {
   define_pdn_grid -name slices -voltage_domains {CORE} -macro \
     -instances [dict get $by_layer M5] -halo {0 0 0 0}
-  add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $via_rows
 }
 
 # M6 straps of the splitter run parallel to M8, so M7 straps over it join them
