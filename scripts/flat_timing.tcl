@@ -111,9 +111,10 @@ foreach slice {0 1 2 3} {
   set grants [get_pins u_slice_$slice/gnt_*]
   foreach delay {max min} {
     flat_line $summary "grant loop to slice $slice" $delay -through $heads -through $grants
-    puts $loop [with_output_to_variable text {
+    with_output_to_variable text {
       report_checks -path_delay $delay -through $heads -through $grants -fields {slew cap fanout} -digits 1
-    }]
+    }
+    puts $loop $text
   }
 }
 close $loop
@@ -127,9 +128,10 @@ foreach slice {0 1 2 3} {
   set taken [get_pins "u_slice_$slice/bc_* u_slice_$slice/fb_*"]
   foreach delay {max min} {
     flat_line $summary "broadcast to slice $slice" $delay -from $sent -through $taken
-    puts $broadcast [with_output_to_variable text {
+    with_output_to_variable text {
       report_checks -path_delay $delay -from $sent -through $taken -fields {slew cap fanout} -digits 1
-    }]
+    }
+    puts $broadcast $text
   }
 }
 close $broadcast
@@ -149,9 +151,10 @@ foreach {from to name} {u_drain_0. u_drain_1. "drain c0 to c1" u_drain_1. u_drai
 foreach {name arguments} $hops {
   foreach delay {max min} {
     flat_line $summary $name $delay {*}$arguments
-    puts $drain [with_output_to_variable text {
+    with_output_to_variable text {
       report_checks -path_delay $delay {*}$arguments -fields {slew cap fanout} -digits 1
-    }]
+    }
+    puts $drain $text
   }
 }
 close $drain
