@@ -24,6 +24,7 @@ include model/murphi/model.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) equiv-$(level))
 
