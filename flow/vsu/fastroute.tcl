@@ -14,7 +14,7 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($units)}]
 set die_height [expr {[$die yMax] / double($units)}]
 
-# The bands as built: under each M8 strap, the span of the M6 pads of the stacked vias that
+# The bands as built: under each M8 strap, the span of the M6 pads of the stacks from M5 that
 # stand on it, or the whole strap where none does yet. Before the grid exists, the planned straps.
 set straps {}
 foreach net {VDD VSS} {
@@ -33,6 +33,15 @@ foreach net {VDD VSS} {
         continue
       }
       lassign [$wire getViaXY] via_x via_y
+      set layers {}
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      if {"M5" ni $layers} {
+        continue
+      }
       foreach box [$via getBoxes] {
         if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
           lappend pads [list [expr {($via_y + [$box yMin]) / double($units)}] [expr {($via_y + [$box yMax]) / double($units)}]]
