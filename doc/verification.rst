@@ -374,13 +374,133 @@ Both are reached at other ``LANES`` settings and stay in the RTL.
 Latency bounds
 --------------
 
-The two latency bounds of the store pipeline, a data beat reaching the open
-line of the farthest slice within seven cycles of the west port and a
-resolved fault reaching all four slices within four cycles, cannot be seen at
-the ports of ``vsu``. They are assertions in the RTL. Every run above carries
-them: the unit and workload runs send beats at full rate to every slice and
-the faults and random runs resolve faults in every kind of store. A failed
-assertion fails the run.
+The store pipeline has two latency bounds that the ports of ``vsu`` do not
+show. A data beat taken at the ``rf_st_`` port is in the open-line register of
+every slice that it writes within 7 cycles, and a resolved fault is in the
+fault register of every slice within 4 cycles of the walk answer that
+resolves it.
+
+Each partition's share of the two bounds is an assertion in its RTL. The
+splitter checks the age of a beat when it broadcasts it and the delay from a
+fault to its broadcast. Each slice checks its open line and its fault register
+a fixed number of edges after its ``bc_`` and ``fb_`` inputs, and ``vsu``
+checks that both broadcasts reach every slice in the cycle they leave the
+splitter. These assertions stay in the RTL and are what sign-off's RTL runs
+of the bench check. A failed assertion fails the run.
+
+The whole path is timed by two monitors in ``tb/vsu_latency_monitors.sv``,
+which bind probes to ``vsu_slice`` and ``vsu_slice_store`` and read the
+bench's state by its hierarchical names. Sign-off forbids a bench that reaches
+inside the design, so the file is not among the bench files of
+``designs/vsu.json`` and the monitors run neither in sign-off's bench nor in
+its gate-level runs. ``make bench-latency`` runs every bench run on the RTL in
+the four-state simulator with the monitors as a second top. A run passes there
+when the bench ends in ``BENCH PASS``, the simulator reports no error and the
+monitors' last line is ``LATENCY PASS``. Every failure of a monitor prints a
+line that starts with ``LATENCY FAIL`` and gives the cycle. The monitors sample
+at the bench's own point, half a period after the edge, and print
+``FIGURE beat_latency_cycles`` and ``FIGURE fault_latency_cycles`` when they
+have timed something.
+
+The beat monitor counts from the cycle in which the ``rf_st_`` port takes a
+beat to the first cycle in which the open-line register holds its bytes, in
+each slice that the beat's first batch hits. A later batch of the same beat
+waits behind the first and is not timed. A beat is timed only when it is alone
+in the unit. It has an active byte, its micro-op is the oldest held and is
+performed, no index beat is owed, no slice offers a closed line on ``hd_``,
+and in the eight cycles before its take no other beat was taken, no batch was
+broadcast and no walk was requested or answered. A beat is contended, and its
+timing dropped, when a walk request, a walk answer or a fault broadcast comes
+before it is in every open line that it writes.
+
+The fault monitor counts from the cycle of a walk answer that is not present
+or not writable to the cycle in which each slice's fault register holds the
+range of the fault broadcast. A broadcast without a trim leaves the register
+as it was and is timed to the slice's ``fb_`` port instead, and a trimmed
+range that the register held already is not timed. The unit resolves one
+fault at a time, so no contention applies, and a second fault resolved while
+the first is on its way fails the run.
+
+The strided, ring and workload runs must time at least one beat and the
+faults run at least one fault at the fault registers. Every run that resolves
+a fault must time one. A run that must time some and times none fails, and so
+does a beat or a fault that has not arrived 32 cycles after its start.
+
+.. list-table:: Latency timed by ``make bench-latency``, in cycles
+   :header-rows: 1
+
+   * - Run
+     - Beats timed
+     - Worst beat
+     - Faults timed at the registers
+     - Worst there
+     - Faults timed at the ports
+     - Worst there
+   * - strided
+     - 14
+     - 6
+     - 0
+     -
+     - 0
+     -
+   * - indexed
+     - 1
+     - 6
+     - 0
+     -
+     - 0
+     -
+   * - faults
+     - 0
+     -
+     - 12
+     - 3
+     - 13
+     - 2
+   * - order
+     - 2
+     - 6
+     - 0
+     -
+     - 0
+     -
+   * - ring
+     - 16
+     - 6
+     - 0
+     -
+     - 0
+     -
+   * - workload
+     - 6
+     - 6
+     - 0
+     -
+     - 0
+     -
+   * - random, seed 1
+     - 0
+     -
+     - 0
+     -
+     - 35
+     - 2
+   * - random, seed 2
+     - 0
+     -
+     - 0
+     -
+     - 28
+     - 2
+
+The unit run and the three reset runs time nothing. ``make latency-fault``
+applies ``tests/faults/latency_beat_stations.patch``, two register stages on
+the broadcast to slice 3, and ``tests/faults/latency_fault_stations.patch``,
+two stages between the fault broadcast and every slice's fault register, and
+passes when the strided and the faults run fail with the monitor's message of
+a bound exceeded. One planted register brings the worst beat and the worst
+fault exactly to their bounds, which the monitors allow, so each planted case
+adds two. The share assertions fail already at one.
 
 Mutants that no port shows
 --------------------------
