@@ -12,3 +12,64 @@ reset-x-fault:
 	cp -r $(RTL_DIR) $(RESET_X_BUILD)/fault/rtl
 	cd $(RESET_X_BUILD)/fault && patch -s -p1 < $(abspath tests/faults/reset_x_report_valid.patch)
 	! tools/reset_x $(RESET_X_BUILD)/fault/rtl $(RESET_X_BUILD)/fault/run
+
+LATENCY_BUILD := $(BUILD)/work/latency
+BENCH_RUNS := test=unit test=strided test=indexed test=faults test=order test=reset_clk test=reset_ring \
+  test=reset_both test=ring test=workload test=random,seed=1 test=random,seed=2
+
+# bench_files(RTL, FILES.f, MORE): the bench with the design's sources from RTL, and the files MORE
+define bench_files
+mkdir -p $(dir $(2))
+printf '%s\n' $(abspath model/vsu_model_pkg.sv) $(abspath $(1))/*.v $(abspath $(1))/macro_models/*.v \
+  $(abspath tests/models/ICGx1_ASAP7_75t_L.v) $(abspath tb/vsu_tb.sv) $(abspath $(3)) > $(2)
+endef
+
+# bench_run(FILES.f, RTL, RUN, LOG, OPTIONS): a run passes when the simulator exits 0 and its last line is BENCH PASS
+bench_run = poppy sim -f $(1) -Itb -I$(2) $(5) --top vsu_tb --seed 1 --threads 1 --build-threads 1 $$(echo $(3) | sed 's/^/+/; s/,/ +/g') \
+  > $(4) 2>&1 && tail -n 1 $(4) | grep -qx 'BENCH PASS'
+
+# latency_run(FILES.f, RTL, RUN, LOG): the bench run with the latency monitors as a second top; it passes when
+# the simulator exits 0, the bench ends in BENCH PASS, no monitor failed and the monitors' last line is LATENCY PASS
+latency_run = poppy sim -f $(1) -Itb -I$(2) --top vsu_tb --top vsu_latency_monitors --seed 1 --threads 1 --build-threads 1 \
+  $$(echo $(3) | sed 's/^/+/; s/,/ +/g') > $(4) 2>&1 && grep -qx 'BENCH PASS' $(4) && ! grep -q '^LATENCY FAIL' $(4) && \
+  tail -n 1 $(4) | grep -qx 'LATENCY PASS'
+
+.PHONY: bench-latency bench-regfile-x latency-fault
+
+# every bench run with the latency monitors, and the worst beat and fault latency of each
+bench-latency:
+	rm -rf $(LATENCY_BUILD)/monitors
+	$(call bench_files,$(RTL_DIR),$(LATENCY_BUILD)/monitors/files.f,tb/vsu_latency_monitors.sv)
+	status=0; for run in $(BENCH_RUNS); do \
+	  log=$(LATENCY_BUILD)/monitors/$$run.log; \
+	  if $(call latency_run,$(LATENCY_BUILD)/monitors/files.f,$(RTL_DIR),$$run,$$log); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  beat=$$(sed -n 's/^FIGURE beat_latency_cycles //p' $$log); fault=$$(sed -n 's/^FIGURE fault_latency_cycles //p' $$log); \
+	  echo "$$verdict $$run beat $${beat:--} fault $${fault:--}"; \
+	done; exit $$status
+
+# every bench run with the register files' read word unknown outside the cycle after a read, without the monitors
+bench-regfile-x:
+	rm -rf $(LATENCY_BUILD)/regfile_x
+	$(call bench_files,$(RTL_DIR),$(LATENCY_BUILD)/regfile_x/files.f)
+	status=0; for run in $(BENCH_RUNS); do \
+	  if $(call bench_run,$(LATENCY_BUILD)/regfile_x/files.f,$(RTL_DIR),$$run,$(LATENCY_BUILD)/regfile_x/$$run.log,-DREGFILE_READ_X); \
+	  then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
+	done; exit $$status
+
+# each planted pair of stations must fail its run with the monitor's message
+LATENCY_FAULTS := latency_beat_stations:test=strided:beat latency_fault_stations:test=faults:fault
+
+latency-fault:
+	rm -rf $(LATENCY_BUILD)/faults
+	status=0; for fault in $(LATENCY_FAULTS); do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; run=$${rest%%:*}; message="$${rest#*:} latency"; \
+	  work=$(LATENCY_BUILD)/faults/$$name; mkdir -p $$work; cp -r $(RTL_DIR) $$work/rtl; \
+	  (cd $$work && patch -s -p1 < $(abspath tests/faults)/$$name.patch) || { echo "ERROR $$name does not apply"; status=1; continue; }; \
+	  printf '%s\n' $(abspath model/vsu_model_pkg.sv) $$work/rtl/*.v $$work/rtl/macro_models/*.v \
+	    $(abspath tests/models/ICGx1_ASAP7_75t_L.v) $(abspath tb/vsu_tb.sv) $(abspath tb/vsu_latency_monitors.sv) > $$work/files.f; \
+	  if $(call latency_run,$$work/files.f,$$work/rtl,$$run,$$work/$$run.log); then \
+	    echo "FAIL $$name: the monitors passed"; status=1; \
+	  elif grep -q "^LATENCY FAIL .*: $$message: .* over the bound of" $$work/$$run.log; then \
+	    echo "PASS $$name: $$(grep -m 1 "^LATENCY FAIL .*: $$message: " $$work/$$run.log)"; \
+	  else echo "FAIL $$name: the run failed without the $$message message"; status=1; fi; \
+	done; exit $$status
