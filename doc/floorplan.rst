@@ -157,15 +157,17 @@ positions, two tracks apart at least.
 Power grid
 ----------
 
-The top's cells get M1 and M2 rails along their rows and M5 straps 0.12 um
+The top's cells get M1 and M2 rails along their rows and M5 straps 0.216 um
 wide at a pitch of 5.4 um, which exist only in the channels, margins and east
 region, since the partitions' obstructions cut them elsewhere. M8 carries
-VDD and VSS pairs across the whole die, each strap 1.6 um wide with 1.6 um
-between the two, a pair every 25 um, the first VDD strap centred 12 um above
-the die's south edge. M9 runs north and south over the die,
-1.6 um wide, a VDD and a VSS strap 25 um apart and each rail every 50 um. The
-chip grid above feeds M9 at pad footprints of 16 um, centred on each M9 strap
-every 50 um, which the flow lists in ``vsu_pads.txt`` among its results.
+VDD and VSS pairs across the whole die, each strap 1.6 um wide with 1 um
+between the two, a pair every 20 um, with the VDD strap of one pair 1.3 um
+below the partitions' centre line and its VSS strap 1.3 um above. M9 runs
+north and south over the die in bundles of four straps 1.8 um wide and 4 um
+apart, a VDD and a VSS bundle 25 um apart and each rail every 50 um. The chip
+grid above feeds M9 at pad footprints of 16 um, centred on each bundle every
+50 um, which the flow lists in ``vsu_pads.txt`` among its results. Ussuri-VSU
+plan, Power and IR drop, gives the reasons.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +179,8 @@ every 50 um, which the flow lists in ``vsu_pads.txt`` among its results.
      - rails to the channel straps
      - default
    * - M5 to M8
-     - stacked, at every crossing of a slice's M5 strap or a channel strap
+     - stacked, at every crossing of a slice's M5 strap or a channel strap,
+       seven rows of cuts at most
      - 0.078
    * - M6 to M7, M7 to M8
      - over the splitter, through M7 straps 0.544 um wide at a pitch of 10.8 um

@@ -394,12 +394,127 @@ Power and IR drop
 -----------------
 
 Static IR drop is at most 2.5% per rail over both levels, shared as 1.5% in
-the top and 1.0% in each partition. The top's M9 straps are fed at pad
-footprints of 16 um, 50 um apart on each rail, and M8 pairs run about every
-25 um over the die. Each partition's own IR run is fed only where the M8
-pairs cross its pins (M5 straps of about 0.4 um in the slice, M6 in the
-splitter), so that the drop it reports is the one it will see under the top.
-Each 64x256 macro draws 3 mW and each 64x64 macro 1.5 mW, 36 mW for the 16.
+the top and 1.0% in each partition. The chip's pads are modelled as 16 um
+footprints, 50 um apart on each rail, VDD at odd and VSS at even multiples of
+25 um along the row. Each partition's own IR run is fed only where the top's
+M8 straps cross its supply pins (scripts/power_sources.py writes those points
+from the top's grid as built), so that the drop it reports is the one it sees
+under the top. Each 64x256 macro draws 3 mW and each 64x64 macro 1.5 mW, 36 mW
+for the 16. These are the figures of the plan. Sign-off's power run, from the
+bench's activity on the macros' Liberty, puts 5.3 mW on each data macro and
+5.9 mW on each register file of a slice, so its drops are about four times
+those of the stated figures at the files. Every drop here rests on the
+abstract macro models and is an estimate.
+
+The kit's resistances, as sign-off's drop analysis takes them, are 0.487
+ohm a square on M4, 0.463 on M5, 0.38 on M6, 0.401 on M7 to M9, and 11.8,
+8.2, 8.2 and 6.3 ohm a cut on V4, V5, V6 and V7 to V8.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top
+     - Slice
+     - Splitter
+   * - M9
+     - four 1.8 um straps 4 um apart under each pad, a bundle every 25 um
+     - none
+     - none
+   * - M8
+     - pairs 1.6 um wide, 1 um apart, every 20 um, one pair astride the
+       partitions' centre line
+     - none
+     - none
+   * - M7
+     - 0.544 um straps over the splitter, 10.8 um apart
+     - none
+     - none
+   * - M6
+     - via pads only
+     - none
+     - 0.288 um straps, 5.4 um apart, the supply pins
+   * - M5
+     - 0.216 um straps, 5.4 um apart, over the top's cells
+     - 0.408 um pairs, 10.8 um apart, and three pairs 2.7 um apart over each
+       register file, the supply pins
+     - 0.408 um pairs, 10.8 um apart
+   * - M1, M2
+     - rails
+     - rails
+     - rails
+
+M8 may be at most 2 um wide and M9 too, so the pads land on bundles rather
+than one wide strap. The stacks from M5 to M8 keep to seven rows of cuts,
+since an M6 pad as tall as the 1.6 um strap breaks M6's limit of 640 nm across
+its direction. Their M6 pads, 0.52 um tall, take 14 bands of M6 over each
+slice, 8.7 um of its 140 um height with a track's spacing either side, against
+20.4 um under the earlier grid of 12 straps whose pads filled the M8 strap
+(Ussuri-VSU bus plan gives the tracks).
+
+Register files of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register file is 8.36 by 28 um. Its supply pins are 18 bars of each net on
+M4, 0.096 um wide and 8.17 um long across the file. At 1.5 mW a file draws
+2.14 mA, 0.119 mA a bar. Fed from one end, a bar drops half its current
+times its 41 ohm, 2.5 mV, and the one V4 via at the crossing about 0.7 mV. A
+single 0.408 um M5 strap (1.13 ohm/um) carries the file's whole current for
+about 12 um between the M8 crossings beside it, 3.6 mV. The regular pairs,
+10.8 um apart, cross a file once at most, so the earlier grid gave about
+6.8 mV (0.97%) at the stated power, 27 mV at sign-off's power, where its run
+read 21.1 mV (3.01%) on VSS of the byte-enable file.
+
+Three pairs 2.7 um apart over each file cut a bar's run to 1.35 um (0.2 mV),
+give each bar three vias (0.24 mV) and split the current over three straps
+(1.0 mV), 1.45 mV (0.21%) at the stated power and 5.7 mV at sign-off's,
+where the run reads 4.4 mV on the byte-enable file and 5.0 mV on the metadata
+file. The straps run only over their file and the 6 um of rows beside it,
+where they meet the rails and two M8 crossings of each net. Over the slice's
+full height the metadata file's straps took M5 through the logic west of the
+data macros and the router stalled there.
+
+Top drop by element
+~~~~~~~~~~~~~~~~~~~
+
+The top's drop analysis loads a partition at the node of its pin straps
+nearest its centre. In the run of the earlier grid (M8 pairs 25 um apart,
+one 1.6 um M9 strap under each pad), ir/VDD.current.csv put 3.8 mA into slice
+1's pin strap at its centre, 12.3 um of 0.408 um M5 from the nearest M8
+crossing.
+
+.. list-table:: Worst VDD drop of the top, by element
+   :header-rows: 1
+
+   * - Element
+     - Earlier grid, hand figure
+     - Earlier grid, run
+     - Present grid, run
+   * - pad footprint and M9
+     - 18 mV, 11.2 mA over 17 um of 1.6 um strap
+     - 2.6% (from a run with 8 um M9)
+     - included below
+   * - M8 and the stacks to the pins
+     - 3.5 mV
+     - 0.5%, the remainder
+     - included below
+   * - partition pin strap to the nearest crossing
+     - 27 mV, 3.8 mA over 7.1 ohm
+     - 3.9%
+     - 0.11 mV at slice 1
+   * - worst point
+     - 48.8 mV
+     - 6.97% at slice 1
+     - 0.81% (5.65 mV) at a clock buffer in channel c1
+
+With the pair astride the centre the partitions' load nodes sit on a stack,
+and the worst points move to the top's own cells in channel c1, on its thin
+M5 straps between M8 pairs. VSS is 0.96% there. Over both levels the worst
+sum is 1.72% on VDD (top 0.81%, slice 0.91%) and 1.60% on VSS (top 0.96%,
+splitter 0.64%), ``make check-ir``.
 
 Size and LANES
 --------------
