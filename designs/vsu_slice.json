@@ -31,30 +31,29 @@
     }
   ],
   "bench": {
-    "top": "vsu_tb",
+    "top": "vsu_slice_tb",
     "files": [
-      "model/vsu_model_pkg.sv",
-      "tb/vsu_tb.sv"
+      "model/vsu_slice_model_pkg.sv",
+      "tb/slice/vsu_slice_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb/slice"
     ],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=unit",
-      "+test=strided",
-      "+test=indexed",
+      "+test=lanes",
       "+test=faults",
-      "+test=order",
+      "+test=grants",
+      "+test=ring",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

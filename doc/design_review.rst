@@ -293,3 +293,81 @@ reviewed like the plan.
      - The data macros stand against the north edge and the byte-enable
        file in the south-east corner, facing west.
      - slice route; floorplan check in CI
+
+Found in closure
+----------------
+
+These were found while the sign-off failures of the first full pass were
+closed, by a review of what had landed, by the runs and by the slice's own
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The slice read the metadata file's word in cycles after the read
+       while it waited for room in the head register, which only our model
+       of the register file allows. With the model's read data unknown
+       outside the cycle after a read, 11 of 12 bench runs hung.
+     - serious
+     - A waiting word is kept in a register of its own (``arrival_kept``).
+       The integration notes state the read timing a replacement file must
+       give.
+     - ``make bench-regfile-x``
+   * - C2
+     - The feed points of the slice's and the splitter's drop analyses stood
+       1.4 um off the top's M8 straps as built.
+     - minor
+     - scripts/power_sources.py writes every level's feed points from the
+       top's grid.
+     - ``make power-sources-check`` in ``make signoff``
+   * - C3
+     - The stacks from M5 to M8 left M6 pads as tall as the 1.6 um M8 strap,
+       over M6's 640 nm limit (261 ``M6.W.2`` and 21 ``V7.M7.EN.1``
+       markers at the top). An 8 um M9 strap, tried against the drop, would
+       also have broken M9's 2 um limit.
+     - serious
+     - Seven rows of cuts at most in those stacks, and M9 as bundles of
+       1.8 um straps.
+     - sign-off ``drc`` of the top
+   * - C4
+     - The splitter's timing-driven placement kept the netlist of its
+       repairs, which took the port buffer of ``ptw_rsp_present``.
+     - minor
+     - Those repairs stay virtual (``GPL_KEEP_OVERFLOW = 0``), at 23.6 ps of
+       the splitter's setup slack.
+     - sign-off ``electrical``
+   * - C5
+     - The top's drop analysis loads a partition at the node of its pin
+       straps nearest its centre, 12.3 um of 0.408 um M5 from an M8
+       crossing, which gave 3.9% of the top's 6.97%.
+     - serious
+     - A pair of M8 straps astride the partitions' centre line, 20 um apart,
+       and M9 bundles under each pad (Ussuri-VSU plan, Power and IR drop).
+     - sign-off ``ir`` of every level, ``make check-ir``
+   * - C6
+     - The drain line's receivers in the top clock 8.6 ps after the slice's
+       mean clock at FF, while the slice held its outputs to a budget of 0.
+     - minor
+     - Every slice output holds 20 ps.
+     - ``make check-port-budgets``
+   * - C7
+     - Bit 4 of lane 1's offset in the slice's second-piece test counts only
+       for an element that crosses into the next line, which starts at byte
+       57 or above, where the bit is 1. No input that the ports allow
+       reaches the mutant.
+     - note
+     - None. The logic stays.
+     - slice bench, Ussuri-VSU verification, Mutants that no port shows
+   * - C8
+     - The ring node's write flag in cycles without a packet is read by no
+       one, so a mutant that sets it there changes no specified output.
+     - note
+     - None. The logic stays.
+     - slice bench, as above

@@ -502,6 +502,101 @@ a bound exceeded. One planted register brings the worst beat and the worst
 fault exactly to their bounds, which the monitors allow, so each planted case
 adds two. The share assertions fail already at one.
 
+Slice bench
+-----------
+
+The slice ``vsu_slice`` has a bench of its own, ``vsu_slice_tb``, whose top
+is the slice, and it is the slice's bench in its sign-off. It acts as the
+splitter, the arbiter and the ring master, and compares every output with the
+cycle model in ``model/vsu_slice_model_pkg.sv``, written from the plan's
+partition ports and its sections Lines, Commit and Register ring. It drives
+every field over the range that the ports allow, not only the values that
+the splitter sends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/vsu_slice_model_pkg.sv``
+     - byte placement of unit-stride and lane batches, and the cycle model of
+       the input station, open line, park queue, slots, drain, fault
+       register, credits and counters
+   * - ``tb/slice/vsu_slice_tb.sv``
+     - top module ``vsu_slice_tb``, the instance ``dut``, the drivers and the
+       checkers of both clock domains
+   * - ``tb/slice/vsu_slice_tb_tasks.svh``
+     - resets, slice selection, the line generators, ring accesses and the
+       end of run
+   * - ``tb/slice/vsu_slice_tb_tests.svh``
+     - one task for each run
+
+Every cycle the bench compares ``hd_valid``, ``hd_ready``, ``hd_full``,
+``cr_slot``, ``cr_park`` and ``dr_valid`` with the model, and ``hd_tag``,
+``hd_first`` and ``hd_last`` while ``hd_valid`` is set. It compares the
+address and byte enables of every drained line, and its data where an enable
+is set. Every ring packet is checked for its latency, its fields, done, error
+and data. Counters are exact at rest and within their counts while lines
+move. The splitter side spends one slot and one park credit for every close
+and takes them back on ``cr_``, and a count above 64 slots or 4 entries
+fails. ``slice_id`` changes only while both domains are in reset, so each
+directed run covers all four values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Covers
+   * - ``+test=unit``
+     - every ``bc_rot`` with both ``bc_upper`` values, masks one byte at a
+       time, line addresses and element numbers with each bit set and clear,
+       every tag, closes without a hit after 0 to 4 idle cycles, and random
+       unit-stride lines
+   * - ``+test=lanes``
+     - every ``bc_eew`` and offset on every lane over the four slices, whole
+       elements and both pieces of crossing elements, all four kinds of lane
+       piece in one batch, and several batches merged into a line
+   * - ``+test=faults``
+     - every trim range, ``fb_lo`` 0 to 63 with every ``fb_hi`` from it to 63
+       (2,080 ranges), the trim grant five cycles after ``fb_``, dropped
+       lines in every state, faults without a trimmed piece, and faults at
+       random times
+   * - ``+test=grants``
+     - grants 0 to 9 cycles after ``hd_ready``, back to back against a line
+       closed each cycle, every slot held until closes stall for credits,
+       and delays of 20 to 40 cycles
+   * - ``+test=ring``
+     - ``ID``, ``CONTROL`` and the counters at reset and written, registers 6
+       to 31, packets for other nodes with every done and error, reads while
+       lines move, and ``clk`` registers during a ``clk`` reset
+   * - ``+test=reset_clk``, ``reset_ring``, ``reset_both``
+     - each reset in mid-traffic and in test mode, with accesses in flight,
+       and both resets in either order with random overlap
+   * - ``+test=workload``
+     - slice 0's share of six 256-beat unit-stride stores at one beat a
+       cycle and of four 1024-element strided stores at one line a cycle out
+       of the unit
+   * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
+     - ten rounds of random lines, modes, gaps, grant delays and faults, with
+       ring traffic alongside and ``clk`` resets in a third of them
+
+In the bench's run in sign-off (runs/RECORD.rst, Closure) it caught 29 of 30
+mutants, 19 of 20 in control logic, and covered 301 of 301 lines and 145 of
+145 branches of the slice's RTL. The two survivors are listed under Mutants
+that no port shows (bit 4 of lane 1's offset and the ring node's write flag).
+The slice draws 26.64 mW on the workload run, against 25.75 mW as slice 0 of
+the unit's workload: the macros draw the same, since the slice takes about
+0.23 lines a cycle in both, and the logic more, since the unit's workload has
+idle stretches between its rate measurements and this one streams.
+
+Fields without their qualifier are random: ``bc_new`` and ``bc_close`` with
+``bc_hit``, ``bc_addr`` and ``bc_first`` without ``bc_new``, the unit-stride
+fields in lane batches and the reverse, the shared fields without
+``bc_valid``, ``gnt_trim`` and ``gnt_drop`` without ``gnt_valid``, and
+``fb_`` without ``fb_valid``. A grant comes only while ``hd_ready`` is set,
+since the slice's own assertion fails otherwise, and bit 9 of a lane is set
+only on an element that crosses into the next line.
+
 Mutants that no port shows
 --------------------------
 
