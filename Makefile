@@ -97,15 +97,17 @@ CI_SIGNOFF_THREADS ?= 12
 CI_SIGNOFF := signoff run -j $(CI_SIGNOFF_THREADS)
 CI_OUT := $(BUILD)/signoff/ci
 
-# Sign-off's checks of the design and its bench, the slice's flow, then sign-off's early run on
-# each level, one at a time: the slice and the splitter placed, the top synthesized on their
-# views. Every step runs, and the last line counts them.
+# Sign-off's checks of the design and its bench at the top and of the slice's own bench, the
+# slice's flow, the simulations of the reset, the latency monitors and the register-file read
+# timing, then sign-off's early run on each level, one at a time: the slice and the splitter
+# placed, the top synthesized on their views. Every step runs, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
 	for step in \
 	  "$(CI_SIGNOFF) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu" \
 	  "$(MAKE) --no-print-directory ci-flow" \
-	  "$(MAKE) --no-print-directory reset-x reset-x-fault" \
+	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --only design,bench,coverage,mutants --out $(CI_OUT)/vsu_slice" \
+	  "$(MAKE) --no-print-directory reset-x reset-x-fault bench-latency latency-fault bench-regfile-x" \
 	  "$(MAKE) --no-print-directory project-checks-bad" \
 	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
 	  "$(MAKE) --no-print-directory place-vsu_splitter && \
