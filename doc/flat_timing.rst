@@ -104,6 +104,12 @@ The folder ``build/flat/CORNER_MODE/`` holds the full paths of each group
 ``grant_loop.txt``, ``broadcast.txt``, ``drain.txt``) and the list of the
 drivers that lack parasitics (``unannotated.txt``).
 
+The nets without parasitics are 21 in the run of the released databases, 5
+in the top and 16 in the splitter, each the ``CON`` output of a full adder
+(``FAx1``) of which synthesis uses the sum alone. A net with no load has no
+wire, so extraction writes nothing for it, and it carries no delay to any
+endpoint. The session fails if a net without parasitics has a load.
+
 Clock insertion and skew
 ------------------------
 

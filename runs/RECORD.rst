@@ -811,3 +811,143 @@ Setup 73.9 ps at SS and hold 11.3 ps at FF, static drop 0.93% against 1.0%,
 mutants 27 of 30 and 18 of 20. The port buffer of ``ptw_rsp_present`` is
 still missing with buffer removal off in timing repair, so another step
 drops it; that step was not found.
+
+Closure
+-------
+
+The classes left open by the first full pass, each worked from its report
+lines to a cause, fixed there and judged at the cheapest run that shows it.
+Every run below is on the partitions and top built from the commit named, at
+eight threads, with ``signoff run --only`` at three to six threads into a
+folder of its own.
+
+Static IR drop of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause: each register file's 18 M4 bars per net met one M5 strap of the net,
+often near a bar's end (ir/VSS.voltage.csv of the last run: 21.1 mV at the
+byte-enable file, whose VSS strap crossed 0.24 um from the bars' east end).
+Fix: three pairs of straps 2.7 um apart over each file, in the core grid so
+that they meet the rails and are pins where the top's M8 crosses them
+(bedd603). Over the slice's full height the metadata file's straps took M5
+through the logic west of the data macros; global route then overflowed M3
+there by 21 tracks and detailed route stalled on one short by a data macro's
+``wd_in[8]``. Two further calls of the router on the routed database left
+that short, and ripping up its nets with their neighbours made thousands of
+violations, so neither became a step. A post-grid step now trims the file
+straps to the file and 6 um of rows beside it, and the route is clean. The
+derivation is in Ussuri-VSU plan, Power and IR drop.
+
+::
+
+   PASS  ir           2 of 2 items passed
+   VDD 0.91 %, 6.34 mV at FILLER_98_1235 (67.797, 27.81); metadata file 5.02 mV
+   VSS 0.63 %, 4.38 mV at u_store.u_byte_enables.u_macro (75.514, 16.08)
+
+.. list-table:: Slice drop, static, sign-off's power
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - one strap of each net per file (8994322)
+     - 2.27%, metadata file
+     - 3.01%, byte-enable file
+   * - three pairs per file, full height, M8 pitch 25 um astride the centre
+     - 1.28%, a clock buffer at the north edge, 21 um from an M8 pair
+     - under 1%
+   * - three pairs per file, trimmed, M8 pitch 20 um (0fce1bd)
+     - 0.91%
+     - 0.63%
+
+Static IR drop of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause, read from ir/VDD.current.csv of the last run: sign-off's analysis
+loads a partition at the node of its pin straps nearest its centre. At slice
+1 that node took 3.8 mA on a 0.408 um M5 pin strap 12.3 um from the nearest
+M8 crossing, about 27 mV of the 48.8 mV. The 1.6 um M9 straps took about
+18 mV (a run with 8 um straps had given 4.89%, and 8 um breaks M9's 2 um
+width limit), M8 and the stacks the rest. Fix (0fce1bd): an M8 pair astride
+the partitions' centre line, pairs 20 um apart rather than 25, each pad on a
+bundle of four 1.8 um M9 straps, and 0.216 um channel straps in place of
+0.12 um. The first run of the new grid, still at 25 um, moved the worst
+point to the top's own cells in channel c1 (VDD 1.50%, VSS 1.61%), 10 to
+15 um of thin M5 from a pair, which the 20 um pitch and the wider straps
+then took below the limit.
+
+::
+
+   PASS  drop/VDD 0.81 %, 5.65 mV at clkbuf_leaf_17_clk (169.02, 87.48); u_slice_1 0.11 mV
+   PASS  drop/VSS 0.96 %, 6.71 mV at FILLER_324_3127 (168.939, 87.75)
+
+.. list-table:: Top drop, static
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - 1.6 um M9, M8 every 25 um from 12 um (0596eb5)
+     - 6.97% at slice 1
+     - 5.29% at slice 3
+   * - 8 um M9 (a trial, not kept)
+     - 4.89%
+     - 4.51%
+   * - bundles, M8 every 25 um astride the centre
+     - 1.50% in channel c1
+     - 1.61% in channel c1
+   * - bundles, M8 every 20 um, 0.216 um channel straps (0fce1bd)
+     - 0.81%
+     - 0.96%
+
+Over both levels ``make check-ir`` sums 1.72% on VDD and 1.60% on VSS. The
+feed points of the slice's and splitter's runs were written by hand before
+and stood 1.4 um off the M8 straps as built; scripts/power_sources.py now
+writes every level's from the top's grid.
+
+DRC at the top
+~~~~~~~~~~~~~~
+
+Cause: pdngen's stacks from M5 to M8 filled the 1.6 um M8 strap with cut
+rows, so their M6 pads stood 1.536 um tall, against M6's limit of 640 nm
+across its direction (``M6.W.2``, 261 markers, across the die and not in c2
+alone), and the V7 cuts at a pad's end lost their M7 enclosure
+(``V7.M7.EN.1``, 21). Fix (0fce1bd): the connect keeps seven rows, pads of
+0.522 um. The via bands that the router and the bus plan close on M6 follow
+the pads as built, 14 bands taking 8.7 um of a slice's height against
+20.4 um before; the splitter's own M6-to-M7 vias are left out of them
+(aff86ff). The slice and splitter grids end on M5 and M6 and have no such
+stacks.
+
+The splitter's port buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause, read from the net of ``ptw_rsp_present`` in each stage's database:
+``buffer_ports`` put a BUFx3 on it in global placement, and the same stage's
+timing-driven repair, whose netlist the flow kept, took it off; skipping
+buffer removal binds only the later timing repair. Fix (7397d08): those
+repairs stay virtual. ``port_buffers`` passes; setup at sign-off falls from
+73.9 to 50.3 ps at SS, hold 9.5 ps at FF.
+
+Mutants of the slice
+~~~~~~~~~~~~~~~~~~~~
+
+The slice's own bench, written from its port specification (cb0609c),
+replaces the unit's as its bench in sign-off: 29 of 30 mutants caught and 19
+of 20 in control logic, against 25 and 19, with every line and branch
+covered. The survivors are design review C7 and C8.
+
+Findings of the review of what landed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the register-file model's read data unknown outside the cycle after a
+read (``make bench-regfile-x``), 11 of the 12 bench runs failed: the slice
+read a fetched metadata word in later cycles while it waited for the head
+register. The RTL now keeps such a word in a register (59fdb38), and all 12
+runs pass with and without the option. Flat timing at FF put the drain
+line's receivers 8.6 ps beyond the slice's hold budget, so the slice's
+outputs hold 20 ps (4b5aff1). Flat timing's 21 nets without parasitics are
+the unloaded ``CON`` outputs of 21 full adders (FAx1), whose sum output alone
+is used, and which the router gives no wire (doc/flat_timing.rst). The three SPEF
+files of each level are one extraction, since the kit's rules hold one
+model; corner figures differ by the cells' libraries alone.
