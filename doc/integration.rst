@@ -153,22 +153,19 @@ Power
 -----
 
 The unit has one supply, VDD and VSS. Its top grid runs VDD and VSS pairs on
-M8 east and west across the whole die, a pair every 25 um, and straps on M9
-north and south, each rail every 50 um with VDD and VSS 25 um apart. Every
-strap of both layers is 1.6 um wide. The chip grid connects to M9 at pad
-footprints of 16 um, one centred on each M9 strap at each crossing of the
-pad grid. The flow lists these footprints in
-``vsu_pads.txt`` among its results, and they are the pad model of the
-unit's IR analysis (Ussuri-VSU top floorplan, Power grid).
+M8 east and west across the whole die, a pair every 20 um, and bundles of
+four M9 straps north and south, each rail every 50 um with VDD and VSS 25 um
+apart. The chip grid connects to M9 at pad footprints of 16 um, one centred
+on each bundle at each crossing of the pad grid. The flow lists these
+footprints in ``vsu_pads.txt`` among its results, and they are the pad model
+of the unit's IR analysis (Ussuri-VSU top floorplan, Power grid).
 
 Static IR drop is limited to 2.5% per rail over both levels, of which the
 top takes 1.5% and each partition 1.0% (Ussuri-VSU plan, Power and IR drop).
 The drop that the chip grid adds above the footprints is the chip's own.
-The SRAM macros draw 36 mW in all, an estimate from the models, and the IR
-figures rest on it. At the last sign-off the top's drop is over its share,
-6.97% on VDD and 5.29% on VSS in its M9 straps between the footprints, and
-the slice's is over its share at its register files (README, Open). Both are
-estimates.
+The SRAM macros draw 36 mW in all by the plan, and sign-off's power run puts
+more on them (the same section). The drops at sign-off are in the README's
+Status. All of them rest on the abstract macro models and are estimates.
 
 Scan
 ----
@@ -254,20 +251,22 @@ A replacement must provide the following, or the slice must change.
   and a write port on their own clocks with a write mask of one bit per data
   bit. A read of the register-file word written on the same edge returns the
   old word.
-- Read data held until the next read. The slice relies on the register file
-  holding its read word while its read enable is low, which is true of our
-  model only (rtl/macro_models/fakeregfile_64x64.v). A replacement register
-  file must hold its read data until the next read, or the slice must change.
-  The data model also keeps its read data through a write and while
-  ``ce_in`` is low. Whether the slice relies on that has not been checked.
+- Register-file read data valid in the cycle after a read. The slice uses
+  the word only in that cycle and keeps it in a register of its own when it
+  must wait (``make bench-regfile-x`` runs the bench with the model's read
+  data unknown in every other cycle). The data macros' read data is used in
+  the cycle after the read too, but the bench does not make it unknown
+  through a write or while ``ce_in`` is low, so a replacement data macro
+  that changes its read data then has not been checked.
 - Timing no worse than the model's, at SS with the derate. The slice's
   timing through the macros was closed on the model's figures above, so
   every path through them is an estimate until a real view replaces it.
 - A footprint and pin face that fit the slice's macro places. The slice's
   outline, and with it the unit's width, is sized from the model footprints
   (Ussuri-VSU plan, Outline at RTL freeze).
-- Power within the model's, and supply pins that the slice's M5 straps can
-  reach. The slice's IR drop at its register files is already over its
-  share with one strap of each net across each file (README, Open).
+- Power within the model's, and supply bars on M4 across the macro that the
+  slice's M5 straps can reach. Three pairs of straps cross each register
+  file and the regular pairs the data macros (Ussuri-VSU plan, Power and IR
+  drop).
 - Clock pins that are sinks of the ``clk`` tree. The 24 SRAM clock pins of
   the unit are counted in the insertion figures above.
