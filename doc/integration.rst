@@ -254,10 +254,9 @@ A replacement must provide the following, or the slice must change.
 - Register-file read data valid in the cycle after a read. The slice uses
   the word only in that cycle and keeps it in a register of its own when it
   must wait (``make bench-regfile-x`` runs the bench with the model's read
-  data unknown in every other cycle). The data macros' read data is used in
-  the cycle after the read too, but the bench does not make it unknown
-  through a write or while ``ce_in`` is low, so a replacement data macro
-  that changes its read data then has not been checked.
+  data unknown in every other cycle). No such run exists for the data
+  macros, so whether the slice uses their read data only in the cycle after
+  a read has not been checked.
 - Timing no worse than the model's, at SS with the derate. The slice's
   timing through the macros was closed on the model's figures above, so
   every path through them is an estimate until a real view replaces it.
