@@ -107,7 +107,7 @@ ci:
 	  "$(CI_SIGNOFF) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu" \
 	  "$(MAKE) --no-print-directory ci-flow" \
 	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --only design,bench,coverage,mutants --out $(CI_OUT)/vsu_slice" \
-	  "$(MAKE) --no-print-directory reset-x reset-x-fault bench-latency latency-fault bench-regfile-x" \
+	  "$(MAKE) --no-print-directory reset-x reset-x-fault bench-latency latency-fault bench-read-x" \
 	  "$(MAKE) --no-print-directory project-checks-bad" \
 	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
 	  "$(MAKE) --no-print-directory place-vsu_splitter && \

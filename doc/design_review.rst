@@ -319,7 +319,7 @@ bench.
      - A waiting word is kept in a register of its own (``arrival_kept``).
        The integration notes state the read timing a replacement file must
        give.
-     - ``make bench-regfile-x``
+     - ``make bench-read-x``
    * - C2
      - The feed points of the slice's and the splitter's drop analyses stood
        1.4 um off the top's M8 straps as built.

@@ -251,12 +251,10 @@ A replacement must provide the following, or the slice must change.
   and a write port on their own clocks with a write mask of one bit per data
   bit. A read of the register-file word written on the same edge returns the
   old word.
-- Register-file read data valid in the cycle after a read. The slice uses
-  the word only in that cycle and keeps it in a register of its own when it
-  must wait (``make bench-regfile-x`` runs the bench with the model's read
-  data unknown in every other cycle). No such run exists for the data
-  macros, so whether the slice uses their read data only in the cycle after
-  a read has not been checked.
+- Read data valid in the cycle after a read. The slice uses a macro's word
+  only in that cycle, and keeps a register-file word in a register of its
+  own when it must wait. ``make bench-read-x`` runs the bench with both
+  models' read data unknown in every other cycle, and every run passes.
 - Timing no worse than the model's, at SS with the derate. The slice's
   timing through the macros was closed on the model's figures above, so
   every path through them is an estimate until a real view replaces it.

@@ -941,7 +941,7 @@ Findings of the review of what landed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the register-file model's read data unknown outside the cycle after a
-read (``make bench-regfile-x``), 11 of the 12 bench runs failed: the slice
+read (``make bench-read-x``), 11 of the 12 bench runs failed: the slice
 read a fetched metadata word in later cycles while it waited for the head
 register. The RTL now keeps such a word in a register (59fdb38), and all 12
 runs pass with and without the option. Flat timing at FF put the drain

@@ -9,7 +9,9 @@ module fakeram7_64x256 (
 
   reg [255:0] memory [0:63];
 
-  // single port: a write leaves the read data as it was
+  // Single port: a write leaves the read data as it was. RAM_READ_X makes it
+  // unknown after any edge without a read, as a macro that keeps its word
+  // only to the next edge would give.
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
@@ -17,6 +19,11 @@ module fakeram7_64x256 (
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
     end
+`ifdef RAM_READ_X
+    else begin
+      rd_out <= {256{1'bx}};
+    end
+`endif
   end
 
 endmodule
