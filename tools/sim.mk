@@ -34,7 +34,7 @@ latency_run = poppy sim -f $(1) -Itb -I$(2) --top vsu_tb --top vsu_latency_monit
   $$(echo $(3) | sed 's/^/+/; s/,/ +/g') > $(4) 2>&1 && grep -qx 'BENCH PASS' $(4) && ! grep -q '^LATENCY FAIL' $(4) && \
   tail -n 1 $(4) | grep -qx 'LATENCY PASS'
 
-.PHONY: bench-latency bench-regfile-x latency-fault
+.PHONY: bench-latency bench-read-x latency-fault
 
 # every bench run with the latency monitors, and the worst beat and fault latency of each
 bench-latency:
@@ -47,12 +47,14 @@ bench-latency:
 	  echo "$$verdict $$run beat $${beat:--} fault $${fault:--}"; \
 	done; exit $$status
 
-# every bench run with the register files' read word unknown outside the cycle after a read, without the monitors
-bench-regfile-x:
-	rm -rf $(LATENCY_BUILD)/regfile_x
-	$(call bench_files,$(RTL_DIR),$(LATENCY_BUILD)/regfile_x/files.f)
+# every bench run with the macros' read words unknown outside the cycle after a read, without
+# the monitors
+READ_X ?= -DREGFILE_READ_X -DRAM_READ_X
+bench-read-x:
+	rm -rf $(LATENCY_BUILD)/read_x
+	$(call bench_files,$(RTL_DIR),$(LATENCY_BUILD)/read_x/files.f)
 	status=0; for run in $(BENCH_RUNS); do \
-	  if $(call bench_run,$(LATENCY_BUILD)/regfile_x/files.f,$(RTL_DIR),$$run,$(LATENCY_BUILD)/regfile_x/$$run.log,-DREGFILE_READ_X); \
+	  if $(call bench_run,$(LATENCY_BUILD)/read_x/files.f,$(RTL_DIR),$$run,$(LATENCY_BUILD)/read_x/$$run.log,$(READ_X)); \
 	  then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
 
