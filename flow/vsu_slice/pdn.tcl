@@ -4,14 +4,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, and wide M5 straps that are the supply pins. The top feeds them where its
-# M8 pairs cross.
+# M8 pairs cross, and its drop analysis loads the slice on them along its centre line, so the
+# pairs stand 5.4 um apart to share that load.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 1.08 -pitch 10.8 -offset 2.7 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 1.08 -pitch 5.4 -offset 2.7 -snap_to_grid
 
 # Register-file straps. A file's supply bars on M4 span its 8.36 um width, which the regular
-# pairs, 10.8 um apart, cross once at most. Pairs of the same shape at a quarter of the pitch
+# pairs, 5.4 um apart, cross once or twice. Pairs of the same shape half-way between them
 # therefore cross each file. pdn_trim.tcl then shortens them to the file and the rows beside it,
 # where they meet the rails, and they are pins wherever the top's M8 pairs cross them.
 set block [ord::get_db_block]
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   for {set step 0} {2.7 + $step * $file_pitch < $core_ux - $core_lx} {incr step} {
     set ground [expr {$core_lx + 2.7 + $step * $file_pitch}]
     set power [expr {$ground + 1.488}]
-    if {$step % 4 == 0 || $power < $file_lx || $ground > $file_ux || $power + 0.204 > $core_ux} {
+    if {$step % 2 == 0 || $power < $file_lx || $ground > $file_ux || $power + 0.204 > $core_ux} {
       continue
     }
     if {$step ni $pairs} {
