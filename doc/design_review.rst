@@ -349,7 +349,8 @@ bench.
        crossing, which gave 3.9% of the top's 6.97%.
      - serious
      - A pair of M8 straps astride the partitions' centre line, 20 um apart,
-       and M9 bundles under each pad (Ussuri-VSU plan, Power and IR drop).
+       M9 bundles under each pad, and the slice's pairs 5.4 um apart
+       (Ussuri-VSU plan, Power and IR drop).
      - sign-off ``ir`` of every level, ``make check-ir``
    * - C6
      - The drain line's receivers in the top clock 8.6 ps after the slice's

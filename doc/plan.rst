@@ -439,8 +439,8 @@ Power grid
      - 0.288 um straps, 5.4 um apart, the supply pins
    * - M5
      - 0.216 um straps, 5.4 um apart, over the top's cells
-     - 0.408 um pairs, 10.8 um apart, and three pairs 2.7 um apart over each
-       register file, the supply pins
+     - 0.408 um pairs, 5.4 um apart, and pairs half-way between them over
+       each register file, the supply pins
      - 0.408 um pairs, 10.8 um apart
    * - M1, M2
      - rails
@@ -468,14 +468,20 @@ about 12 um between the M8 crossings beside it, 3.6 mV. The regular pairs,
 6.8 mV (0.97%) at the stated power, 27 mV at sign-off's power, where its run
 read 21.1 mV (3.01%) on VSS of the byte-enable file.
 
-Three pairs 2.7 um apart over each file cut a bar's run to 1.35 um (0.2 mV),
-give each bar three vias (0.24 mV) and split the current over three straps
-(1.0 mV), 1.45 mV (0.21%) at the stated power and 5.7 mV at sign-off's,
-where the run reads 4.4 mV on the byte-enable file and 5.0 mV on the metadata
-file. The straps run only over their file and the 6 um of rows beside it,
-where they meet the rails and two M8 crossings of each net. Over the slice's
-full height the metadata file's straps took M5 through the logic west of the
-data macros and the router stalled there.
+Pairs every 2.7 um over each file, the regular ones and those between them,
+cut a bar's run to 1.35 um (0.2 mV), give each bar three or four vias
+(0.24 mV) and split the current over three straps or more (1.0 mV), 1.45 mV
+(0.21%) at the stated power and 5.7 mV at sign-off's, where the run with
+three pairs a file read 4.4 mV on the byte-enable file and 5.0 mV on the
+metadata file. The straps between the regular pairs run only over their file
+and the 6 um of rows beside it, where they meet the rails and two M8
+crossings of each net. Over the slice's full height the metadata file's
+straps took M5 through the logic west of the data macros and the router
+stalled there.
+
+The regular pairs stand 5.4 um apart rather than 10.8 um because of the top's
+analysis (below), which loads the slice on its pin straps along its centre
+line: sixteen straps of each net there share the load that eight carried.
 
 Top drop by element
 ~~~~~~~~~~~~~~~~~~~
@@ -492,29 +498,24 @@ crossing.
    * - Element
      - Earlier grid, hand figure
      - Earlier grid, run
-     - Present grid, run
    * - pad footprint and M9
      - 18 mV, 11.2 mA over 17 um of 1.6 um strap
      - 2.6% (from a run with 8 um M9)
-     - included below
    * - M8 and the stacks to the pins
      - 3.5 mV
      - 0.5%, the remainder
-     - included below
    * - partition pin strap to the nearest crossing
      - 27 mV, 3.8 mA over 7.1 ohm
      - 3.9%
-     - 0.11 mV at slice 1
    * - worst point
      - 48.8 mV
      - 6.97% at slice 1
-     - 0.81% (5.65 mV) at a clock buffer in channel c1
 
-With the pair astride the centre the partitions' load nodes sit on a stack,
-and the worst points move to the top's own cells in channel c1, on its thin
-M5 straps between M8 pairs. VSS is 0.96% there. Over both levels the worst
-sum is 1.72% on VDD (top 0.81%, slice 0.91%) and 1.60% on VSS (top 0.96%,
-splitter 0.64%), ``make check-ir``.
+The analysis spreads each partition's power over the nodes of its pin straps
+on its centre line. With the pair astride that line the load is 1.15 um of
+strap from its M8 strap, and with the slice's straps 5.4 um apart each strap
+carries half the current of the earlier grid. The drops of the final run are
+in the README's Status, ``make check-ir`` sums them over both levels.
 
 Size and LANES
 --------------

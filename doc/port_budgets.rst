@@ -43,8 +43,9 @@ Hold
 ~~~~
 
 The specification sets the earliest arrival at the top's ports to 0. A
-partition output has a minimum budget of 0, and a partition input one of
--20 ps, which holds 20 ps more than the sender's own clock-to-output and the
+splitter output has a minimum budget of 0, a slice output one of -20 ps (it
+holds its data 20 ps past the edge, since its receivers in the top clock
+later than the slice's mean clock), and a partition input one of -20 ps, which holds 20 ps more than the sender's own clock-to-output and the
 top's wire give, as a margin for skew between the levels' mean clocks that
 each level's own timing cannot see. The slice's ``bc_``, ``fb_`` and
 ``gnt_`` inputs have a minimum budget of 30 ps instead. Each of them leaves a
@@ -249,119 +250,119 @@ have no budget.
      - Hold slack at FF (ps)
      - Left of the hold budget (ps)
    * - ``bc_`` out
-     - 454.5
-     - 9204.5
-     - 381.9
-     - 35.4
-     - 8.3 in func, 8.4 in shift
+     - 446.5
+     - 9196.5
+     - 383.3
+     - 36.1
+     - 6.5
    * - ``cp_`` out
-     - 443.7
-     - 9193.7
-     - 387.8
-     - 52.7
-     - 32.9
+     - 352.1
+     - 9102.1
+     - 332.4
+     - 63.8
+     - 37.4
    * - ``cr_`` in
-     - 401.7
-     - 9151.7
-     - 102.6
-     - 97.7
-     - 56.9
+     - 416.5
+     - 9166.5
+     - 99.0
+     - 94.4
+     - 67.0
    * - ``fb_`` out
-     - 581.2
-     - 9331.2
-     - 514.6
-     - 56.6
-     - 31.3
+     - 591.6
+     - 9341.6
+     - 539.5
+     - 79.6
+     - 39.8
    * - ``flt_`` in
-     - 521.0
-     - 9271.0
-     - 177.6
-     - 176.4
-     - 133.4
+     - 408.6
+     - 9158.6
+     - 93.4
+     - 215.9
+     - 158.9
    * - ``ptw_`` in
-     - 182.2
-     - 8932.2
-     - 46.8
-     - 26.6
-     - 8.0
+     - 111.7
+     - 8861.5
+     - 1.1
+     - 26.2
+     - 14.4
    * - ``ptw_`` out
-     - 326.1
-     - 9076.1
-     - -2.0
-     - 51.6
-     - 6.8
+     - 296.4
+     - 9046.4
+     - 5.6
+     - 35.6
+     - 1.1
    * - ``rf_`` in
-     - 171.4
-     - 8921.4
-     - 7.7
-     - 25.8
-     - 7.2
+     - 146.3
+     - 8896.3
+     - -5.4
+     - 33.6
+     - 14.4
    * - ``rf_`` out
-     - 442.5
-     - 9192.5
-     - 29.9
-     - 49.8
-     - 6.6
+     - 441.4
+     - 9191.4
+     - 43.3
+     - 48.0
+     - 1.1
    * - ``ring_in_`` in
-     - 5074.5
-     - 5074.5
-     - 578.3
-     - 26.5
-     - 17.3
+     - 5044.3
+     - 5044.3
+     - 598.3
+     - 30.4
+     - 20.3
    * - ``ring_out_`` out
-     - 9196.7
-     - 9196.7
-     - 4385.0
-     - 106.4
-     - 67.3
+     - 9325.8
+     - 9325.8
+     - 4518.3
+     - 93.8
+     - 57.1
    * - ``ring_rst_n`` in
-     - 9448.5
-     - 8983.7
-     - 4499.5
+     - 9477.1
+     - 8961.5
+     - 4521.0
      - no check
      - no check
    * - ``rst_n`` in
-     - 907.3
-     - 9006.3
-     - 452.7 in func, 4702.7 in shift
+     - 927.3
+     - 9073.3
+     - 480.4 in func, 4730.4 in shift
      - no check
      - no check
    * - ``scan_in[7:0]`` in
-     - 638.5
-     - 7188.5
-     - 247.6 in func, 2422.6 in shift
-     - 30.7
-     - 10.6
+     - 636.6
+     - 7186.6
+     - 245.6 in func, 2420.6 in shift
+     - 35.6
+     - 16.3
    * - ``scan_in[8]`` in
-     - 9462.5
-     - 7262.5
-     - 282.8 in func, 2457.8 in shift
-     - 30.5
-     - 18.4
+     - 9462.8
+     - 7262.8
+     - 273.8 in func, 2448.8 in shift
+     - 33.2
+     - 24.3
    * - ``scan_out[7:0]`` out
-     - 616.2
-     - 7166.2
-     - 209.9 in func, 2384.9 in shift
-     - 31.9
-     - 7.9
+     - 657.9
+     - 7207.9
+     - 227.1 in func, 2402.1 in shift
+     - 25.0
+     - 2.0
    * - ``scan_out[8]`` out
-     - 9499.5
-     - 7299.5
-     - 284.5 in func, 2459.5 in shift
-     - 43.7
-     - 18.0
+     - 9506.3
+     - 7306.3
+     - 291.3 in func, 2466.3 in shift
+     - 54.8
+     - 26.9
    * - ``seq_`` in
-     - 149.3
-     - 8899.3
-     - -11.5
-     - 21.9
-     - 7.6
+     - 133.5
+     - 8883.5
+     - -24.9
+     - 37.4
+     - 14.4
    * - ``seq_`` out
-     - 225.2
-     - 8975.2
-     - 25.4
-     - 100.8
-     - 12.8
+     - 203.3
+     - 8953.3
+     - 40.3
+     - 108.8
+     - 2.6
 
 .. end of the flat slack of vsu_splitter
 
@@ -464,89 +465,89 @@ that is farthest from its neighbour for setup and the nearest for hold.
      - Hold slack at FF (ps)
      - Left of the hold budget (ps)
    * - ``bc_`` in
-     - 454.5 (slice 3)
-     - 9204.5 (slice 3)
-     - 261.6 (slice 3)
-     - 35.4 (slice 0)
-     - 4.1 (slice 0)
+     - 446.5 (slice 3)
+     - 9196.5 (slice 3)
+     - 245.8 (slice 3)
+     - 36.1 (slice 0)
+     - 8.9 (slice 0)
    * - ``cr_`` out
-     - 401.7 (slice 3)
-     - 9151.7 (slice 3)
-     - 338.3 (slice 3)
-     - 97.7 (slice 0)
-     - 71.5 (slice 0)
+     - 416.5 (slice 3)
+     - 9166.5 (slice 3)
+     - 378.9 (slice 3)
+     - 94.4 (slice 0)
+     - 75.2 (slice 0)
    * - ``dr_`` out
-     - 344.4 (slice 2)
-     - 9094.4 (slice 2)
-     - 171.7 (slice 2)
-     - 11.2 (slice 3)
-     - -8.6 (slice 2)
+     - 291.5 (slice 2)
+     - 9041.5 (slice 2)
+     - 140.3 (slice 2)
+     - 21.3 (slice 2)
+     - 3.4 (slice 2)
    * - ``fb_`` in
-     - 581.2 (slice 3)
-     - 9331.2 (slice 3)
-     - 459.5 (slice 3)
-     - 56.6 (slice 0)
-     - 14.2 (slice 0)
+     - 591.6 (slice 3)
+     - 9341.6 (slice 3)
+     - 446.0 (slice 3)
+     - 79.6 (slice 0)
+     - 39.4 (slice 0)
    * - ``gnt_`` in
-     - 235.2 (slice 1)
-     - 8985.2 (slice 1)
-     - 141.3 (slice 0)
-     - 126.5 (slice 3)
-     - 77.2 (slice 2)
+     - 215.5 (slice 3)
+     - 8965.5 (slice 3)
+     - 130.2 (slice 0)
+     - 123.0 (slice 3)
+     - 90.1 (slice 3)
    * - ``hd_`` out
-     - 204.7 (slice 0)
-     - 8954.7 (slice 0)
-     - 178.1 (slice 3)
-     - 82.5 (slice 1)
-     - 57.8 (slice 1)
+     - 140.9 (slice 3)
+     - 8890.9 (slice 3)
+     - 140.5 (slice 3)
+     - 81.5 (slice 2)
+     - 68.6 (slice 2)
    * - ``ring_in_`` in
-     - 9121.2 (slice 2)
-     - 9121.2 (slice 2)
-     - 4686.1 (slice 2)
-     - 100.5 (slice 2)
-     - 77.0 (slice 0)
+     - 9200.9 (slice 3)
+     - 9200.9 (slice 3)
+     - 4656.1 (slice 1)
+     - 93.8 (slice 0)
+     - 69.4 (slice 0)
    * - ``ring_out_`` out
-     - 9121.2 (slice 1)
-     - 9121.2 (slice 1)
-     - 4313.9 (slice 1)
-     - 36.8 (slice 3)
-     - -3.3 (slice 3)
+     - 9200.9 (slice 2)
+     - 9200.9 (slice 2)
+     - 4426.8 (slice 2)
+     - 45.8 (slice 3)
+     - 24.2 (slice 3)
    * - ``ring_rst_n`` in
-     - 9449.9 (slice 0)
-     - 8855.3 (slice 0)
-     - 4506.6 (slice 0)
+     - 9530.6 (slice 0)
+     - 9049.3 (slice 0)
+     - 4580.4 (slice 0)
      - no check
      - no check
    * - ``rst_n`` in
-     - 975.0 (slice 0)
-     - 9314.0 (slice 0)
-     - 526.0 (slice 0) in func, 4776.0 (slice 0) in shift
+     - 934.8 (slice 0)
+     - 9177.3 (slice 0)
+     - 492.2 (slice 0) in func, 4742.2 (slice 0) in shift
      - no check
      - no check
    * - ``scan_in[5:0]`` in
-     - 615.0 (slice 3)
-     - 7164.9 (slice 3)
-     - 261.7 (slice 3) in func, 2436.7 (slice 3) in shift
-     - 35.6 (slice 0)
-     - 10.9 (slice 0)
+     - 627.7 (slice 0)
+     - 7177.7 (slice 0)
+     - 265.2 (slice 0) in func, 2440.2 (slice 0) in shift
+     - 31.1 (slice 1)
+     - 9.1 (slice 1)
    * - ``scan_in[6]`` in
-     - 9480.6 (slice 3)
-     - 7280.6 (slice 3)
-     - 277.6 (slice 3) in func, 2452.6 (slice 3) in shift
-     - 20.8 (slice 2)
-     - 20.3 (slice 2)
+     - 9478.6 (slice 1)
+     - 7278.6 (slice 1)
+     - 277.7 (slice 1) in func, 2452.7 (slice 1) in shift
+     - 22.2 (slice 0)
+     - 18.9 (slice 0)
    * - ``scan_out[5:0]`` out
-     - 669.0 (slice 0)
-     - 7219.0 (slice 0)
-     - 246.4 (slice 0) in func, 2421.4 (slice 0) in shift
-     - 24.5 (slice 3)
-     - -0.5 (slice 3)
+     - 624.4 (slice 1)
+     - 7174.4 (slice 1)
+     - 233.3 (slice 1) in func, 2408.3 (slice 1) in shift
+     - 32.8 (slice 0)
+     - 20.2 (slice 0)
    * - ``scan_out[6]`` out
-     - 9470.6 (slice 2)
-     - 7270.6 (slice 2)
-     - 283.6 (slice 2) in func, 2458.6 (slice 2) in shift
-     - 48.0 (slice 0)
-     - 9.2 (slice 0)
+     - 9490.9 (slice 2)
+     - 7290.9 (slice 2)
+     - 281.1 (slice 2) in func, 2456.1 (slice 2) in shift
+     - 42.7 (slice 3)
+     - 32.8 (slice 3)
    * - ``slice_id`` in
      - tied in the top
      -
@@ -675,33 +676,31 @@ fails on tests/cases/port_budgets/port_groups.txt, in which slice 2's
 .. flat run, generated by make port-budgets-doc
 
 The generated tables of this document come from ``make port-groups`` and
-``make port-budgets-doc`` with the reports in build/work/budgets/flat, on these
+``make port-budgets-doc`` with the reports in build/flat, on these
 netlists and parasitics, at both corners and in both modes.
 
-- ``build/vsu/final.v`` of 2026-12-23 13:03
-- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-23 13:03
-- ``build/vsu/views/vsu_slice.v`` of 2026-12-23 13:00
-- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-23 13:00
-- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-23 13:00
-- ``build/vsu/views/vsu_splitter.v`` of 2026-12-23 13:01
-- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-23 13:01
-- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-23 13:01
+- ``build/vsu/final.v`` of 2026-12-23 21:06
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-23 21:06
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-23 21:04
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-23 21:04
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-23 21:04
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-23 21:04
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-23 21:04
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-23 21:04
 
 .. end of the flat run
 
-At that run no flat path fails, and ``make check-port-budgets`` fails on
-eleven groups whose tightest copy leaves more of its budget than the margin:
-the splitter's ``bc_``, ``fb_``, ``cp_``, ``cr_`` and ``flt_`` and the
-slice's ``bc_``, ``fb_``, ``hd_``, ``gnt_``, ``dr_`` and ``cr_``. Their
-budgets can give the difference back to the partitions. The top's share is
-over its budget, with the flat path passing, for setup on the splitter's
-``seq_`` inputs and ``ptw_`` outputs, where the top's port buffers and wire
-take more than their share. For hold it is over on the slice's ``dr_`` and
-``clk`` scan outputs at both corners and on its ``ring_out_`` at FF. The
-receivers of these outputs clock later than the slice's mean, and an output
-has no hold margin for that skew. At slice 0 the ``bc_`` inputs keep little
-of their 20 ps hold margin, since the splitter's registers reach them
-earlier in flat timing than its fast view gives (Hold, above).
+At that run no flat path fails and ``make check-port-budgets`` passes. Its
+notes name the budgets that are generous: the splitter's ``bc_``, ``fb_``,
+``cp_`` and ``flt_`` and the slice's ``bc_``, ``fb_``, ``cr_``, ``dr_``,
+``hd_`` and ``gnt_``, whose flat paths leave 30 to 440 ps more than the
+levels' uncertainty and skew explain and could give it back to the
+partitions. The top's share is over the budget within the uncertainty on
+the splitter's ``seq_`` inputs (24.9 ps, at ``seq_restart``) and ``rf_``
+inputs (5.4 ps), and for hold on the slice's ``clk`` scan inputs (2.3 ps),
+each held by flat slack. The slice's outputs hold 20 ps for their receivers'
+later clock (Hold, above), which put the drain line 8.6 ps over a budget of
+0 before.
 
 Not covered
 ~~~~~~~~~~~

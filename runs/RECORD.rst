@@ -876,10 +876,10 @@ point to the top's own cells in channel c1 (VDD 1.50%, VSS 1.61%), 10 to
 15 um of thin M5 from a pair, which the 20 um pitch and the wider straps
 then took below the limit.
 
-::
-
-   PASS  drop/VDD 0.81 %, 5.65 mV at clkbuf_leaf_17_clk (169.02, 87.48); u_slice_1 0.11 mV
-   PASS  drop/VSS 0.96 %, 6.71 mV at FILLER_324_3127 (168.939, 87.75)
+The runs of this section with ``--only ir`` found no run of the partitions
+and loaded them with 0 mW; the whole run on 02e44d6 below, with the slices
+at 26.64 mW and the splitter at 13.33 mW, showed it, and the slice's pairs
+then went to 5.4 um (3c2d4cb).
 
 .. list-table:: Top drop, static
    :header-rows: 1
@@ -893,17 +893,22 @@ then took below the limit.
    * - 8 um M9 (a trial, not kept)
      - 4.89%
      - 4.51%
-   * - bundles, M8 every 25 um astride the centre
+   * - bundles, M8 every 25 um astride the centre, partitions at 0 mW
      - 1.50% in channel c1
      - 1.61% in channel c1
-   * - bundles, M8 every 20 um, 0.216 um channel straps (0fce1bd)
+   * - bundles, M8 every 20 um, 0.216 um channel straps, partitions at 0 mW
      - 0.81%
      - 0.96%
+   * - the same with the partitions' power, whole run on 02e44d6
+     - 1.92% at slice 0
+     - 1.60% at slice 3
+   * - slice pairs 5.4 um apart, whole run on 3c2d4cb
+     - 1.35%
+     - 1.28%
 
-Over both levels ``make check-ir`` sums 1.72% on VDD and 1.60% on VSS. The
-feed points of the slice's and splitter's runs were written by hand before
-and stood 1.4 um off the M8 straps as built; scripts/power_sources.py now
-writes every level's from the top's grid.
+The feed points of the slice's and splitter's runs were written by hand
+before and stood 1.4 um off the M8 straps as built; scripts/power_sources.py
+now writes every level's from the top's grid.
 
 DRC at the top
 ~~~~~~~~~~~~~~
@@ -951,3 +956,98 @@ the unloaded ``CON`` outputs of 21 full adders (FAx1), whose sum output alone
 is used, and which the router gives no wire (doc/flat_timing.rst). The three SPEF
 files of each level are one extraction, since the kit's rules hold one
 model; corner figures differ by the cells' libraries alone.
+
+make signoff on 02e44d6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of 02e44d6 with an empty build folder, ``make signoff``
+built the three levels (the partitions' final slack equal to that of the
+working builds to the tenth of a picosecond), ran each level's whole
+sign-off, then the scripts, in 63 minutes::
+
+   signoff: vsu_slice: SIGNOFF PASS vsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: vsu_splitter: SIGNOFF PASS vsu_splitter: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff: vsu: SIGNOFF FAIL vsu (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: power-sources-check: pass
+   signoff: flat-timing: pass
+   signoff: port-groups: pass
+   signoff: clock-tree: pass
+   signoff: scan-shift-vsu: pass
+   signoff: reset-x: pass
+   signoff: project-checks: FAIL
+   signoff: bus-plan: pass
+   signoff: 2 failed
+
+   FAIL  ir           0 of 2 items passed, 508 s
+           fail drop/VDD: 1.9194 % (at most 1.5), 13.4 mV at u_slice_0 (131.532, 74.975)
+           fail drop/VSS: 1.6023 % (at most 1.5), 11.2 mV at u_slice_3 (404.412, 78.566)
+   ir: FAIL VDD drops 2.830% over both levels, over 2.5%
+
+The top's earlier runs with ``--only ir`` had given 0.81% and 0.96%, but
+alone they found no run of the partitions and loaded them with 0 mW. In the
+whole run each slice draws 26.64 mW and the splitter 13.33 mW, and the
+analysis puts a partition's load on its pin straps along its centre line:
+ir/VDD.current.csv holds up to 5.9 mA on one slice strap over the 1.15 um
+from that line to the M8 strap, about 7.7 mV of the 13.4.
+
+make signoff on 3c2d4cb
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of 3c2d4cb with an empty build folder, ``make signoff``
+ran in 62 minutes (build 12, the three sign-offs 45, the scripts 5)::
+
+   signoff: vsu_slice: SIGNOFF PASS vsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: vsu_splitter: SIGNOFF PASS vsu_splitter: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff: vsu: SIGNOFF PASS vsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: power-sources-check: pass
+   signoff: flat-timing: pass
+   signoff: port-groups: pass
+   signoff: clock-tree: pass
+   signoff: scan-shift-vsu: pass
+   signoff: reset-x: pass
+   signoff: project-checks: pass
+   signoff: bus-plan: pass
+   signoff: 0 failed
+
+   ir: VDD 1.353% in the top and 0.841% in vsu_splitter, 2.194% over both levels (at most 2.5%)
+   ir: VSS 1.276% in the top and 0.636% in vsu_splitter, 1.912% over both levels (at most 2.5%)
+
+.. list-table:: Closure, first full pass against this run
+   :header-rows: 1
+
+   * - Class
+     - Before
+     - After
+   * - slice IR drop, VDD and VSS (1.0% allowed)
+     - 2.27% and 3.01%
+     - 0.72% and 0.63%
+   * - top IR drop, VDD and VSS (1.5% allowed)
+     - 6.97% and 5.29%
+     - 1.35% and 1.28%
+   * - DRC at the top
+     - 261 ``M6.W.2`` and 21 ``V7.M7.EN.1``
+     - none beyond the stock blocks' classes
+   * - splitter port buffers
+     - ``ptw_rsp_present`` unbuffered
+     - every input buffered
+   * - slice mutants, all and control (85% and 70%)
+     - 25 and 19 of 30 and 20
+     - 29 and 19
+   * - top levels and crossings
+     - fail
+     - pass
+   * - flat timing's nets without parasitics
+     - 21, unnamed
+     - 21 full-adder ``CON`` outputs without loads
+   * - setup at SS, slice, splitter, top (ps)
+     - 35.0, 73.9, 152.5
+     - 26.2, 57.5, 120.2
+   * - hold at FF, slice, splitter, top (ps)
+     - 4.7, 11.3, 4.1
+     - 4.6, 8.0, 4.2
+
+Hold at FF stays thin at every level, as the repair's 5 ps margin leaves it,
+and any ECO takes from it. ``signoff run --release`` was not run on any
+level: at the top it would fail on the one row left in signoff/pending, the
+short-store rate (design review F2), and there was no time for it on the
+partitions.

@@ -39,3 +39,12 @@ route-top,vsu,5_route,164.8,0.0,4.7,,0,2649.5,20016,0596eb5
 route-top,vsu,signoff,152.5,0.0,4.1,,,2649.5,20016,0596eb5
 port-buffers,vsu_slice,5_route,34.6,0.0,4.7,,0,4168.2,29349,8994322
 port-buffers,vsu_splitter,5_route,54.6,0.0,12.1,,0,6451.8,47302,8994322
+file-straps-full,vsu_slice,5_route,,,,21,1,,,bedd603
+file-straps-trimmed,vsu_slice,6_final,17.0,0.0,5.5,4,0,4124.7,28496,59fdb38
+splitter-virtual-repairs,vsu_splitter,6_final,40.1,0.0,6.8,,0,6458.8,46862,7397d08
+top-grid-bundles-20,vsu,6_final,108.2,0.0,4.3,,0,2752.5,20969,0fce1bd
+signoff-02e44d6,vsu_slice,signoff,24.5,0.0,5.2,,0,4124.7,28496,02e44d6
+signoff-02e44d6,vsu_splitter,signoff,57.5,0.0,8.0,,0,6458.8,46862,02e44d6
+signoff-02e44d6,vsu,signoff,112.2,0.0,5.3,,0,,20969,02e44d6
+slice-pairs-5.4,vsu_slice,6_final,25.5,0.0,5.2,,0,4142.9,28709,3c2d4cb
+slice-pairs-5.4,vsu,6_final,116.4,0.0,4.1,,0,2739.1,20683,3c2d4cb
