@@ -75,3 +75,55 @@ latency-fault:
 	    echo "PASS $$name: $$(grep -m 1 "^LATENCY FAIL .*: $$message: " $$work/$$run.log)"; \
 	  else echo "FAIL $$name: the run failed without the $$message message"; status=1; fi; \
 	done; exit $$status
+
+# The bench with the latency monitors on the routed netlists of the top and both partitions. The
+# platform's cell models exist for one flavour, whose function the others share, so the copies take
+# its cell names. The gate probe reads the slices' open-line and fault registers, and the runs fail
+# without it.
+LATENCY_GATES := $(LATENCY_BUILD)/gates
+LATENCY_LEVELS := vsu vsu_slice vsu_splitter
+LATENCY_THREADS ?= 4
+LATENCY_FAULTS_GATES := fb_:test=faults:fault bc_:test=strided:beat
+
+# gate_files(TOP.v, FILES.f): the bench, the monitors and the gate probe with the netlists' copies
+define gate_files
+printf '%s\n' $(abspath model/vsu_model_pkg.sv) $(abspath $(1)) $(foreach level,vsu_slice vsu_splitter,$(abspath $(LATENCY_GATES))/netlists/$(level).v) \
+  $(PLATFORM_DIR)/verilog/stdcell/*.v $(abspath $(RTL_DIR))/macro_models/*.v $(abspath tb/vsu_tb.sv) \
+  $(abspath tb/vsu_latency_monitors.sv) $(abspath tb/vsu_latency_gate_probe.sv) > $(2)
+endef
+
+latency_gate_run = poppy sim -f $(1) -Itb -I$(RTL_DIR) -nospecify --top vsu_tb --top vsu_latency_monitors --seed 1 \
+  --threads $(LATENCY_THREADS) --build-threads $(LATENCY_THREADS) +latency_registers $$(echo $(2) | sed 's/^/+/; s/,/ +/g') \
+  > $(3) 2>&1 && grep -qx 'BENCH PASS' $(3) && ! grep -q '^LATENCY FAIL' $(3) && tail -n 1 $(3) | grep -qx 'LATENCY PASS'
+
+.PHONY: latency-gates-netlists bench-latency-gates latency-gates-fault
+
+latency-gates-netlists:
+	rm -rf $(LATENCY_GATES)/netlists && mkdir -p $(LATENCY_GATES)/netlists
+	$(foreach level,$(LATENCY_LEVELS),sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(BUILD)/$(level)/final.v > $(LATENCY_GATES)/netlists/$(level).v && ) true
+
+# every bench run on the netlists, with the worst beat and fault latency of each
+bench-latency-gates: latency-gates-netlists
+	rm -rf $(LATENCY_GATES)/runs && mkdir -p $(LATENCY_GATES)/runs
+	$(call gate_files,$(LATENCY_GATES)/netlists/vsu.v,$(LATENCY_GATES)/runs/files.f)
+	status=0; for run in $(BENCH_RUNS); do \
+	  log=$(LATENCY_GATES)/runs/$$run.log; \
+	  if $(call latency_gate_run,$(LATENCY_GATES)/runs/files.f,$$run,$$log); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  beat=$$(sed -n 's/^FIGURE beat_latency_cycles //p' $$log); fault=$$(sed -n 's/^FIGURE fault_latency_cycles //p' $$log); \
+	  echo "$$verdict $$run beat $${beat:--} fault $${fault:--}"; \
+	done; exit $$status
+
+# two stations planted on every slice's fb_ and bc_ inputs in the top's netlist must each fail
+# their run with the monitor's message
+latency-gates-fault: latency-gates-netlists
+	status=0; for fault in $(LATENCY_FAULTS_GATES); do \
+	  prefix=$${fault%%:*}; rest=$${fault#*:}; run=$${rest%%:*}; message="$${rest#*:} latency"; \
+	  work=$(LATENCY_GATES)/faults/$$prefix; rm -rf $$work; mkdir -p $$work; \
+	  python3 scripts/plant_stations.py $(LATENCY_GATES)/netlists/vsu.v $$work/vsu.v --module vsu_slice --prefix $$prefix --stations 2 || status=1; \
+	  $(call gate_files,$$work/vsu.v,$$work/files.f); \
+	  if $(call latency_gate_run,$$work/files.f,$$run,$$work/$$run.log); then \
+	    echo "FAIL $$prefix: the monitors passed"; status=1; \
+	  elif grep -q "^LATENCY FAIL .*: $$message: .* over the bound of" $$work/$$run.log; then \
+	    echo "PASS $$prefix: $$(grep -m 1 "^LATENCY FAIL .*: $$message: " $$work/$$run.log)"; \
+	  else echo "FAIL $$prefix: the run failed without the $$message message"; status=1; fi; \
+	done; exit $$status
