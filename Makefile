@@ -131,7 +131,8 @@ SIGNOFF_THREADS ?= 12
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_SCRIPTS := power-sources-check flat-timing port-groups clock-tree scan-shift-vsu reset-x project-checks bus-plan
+SIGNOFF_SCRIPTS := power-sources-check flat-timing port-groups clock-tree scan-shift-vsu reset-x project-checks bus-plan \
+  bench-latency-gates latency-gates-fault
 
 .PHONY: signoff signoff-build power-sources power-sources-check
 

@@ -394,7 +394,9 @@ bench's state by its hierarchical names. Sign-off forbids a bench that reaches
 inside the design, so the file is not among the bench files of
 ``designs/vsu.json`` and the monitors run neither in sign-off's bench nor in
 its gate-level runs. ``make bench-latency`` runs every bench run on the RTL in
-the four-state simulator with the monitors as a second top. A run passes there
+the four-state simulator with the monitors as a second top, and ``make
+bench-latency-gates`` runs them all again on the routed netlists of the top
+and both partitions (Gate-level latency below). A run passes there
 when the bench ends in ``BENCH PASS``, the simulator reports no error and the
 monitors' last line is ``LATENCY PASS``. Every failure of a monitor prints a
 line that starts with ``LATENCY FAIL`` and gives the cycle. The monitors sample
@@ -501,6 +503,32 @@ passes when the strided and the faults run fail with the monitor's message of
 a bound exceeded. One planted register brings the worst beat and the worst
 fault exactly to their bounds, which the monitors allow, so each planted case
 adds two. The share assertions fail already at one.
+
+Gate-level latency
+------------------
+
+The netlists keep the slice's ports and its open-line and fault registers
+under their RTL names, the registers as scan flip-flops with an inverted
+output only. ``tb/vsu_latency_gate_probe.sv`` binds to the netlist's
+``vsu_slice`` and reads those flip-flops in place of the store probe, so the
+monitors time the same points as on the RTL. ``make bench-latency-gates``
+runs every bench run on copies of the three routed netlists whose cells take
+the names of the platform's cell models, which exist for one threshold
+flavour only and whose function the others share. The simulator starts from
+unknown values, with no cell delays. Each run is given
+``+latency_registers``, which fails it unless all four slices show their
+registers. The runs time the same beats and faults as on the RTL, with the
+same worst figures, 6 cycles a beat and 3 a fault, and take about four and a
+half minutes on four threads. ``make signoff`` runs both targets on its own
+databases.
+
+``make latency-gates-fault`` plants two register stations in front of every
+slice's ``fb_`` inputs, and then of its ``bc_`` inputs, in a copy of the
+top's netlist (``scripts/plant_stations.py``), and passes when the faults and
+the strided run fail with the monitor's message of a bound exceeded. The
+planted faults reach the fault registers after 5 cycles and the planted
+beats reach the open lines after 8, and the strided run's bench fails as
+well. The same runs without the gate probe fail on the missing registers.
 
 Slice bench
 -----------
