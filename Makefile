@@ -134,7 +134,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SCRIPTS := power-sources-check flat-timing port-groups clock-tree scan-shift-vsu reset-x project-checks bus-plan \
   bench-latency-gates latency-gates-fault
 
-.PHONY: signoff signoff-build power-sources power-sources-check
+.PHONY: signoff signoff-build release power-sources power-sources-check
 
 signoff-build:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_BUILD_THREADS) gds-vsu_slice gds-vsu_splitter
@@ -149,6 +149,21 @@ power-sources:
 
 power-sources-check:
 	$(POWER_SOURCES) --check
+
+# The release bars on the databases that make signoff built, one level at a time, with a verdict
+# line each. An open item fails a level here.
+release:
+	@mkdir -p $(SIGNOFF_OUT)/release; failed=0; verdicts=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "release: signoff run --release on $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/release/$$level > $(SIGNOFF_OUT)/release_$$level.log 2>&1; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/release_$$level.log | tail -1); \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=$$((failed + 1));; esac; \
+	  verdicts="$$verdicts$$level: $${verdict:-no verdict ($(SIGNOFF_OUT)/release_$$level.log)}\n"; \
+	done; \
+	printf "$$verdicts" | sed 's/^/release: /'; \
+	echo "release: $$failed failed"; \
+	test $$failed -eq 0
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
