@@ -8,9 +8,14 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := vsu_slice vsu_splitter vsu
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-top-views
+.PHONY: handoff handoff-views handoff-top-views
 
-handoff: gds-vsu handoff-top-views
+# Every stage's stamp holds its thread count, so the views are made at that of make signoff, from
+# its databases; at another count the levels would be built again.
+handoff:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_BUILD_THREADS) handoff-views
+
+handoff-views: gds-vsu handoff-top-views
 	@mkdir -p $(HANDOFF)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
