@@ -250,7 +250,7 @@ reviewed like the plan.
        entries are free.
      - bench ``strided`` (16 KB stride in each slice)
    * - F2
-     - Back-to-back one-beat unit-stride stores reach 13.5 bytes per cycle,
+     - Back-to-back one-beat unit-stride stores reach 13.7 bytes per cycle,
        because four tags cover a 19-cycle lifetime from issue to the tag's
        reuse.
      - serious

@@ -679,14 +679,14 @@ The generated tables of this document come from ``make port-groups`` and
 ``make port-budgets-doc`` with the reports in build/flat, on these
 netlists and parasitics, at both corners and in both modes.
 
-- ``build/vsu/final.v`` of 2026-12-23 21:06
-- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-23 21:06
-- ``build/vsu/views/vsu_slice.v`` of 2026-12-23 21:04
-- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-23 21:04
-- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-23 21:04
-- ``build/vsu/views/vsu_splitter.v`` of 2026-12-23 21:04
-- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-23 21:04
-- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-23 21:04
+- ``build/vsu/final.v`` of 2026-12-24 01:58
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-24 01:58
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-24 01:55
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-24 01:55
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-24 01:55
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-24 01:55
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-24 01:55
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-24 01:55
 
 .. end of the flat run
 

@@ -1047,7 +1047,59 @@ ran in 62 minutes (build 12, the three sign-offs 45, the scripts 5)::
      - 4.6, 8.0, 4.2
 
 Hold at FF stays thin at every level, as the repair's 5 ps margin leaves it,
-and any ECO takes from it. ``signoff run --release`` was not run on any
-level: at the top it would fail on the one row left in signoff/pending, the
-short-store rate (design review F2), and there was no time for it on the
-partitions.
+and any ECO takes from it. ``signoff run --release`` was not run on this
+commit (Release 1.0 below).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 6ee42a6. Since 3c2d4cb it adds the latency monitors'
+runs on the routed netlists and the target ``make release``, and changes no
+design input, so every level was built again to the same databases.
+
+From a clean clone of 6ee42a6 with an empty build folder, ``make signoff``
+ran in 97 minutes (build 8, the three sign-offs 82, the scripts 7)::
+
+   signoff: vsu_slice: SIGNOFF PASS vsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: vsu_splitter: SIGNOFF PASS vsu_splitter: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff: vsu: SIGNOFF PASS vsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: power-sources-check: pass
+   signoff: flat-timing: pass
+   signoff: port-groups: pass
+   signoff: clock-tree: pass
+   signoff: scan-shift-vsu: pass
+   signoff: reset-x: pass
+   signoff: project-checks: pass
+   signoff: bus-plan: pass
+   signoff: bench-latency-gates: pass
+   signoff: latency-gates-fault: pass
+   signoff: 0 failed
+
+``make release`` then ran ``signoff run --release`` on each level's
+databases in 92 minutes::
+
+   release: vsu_slice: SIGNOFF PASS vsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: vsu_splitter: SIGNOFF PASS vsu_splitter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: vsu: SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: 0 failed
+
+Each release run adds the ``record`` check, which found the figures within
+2% of runs/signoff.csv. Every figure of the three sign-off reports, and of
+flat timing, the clock measure, the IR sums and the SLVT count, equals that
+of the run on 3c2d4cb, and the regenerated bus plan and port budget tables
+are unchanged. The short-store rate of 13.69 bytes per cycle (design review
+F2) stays in signoff/pending, but no check judges it: the locked limits
+bound the unit-stride and strided rates only, so the release bars pass at
+the top with the row in place.
+
+The first ``make handoff`` after the release runs used the default thread
+count of four. Each stage's stamp holds its command line with the thread
+count, so it began to build the partitions and the top again, and was stopped in the
+top's placement. The signed-off databases, GDS and netlists were not
+touched. ``make handoff`` now makes the views at the thread count of ``make
+signoff``. Run so, it found the routes and GDS up to date and built every
+view from the release databases in 6 minutes, with the checksums of every
+level's final database, DEF, GDS and netlist unchanged. Each corner's
+Liberty comes from a session of its own: the slice's ``hd_valid`` leaves
+211.6 to 280.9 ps after the clock in the fast view and 355.9 to 493.3 ps in
+the slow one.

@@ -48,3 +48,9 @@ signoff-02e44d6,vsu_splitter,signoff,57.5,0.0,8.0,,0,6458.8,46862,02e44d6
 signoff-02e44d6,vsu,signoff,112.2,0.0,5.3,,0,,20969,02e44d6
 slice-pairs-5.4,vsu_slice,6_final,25.5,0.0,5.2,,0,4142.9,28709,3c2d4cb
 slice-pairs-5.4,vsu,6_final,116.4,0.0,4.1,,0,2739.1,20683,3c2d4cb
+signoff-3c2d4cb,vsu_slice,signoff,26.2,0.0,4.6,,0,4142.9,28709,3c2d4cb
+signoff-3c2d4cb,vsu_splitter,signoff,57.5,0.0,8.0,,0,6458.8,46862,3c2d4cb
+signoff-3c2d4cb,vsu,signoff,120.2,0.0,4.2,,0,2739.1,20683,3c2d4cb
+release-6ee42a6,vsu_slice,signoff,26.2,0.0,4.6,,0,4142.9,28709,6ee42a6
+release-6ee42a6,vsu_splitter,signoff,57.5,0.0,8.0,,0,6458.8,46862,6ee42a6
+release-6ee42a6,vsu,signoff,120.2,0.0,4.2,,0,2739.1,20683,6ee42a6
