@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by engineers with no
-part in it, who worked concrete cases through it by hand. Each row gives the
-failing case, its severity, the fix now in the specification (doc/plan.rst
-and doc/interface.rst) and the test or run that covers it. Bench runs are
-named by their ``+test=`` argument (doc/verification.rst).
+The plan was reviewed twice against the requirements by working concrete cases
+through it by hand, and its change for release 1.1 was reviewed the same way.
+Each row gives the failing case, its severity, the fix now in the
+specification (doc/plan.rst and doc/interface.rst) and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument
+(doc/verification.rst).
 
 First review
 ------------
@@ -39,7 +40,8 @@ First review
      - serious
      - Two-bit tags, at most four micro-ops held, a completion back to the
        splitter, and a passed pointer, fault state and fault index for each
-       tag in the arbiter.
+       tag in the arbiter. Release 1.1 holds 32 and keeps one frontier
+       (row V1, Ussuri-VSU plan, Commit).
      - bench ``order`` (three back-to-back micro-ops under back-pressure);
        both protocol models (two tags)
    * - R3
@@ -254,8 +256,9 @@ reviewed like the plan.
        because four tags cover a 19-cycle lifetime from issue to the tag's
        reuse.
      - serious
-     - None yet. More tags, or an earlier report, change the architecture
-       and need a review. Listed in signoff/pending.
+     - Release 1.1 holds 32 micro-ops with 5-bit tags, reviewed below
+       (rows V1 to V4). The row stays in signoff/pending until the release
+       1.1 workload run meets the stated rates.
      - bench ``workload`` (``short_store_bytes_per_cycle``)
    * - F3
      - Synthesis built the reset synchronizer's test-mode mux with a
@@ -372,3 +375,90 @@ bench.
      - note
      - None. The logic stays.
      - slice bench, as above
+
+Review of release 1.1
+---------------------
+
+Release 1.1 holds up to 32 micro-ops with 5-bit tags (Ussuri-VSU plan,
+Release 1.1). The runs that cover these rows have not been made yet. Each
+row's last column ends with its state, "to be run" until the run is recorded
+in runs/RECORD.rst, Release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A one-beat store at tag 3 missed the translation buffer and its walk
+       took 40 cycles while the sequencer issued 31 more. With the four
+       field entries indexed by the tag's low bits, tag 7 overwrote tag 3's
+       base and vl while tag 3 was still generating. With only the tag
+       widened, the 3-bit generation count wrapped and generation stopped
+       with 32 held. With 32 entries the splitter gained about 3,200 flops
+       and went over 70% utilization.
+     - serious
+     - A four-entry issue queue carries each micro-op's tag and fields and
+       frees the entry when its address generation ends. ``seq_ready`` is
+       0 at 32 held or with the queue full. Kills are kept as a kill mode
+       and kill marks in the queue entries, since a killed micro-op reaches
+       the arbiter as an end message (Ussuri-VSU plan, Issue queue).
+     - bench ``walk`` (a 40-cycle walk in a short-store stream with the
+       issue queue full behind it, checked against the model), and the
+       splitter's flop count at synthesis (runs/RECORD.rst, Release 1.1).
+       To be run.
+   * - V2
+     - Channel c2 was about 60% full after repair with slice 2's drain
+       station, the broadcast repeaters and the arbiter. About 600 more
+       flops of 32-tag state and their logic would bring it near 85% under
+       the full M6 bus.
+     - serious
+     - Only the head-to-grant loop (head ordering, frontier and fault
+       compares, grant) stays in c2. The end records and the report
+       pipeline stand in a region of their own in the north margin beside
+       the ``flt_`` pins.
+     - the top's first global route, with overflow and c2 density
+       (runs/RECORD.rst, Release 1.1), and flat timing of the grant loop
+       (``make flat-timing``, doc/flat_timing.rst). To be run.
+   * - V3
+     - The short-store rate of 64 bytes per cycle was stated for any
+       addresses. Aligned one-beat stores to the same line, or at a 16 KB
+       pitch that the hash leaves in one slice, run at one line every two
+       cycles, since each line needs a park write and a drain read of the
+       single-port data macros.
+     - serious
+     - The specification states four rows: consecutive lines aligned and
+       not aligned, and one-slice addresses aligned and not aligned
+       (Ussuri-VSU interface, Rates).
+     - bench ``workload``, its four short-store rate checks
+       (``FIGURE short_store_bytes_per_cycle`` and
+       ``short_store_unaligned_bytes_per_cycle``). To be run.
+   * - V4
+     - 192 more slot-tag flops and their enables add about 110 um2 to the
+       slice, which its released outline holds at about 49.2%, not 48%.
+       Keeping 48% would widen the die by about 7 um.
+     - serious
+     - The outline stays as released, since the chip has placed the unit by
+       it, and release 1.1 states the slice's utilization beside the 48%
+       that release 1.0 met at its freeze (Ussuri-VSU plan, Outline at RTL
+       freeze).
+     - ``make check-utilization``, with the figure in the README. To be
+       run.
+   * - V5
+     - Four stores every 19 cycles is 13.5 bytes per cycle by hand, while
+       the workload run measured 13.7 over its window.
+     - lesser
+     - None. The difference is the window of the measure, and release 1.1
+       no longer states a four-tag rate.
+     - bench ``workload`` of release 1.0 (row F2)
+   * - V6
+     - Ussuri-VSU architecture (Slice) and Ussuri-VSU architecture review
+       (R1) still call the slice hash an exclusive OR, while the
+       specification and the RTL use the sum mod 4 of row S6.
+     - lesser
+     - None in this repository, whose documents give the hash of row S6.
+     - bench ``workload`` (unaligned start) and ``strided``, as row S6

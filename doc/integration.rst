@@ -43,7 +43,7 @@ budgets (doc/port_budgets.rst), Top level.
      - ``rf_st_ready``, ``rf_ix_ready``
      - 500
      - register file
-   * - north, M5, 208
+   * - north, M5, 211
      - ``seq_valid``, ``seq_kind``, ``seq_eew``, ``seq_vl``, ``seq_base``,
        ``seq_stride``, ``seq_restart``, above the splitter
      - ``seq_ready`` above the splitter, ``flt_valid``, ``flt_tag``,
@@ -84,6 +84,46 @@ reach, so the ``rf_`` pins stand at the y of the splitter's and the ``l2_``
 pins at the y of the slices' drain pins (Ussuri-VSU top floorplan, Pins).
 Only the low 48 bits of each 64-bit index offset on ``rf_ix_data`` are used
 (Ussuri-VSU interface, Index data).
+
+Sequencer interface in release 1.1
+----------------------------------
+
+Release 1.1 holds up to 32 micro-ops instead of four, so that back-to-back
+one-beat stores are no longer limited by the tags. The sequencer sees the
+changes below (Ussuri-VSU interface, Sequencer issue and Reports), and
+nothing else at its ports or the others changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - tag on ``flt_tag``
+     - 2 bits, wrapping from 3 to 0
+     - 5 bits, from 0 after reset, wrapping from 31 to 0
+   * - micro-ops held from issue to report
+     - 4
+     - 32
+   * - ``seq_ready`` low
+     - in reset and with four held
+     - in reset, with 32 held, and with the issue queue full
+   * - report of a micro-op without lines (vl of 0, all masked off, a
+       flush, a killed one, a fault at its first active element)
+     - as soon as the unit has ended it and the older ones are reported
+     - about five cycles later, through the same eight-cycle report
+       pipeline as a micro-op with lines
+
+The issue queue holds the taken micro-ops whose address generation has not
+ended, four at most. It fills only when generation falls behind issue, as
+behind a page walk, a long store or store data that comes late, so
+``seq_ready`` can fall with fewer than 32 held. A sequencer that counts free
+tags to decide what to offer must still wait for ``seq_ready``. Reports still
+come in issue order, at most one a cycle, a micro-op with lines no earlier
+than its last line on ``l2_``, and a tag is free again in the cycle after its
+report. The rates of back-to-back one-beat stores are in the specification's
+rates table (Ussuri-VSU interface, Rates). The north edge has three pins
+more, for the wider ``flt_tag``.
 
 Clock
 -----

@@ -92,8 +92,9 @@ Sequencer issue
    * - ``seq_ready``
      - out
      - The unit takes the micro-op in a cycle where ``seq_valid`` and
-       ``seq_ready`` are both 1. Low while the ``clk`` domain is in reset, and
-       while four micro-ops are held.
+       ``seq_ready`` are both 1. Driven from a register. Low while the
+       ``clk`` domain is in reset, while 32 micro-ops are held, and while
+       the issue queue holds four micro-ops.
    * - ``seq_kind[1:0]``
      - in
      - 0 unit-stride, 1 strided, 2 indexed, 3 flush of the translation
@@ -117,9 +118,19 @@ Sequencer issue
        ``flt_`` report with status faulted. See Faults and kills.
 
 A micro-op is held from the cycle it is taken until its report on ``flt_``.
-At most four are held. Each gets a 2-bit tag at issue, counting up from 0
-after reset and wrapping, and reports come back in issue order, so
-``flt_tag`` of a report equals the tag the sequencer can count itself.
+At most 32 are held. Each gets a 5-bit tag at issue, counting up from 0
+after reset and wrapping from 31 to 0, and reports come back in issue order,
+so ``flt_tag`` of a report equals the tag the sequencer can count itself.
+
+The issue queue holds the taken micro-ops whose address generation has not
+ended, four at most. A micro-op enters it in the cycle it is taken and leaves
+it in the cycle its address generation ends, when its last window of elements
+leaves the address generator. A micro-op that waits on a page walk stays in
+the queue until the walk is answered, and a faulted one until its remaining
+store and index beats have been taken and dropped. The queue fills when
+address generation falls behind issue, as behind a walk, a long store or
+store data that comes late. A micro-op can be held long after it has left
+the queue, while its lines wait in the slices for the L2.
 
 Element ``i`` (0 to vl - 1) of a store covers ``2**eew`` bytes from the
 virtual address ``base + i * 2**eew`` (unit-stride), ``base + i * stride``
@@ -321,7 +332,7 @@ Reports
    * - ``flt_valid``
      - out
      - A micro-op is reported in this cycle.
-   * - ``flt_tag[1:0]``
+   * - ``flt_tag[4:0]``
      - out
      - Its tag.
    * - ``flt_status[1:0]``
@@ -331,11 +342,17 @@ Reports
      - out
      - For status faulted, the index of the faulting element. Otherwise 0.
 
-Every taken micro-op is reported exactly once, in issue order, no earlier than
-the cycle in which its last line is on ``l2_``. A micro-op that writes no line
-(vl of 0, every element masked off, a flush, a killed one, or a fault at its
-first active element) is reported without one. The tag is free again, and
-``seq_ready`` may rise, in the cycle after its report.
+Every taken micro-op is reported exactly once, in issue order, at most one a
+cycle, no earlier than the cycle in which its last line is on ``l2_``. A
+micro-op that writes no line (vl of 0, every element masked off, a flush, a
+killed one, or a fault at its first active element) is reported without one.
+Reports leave through a fixed pipeline of eight cycles. It starts at the
+grant of the micro-op's last line, which is on ``l2_`` eight cycles later,
+or, for a micro-op without lines, at the splitter's end message for it
+(Ussuri-VSU plan, Commit). A report without lines therefore comes about five
+cycles later than in release 1.0. The tag is free again, and ``seq_ready``
+may rise, in the cycle after its report, so with 32 held and the issue queue
+not full ``seq_ready`` is 1 in the cycle after the first report.
 
 Rates
 -----
@@ -353,10 +370,17 @@ Rates
      - one line every two cycles
    * - strided store with a 64-byte stride
      - four elements per cycle entering
-   * - one-beat unit-stride stores back to back, L2 credit returned each
-       cycle
-     - 13.5 bytes per cycle (four stores every 19 cycles), since each holds
-       one of the four tags until the cycle after its report
+   * - one-beat unit-stride stores back to back, each to the line after the
+       previous one's, line-aligned, L2 credit returned each cycle
+     - 64 bytes per cycle, one store a cycle
+   * - the same stream, not line-aligned
+     - 32 bytes per cycle, since each store writes two lines and the drain
+       takes one line a cycle
+   * - one-beat line-aligned stores back to back whose lines all fall in one
+       slice (the same line again, or a 16 KB pitch)
+     - 32 bytes per cycle, one line every two cycles
+   * - the same, not line-aligned
+     - 16 bytes per cycle
 
 Lines are spread over four slices by ``slice = (a[7:6] + a[9:8] + a[11:10] -
 a[13:12]) mod 4`` of the virtual line address ``a``, so adjacent lines always
@@ -505,6 +529,9 @@ Accesses that meet
    * - grant against a line that is still open or in the park queue
      - the arbiter grants nothing until that line is parked, since it may be
        older than every parked line
+   * - micro-op offered with 32 held, or with four in the issue queue
+     - waits with ``seq_ready`` at 0 until a tag is free and the queue has
+       room
    * - ring access to a ``clk`` register during a ``clk`` reset
      - error, not performed
    * - refill answer against a flush

@@ -48,17 +48,17 @@ placement network.
 Data flow
 ---------
 
-A store micro-op is taken from the sequencer into a four-entry queue in the
-splitter, and its data and index beats into input registers. The splitter
-generates the element addresses of ``LANES`` elements a cycle (strided and
-indexed) or one 64-byte beat (unit-stride), breaks them into pieces at line
-boundaries, translates the pieces in order, and steers them to the four
-slices by the line hash. A batch of pieces goes to all slices at once on the
-broadcast bus. Each slice merges its pieces into its open-line register,
-closes the line by the rules below, and parks closed lines in its SRAMs. The
-commit arbiter in the top takes the oldest line over all four slices in
-program order and grants it, and the slice sends the line down the drain
-chain to the L2 port.
+A store micro-op is taken from the sequencer into the splitter's issue queue
+with a 5-bit tag, and its data and index beats into input registers. The
+splitter generates the element addresses of ``LANES`` elements a cycle
+(strided and indexed) or one 64-byte beat (unit-stride), breaks them into
+pieces at line boundaries, translates the pieces in order, and steers them to
+the four slices by the line hash. A batch of pieces goes to all slices at once
+on the broadcast bus. Each slice merges its pieces into its open-line
+register, closes the line by the rules below, and parks closed lines in its
+SRAMs. The commit arbiter in the top takes the oldest line over all four
+slices in program order and grants it, and the slice sends the line down the
+drain chain to the L2 port.
 
 .. list-table:: Pipeline of a data beat
    :header-rows: 1
@@ -96,6 +96,34 @@ assertions in the RTL on each partition's share and on the top's wiring, and a
 planted extra register on either path makes the bench fail
 (tests/faults/).
 
+Issue queue
+~~~~~~~~~~~
+
+The splitter gives each taken micro-op the next 5-bit tag, from 0 after reset
+and wrapping from 31 to 0, and the micro-op is held until its report on
+``flt_``, 32 at most. The micro-op's fields (kind, width, vl, base, stride and
+a kill mark) are needed only until its address generation ends, so they are
+kept with the tag in an issue queue of four entries rather than by tag. An
+entry is taken at issue and freed in the cycle the micro-op's last window
+leaves the address generator. A micro-op waiting on a page walk keeps its
+entry until the walk answers, and a faulted one until its remaining store and
+index beats have been taken and dropped. Fields kept by tag until the report,
+as in release 1.0, would need 32 entries and about 3,200 more flops (design
+review, V1).
+
+``seq_ready`` leaves a register. It is 0 in reset, while 32 micro-ops are
+held and while the queue holds four. The splitter counts held micro-ops up at
+issue and down at each report, and a tag is free again in the cycle after its
+report.
+
+A resolved fault puts the splitter in kill mode until it takes a micro-op
+with ``seq_restart``. The micro-ops in the queue behind the faulted one, and
+every one taken in kill mode, carry a kill mark. A killed micro-op sends no
+piece, drops its beats, and ends with a ``cp_`` end message of status killed
+and no lines, so the arbiter learns of the kill from that message and keeps no
+kill state of its own. The faulted micro-op's remaining beat counts are copied
+at the fault, and its entry is freed once they have been taken and dropped.
+
 Lines
 -----
 
@@ -112,11 +140,12 @@ elements it holds.
 A closed line waits in the slice's four-entry park queue until it is written
 to its slot: data in the two 64x256 single-port macros (one word each), byte
 enables and metadata (line address, first and last element) in the two 64x64
-register files, and the tag in flops. The 64 slots form a circular buffer. A
-drain read has priority over a park write on the data macros. The splitter
-holds two credit counts for each slice, free slots (64) and free park queue
-entries (4), spends one of each for every line it closes, and gets them back
-on ``cr_slot`` and ``cr_park``.
+register files, and the 5-bit tag in flops, 320 a slice. The park queue
+entries and the two head entries carry the tag too. The 64 slots form a
+circular buffer. A drain read has priority over a park write on the data
+macros. The splitter holds two credit counts for each slice, free slots (64)
+and free park queue entries (4), spends one of each for every line it closes,
+and gets them back on ``cr_slot`` and ``cr_park``.
 
 The park queue covers the credit round trip. A close is decided in the
 steering stage (edge 3), the line is in the park queue at edge 6 and written at
@@ -148,14 +177,62 @@ Commit
 
 Each slice shows its oldest line on ``hd_``, wherever that line is, with
 ``hd_ready`` only once it is parked. The arbiter orders the four heads by
-micro-op age, then first element, then slice index, and takes the oldest. It
-grants that line only if it is parked, its slice's park queue is not full,
-and its last element is below its micro-op's passed pointer or its micro-op
-has ended faulted. A line of a faulted micro-op whose last element is at or
-above the fault index is trimmed when its first element is below it, and
-dropped otherwise. A line that is sent needs one of 16 L2 credits. The grant
-returns to the slice in the same cycle, where it is registered, and the next
-head is on ``hd_`` in the next cycle.
+micro-op age, then first element, then slice index, and takes the oldest. A
+head's age is its tag less the oldest held tag, mod 32, a 5-bit subtract for
+each head. The arbiter grants that line only if it is parked, its slice's
+park queue is not full, and its elements have passed translation or its
+micro-op has ended faulted. A line of the faulted micro-op is sent whole when
+its last element is below the fault index, trimmed when only its first
+element is, and dropped otherwise. A line that is sent needs one of 16 L2
+credits. The grant returns to the slice in the same cycle, where it is
+registered, and the next head is on ``hd_`` in the next cycle.
+
+Pieces pass translation in program order and ``cp_`` messages come in tag
+order, so the arbiter keeps one frontier rather than progress for each tag.
+The passed count is the number of held micro-ops, from the oldest on, whose
+end message has come (all their elements passed, or they ended faulted or
+killed). A head whose age is below the passed count has passed in full. The
+micro-op at the frontier, the oldest plus the passed count, has passed below
+the element pointer of its latest ``cp_`` message, and a head younger than the
+frontier waits. At most one held micro-op is faulted, since a fault kills
+every younger one and the restart is issued only after the faulted report, so
+one fault record serves. A killed micro-op never has a line in the slices,
+because the window register stalls on the walk and no younger piece is
+broadcast before the fault resolves.
+
+.. list-table:: State of the commit arbiter
+   :header-rows: 1
+
+   * - Register
+     - Contents
+     - Place
+   * - oldest tag
+     - tag of the oldest held micro-op, one up at each report
+     - c2
+   * - passed count
+     - 0 to 32, held micro-ops from the oldest on that have ended
+     - c2
+   * - passed pointer
+     - element pointer of the frontier's latest ``cp_`` message
+     - c2
+   * - fault record
+     - tag and faulting element index, set by a faulted end message and
+       cleared at that micro-op's report
+     - c2
+   * - end records
+     - 32, by tag: status and the cumulative line count at the micro-op's
+       end, written in tag order by end messages and read in tag order at
+       completion
+     - north margin
+   * - line and grant counts
+     - lines of every ended micro-op, from ``cp_lines``, and lines granted
+     - north margin
+   * - report pipeline
+     - completed micro-ops, one taken a cycle, with their status
+     - north margin
+   * - L2 credits
+     - 16 after reset
+     - c2
 
 A granted line is read ``slice_id + 1`` cycles after its grant, leaves the
 slice's drain register at edge ``g + 3 + slice_id`` and joins the drain chain
@@ -166,18 +243,29 @@ credit back one cycle later at the earliest, one register in the east region
 and the arbiter's counter), so 16 credits sustain a line a cycle with five
 cycles of L2 latency to spare.
 
-A micro-op is reported once the splitter has sent its end message and every
-one of its lines is granted, delayed to the cycle of its last line on
-``l2_``. The report also returns the tag to the splitter.
+Grants go in tag order, so a micro-op's lines are all granted once the
+count of granted lines reaches the cumulative count in its end record. The
+micro-op is then complete and enters the report pipeline, which takes one
+completed micro-op a cycle. From a micro-op's last grant to its report on
+``flt_`` is eight cycles (the grant register, the grant count, five pipeline
+stages and the ``flt_`` register), so the report comes in the cycle of its
+last line on ``l2_``. With a micro-op finishing every cycle, eight are in
+that delay at once. A micro-op without lines is complete once its end record
+is written and takes the same pipeline, so its report comes at least eight
+cycles after its end message, about five cycles later than in release 1.0.
+The report also returns the tag to the splitter.
 
-A micro-op holds its tag from issue until the cycle after its report, so the
-four tags bound the rate of short stores. A one-beat unit-stride store,
-measured in simulation with its beat offered in the cycle after issue and an
-L2 credit returned every cycle, holds its tag for 19 cycles, counted from the
-edge that takes it (edge 0). Four tags therefore carry four such stores every
-19 cycles, 13.5 bytes a cycle. Of these cycles, the close at edge 4 is the one
-that a line closed by the end of its micro-op takes beyond a line closed by the
-next piece, since ``bc_close`` comes in a cycle without ``bc_hit``.
+A micro-op holds its tag from issue until the cycle after its report. A
+one-beat unit-stride store, measured in simulation on release 1.0 with its
+beat offered in the cycle after issue and an L2 credit returned every cycle,
+holds its tag for 19 cycles, counted from the edge that takes it (edge 0).
+The report pipeline keeps the report in the cycle of the line on ``l2_``, so
+the lifetime stays 19 cycles. A stream of such stores at one a cycle
+therefore holds 19 tags at once, which 32 tags cover with 13 to spare. The
+four tags of release 1.0 carried four such stores every 19 cycles, 13.5
+bytes a cycle. Of these cycles, the close at edge 4 is the one that a line
+closed by the end of its micro-op takes beyond a line closed by the next
+piece, since ``bc_close`` comes in a cycle without ``bc_hit``.
 
 .. list-table:: Tag lifetime of a one-beat store
    :header-rows: 1
@@ -288,6 +376,16 @@ latest build. Each partition is 140 um tall, and its width follows from its
 synthesized area at the utilization of the Levels table (outline derived by
 flow/common/outline.tcl).
 
+Channel c2 holds slice 2's drain station, the broadcast repeaters and the
+arbiter, and was about 60% full after repair in release 1.0. In release 1.1
+it keeps only what the head-to-grant loop needs: head ordering, the frontier
+and fault compares, and the grant. The end records and the report pipeline,
+written from ``cp_`` and read towards ``flt_``, are outside the loop and stand
+in a region of their own in the north margin beside the ``flt_`` pins, since
+in c2 they would bring it near 85% under the full M6 bus (design review, V2).
+The top's first global route of release 1.1 reports the overflow and the
+density of c2 (runs/RECORD.rst, Release 1.1).
+
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -312,7 +410,7 @@ the 16 um east region and the 5 um margins north and south (doc/floorplan.rst).
    * - slice
      - 3,459.8
      - 3,580.4
-     - 48%, 47.7% on the rounded core
+     - 48%, 47.7% on the rounded core in release 1.0
      - 78.624 x 137.700
      - 80.784 x 140.000
      - 11,309.8
@@ -331,6 +429,15 @@ the 16 um east region and the 5 um margins north and south (doc/floorplan.rst).
      - 455.382 x 150.120
      - 68,361.9
 
+Release 1.1 keeps these outlines, since the chip has placed the unit by
+them. The slice's 64 slot tags grow by 192 flops, which with their enables
+add about 110 um2 of cells and take the slice from 47.7% to about 49.2% on
+its rounded core, an estimate (design review, V4). The park queue, head and
+station tags add a few flops more. Keeping 48% would widen each slice by four
+0.432 um steps and the die by about 7 um. The measured utilization of release
+1.1 is stated beside release 1.0's 48% in the README's Status and in
+runs/RECORD.rst, Release 1.1, from ``make check-utilization``.
+
 .. list-table:: Signal pins per edge
    :header-rows: 1
 
@@ -340,7 +447,7 @@ the 16 um east region and the 5 um margins north and south (doc/floorplan.rst).
      - East
      - South
    * - slice
-     - 1,369 (``bc_`` 704, ``fb_`` 14, ``gnt_`` 3, ``hd_`` 27, ``dr_`` 619,
+     - 1,375 (``bc_`` 707, ``fb_`` 14, ``gnt_`` 3, ``hd_`` 30, ``dr_`` 619,
        ``cr_`` 2)
      -
      -
@@ -348,17 +455,19 @@ the 16 um east region and the 5 um margins north and south (doc/floorplan.rst).
    * - splitter
      - 1,092 (``rf_st_`` 578, ``rf_ix_`` 514)
      - 192 (``seq_`` 115, ``ptw_`` 77)
-     - 964 (``bc_`` 908, ``fb_`` 14, ``cp_`` 31, ``cr_`` 8, ``flt_`` 3)
+     - 973 (``bc_`` 911, ``fb_`` 14, ``cp_`` 34, ``cr_`` 8, ``flt_`` 6)
      - 112 (clocks, resets, test, scan 18, ring 88)
    * - top
      - 1,092
-     - 208 (``seq_``, ``ptw_``, ``flt_`` 16)
+     - 211 (``seq_``, ``ptw_``, ``flt_`` 19)
      - 620 (``l2_``)
      - 178 (clocks, resets, test, scan 86, ring 86)
 
-The slice's west edge takes 1,369 pins on M4 in 140 um, one pin for every
-two tracks of the 0.048 um pitch, with the ``bc_`` and ``dr_`` bits in bit
-order at the same y in every slice.
+The counts include release 1.1's 5-bit ``bc_tag``, ``hd_tag``, ``cp_tag`` and
+``flt_tag``, three pins more for each than release 1.0. The slice's west edge
+takes its pins on M4 in 140 um, one pin for every two tracks of the 0.048 um
+pitch, with the ``bc_`` and ``dr_`` bits in bit order at the same y in every
+slice.
 
 Budgets
 -------
@@ -375,6 +484,11 @@ slices and four channels, with 900 ps of the period allowed for it. Both
 figures were moved from the top to the slice after the top's first placement
 showed the slack. Measured
 slacks of both, at placement, are in runs/RECORD.rst.
+
+In release 1.1 the arbiter's part of the loop takes a 5-bit age subtract for
+each head and the frontier and fault compares in place of release 1.0's reads
+of per-tag state, under the same 400 ps. ``make flat-timing``
+(doc/flat_timing.rst) times the loop again on the release 1.1 build.
 
 Clock latency
 -------------
@@ -588,7 +702,7 @@ own copy of the per-slice fields.
      - 1
      - the lane or beat fields below carry pieces
    * - ``bc_tag``
-     - 2
+     - 5
      - micro-op tag of the batch
    * - ``bc_unit``
      - 1
@@ -685,7 +799,8 @@ The splitter's fault register is loaded at the edge that ends the cycle of
 the walk answer that resolves the fault. ``fb_`` leaves a register one edge
 later, and the slice's fault register is loaded one edge after that, two
 edges after the splitter's. A slice keeps the last range and clears those byte
-enables of a line granted with ``gnt_trim``.
+enables of a line granted with ``gnt_trim``. ``fb_`` carries no tag, so it is
+the same in release 1.1.
 
 Progress (``cp_``), splitter to the commit arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -700,7 +815,7 @@ Progress (``cp_``), splitter to the commit arbiter
      - 1
      - a message for ``cp_tag``
    * - ``cp_tag``
-     - 2
+     - 5
      - micro-op tag
    * - ``cp_passed``
      - 12
@@ -735,8 +850,8 @@ closes.
 Completion (``flt_``), arbiter to the splitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flt_valid`` and ``flt_tag`` are the arbiter's report, the same signals as
-the top's ``flt_`` ports. They free the tag in the splitter.
+``flt_valid`` and ``flt_tag[4:0]`` are the arbiter's report, the same signals
+as the top's ``flt_`` ports. They free the tag in the splitter.
 
 Head and grant (``hd_``, ``gnt_``), each slice and the arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,7 +873,7 @@ Head and grant (``hd_``, ``gnt_``), each slice and the arbiter
      - the park queue is full
    * - ``hd_tag``, ``hd_first``, ``hd_last``
      - slice out
-     - tag, first and last element of the oldest line
+     - 5-bit tag, first and last element of the oldest line
    * - ``gnt_valid``
      - slice in
      - the oldest line is granted in this cycle
@@ -803,3 +918,24 @@ one), and the top's own logic six (five and one). In each share the last bit
 is the ``ring_clk`` chain. The top's ``scan_in[42:0]`` gives bits 5:0 to the
 top, 14:6 to the splitter, and seven bits to each slice from bit 15 up, in
 slice order. The slice's ``slice_id[1:0]`` input is tied in the top.
+
+Release 1.1
+-----------
+
+Release 1.1 holds up to 32 micro-ops with 5-bit tags instead of four, so that
+back-to-back one-beat stores are no longer bound by the tags (design review,
+F2). It changes the interface to the sequencer (Ussuri-VSU interface,
+Sequencer issue, Reports and Rates), the splitter's issue queue (Data flow),
+the slice's slot tags (Lines), the arbiter's state and its report pipeline
+(Commit), the tag fields of ``bc_``, ``hd_``, ``cp_`` and ``flt_`` (Partition
+ports) and the place of the end records in the top (Floorplan, pins and
+buses). The outline, partitions, pipeline, bus routes, both latency bounds,
+clocks, port budgets, power grids and ``LANES`` stay as in release 1.0.
+
+Should the one-beat stream stop short of its stated rate with 32 tags, the
+next limit is found from a cycle trace of the workload run (a broadcast cycle
+spent on a close alone, park credits, L2 credits, the issue queue) rather
+than by adding tags. The rates, the utilization, the splitter's flop count,
+the top's first global route and the loop's flat timing of release 1.1 come
+from its runs, and are recorded in runs/RECORD.rst, Release 1.1, and the
+README.
