@@ -4,7 +4,9 @@
 -- only once the pieces it covers have reached their slices). fb_, cr_ and
 -- flt_ act at once, since their delay only stalls the receiver. hd_ and gnt_
 -- are one same-cycle exchange, so a grant is one rule that reads the slice's
--- head registers, and the drain chain keeps grant order.
+-- head registers, and the drain chain keeps grant order. The report pipeline
+-- has no cycles here, so it stands as a count of the L2 writes still ahead of
+-- a micro-op when its last line is granted.
 
 const
   SLICES: 2;
@@ -17,6 +19,8 @@ const
   BC_DEPTH: 1;
   CP_DEPTH: 1;
   MAX_LINES: 4;
+  QUEUE: 2;
+  LINE_COUNT: 8;
 
 type
   slice_t: 0..SLICES-1;
@@ -30,6 +34,10 @@ type
   park_count_t: 0..PARK;
   credit_t: 0..L2_CREDITS;
   line_elems_t: 0..LINE_ELEMS;
+  queue_count_t: 0..QUEUE;
+  -- cumulative line counts wrap, and LINE_COUNT is above the six lines that
+  -- the slots hold, so a record is never a wrap away from the grant count
+  count_t: 0..LINE_COUNT-1;
   status_t: enum {COMPLETE, FAULTED, KILLED};
   bc_kind_t: enum {BC_HIT, BC_NEW, BC_CLOSE};
   observed_t: enum {ABSENT, SENT, WRITTEN};
@@ -60,6 +68,17 @@ type
     tag: tag_t;
     trim: boolean;
     elem: elem_t;
+  end;
+
+  entry_t: record
+    tag: tag_t;
+    killed: boolean;
+  end;
+
+  fault_record_t: record
+    valid: boolean;
+    tag: tag_t;
+    index: pointer_t;
   end;
 
   cp_t: record
@@ -97,10 +116,11 @@ var
   -- splitter
   sp_held: held_t;
   sp_oldest: tag_t;
-  sp_done: held_t;
-  sp_killed: array [tag_t] of boolean;
+  sp_queue: array [0..QUEUE-1] of entry_t;
+  sp_queue_count: queue_count_t;
   sp_kill_mode: boolean;
   sp_phase: phase_t;
+  sp_tag: tag_t;
   sp_elem: pointer_t;
   sp_sent: pointer_t;
   sp_lines: lines_t;
@@ -118,24 +138,34 @@ var
 
   -- arbiter, drain chain and L2
   ar_oldest: tag_t;
-  ar_passed: array [tag_t] of pointer_t;
-  ar_finished: array [tag_t] of boolean;
-  ar_status: array [tag_t] of status_t;
-  ar_lines: array [tag_t] of lines_t;
-  ar_granted: array [tag_t] of lines_t;
-  ar_outstanding: array [tag_t] of credit_t;
+  ar_ended: held_t;
+  ar_pointer: pointer_t;
+  ar_fault: fault_record_t;
+  ar_end_status: array [tag_t] of status_t;
+  ar_end_lines: array [tag_t] of count_t;
+  ar_line_total: count_t;
+  ar_granted: count_t;
+  ar_completed: held_t;
+  ar_writes_ahead: array [0..TAGS-1] of credit_t;
   ar_credit: credit_t;
   order: array [0..L2_CREDITS-1] of slice_t;
   order_count: credit_t;
 
 function current_tag(): tag_t;
 begin
-  return (sp_oldest + sp_done) % TAGS;
+  return sp_tag;
 end;
 
+-- age of a head in the arbiter's compare
 function age(t: tag_t): held_t;
 begin
   return (t + TAGS - ar_oldest) % TAGS;
+end;
+
+-- age in the reference image, from the sequencer's view
+function issue_age(t: tag_t): held_t;
+begin
+  return (t + TAGS - sp_oldest) % TAGS;
 end;
 
 function pieces_in_flight(): boolean;
@@ -229,6 +259,8 @@ begin
   return head_valid(s) & forall o: slice_t do o = s | !head_valid(o) | older_head(s, o) end;
 end;
 
+-- a killed micro-op has no lines, so the compare has no case for one, and a
+-- line of one would be written whole and fail the reference
 function decide(s: slice_t): decision_t;
 var
   line: line_t;
@@ -236,20 +268,30 @@ var
 begin
   line := head_line(s);
   t := line.tag;
-  if ar_finished[t] & ar_status[t] = KILLED then
-    return DROP;
-  elsif ar_finished[t] & ar_status[t] = FAULTED then
-    if line.last < ar_passed[t] then
+  if ar_fault.valid & ar_fault.tag = t then
+    if line.last < ar_fault.index then
       return WHOLE;
-    elsif line.first < ar_passed[t] then
+    elsif line.first < ar_fault.index then
       return TRIM;
     else
       return DROP;
     end;
-  elsif line.last < ar_passed[t] then
+  elsif age(t) < ar_ended then
+    return WHOLE;
+  elsif age(t) = ar_ended & line.last < ar_pointer then
     return WHOLE;
   else
     return WAIT;
+  end;
+end;
+
+-- completion in tag order, once the grant count reaches the end record
+procedure complete_granted();
+begin
+  while ar_completed < ar_ended
+        & ar_granted = ar_end_lines[(ar_oldest + ar_completed) % TAGS] do
+    ar_writes_ahead[ar_completed] := order_count;
+    ar_completed := ar_completed + 1;
   end;
 end;
 
@@ -306,11 +348,22 @@ begin
   cp_count := cp_count + 1;
 end;
 
+procedure free_entry();
+begin
+  for i: 0..QUEUE-1 do
+    if i + 1 < sp_queue_count then
+      sp_queue[i] := sp_queue[i + 1];
+    end;
+  end;
+  sp_queue_count := sp_queue_count - 1;
+  undefine sp_queue[sp_queue_count];
+end;
+
 procedure finish_micro_op(t: tag_t);
 begin
   ob_finished[t] := true;
-  sp_done := sp_done + 1;
   sp_phase := IDLE;
+  undefine sp_tag;
   undefine sp_elem;
   undefine sp_sent;
   undefine sp_lines;
@@ -377,8 +430,8 @@ begin
 
   -- order across micro-ops
   for i: held_t do
-    if i < age(t) then
-      alias u: (ar_oldest + i) % TAGS do
+    if i < issue_age(t) then
+      alias u: (sp_oldest + i) % TAGS do
         if !ob_finished[u] then
           error "line written before an older micro-op has sent all its lines";
         end;
@@ -439,20 +492,17 @@ begin
   undefine sp_open_elems;
   undefine cp;
   undefine sl;
-  undefine ar_passed;
-  undefine ar_status;
-  undefine ar_lines;
-  undefine ar_granted;
-  undefine ar_outstanding;
+  undefine sp_queue;
+  undefine sp_tag;
+  undefine ar_fault;
+  undefine ar_end_status;
+  undefine ar_end_lines;
+  undefine ar_writes_ahead;
   undefine order;
   sq_restart := false;
-  for t: tag_t do
-    sp_killed[t] := false;
-    ar_finished[t] := false;
-  end;
   sp_held := 0;
   sp_oldest := 0;
-  sp_done := 0;
+  sp_queue_count := 0;
   sp_kill_mode := false;
   sp_phase := IDLE;
   cp_count := 0;
@@ -468,13 +518,19 @@ begin
     sl[s].fault_valid := false;
   end;
   ar_oldest := 0;
+  ar_ended := 0;
+  ar_pointer := 0;
+  ar_fault.valid := false;
+  ar_line_total := 0;
+  ar_granted := 0;
+  ar_completed := 0;
   ar_credit := L2_CREDITS;
   order_count := 0;
 end;
 
--- sequencer issue
+-- sequencer issue, while a tag and an issue queue entry are free
 rule "issue"
-  sp_held < TAGS
+  sp_held < TAGS & sp_queue_count < QUEUE
 ==>
 var
   t: tag_t;
@@ -491,26 +547,32 @@ begin
       ob_piece[t][e][p] := ABSENT;
     end;
   end;
-  sp_killed[t] := false;
-  if sp_kill_mode then
-    if sq_restart then
-      sp_kill_mode := false;
-    else
-      sp_killed[t] := true;
+  alias entry: sp_queue[sp_queue_count] do
+    entry.tag := t;
+    entry.killed := false;
+    if sp_kill_mode then
+      if sq_restart then
+        sp_kill_mode := false;
+      else
+        entry.killed := true;
+      end;
     end;
   end;
+  sp_queue_count := sp_queue_count + 1;
   sq_restart := false;
 end;
 
--- splitter starts the next held micro-op
+-- splitter starts the micro-op at the head of the issue queue
 rule "start micro-op"
-  sp_phase = IDLE & sp_done < sp_held & (!sp_killed[current_tag()] | cp_count < CP_DEPTH)
+  sp_phase = IDLE & sp_queue_count > 0 & (!sp_queue[0].killed | cp_count < CP_DEPTH)
 ==>
 var
   t: tag_t;
 begin
-  t := current_tag();
-  if sp_killed[t] then
+  t := sp_queue[0].tag;
+  sp_tag := t;
+  if sp_queue[0].killed then
+    free_entry();
     cp_send(t, 0, true, KILLED, 0);
     finish_micro_op(t);
   else
@@ -534,6 +596,7 @@ begin
   sp_elem := sp_elem + 1;
   if sp_elem = ELEMS then
     sp_phase := CLOSE;
+    free_entry();
   end;
 end;
 
@@ -607,6 +670,7 @@ ruleset s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 do
       sp_elem := e + 1;
       if sp_elem = ELEMS then
         sp_phase := CLOSE;
+        free_entry();
       end;
     else
       -- fault resolved
@@ -620,11 +684,12 @@ ruleset s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 do
         sl[o].fault.trim := fault = 2;
         sl[o].fault.elem := e;
       end;
-      for i: held_t do
-        if i > sp_done & i < sp_held then
-          sp_killed[(sp_oldest + i) % TAGS] := true;
+      for i: 0..QUEUE-1 do
+        if i > 0 & i < sp_queue_count then
+          sp_queue[i].killed := true;
         end;
       end;
+      free_entry();
       sp_kill_mode := true;
     end;
   end;
@@ -773,7 +838,13 @@ ruleset s: slice_t do
       end;
       order_count := order_count - 1;
       undefine order[order_count];
-      ar_outstanding[line.tag] := ar_outstanding[line.tag] - 1;
+      for i: 0..TAGS-1 do
+        if i < ar_completed then
+          if ar_writes_ahead[i] > 0 then
+            ar_writes_ahead[i] := ar_writes_ahead[i] - 1;
+          end;
+        end;
+      end;
       if ar_credit = L2_CREDITS then
         error "L2 credit overflow";
       end;
@@ -794,7 +865,7 @@ ruleset s: slice_t do
   end;
 endruleset;
 
--- arbiter takes a progress message
+-- arbiter takes a progress message, always of the frontier micro-op
 rule "arbiter progress"
   cp_count > 0
 ==>
@@ -810,22 +881,29 @@ begin
   cp_count := cp_count - 1;
   undefine cp[cp_count];
 
-  if ar_finished[m.tag] then
-    error "progress after the end of its micro-op";
+  if ar_ended = TAGS | m.tag != (ar_oldest + ar_ended) % TAGS then
+    error "progress of a micro-op that is not the frontier";
   end;
-  if isundefined(ar_passed[m.tag]) then
-    ar_passed[m.tag] := 0;
-    ar_granted[m.tag] := 0;
-    ar_outstanding[m.tag] := 0;
-  end;
-  if m.passed < ar_passed[m.tag] & !(m.finished & m.status = KILLED) then
+  if m.passed < ar_pointer & !(m.finished & m.status = KILLED) then
     error "passed pointer moved back";
   end;
-  ar_passed[m.tag] := m.passed;
-  if m.finished then
-    ar_finished[m.tag] := true;
-    ar_status[m.tag] := m.status;
-    ar_lines[m.tag] := m.lines;
+  if !m.finished then
+    ar_pointer := m.passed;
+  else
+    ar_line_total := (ar_line_total + m.lines) % LINE_COUNT;
+    ar_end_status[m.tag] := m.status;
+    ar_end_lines[m.tag] := ar_line_total;
+    if m.status = FAULTED then
+      if ar_fault.valid then
+        error "second fault record";
+      end;
+      ar_fault.valid := true;
+      ar_fault.tag := m.tag;
+      ar_fault.index := m.passed;
+    end;
+    ar_ended := ar_ended + 1;
+    ar_pointer := 0;
+    complete_granted();
   end;
 end;
 
@@ -833,7 +911,6 @@ end;
 ruleset s: slice_t do
   rule "grant"
     oldest_head(s) & head_ready(s) & !head_full(s)
-    & !isundefined(ar_passed[head_tag(s)])
     & decide(s) != WAIT
     & (decide(s) = DROP | ar_credit > 0)
   ==>
@@ -846,29 +923,28 @@ ruleset s: slice_t do
     if !head_ready(s) then
       error "grant for a line that is not parked";
     end;
+    if issue_age(t) < ar_completed then
+      error "more grants than lines";
+    end;
     alias g: sl[s].slot[sl[s].granted_count] do
       g.trim := d = TRIM;
       g.drop := d = DROP;
     end;
     sl[s].granted_count := sl[s].granted_count + 1;
-    if ar_granted[t] = MAX_LINES then
-      error "more grants than lines";
-    end;
-    ar_granted[t] := ar_granted[t] + 1;
     if d != DROP then
       ar_credit := ar_credit - 1;
-      ar_outstanding[t] := ar_outstanding[t] + 1;
       order[order_count] := s;
       order_count := order_count + 1;
     end;
+    ar_granted := (ar_granted + 1) % LINE_COUNT;
+    complete_granted();
   end;
 endruleset;
 
 -- report of the oldest micro-op once its last line is written, taken by the
 -- splitter and the sequencer at once
 rule "report"
-  ar_finished[ar_oldest] & ar_granted[ar_oldest] = ar_lines[ar_oldest]
-  & ar_outstanding[ar_oldest] = 0
+  ar_completed > 0 & ar_writes_ahead[0] = 0
 ==>
 var
   t: tag_t;
@@ -876,21 +952,30 @@ var
   index: pointer_t;
 begin
   t := ar_oldest;
-  status := ar_status[t];
+  status := ar_end_status[t];
+  index := 0;
   if status = FAULTED then
-    index := ar_passed[t];
-  else
-    index := 0;
+    if !ar_fault.valid | ar_fault.tag != t then
+      error "faulted report without its fault record";
+    end;
+    index := ar_fault.index;
+    ar_fault.valid := false;
+    undefine ar_fault.tag;
+    undefine ar_fault.index;
   end;
-  ar_finished[t] := false;
-  undefine ar_passed[t];
-  undefine ar_status[t];
-  undefine ar_lines[t];
-  undefine ar_granted[t];
-  undefine ar_outstanding[t];
+  undefine ar_end_status[t];
+  undefine ar_end_lines[t];
+  for i: 0..TAGS-1 do
+    if i + 1 < ar_completed then
+      ar_writes_ahead[i] := ar_writes_ahead[i + 1];
+    end;
+  end;
+  ar_completed := ar_completed - 1;
+  undefine ar_writes_ahead[ar_completed];
+  ar_ended := ar_ended - 1;
   ar_oldest := (t + 1) % TAGS;
 
-  if sp_held = 0 | t != sp_oldest | sp_done = 0 then
+  if sp_held = 0 | t != sp_oldest | !ob_finished[t] then
     error "completion of a micro-op that is not the oldest held";
   end;
 
@@ -929,9 +1014,7 @@ begin
     end;
   end;
   clear_observer(t);
-  sp_killed[t] := false;
   sp_held := sp_held - 1;
-  sp_done := sp_done - 1;
   sp_oldest := (sp_oldest + 1) % TAGS;
 end;
 
@@ -952,5 +1035,8 @@ invariant "L2 credits conserved"
 invariant "grant order matches the lines read and granted"
   order_count = lines_after_grant();
 
-invariant "splitter tracks the held micro-ops"
-  sp_done <= sp_held;
+invariant "issue queue within the held micro-ops"
+  sp_queue_count <= sp_held;
+
+invariant "arbiter tracks the held micro-ops"
+  ar_completed <= ar_ended & ar_ended <= sp_held;

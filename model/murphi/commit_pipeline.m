@@ -14,7 +14,10 @@ const
   MAX_LINES: 4;
   CP_STAGES: 4;
   GRANT_TO_L2: 8;
+  GRANT_TO_REPORT: 8;
   PROGRESS_BOUND: 48;
+  QUEUE: 1;
+  LINE_COUNT: 8;
 
 type
   slice_t: 0..SLICES-1;
@@ -29,6 +32,10 @@ type
   credit_t: 0..L2_CREDITS;
   line_elems_t: 0..LINE_ELEMS;
   delay_t: 0..GRANT_TO_L2;
+  queue_count_t: 0..QUEUE;
+  -- cumulative line counts wrap, and LINE_COUNT is above the six lines that
+  -- the slots hold, so a record is never a wrap away from the grant count
+  count_t: 0..LINE_COUNT-1;
   status_t: enum {COMPLETE, FAULTED, KILLED};
   bc_kind_t: enum {BC_NONE, BC_HIT, BC_NEW, BC_CLOSE};
   observed_t: enum {ABSENT, SENT, WRITTEN};
@@ -59,6 +66,17 @@ type
     tag: tag_t;
     trim: boolean;
     elem: elem_t;
+  end;
+
+  entry_t: record
+    tag: tag_t;
+    killed: boolean;
+  end;
+
+  fault_record_t: record
+    valid: boolean;
+    tag: tag_t;
+    index: pointer_t;
   end;
 
   cp_t: record
@@ -99,6 +117,7 @@ type
 var
   -- sequencer and reference image
   sq_restart: boolean;
+  sq_ready: boolean;
   ob_piece: array [tag_t] of array [elem_t] of array [piece_t] of observed_t;
   ob_limit: array [tag_t] of pointer_t;
   ob_faulted: array [tag_t] of boolean;
@@ -109,10 +128,11 @@ var
   -- splitter
   sp_held: held_t;
   sp_oldest: tag_t;
-  sp_done: held_t;
-  sp_killed: array [tag_t] of boolean;
+  sp_queue: array [0..QUEUE-1] of entry_t;
+  sp_queue_count: queue_count_t;
   sp_kill_mode: boolean;
   sp_phase: phase_t;
+  sp_tag: tag_t;
   sp_elem: pointer_t;
   sp_sent: pointer_t;
   sp_lines: lines_t;
@@ -132,11 +152,15 @@ var
 
   -- arbiter, drain chain and L2
   ar_oldest: tag_t;
-  ar_passed: array [tag_t] of pointer_t;
-  ar_finished: array [tag_t] of boolean;
-  ar_status: array [tag_t] of status_t;
-  ar_lines: array [tag_t] of lines_t;
-  ar_granted: array [tag_t] of lines_t;
+  ar_ended: held_t;
+  ar_pointer: pointer_t;
+  ar_fault: fault_record_t;
+  ar_end_status: array [tag_t] of status_t;
+  ar_end_lines: array [tag_t] of count_t;
+  ar_line_total: count_t;
+  ar_granted: count_t;
+  ar_completed: held_t;
+  report_stage: array [0..GRANT_TO_REPORT-1] of boolean;
   ar_credit: credit_t;
   drain_valid: boolean;
   drain_line: line_t;
@@ -146,12 +170,19 @@ var
 
 function current_tag(): tag_t;
 begin
-  return (sp_oldest + sp_done) % TAGS;
+  return sp_tag;
 end;
 
+-- age of a head in the arbiter's compare
 function age(t: tag_t): held_t;
 begin
   return (t + TAGS - ar_oldest) % TAGS;
+end;
+
+-- age in the reference image, from the sequencer's view
+function issue_age(t: tag_t): held_t;
+begin
+  return (t + TAGS - sp_oldest) % TAGS;
 end;
 
 function line_elements(line: line_t): pointer_t;
@@ -234,19 +265,17 @@ begin
   t := head_tag(s);
   first := sl[s].slot[sl[s].granted_count].line.first;
   last := sl[s].slot[sl[s].granted_count].line.last;
-  if isundefined(ar_passed[t]) then
-    return WAIT;
-  elsif ar_finished[t] & ar_status[t] = KILLED then
-    return DROP;
-  elsif ar_finished[t] & ar_status[t] = FAULTED then
-    if last < ar_passed[t] then
+  if ar_fault.valid & ar_fault.tag = t then
+    if last < ar_fault.index then
       return WHOLE;
-    elsif first < ar_passed[t] then
+    elsif first < ar_fault.index then
       return TRIM;
     else
       return DROP;
     end;
-  elsif last < ar_passed[t] then
+  elsif age(t) < ar_ended then
+    return WHOLE;
+  elsif age(t) = ar_ended & last < ar_pointer then
     return WHOLE;
   else
     return WAIT;
@@ -296,11 +325,22 @@ begin
   end;
 end;
 
+procedure free_entry();
+begin
+  for i: 0..QUEUE-1 do
+    if i + 1 < sp_queue_count then
+      sp_queue[i] := sp_queue[i + 1];
+    end;
+  end;
+  sp_queue_count := sp_queue_count - 1;
+  undefine sp_queue[sp_queue_count];
+end;
+
 procedure finish_micro_op(t: tag_t);
 begin
   ob_finished[t] := true;
-  sp_done := sp_done + 1;
   sp_phase := IDLE;
+  undefine sp_tag;
   undefine sp_elem;
   undefine sp_sent;
   undefine sp_lines;
@@ -350,8 +390,8 @@ begin
 
   -- order across micro-ops
   for i: held_t do
-    if i < age(t) then
-      alias u: (ar_oldest + i) % TAGS do
+    if i < issue_age(t) then
+      alias u: (sp_oldest + i) % TAGS do
         if !ob_finished[u] then
           error "line written before an older micro-op has sent all its lines";
         end;
@@ -398,7 +438,7 @@ end;
 
 procedure complete(t: tag_t; status: status_t; index: pointer_t);
 begin
-  if sp_held = 0 | t != sp_oldest | sp_done = 0 then
+  if sp_held = 0 | t != sp_oldest | !ob_finished[t] then
     error "completion of a micro-op that is not the oldest held";
   end;
   if ob_must_kill[t] != (status = KILLED) then
@@ -432,9 +472,7 @@ begin
     end;
   end;
   clear_observer(t);
-  sp_killed[t] := false;
   sp_held := sp_held - 1;
-  sp_done := sp_done - 1;
   sp_oldest := (sp_oldest + 1) % TAGS;
 end;
 
@@ -444,7 +482,7 @@ begin
   case A_IDLE:
     return false;
   case A_START:
-    return s = 0 & pieces = 1 & !merge & fault = 0 & sp_phase = IDLE & sp_done < sp_held;
+    return s = 0 & pieces = 1 & !merge & fault = 0 & sp_phase = IDLE & sp_queue_count > 0;
   case A_MASKED:
     return s = 0 & pieces = 1 & !merge & fault = 0 & sp_phase = GENERATE;
   case A_CLOSE:
@@ -475,20 +513,6 @@ begin
   else
     return sl[s].open_valid;
   end;
-end;
-
-function granted_lines_of(t: tag_t): boolean;
-begin
-  for k: slice_t do
-    for i: 0..SLOTS-1 do
-      if i < sl[k].granted_count then
-        if sl[k].slot[i].line.tag = t then
-          return true;
-        end;
-      end;
-    end;
-  end;
-  return false;
 end;
 
 function lines_before_read(): 0..SLICES*SLICES;
@@ -554,20 +578,18 @@ begin
   undefine fb;
   undefine cp;
   undefine sl;
-  undefine ar_passed;
-  undefine ar_status;
-  undefine ar_lines;
-  undefine ar_granted;
+  undefine sp_queue;
+  undefine sp_tag;
+  undefine ar_fault;
+  undefine ar_end_status;
+  undefine ar_end_lines;
   undefine drain_line;
   undefine drain_left;
   sq_restart := false;
-  for t: tag_t do
-    sp_killed[t] := false;
-    ar_finished[t] := false;
-  end;
+  sq_ready := true;
   sp_held := 0;
   sp_oldest := 0;
-  sp_done := 0;
+  sp_queue_count := 0;
   sp_kill_mode := false;
   sp_phase := IDLE;
   sp_fault.valid := false;
@@ -596,13 +618,22 @@ begin
     sl[s].c0_park := false;
   end;
   ar_oldest := 0;
+  ar_ended := 0;
+  ar_pointer := 0;
+  ar_fault.valid := false;
+  ar_line_total := 0;
+  ar_granted := 0;
+  ar_completed := 0;
+  for i: 0..GRANT_TO_REPORT-1 do
+    report_stage[i] := false;
+  end;
   ar_credit := L2_CREDITS;
   drain_valid := false;
   l2_queue := 0;
   stall := 0;
 end;
 
--- the sequencer issues whenever a tag is free
+-- the sequencer issues whenever seq_ready is 1
 ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 do
   rule "cycle"
     action_legal(action, s, pieces, merge, fault)
@@ -618,7 +649,6 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
     read_macros: boolean;
     arrived: cp_t;
     report: boolean;
-    report_tag: tag_t;
   begin
     -- arbiter answers hd_ in this cycle
     g := granted_slice();
@@ -650,11 +680,12 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
       ar_credit := ar_credit + 1;
     end;
 
-    -- report once the last line is on l2_
-    report := ar_finished[ar_oldest] & ar_granted[ar_oldest] = ar_lines[ar_oldest]
-              & !(drain_valid & drain_line.tag = ar_oldest)
-              & !granted_lines_of(ar_oldest);
-    report_tag := ar_oldest;
+    -- report pipeline, GRANT_TO_REPORT cycles from the last grant
+    report := report_stage[GRANT_TO_REPORT - 1];
+    for i: 0..GRANT_TO_REPORT-2 do
+      report_stage[GRANT_TO_REPORT - 1 - i] := report_stage[GRANT_TO_REPORT - 2 - i];
+    end;
+    report_stage[0] := false;
 
     -- credit pulses through the station in c0
     for k: slice_t do
@@ -828,10 +859,10 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
 
     -- grant effects in the arbiter
     if g < SLICES then
-      if ar_granted[gt] = MAX_LINES then
+      if issue_age(gt) < ar_completed then
         error "more grants than lines";
       end;
-      ar_granted[gt] := ar_granted[gt] + 1;
+      ar_granted := (ar_granted + 1) % LINE_COUNT;
       if d != DROP then
         ar_credit := ar_credit - 1;
       end;
@@ -847,36 +878,61 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
     end;
 
     if report then
-      t := report_tag;
-      if ar_status[t] = FAULTED then
-        complete(t, FAULTED, ar_passed[t]);
-      else
-        complete(t, ar_status[t], 0);
+      t := ar_oldest;
+      if ar_completed = 0 then
+        error "report pipeline out of step with the completions";
       end;
-      ar_finished[t] := false;
-      undefine ar_passed[t];
-      undefine ar_status[t];
-      undefine ar_lines[t];
-      undefine ar_granted[t];
+      if ar_end_status[t] = FAULTED then
+        if !ar_fault.valid | ar_fault.tag != t then
+          error "faulted report without its fault record";
+        end;
+        complete(t, FAULTED, ar_fault.index);
+        ar_fault.valid := false;
+        undefine ar_fault.tag;
+        undefine ar_fault.index;
+      else
+        complete(t, ar_end_status[t], 0);
+      end;
+      undefine ar_end_status[t];
+      undefine ar_end_lines[t];
+      ar_completed := ar_completed - 1;
+      ar_ended := ar_ended - 1;
       ar_oldest := (t + 1) % TAGS;
     end;
 
+    -- progress of the frontier micro-op
     if arrived.valid then
-      if ar_finished[arrived.tag] then
-        error "progress after the end of its micro-op";
+      if ar_ended = TAGS | arrived.tag != (ar_oldest + ar_ended) % TAGS then
+        error "progress of a micro-op that is not the frontier";
       end;
-      if isundefined(ar_passed[arrived.tag]) then
-        ar_passed[arrived.tag] := 0;
-        ar_granted[arrived.tag] := 0;
-      end;
-      if arrived.passed < ar_passed[arrived.tag] then
+      if arrived.passed < ar_pointer then
         error "passed pointer moved back";
       end;
-      ar_passed[arrived.tag] := arrived.passed;
-      if arrived.finished then
-        ar_finished[arrived.tag] := true;
-        ar_status[arrived.tag] := arrived.status;
-        ar_lines[arrived.tag] := arrived.lines;
+      if !arrived.finished then
+        ar_pointer := arrived.passed;
+      else
+        ar_line_total := (ar_line_total + arrived.lines) % LINE_COUNT;
+        ar_end_status[arrived.tag] := arrived.status;
+        ar_end_lines[arrived.tag] := ar_line_total;
+        if arrived.status = FAULTED then
+          if ar_fault.valid then
+            error "second fault record";
+          end;
+          ar_fault.valid := true;
+          ar_fault.tag := arrived.tag;
+          ar_fault.index := arrived.passed;
+        end;
+        ar_ended := ar_ended + 1;
+        ar_pointer := 0;
+      end;
+    end;
+
+    -- completion in tag order, one a cycle, once the grant count reaches
+    -- the end record
+    if ar_completed < ar_ended then
+      if ar_granted = ar_end_lines[(ar_oldest + ar_completed) % TAGS] then
+        report_stage[0] := true;
+        ar_completed := ar_completed + 1;
       end;
     end;
 
@@ -889,8 +945,10 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
     end;
     switch action
     case A_START:
-      t := current_tag();
-      if sp_killed[t] then
+      t := sp_queue[0].tag;
+      sp_tag := t;
+      if sp_queue[0].killed then
+        free_entry();
         cp_load(t, 0, true, KILLED, 0);
         finish_micro_op(t);
       else
@@ -908,6 +966,7 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
       sp_elem := sp_elem + 1;
       if sp_elem = ELEMS then
         sp_phase := CLOSE;
+        free_entry();
       end;
     case A_ACTIVE:
       t := current_tag();
@@ -955,6 +1014,7 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
         sp_elem := e + 1;
         if sp_elem = ELEMS then
           sp_phase := CLOSE;
+          free_entry();
         end;
       else
         sp_status := FAULTED;
@@ -965,11 +1025,12 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
         sp_fault.tag := t;
         sp_fault.trim := fault = 2;
         sp_fault.elem := e;
-        for i: held_t do
-          if i > sp_done & i < sp_held then
-            sp_killed[(sp_oldest + i) % TAGS] := true;
+        for i: 0..QUEUE-1 do
+          if i > 0 & i < sp_queue_count then
+            sp_queue[i].killed := true;
           end;
         end;
+        free_entry();
         sp_kill_mode := true;
       end;
     case A_CLOSE:
@@ -1000,7 +1061,10 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
     end;
 
     -- sequencer issue
-    if sp_held < TAGS then
+    if sq_ready then
+      if sp_held = TAGS | sp_queue_count = QUEUE then
+        error "micro-op taken with every tag or queue entry in use";
+      end;
       t := (sp_oldest + sp_held) % TAGS;
       sp_held := sp_held + 1;
       ob_limit[t] := 0;
@@ -1013,16 +1077,21 @@ ruleset action: action_t; s: slice_t; pieces: 1..2; merge: boolean; fault: 0..2 
           ob_piece[t][x][p] := ABSENT;
         end;
       end;
-      sp_killed[t] := false;
-      if sp_kill_mode then
-        if sq_restart then
-          sp_kill_mode := false;
-        else
-          sp_killed[t] := true;
+      alias entry: sp_queue[sp_queue_count] do
+        entry.tag := t;
+        entry.killed := false;
+        if sp_kill_mode then
+          if sq_restart then
+            sp_kill_mode := false;
+          else
+            entry.killed := true;
+          end;
         end;
       end;
+      sp_queue_count := sp_queue_count + 1;
       sq_restart := false;
     end;
+    sq_ready := sp_held < TAGS & sp_queue_count < QUEUE;
   end;
 endruleset;
 
@@ -1046,5 +1115,8 @@ invariant "park credits conserved"
 invariant "L2 credits conserved"
   ar_credit + (drain_valid ? 1 : 0) + l2_queue + lines_before_read() = L2_CREDITS;
 
-invariant "splitter tracks the held micro-ops"
-  sp_done <= sp_held;
+invariant "issue queue within the held micro-ops"
+  sp_queue_count <= sp_held;
+
+invariant "arbiter tracks the held micro-ops"
+  ar_completed <= ar_ended & ar_ended <= sp_held;
