@@ -1,12 +1,22 @@
 Ussuri-VSU verification
 =======================
 
-The top level ``vsu`` is verified by one self-checking testbench, ``vsu_tb``,
+The top level ``vsu`` is checked by one self-checking testbench, ``vsu_tb``,
 written from the interface specification (doc/interface.rst) alone. It drives
 every port of ``vsu`` with models of the sequencer, the register file, the page
 walker, the L2 and the register ring master, and compares everything that
 comes out with a transaction-level reference model. The bench reads no signal
 inside the design, overrides no parameter, uses no DPI and writes no file.
+
+The bench covers what the ports show: every line's address, enables and data,
+every report's tag, status and index and its order, walk requests, credits,
+``seq_ready`` and the other handshakes, the ring registers and counters, both
+resets, and the rates of the specification. It does not cover what the ports
+leave open. Inside timing, such as the cycle in which a micro-op leaves the
+issue queue or the eight-cycle report pipeline, is checked only as far as
+Checks says, and the two latency bounds are timed by monitors outside the
+bench (Latency bounds). A pass means that no check failed on the runs listed
+under Runs, not that the design is correct for every input.
 
 Files
 -----
@@ -38,6 +48,11 @@ runs from ``designs/vsu.json``. Every run takes ``+test=NAME``,
 ``+period_ns=N``, the ``clk`` period (1.25 by default), and ``+seed=N`` (1 by
 default). ``+timeout_us=N`` sets the watchdog, 2,000 us of simulated time by
 default.
+
+The bench parameter ``TAG_BITS`` (5 by default) sets the width of
+``flt_tag`` and the number of micro-ops that may be held, ``2**TAG_BITS``.
+Sign-off builds the bench with the default. Built with ``TAG_BITS`` of 2, the
+same bench runs on release 1.0's four-tag RTL (Release 1.0 RTL below).
 
 .. code-block:: sh
 
@@ -156,8 +171,11 @@ Checks
      - a request comes while one is outstanding, its VPN is not the next
        that the model walks, or a walk that the model makes never comes
    * - Issue
-     - ``seq_ready`` is 1 with four micro-ops held, counting a report free
-       only in the cycle after it
+     - ``seq_ready`` is 1 with 32 micro-ops held, counting a report free
+       only in the cycle after it; ``seq_ready`` is 1 while a micro-op
+       waits on its walk with three younger ones held (four in the issue
+       queue); ``seq_ready`` is 0 with fewer than 32 held once generation is
+       over (below)
    * - Reset
      - any ready, ``l2_valid``, ``flt_valid`` or ``ptw_req_valid`` is 1
        while ``clk`` is in reset, ``ring_in_ready`` or ``ring_out_valid`` is
@@ -199,6 +217,20 @@ Checks
    * - Completion
      - at the end, a micro-op is still held or a walk the model makes has
        not come
+
+The issue queue cannot be seen at the ports, so the bench checks
+``seq_ready`` against it only where the specification fixes the queue's
+contents. A micro-op whose walk request has come and whose answer the bench
+has not yet sent keeps its entry, and so does every younger micro-op, since
+address generation is in order, so four such micro-ops fill the queue. The
+bench takes generation as over, and the queue as empty, once every held
+micro-op has had its data and index beats taken, its walks answered and its
+bytes written on ``l2_``, and no micro-op, beat or walk answer has been taken
+or sent for 16 cycles. The specification gives no such figure, so the margin
+is the bench's own. Between these two cases, for example while a micro-op's
+lines wait in the slices and no walk is outstanding, ``seq_ready`` may be
+either value with fewer than 32 held and is not checked, except in the held
+case below, where the bench knows that every line waits only for the L2.
 
 A ``clk`` register access whose take lies at least three ``clk`` and five
 ``ring_clk`` cycles after ``rst_n`` falls and ten ``ring_clk`` cycles before
@@ -259,18 +291,19 @@ Runs
        and 4 bytes that cross into an unmapped page with 1 to 7 and 1 to 3
        bytes in a page already in the translation buffer, so that the
        second piece walks at once, one after another with a different
-       trimmed range each; random faults in traffic
+       trimmed range each; the wrap and kill cases; random faults in traffic
    * - ``+test=order``
      - a 2048-element store and one-line stores back to back under L2
        back-pressure; several micro-ops writing one line; stores whose
        virtual lines in different slices map to one physical line; bursts of
-       one-slice streams against drain traffic
+       one-slice streams against drain traffic; the held and walk cases
    * - ``+test=reset_clk``
      - ``rst_n`` alone in mid-traffic, four times, twice at its minimum of
        64 cycles, each with a walk outstanding and a ``CONTROL`` access in
        flight; ``ID``, ``CONTROL`` and counter accesses during the reset; a
        micro-op offered in the first cycle after it; the stray walk answer;
-       ``CONTROL`` and the counters after it
+       ``CONTROL`` and the counters after it; then ``rst_n`` with 32 micro-ops
+       held and the L2 stalled, and traffic from tag 0 after it
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone in mid-traffic at 6 cycles and longer, and acting
        in each cycle of a ``CONTROL`` or counter access from its take to
@@ -298,8 +331,7 @@ Runs
        access starts, so that the reset finds some waiting on the ``clk``
        side
    * - ``+test=workload``
-     - the rate figures below, each checked against the specification,
-       200 one-beat stores back to back, then
+     - the rate figures below, each checked against the specification, then
        sustained mixed traffic and 40 full-length unit-stride stores for
        activity
    * - ``+test=random +seed=1``, ``+seed=2``
@@ -309,6 +341,50 @@ Runs
 
 Every run ends with the completion, memory and counter checks and prints
 ``FIGURE cycles N``.
+
+Sign-off allows twelve runs, so the cases for 32 held micro-ops are parts of
+the order, faults and reset runs. ``+test=held`` (the held and kill cases),
+``+test=wrap`` and ``+test=walk`` run them alone. To stall the L2, the bench
+lets 16 one-beat stores spend every credit and returns none until the case
+ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+     - Fails on a design that
+   * - held
+     - 36 one-beat stores with the L2 stalled: ``seq_ready`` low for 40
+       cycles with 32 held, and the waiting micro-op taken in the cycle
+       after the first report once the L2 moves
+     - takes a 33rd micro-op, or raises ``seq_ready`` in the cycle of the
+       report or later than the cycle after it
+   * - kill
+     - with the L2 stalled, 8 one-beat stores, a store whose element 16
+       crosses into an unmapped page after a 40-cycle walk, and 36 more, so
+       that 32 are held, most of them killed; then every report in order.
+       Then a faulting one-beat store with the next two micro-ops offered 0
+       to 13 cycles after its take, so that one take meets the walk answer
+       that resolves the fault
+     - misses a kill mark for a micro-op queued during the walk or taken in
+       the cycle of the answer, reports out of order, or loses a report
+   * - wrap
+     - tags 28 to 31 and 0 to 3 taken with the L2 stalled, so that lines of
+       both sides wait in every slice, then released; then a store at tag
+       31 that faults after a 40-cycle walk with a trimmed line, behind two
+       stores with lines and ahead of eight at tags 0 to 7
+     - orders heads by raw tag, or kills only tags above the faulted one
+   * - walk
+     - a flush and 160 one-beat stores to consecutive lines from the middle
+       of a 4 KB page, with every walk answered after 40 cycles, checked
+       against the model's walks and bytes; the case fails unless three
+       micro-ops were taken behind a walking one
+     - takes a fifth micro-op while one waits on its walk, or overwrites
+       the fields of a micro-op still in generation
+   * - reset
+     - ``rst_n`` for 64 cycles with 32 held and the L2 stalled, then traffic
+     - keeps a tag, a held count or a credit across the reset
 
 Rates
 -----
@@ -331,17 +407,148 @@ after its line.
      - lines on ``l2_`` from the first to the last line of a 512-line store
        with a 256 B stride, divided by the cycles between them inclusive
    * - ``short_store_bytes_per_cycle``
-     - the same as the first, over 200 one-beat stores issued back to back
+     - the same as the first, over 200 one-beat stores issued back to back,
+       each to the line after the previous one's, line-aligned
+   * - ``short_store_unaligned_bytes_per_cycle``
+     - the same, with every store 29 bytes past a line start
+
+The run also measures 120 one-beat stores at a 16 KB pitch, line-aligned and
+29 bytes past a line start, whose lines fall in one slice, and two for the
+unaligned stream, since adjacent lines always lie in different slices. It
+prints these as ``vsu_tb rate`` lines.
 
 The workload run fails when a figure is below 0.9 of the specification's
-sustained rate, 57.6 bytes a cycle for the aligned and the unaligned
-unit-stride store, 0.9 lines a cycle for the strided store and 12.15 bytes a
-cycle for the one-beat stores. The strided and indexed runs check line rates
+sustained rate. That is 57.6 bytes a cycle for the aligned and the unaligned
+unit-stride store and for the aligned one-beat stream, 0.9 lines a cycle for
+the strided store, 28.8 bytes a cycle for the unaligned one-beat stream and
+the aligned one-slice stream, and 14.4 for the unaligned one-slice stream.
+The strided and indexed runs check line rates
 against the specification's sustained rates, at 0.9 lines a cycle for
 streams spread over the slices and 0.45 for streams in one slice. With the
 slice hash of the specification, strides of 256 B and 4 KB spread over all
 four slices, so the one-slice rate is measured with a 16 KB stride, once in
 each slice, and with indices 16 KB apart.
+
+Release 1.0 RTL
+---------------
+
+The bench was run once on release 1.0's RTL (commit 6ee42a6, four tags)
+with ``TAG_BITS`` of 2, every run of ``designs/vsu.json`` and of
+``designs/vsu_slice.json`` with seed 1 in the simulator. With two tag bits
+the held count is 4, the wrap runs from tag 3 to 0, the kill case holds one
+store ahead of the faulting one and the wrap case two on each side of the
+wrap. Every run but the workload run ended in ``BENCH PASS``, the held,
+kill, wrap, walk and reset cases included, since the four-tag design meets
+each rule at four tags. The workload run fails on all four short-store
+rates, as release 1.0 issues four stores in about 19 cycles.
+
+.. list-table:: Short-store figures of the workload run, release 1.0 RTL
+   :header-rows: 1
+
+   * - Stream
+     - Measured, bytes a cycle
+     - Bar
+     - Result
+   * - consecutive lines, aligned (``short_store_bytes_per_cycle``)
+     - 13.69
+     - 57.6
+     - fails
+   * - consecutive lines, unaligned (``short_store_unaligned_bytes_per_cycle``)
+     - 12.89
+     - 28.8
+     - fails
+   * - one slice, aligned
+     - 13.76
+     - 28.8
+     - fails
+   * - one slice, unaligned
+     - 13.08
+     - 14.4
+     - fails
+
+The unit-stride and strided figures of that run are unchanged at 64 bytes
+and 1.0 lines a cycle.
+
+Release 1.1 RTL
+---------------
+
+On the release 1.1 RTL as it stood before its commit (5-bit tags, the
+four-entry issue queue), with ``TAG_BITS`` of 5, all twelve slice runs pass.
+Every run of the top fails on the walk check of Issue alone, 129 failures
+over the twelve runs, first in the unit run:
+
+.. code-block:: text
+
+   BENCH FAIL 222.501 ns cycle 178: seq_ready with 4 micro-ops queued from the one waiting on its walk
+
+Tag 0, a one-byte store, is taken in cycle 173 and tags 1 to 3 in cycles 174
+to 176. The walk request for tag 0's page is on ``ptw_`` in cycle 177, and
+``seq_ready`` is 1 in cycle 178, so a fifth micro-op is taken while tag 0
+waits on its walk. The specification keeps a micro-op that waits on a page
+walk in the issue queue until the walk is answered (Sequencer issue), so the
+queue holds four and ``seq_ready`` must be 0. That RTL frees the entry when
+the micro-op's last window is loaded into the window register, the cycle
+before its walk request. The check stays as the specification states it.
+
+With that one check counting five micro-ops instead of four, every run of
+the top passes on that RTL, and the short-store figures are these.
+
+.. list-table:: Short-store figures of the workload run, release 1.1 RTL before its commit
+   :header-rows: 1
+
+   * - Stream
+     - Measured, bytes a cycle
+     - Bar
+   * - consecutive lines, aligned (``short_store_bytes_per_cycle``)
+     - 64.00
+     - 57.6
+   * - consecutive lines, unaligned (``short_store_unaligned_bytes_per_cycle``)
+     - 36.06
+     - 28.8
+   * - one slice, aligned
+     - 32.96
+     - 28.8
+   * - one slice, unaligned
+     - 33.25
+     - 14.4
+
+Each new case was seen to fail on a copy of that RTL with one change
+planted, with the walk check counting five as above.
+
+.. list-table:: Planted changes
+   :header-rows: 1
+
+   * - Change
+     - held run
+     - wrap run
+     - walk run
+   * - ``seq_ready`` held high up to 33 held
+     - fails
+     - passes
+     - passes
+   * - ``seq_ready`` from the held count before the cycle's take and report
+     - fails
+     - passes
+     - passes
+   * - the arbiter's age taken as the raw tag
+     - fails
+     - fails
+     - fails
+   * - ``seq_ready`` without the issue queue term
+     - fails
+     - fails
+     - fails
+   * - no kill mark for a micro-op taken in the cycle of a fault
+     - fails
+     - passes
+     - passes
+   * - no kill mark for queued micro-ops behind a fault
+     - fails
+     - fails
+     - passes
+
+The kill-mark change in the cycle of a fault passed every run until the kill
+case offered micro-ops in each cycle around the walk answer.
 
 Coverage
 --------
@@ -427,6 +634,11 @@ The strided, ring and workload runs must time at least one beat and the
 faults run at least one fault at the fault registers. Every run that resolves
 a fault must time one. A run that must time some and times none fails, and so
 does a beat or a fault that has not arrived 32 cycles after its start.
+
+The table below is from release 1.0's RTL and bench and was not run again
+for release 1.1. Run with the monitors on release 1.0's RTL and ``TAG_BITS``
+of 2, the new bench's strided and faults runs end in ``LATENCY PASS`` with the
+same worst figures, 6 cycles a beat and 3 a fault.
 
 .. list-table:: Latency timed by ``make bench-latency``, in cycles
    :header-rows: 1
@@ -560,8 +772,10 @@ the splitter sends.
      - one task for each run
 
 Every cycle the bench compares ``hd_valid``, ``hd_ready``, ``hd_full``,
-``cr_slot``, ``cr_park`` and ``dr_valid`` with the model, and ``hd_tag``,
-``hd_first`` and ``hd_last`` while ``hd_valid`` is set. It compares the
+``cr_slot``, ``cr_park`` and ``dr_valid`` with the model, and all 5 bits of
+``hd_tag``, ``hd_first`` and ``hd_last`` while ``hd_valid`` is set. Tags are
+drawn from all 32 values. The bench's ``TAG_BITS`` parameter (5 by default)
+narrows ``bc_tag`` and ``hd_tag`` to run it on release 1.0's slice. It compares the
 address and byte enables of every drained line, and its data where an enable
 is set. Every ring packet is checked for its latency, its fields, done, error
 and data. Counters are exact at rest and within their counts while lines
@@ -578,7 +792,7 @@ directed run covers all four values.
    * - ``+test=unit``
      - every ``bc_rot`` with both ``bc_upper`` values, masks one byte at a
        time, line addresses and element numbers with each bit set and clear,
-       every tag, closes without a hit after 0 to 4 idle cycles, and random
+       every tag from 0 to 31, closes without a hit after 0 to 4 idle cycles, and random
        unit-stride lines
    * - ``+test=lanes``
      - every ``bc_eew`` and offset on every lane over the four slices, whole
@@ -759,3 +973,6 @@ the rule given and is changed where the specification settles otherwise.
   are not checked, except that ``CONTROL`` reads 0x1 after reset.
 - ``seq_restart`` may rise while a micro-op is offered and not yet taken,
   when the faulted report arrives in that time.
+- A micro-op waits on its walk from the cycle its request is on ``ptw_``
+  through the cycle in which the bench sends the answer, and holds its issue
+  queue entry in all of them.
