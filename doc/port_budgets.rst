@@ -198,14 +198,14 @@ die edge and the splitter's west or north edge are given 100 ps.
      - Each slice's credit register keeps 250, and the top's wire from
        slice 3 runs 282 um, about 230 ps. The splitter keeps 750 for the
        credit counters
-   * - ``flt_valid``, ``flt_tag``
+   * - ``flt_valid``
      - in
      - 500
      - -20
      - 500
      - from the arbiter's report register in c2, about 185 um and 150 ps
        of wire from the east edge with the register's clock-to-output
-       besides, which leaves 750 to free the tag
+       besides, which leaves 750 to lower the held count
    * - ``ring_in_``, ``ring_out_``
      - in, out
      - 5,000 on ``ring_clk``

@@ -35,7 +35,7 @@ module vsu (
   input  wire         ptw_rsp_writable,
   input  wire [35:0]  ptw_rsp_ppn,
   output wire         flt_valid,
-  output wire [1:0]   flt_tag,
+  output wire [4:0]   flt_tag,
   output wire [1:0]   flt_status,
   output wire [10:0]  flt_index,
   output wire         l2_valid,
@@ -80,7 +80,7 @@ module vsu (
 
   // broadcast from the splitter
   wire                 bc_valid;
-  wire [1:0]           bc_tag;
+  wire [4:0]           bc_tag;
   wire                 bc_unit;
   wire [1:0]           bc_eew;
   wire [5:0]           bc_rot;
@@ -101,7 +101,7 @@ module vsu (
 
   // broadcast at each slice's ports
   wire                 slice_bc_valid [0:3];
-  wire [1:0]           slice_bc_tag [0:3];
+  wire [4:0]           slice_bc_tag [0:3];
   wire                 slice_bc_unit [0:3];
   wire [1:0]           slice_bc_eew [0:3];
   wire [5:0]           slice_bc_rot [0:3];
@@ -122,13 +122,13 @@ module vsu (
 
   // progress, credits and completion
   wire        split_cp_valid;
-  wire [1:0]  split_cp_tag;
+  wire [4:0]  split_cp_tag;
   wire [11:0] split_cp_passed;
   wire        split_cp_end;
   wire [1:0]  split_cp_status;
   wire [12:0] split_cp_lines;
   wire        cp_valid;
-  wire [1:0]  cp_tag;
+  wire [4:0]  cp_tag;
   wire [11:0] cp_passed;
   wire        cp_end;
   wire [1:0]  cp_status;
@@ -140,7 +140,7 @@ module vsu (
   wire [3:0]  hd_valid;
   wire [3:0]  hd_ready;
   wire [3:0]  hd_full;
-  wire [7:0]  hd_tag;
+  wire [19:0] hd_tag;
   wire [43:0] hd_first;
   wire [43:0] hd_last;
   wire [3:0]  gnt_valid;
@@ -228,7 +228,6 @@ module vsu (
     .cr_slot          (cr_slot),
     .cr_park          (cr_park),
     .flt_valid        (flt_valid),
-    .flt_tag          (flt_tag),
     .ring_in_valid    (ring_taken),
     .ring_in_write    (ring_in_write),
     .ring_in_addr     (ring_in_addr),
@@ -305,7 +304,7 @@ module vsu (
     .hd_valid       (hd_valid[0]),
     .hd_ready       (hd_ready[0]),
     .hd_full        (hd_full[0]),
-    .hd_tag         (hd_tag[1:0]),
+    .hd_tag         (hd_tag[4:0]),
     .hd_first       (hd_first[10:0]),
     .hd_last        (hd_last[10:0]),
     .gnt_valid      (gnt_valid[0]),
@@ -364,7 +363,7 @@ module vsu (
     .hd_valid       (hd_valid[1]),
     .hd_ready       (hd_ready[1]),
     .hd_full        (hd_full[1]),
-    .hd_tag         (hd_tag[3:2]),
+    .hd_tag         (hd_tag[9:5]),
     .hd_first       (hd_first[21:11]),
     .hd_last        (hd_last[21:11]),
     .gnt_valid      (gnt_valid[1]),
@@ -423,7 +422,7 @@ module vsu (
     .hd_valid       (hd_valid[2]),
     .hd_ready       (hd_ready[2]),
     .hd_full        (hd_full[2]),
-    .hd_tag         (hd_tag[5:4]),
+    .hd_tag         (hd_tag[14:10]),
     .hd_first       (hd_first[32:22]),
     .hd_last        (hd_last[32:22]),
     .gnt_valid      (gnt_valid[2]),
@@ -482,7 +481,7 @@ module vsu (
     .hd_valid       (hd_valid[3]),
     .hd_ready       (hd_ready[3]),
     .hd_full        (hd_full[3]),
-    .hd_tag         (hd_tag[7:6]),
+    .hd_tag         (hd_tag[19:15]),
     .hd_first       (hd_first[43:33]),
     .hd_last        (hd_last[43:33]),
     .gnt_valid      (gnt_valid[3]),
@@ -624,32 +623,52 @@ module vsu (
   // commit arbiter in channel c2
   wire credit_wait;
   wire line_cut;
+  wire grant_taken;
+  wire report;
+  wire report_faulted;
 
   vsu_arbiter u_arbiter (
-    .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
-    .hd_valid      (hd_valid),
-    .hd_ready      (hd_ready),
-    .hd_full       (hd_full),
-    .hd_tag        (hd_tag),
-    .hd_first      (hd_first),
-    .hd_last       (hd_last),
-    .gnt_valid     (gnt_valid),
-    .gnt_trim      (gnt_trim),
-    .gnt_drop      (gnt_drop),
-    .cp_valid      (cp_valid),
-    .cp_tag        (cp_tag),
-    .cp_passed     (cp_passed),
-    .cp_end        (cp_end),
-    .cp_status     (cp_status),
-    .cp_lines      (cp_lines),
-    .credit_return (credit_return),
-    .flt_valid     (flt_valid),
-    .flt_tag       (flt_tag),
-    .flt_status    (flt_status),
-    .flt_index     (flt_index),
-    .credit_wait   (credit_wait),
-    .line_cut      (line_cut)
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .hd_valid       (hd_valid),
+    .hd_ready       (hd_ready),
+    .hd_full        (hd_full),
+    .hd_tag         (hd_tag),
+    .hd_first       (hd_first),
+    .hd_last        (hd_last),
+    .gnt_valid      (gnt_valid),
+    .gnt_trim       (gnt_trim),
+    .gnt_drop       (gnt_drop),
+    .cp_valid       (cp_valid),
+    .cp_tag         (cp_tag),
+    .cp_passed      (cp_passed),
+    .cp_end         (cp_end),
+    .cp_status      (cp_status),
+    .credit_return  (credit_return),
+    .report         (report),
+    .report_faulted (report_faulted),
+    .grant_taken    (grant_taken),
+    .credit_wait    (credit_wait),
+    .line_cut       (line_cut)
+  );
+
+  // end records and reports in the north margin, by the flt_ pins
+  vsu_report u_report (
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .cp_valid       (cp_valid),
+    .cp_tag         (cp_tag),
+    .cp_passed      (cp_passed),
+    .cp_end         (cp_end),
+    .cp_status      (cp_status),
+    .cp_lines       (cp_lines),
+    .grant_taken    (grant_taken),
+    .report         (report),
+    .report_faulted (report_faulted),
+    .flt_valid      (flt_valid),
+    .flt_tag        (flt_tag),
+    .flt_status     (flt_status),
+    .flt_index      (flt_index)
   );
 
   // top ring node

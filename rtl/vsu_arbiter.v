@@ -4,67 +4,63 @@ module vsu_arbiter (
   input  wire [3:0]  hd_valid,
   input  wire [3:0]  hd_ready,
   input  wire [3:0]  hd_full,
-  input  wire [7:0]  hd_tag,
+  input  wire [19:0] hd_tag,
   input  wire [43:0] hd_first,
   input  wire [43:0] hd_last,
   output wire [3:0]  gnt_valid,
   output wire [3:0]  gnt_trim,
   output wire [3:0]  gnt_drop,
   input  wire        cp_valid,
-  input  wire [1:0]  cp_tag,
+  input  wire [4:0]  cp_tag,
   input  wire [11:0] cp_passed,
   input  wire        cp_end,
   input  wire [1:0]  cp_status,
-  input  wire [12:0] cp_lines,
   input  wire        credit_return,
-  output reg         flt_valid,
-  output reg  [1:0]  flt_tag,
-  output reg  [1:0]  flt_status,
-  output reg  [10:0] flt_index,
+  input  wire        report,
+  input  wire        report_faulted,
+  output reg         grant_taken,
   output reg         credit_wait,
   output reg         line_cut
 );
 
   localparam [1:0] STATUS_FAULTED = 2'd1;
-  localparam [1:0] STATUS_KILLED = 2'd2;
 
-  // a sent line is on l2_ eight cycles after its grant, so its micro-op's
-  // report waits while the line is in the grant register or the five stages
-  // behind it, and then leaves flt_ in that same cycle at the earliest
-  localparam DELAY = 6;
+  // Progress messages come in tag order, so the held micro-ops from the
+  // oldest on that have ended are counted, and only the one at the
+  // frontier behind them has a partial passed pointer.
+  reg  [4:0]  oldest;
+  reg  [5:0]  ended_count;
+  reg  [11:0] front_passed;
 
-  reg  [11:0] passed [0:3];
-  reg         ended [0:3];
-  reg  [1:0]  status [0:3];
-  reg  [12:0] lines [0:3];
-  reg  [12:0] granted [0:3];
-  reg  [1:0]  oldest;
+  // at most one held micro-op is faulted
+  reg         fault_valid;
+  reg  [4:0]  fault_tag;
+  reg  [11:0] fault_index;
+
   reg  [4:0]  credits;
-  reg         grant_taken;
-  reg  [1:0]  grant_tag;
   reg         grant_sent;
-  reg  [DELAY-1:1]   sent_valid;
-  reg  [2*DELAY-1:2] sent_tag;
 
   wire [3:0]  head_eligible;
   wire [3:0]  head_trim;
   wire [3:0]  head_drop;
-  wire [12:0] head_key [0:3];
+  wire [15:0] head_key [0:3];
   wire [3:0]  winner;
 
   // per head state of its micro-op
   genvar h;
   generate
     for (h = 0; h < 4; h = h + 1) begin : g_head
-      wire [1:0]  tag = hd_tag[2*h+1:2*h];
+      wire [4:0]  tag = hd_tag[5*h+4:5*h];
+      wire [4:0]  age = tag - oldest;
       wire [11:0] first = {1'b0, hd_first[11*h+10:11*h]};
       wire [11:0] last = {1'b0, hd_last[11*h+10:11*h]};
-      wire [11:0] limit = passed[tag];
-      wire        faulted = ended[tag] & (status[tag] != 2'd0);
-      wire        last_passed = last < limit;
-      wire        first_passed = first < limit;
+      wire        faulted = fault_valid & (tag == fault_tag);
+      wire        all_passed = {1'b0, age} < ended_count;
+      wire        at_front = {1'b0, age} == ended_count;
+      wire        last_passed = faulted ? (last < fault_index) : (all_passed | (at_front & (last < front_passed)));
+      wire        first_passed = first < fault_index;
 
-      assign head_key[h] = {tag - oldest, hd_first[11*h+10:11*h]};
+      assign head_key[h] = {age, hd_first[11*h+10:11*h]};
       assign head_eligible[h] = last_passed | faulted;
       assign head_trim[h] = faulted & ~last_passed & first_passed;
       assign head_drop[h] = faulted & ~last_passed & ~first_passed;
@@ -95,8 +91,6 @@ module vsu_arbiter (
 
   // grant register
   wire       grant = |gnt_valid;
-  wire [1:0] grant_slice = {gnt_valid[3] | gnt_valid[2], gnt_valid[3] | gnt_valid[1]};
-  wire [1:0] tag_of_grant = hd_tag[2*grant_slice+:2];
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -112,10 +106,6 @@ module vsu_arbiter (
     end
   end
 
-  always @(posedge clk) begin
-    grant_tag <= tag_of_grant;
-  end
-
   // L2 credits
   always @(posedge clk) begin
     if (!rst_sync_n)
@@ -124,84 +114,39 @@ module vsu_arbiter (
       credits <= credits - {4'd0, grant_sent} + {4'd0, credit_return};
   end
 
-  // sent lines still on their way to l2_
+  // oldest held micro-op
+  wire message_end = cp_valid & cp_end;
+
   always @(posedge clk) begin
     if (!rst_sync_n)
-      sent_valid <= {(DELAY-1){1'b0}};
-    else
-      sent_valid <= {sent_valid[DELAY-2:1], grant_sent};
+      oldest <= 5'd0;
+    else if (report)
+      oldest <= oldest + 5'd1;
   end
 
-  always @(posedge clk) begin
-    sent_tag <= {sent_tag[2*DELAY-3:2], grant_tag};
-  end
-
-  wire [DELAY-1:0] oldest_on_way;
-
-  assign oldest_on_way[0] = grant_sent & (grant_tag == oldest);
-
-  genvar d;
-  generate
-    for (d = 1; d < DELAY; d = d + 1) begin : g_on_way
-      assign oldest_on_way[d] = sent_valid[d] & (sent_tag[2*d+1:2*d] == oldest);
-    end
-  endgenerate
-
-  // report of the oldest micro-op
-  wire report = ended[oldest] & (granted[oldest] == lines[oldest]) & ~(|oldest_on_way);
-
+  // frontier and fault record
   always @(posedge clk) begin
     if (!rst_sync_n) begin
-      flt_valid <= 1'b0;
-      flt_tag <= 2'd0;
-      flt_status <= 2'd0;
-      flt_index <= 11'd0;
-      oldest <= 2'd0;
+      ended_count <= 6'd0;
+      front_passed <= 12'd0;
+      fault_valid <= 1'b0;
     end else begin
-      flt_valid <= report;
-      if (report) begin
-        flt_tag <= oldest;
-        flt_status <= status[oldest];
-        flt_index <= (status[oldest] == STATUS_FAULTED) ? passed[oldest][10:0] : 11'd0;
-        oldest <= oldest + 2'd1;
-      end
+      ended_count <= ended_count + {5'd0, message_end} - {5'd0, report};
+      if (cp_valid)
+        front_passed <= cp_end ? 12'd0 : cp_passed;
+      if (message_end && cp_status == STATUS_FAULTED)
+        fault_valid <= 1'b1;
+      else if (report && report_faulted)
+        fault_valid <= 1'b0;
     end
   end
 
-  // per tag progress
-  genvar g;
-  generate
-    for (g = 0; g < 4; g = g + 1) begin : g_tag
-      localparam [1:0] TAG = g;
-      wire message = cp_valid & (cp_tag == TAG);
-      wire retire = report & (oldest == TAG);
-
-      always @(posedge clk) begin
-        if (!rst_sync_n || retire) begin
-          passed[g] <= 12'd0;
-          ended[g] <= 1'b0;
-        end else if (message) begin
-          // a killed micro-op drops every line, as one faulted at element 0
-          passed[g] <= (cp_end && cp_status == STATUS_KILLED) ? 12'd0 : cp_passed;
-          ended[g] <= cp_end;
-        end
-      end
-
-      always @(posedge clk) begin
-        if (!rst_sync_n || retire)
-          granted[g] <= 13'd0;
-        else if (grant_taken && grant_tag == TAG)
-          granted[g] <= granted[g] + 13'd1;
-      end
-
-      always @(posedge clk) begin
-        if (message && cp_end) begin
-          status[g] <= cp_status;
-          lines[g] <= cp_lines;
-        end
-      end
+  always @(posedge clk) begin
+    if (message_end && cp_status == STATUS_FAULTED) begin
+      fault_tag <= cp_tag;
+      fault_index <= cp_passed;
     end
-  endgenerate
+  end
 
   // The checks wait until the domain has been in reset once, since from a
   // random start state rst_sync_n can be high before the port reset reaches
@@ -213,8 +158,9 @@ module vsu_arbiter (
     if (!rst_sync_n)
       reset_seen <= 1'b1;
     if (reset_seen && rst_sync_n) begin
-      assert (!(cp_valid && ended[cp_tag]));
-      assert (!(ended[oldest] && granted[oldest] > lines[oldest]));
+      assert (!(cp_valid && (cp_tag != oldest + ended_count[4:0] || ended_count == 6'd32)));
+      assert (!(message_end && cp_status == STATUS_FAULTED && fault_valid));
+      assert (!(report && ended_count == 6'd0));
     end
   end
 

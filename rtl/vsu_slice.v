@@ -15,7 +15,7 @@ module vsu_slice #(
   output wire [6:0]           scan_out,
   input  wire [1:0]           slice_id,
   input  wire                 bc_valid,
-  input  wire [1:0]           bc_tag,
+  input  wire [4:0]           bc_tag,
   input  wire                 bc_unit,
   input  wire [1:0]           bc_eew,
   input  wire [5:0]           bc_rot,
@@ -38,7 +38,7 @@ module vsu_slice #(
   output wire                 hd_valid,
   output wire                 hd_ready,
   output wire                 hd_full,
-  output wire [1:0]           hd_tag,
+  output wire [4:0]           hd_tag,
   output wire [10:0]          hd_first,
   output wire [10:0]          hd_last,
   input  wire                 gnt_valid,
@@ -102,7 +102,7 @@ module vsu_slice #(
   reg  [63:0]        station_mask;
   reg  [LANES*12-1:0] station_lane;
   reg  [10:0]        station_last;
-  reg  [1:0]         station_tag;
+  reg  [4:0]         station_tag;
   reg  [41:0]        station_addr;
   reg  [10:0]        station_first;
   wire               station_piece_clk;
@@ -184,7 +184,7 @@ module vsu_slice #(
   reg  [511:0] open_data;
   reg  [63:0]  open_be;
   reg  [10:0]  open_last;
-  reg  [1:0]   open_tag;
+  reg  [4:0]   open_tag;
   reg  [41:0]  open_addr;
   reg  [10:0]  open_first;
   wire         open_piece_clk;
@@ -304,7 +304,7 @@ module vsu_slice #(
   // latency budget checks
   reg        merge_hit [0:MERGE_EDGES-1];
   reg        merge_new [0:MERGE_EDGES-1];
-  reg [1:0]  merge_tag [0:MERGE_EDGES-1];
+  reg [4:0]  merge_tag [0:MERGE_EDGES-1];
   reg [41:0] merge_addr [0:MERGE_EDGES-1];
   reg [10:0] merge_first [0:MERGE_EDGES-1];
   reg [10:0] merge_last [0:MERGE_EDGES-1];

@@ -10,7 +10,7 @@ module vsu_slice_store (
   input  wire [41:0]  line_addr,
   input  wire [10:0]  line_first,
   input  wire [10:0]  line_last,
-  input  wire [1:0]   line_tag,
+  input  wire [4:0]   line_tag,
   input  wire [5:0]   fault_lo,
   input  wire [5:0]   fault_hi,
   input  wire         gnt_valid,
@@ -19,7 +19,7 @@ module vsu_slice_store (
   output reg          hd_valid,
   output reg          hd_ready,
   output reg          hd_full,
-  output reg  [1:0]   hd_tag,
+  output reg  [4:0]   hd_tag,
   output reg  [10:0]  hd_first,
   output reg  [10:0]  hd_last,
   output reg          dr_valid,
@@ -34,7 +34,7 @@ module vsu_slice_store (
 
   localparam QUEUE_DEPTH = 4;
 
-  localparam LINE_BITS = 642;
+  localparam LINE_BITS = 645;
   localparam GRANT_BITS = 42;
 
   reg  [2:0]   queue_count;
@@ -44,7 +44,7 @@ module vsu_slice_store (
   reg  [5:0]   park_slot;
   reg  [5:0]   drain_slot;
   reg  [5:0]   fetch_slot;
-  reg  [1:0]   slot_tag [0:63];
+  reg  [4:0]   slot_tag [0:63];
 
   reg  [3:0]   grant_valid;
   reg  [3:0]   grant_drop;
@@ -59,11 +59,11 @@ module vsu_slice_store (
 
   reg          arrival_valid;
   reg          fetch_bypass;
-  reg  [1:0]   fetch_tag;
+  reg  [4:0]   fetch_tag;
   reg  [63:0]  bypass_meta;
 
   reg  [1:0]   head_valid;
-  reg  [1:0]   head_tag [0:1];
+  reg  [4:0]   head_tag [0:1];
   reg  [10:0]  head_first [0:1];
   reg  [10:0]  head_last [0:1];
   reg  [41:0]  head_addr [0:1];
@@ -83,7 +83,7 @@ module vsu_slice_store (
   wire [63:0]  queue_meta = queue_word[639:576];
   wire [10:0]  queue_first = queue_word[597:587];
   wire [10:0]  queue_last = queue_word[586:576];
-  wire [1:0]   queue_tag = queue_word[641:640];
+  wire [4:0]   queue_tag = queue_word[644:640];
 
   // line address of each grant delay stage
   wire [GRANT_BITS-1:0] select_word = grant_word[GRANT_BITS*slice_id +: GRANT_BITS];
@@ -275,11 +275,11 @@ module vsu_slice_store (
     end
   end
 
-  wire [1:0]  hold_tag = hold_first_entry ? fetch_tag : head_tag[0];
+  wire [4:0]  hold_tag = hold_first_entry ? fetch_tag : head_tag[0];
   wire [10:0] hold_first = hold_first_entry ? arrival_first : head_first[0];
   wire [10:0] hold_last = hold_first_entry ? arrival_last : head_last[0];
   wire [41:0] hold_addr = hold_first_entry ? arrival_addr : head_addr[0];
-  wire [1:0]  pop_tag = pop_first_entry ? fetch_tag : head_tag[1];
+  wire [4:0]  pop_tag = pop_first_entry ? fetch_tag : head_tag[1];
   wire [10:0] pop_first = pop_first_entry ? arrival_first : head_first[1];
   wire [10:0] pop_last = pop_first_entry ? arrival_last : head_last[1];
   wire [41:0] pop_addr = pop_first_entry ? arrival_addr : head_addr[1];
@@ -303,45 +303,45 @@ module vsu_slice_store (
 
   // head status: parked lines, then the park queue, then the open line,
   // each as {valid, ready, tag, first, last}
-  wire [25:0] front_entry = {2'b11, head_tag[0], head_first[0], head_last[0]};
-  wire [25:0] back_entry = {2'b11, head_tag[1], head_first[1], head_last[1]};
-  wire [25:0] arrival_entry = {2'b11, fetch_tag, arrival_first, arrival_last};
-  wire [25:0] queue_entry = {2'b10, queue_tag, queue_first, queue_last};
-  wire [25:0] open_entry = {open_valid, 1'b0, line_tag, line_first, line_last};
+  wire [28:0] front_entry = {2'b11, head_tag[0], head_first[0], head_last[0]};
+  wire [28:0] back_entry = {2'b11, head_tag[1], head_first[1], head_last[1]};
+  wire [28:0] arrival_entry = {2'b11, fetch_tag, arrival_first, arrival_last};
+  wire [28:0] queue_entry = {2'b10, queue_tag, queue_first, queue_last};
+  wire [28:0] open_entry = {open_valid, 1'b0, line_tag, line_first, line_last};
 
-  wire [25:0] waiting_view = queue_occupied ? queue_entry : open_entry;
-  wire [25:0] arrival_view = arrival_valid ? arrival_entry : waiting_view;
+  wire [28:0] waiting_view = queue_occupied ? queue_entry : open_entry;
+  wire [28:0] arrival_view = arrival_valid ? arrival_entry : waiting_view;
 
   // the oldest three lines, the second and third while the oldest is held
-  wire [25:0] oldest_view = head_valid[0] ? front_entry : arrival_view;
-  wire [25:0] second_view = head_valid[1] ? back_entry : arrival_view;
-  wire [25:0] third_view = head_valid[1] ? arrival_view : waiting_view;
+  wire [28:0] oldest_view = head_valid[0] ? front_entry : arrival_view;
+  wire [28:0] second_view = head_valid[1] ? back_entry : arrival_view;
+  wire [28:0] third_view = head_valid[1] ? arrival_view : waiting_view;
 
   // next hd_ without and with a grant; a pending pop skips the oldest line,
   // and a grant is only taken on a ready line, so the third line is needed
   // only behind a fetched second one
-  wire [25:0] kept_view = head_pop ? second_view : oldest_view;
-  wire [25:0] granted_view = head_pop ? third_view : second_view;
+  wire [28:0] kept_view = head_pop ? second_view : oldest_view;
+  wire [28:0] granted_view = head_pop ? third_view : second_view;
 
   // gnt_valid arrives late in the cycle; the keep stops synthesis from
   // folding it into the selects above, so that it drives one multiplexer a bit
-  (* keep *) wire [25:0] kept_head = kept_view;
-  (* keep *) wire [25:0] granted_head = granted_view;
+  (* keep *) wire [28:0] kept_head = kept_view;
+  (* keep *) wire [28:0] granted_head = granted_view;
 
-  wire [25:0] next_view = gnt_valid ? granted_head : kept_head;
+  wire [28:0] next_view = gnt_valid ? granted_head : kept_head;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       hd_valid <= 1'b0;
       hd_ready <= 1'b0;
     end else begin
-      hd_valid <= next_view[25];
-      hd_ready <= next_view[24];
+      hd_valid <= next_view[28];
+      hd_ready <= next_view[27];
     end
   end
 
   always @(posedge clk) begin
-    hd_tag <= next_view[23:22];
+    hd_tag <= next_view[26:22];
     hd_first <= next_view[21:11];
     hd_last <= next_view[10:0];
   end

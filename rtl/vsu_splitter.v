@@ -38,7 +38,7 @@ module vsu_splitter #(
   input  wire                 ptw_rsp_writable,
   input  wire [35:0]          ptw_rsp_ppn,
   output wire                 bc_valid,
-  output wire [1:0]           bc_tag,
+  output wire [4:0]           bc_tag,
   output wire                 bc_unit,
   output wire [1:0]           bc_eew,
   output wire [5:0]           bc_rot,
@@ -57,7 +57,7 @@ module vsu_splitter #(
   output wire [5:0]           fb_lo,
   output wire [5:0]           fb_hi,
   output wire                 cp_valid,
-  output wire [1:0]           cp_tag,
+  output wire [4:0]           cp_tag,
   output wire [11:0]          cp_passed,
   output wire                 cp_end,
   output wire [1:0]           cp_status,
@@ -65,7 +65,6 @@ module vsu_splitter #(
   input  wire [3:0]           cr_slot,
   input  wire [3:0]           cr_park,
   input  wire                 flt_valid,
-  input  wire [1:0]           flt_tag,
   input  wire                 ring_in_valid,
   input  wire                 ring_in_write,
   input  wire [7:0]           ring_in_addr,
@@ -119,8 +118,11 @@ module vsu_splitter #(
     .rst_sync_n (ring_rst_sync_n)
   );
 
-  // micro-op table, indexed by tag
-
+  // Issue queue of four micro-ops, in tag order. An entry is freed when the
+  // window register is done with the micro-op's last window, so a micro-op
+  // waiting on a walk keeps its entry, and a faulted one keeps it until its
+  // remaining beats are dropped. That is long before the report, so the
+  // queue and the 32 held micro-ops each stop seq_ready.
   reg  [3:0]  op_valid;
   reg  [3:0]  op_killed;
   reg  [1:0]  op_kind   [0:3];
@@ -128,22 +130,32 @@ module vsu_splitter #(
   reg  [11:0] op_vl     [0:3];
   reg  [47:0] op_base   [0:3];
   reg  [47:0] op_stride [0:3];
-  reg  [1:0]  issue_tag;
-  reg  [2:0]  held;
+  reg  [1:0]  issue_slot;
+  reg  [2:0]  queued;
+  reg  [5:0]  held;
   reg         seq_ready_q;
   reg         kill_mode;
 
   wire        take = seq_valid & seq_ready_q;
-  wire [2:0]  held_next = held + {2'd0, take} - {2'd0, flt_valid};
+  wire [5:0]  held_next = held + {5'd0, take} - {5'd0, flt_valid};
 
   reg         fault_load;
-  reg  [1:0]  walk_tag;
+  reg  [4:0]  walk_tag;
   reg  [3:0]  younger;
+  wire        gen_finish;
+  reg  [1:0]  gen_slot;
+  reg  [4:0]  gen_tag;
+  wire        gen_has;
+  reg  [1:0]  b_slot;
+  wire        window_release;
+  wire        drain_release;
+  wire [2:0]  queued_next = queued + {2'd0, take} - {2'd0, window_release} - {2'd0, drain_release};
 
-  // held micro-ops behind the faulting one
+  // queued micro-ops behind the faulting one, whose window waits in the
+  // window register
   always @(*) begin
     for (i = 0; i < 4; i = i + 1) begin
-      younger[i] = op_valid[i] & (i[1:0] != walk_tag) & ((i[1:0] - walk_tag) < (issue_tag - walk_tag) | (issue_tag == walk_tag));
+      younger[i] = op_valid[i] & (i[1:0] != b_slot);
     end
   end
 
@@ -151,34 +163,38 @@ module vsu_splitter #(
     if (!rst_sync_n) begin
       op_valid <= 4'd0;
       op_killed <= 4'd0;
-      issue_tag <= 2'd0;
-      held <= 3'd0;
+      issue_slot <= 2'd0;
+      queued <= 3'd0;
+      held <= 6'd0;
       seq_ready_q <= 1'b0;
       kill_mode <= 1'b0;
     end else begin
+      queued <= queued_next;
       held <= held_next;
-      seq_ready_q <= held_next != 3'd4;
+      seq_ready_q <= (held_next != 6'd32) & (queued_next != 3'd4);
       kill_mode <= (kill_mode | fault_load) & ~(take & seq_restart);
       if (fault_load) begin
         op_killed <= op_killed | younger;
       end
-      if (flt_valid)
-        op_valid[flt_tag] <= 1'b0;
+      if (window_release)
+        op_valid[b_slot] <= 1'b0;
+      if (drain_release)
+        op_valid[gen_slot] <= 1'b0;
       if (take) begin
-        op_valid[issue_tag] <= 1'b1;
-        op_killed[issue_tag] <= (kill_mode | fault_load) & ~seq_restart;
-        issue_tag <= issue_tag + 2'd1;
+        op_valid[issue_slot] <= 1'b1;
+        op_killed[issue_slot] <= (kill_mode | fault_load) & ~seq_restart;
+        issue_slot <= issue_slot + 2'd1;
       end
     end
   end
 
   always @(posedge clk) begin
     if (take) begin
-      op_kind[issue_tag] <= seq_kind;
-      op_eew[issue_tag] <= seq_eew;
-      op_vl[issue_tag] <= seq_vl;
-      op_base[issue_tag] <= seq_base;
-      op_stride[issue_tag] <= seq_stride;
+      op_kind[issue_slot] <= seq_kind;
+      op_eew[issue_slot] <= seq_eew;
+      op_vl[issue_slot] <= seq_vl;
+      op_base[issue_slot] <= seq_base;
+      op_stride[issue_slot] <= seq_stride;
     end
   end
 
@@ -254,27 +270,26 @@ module vsu_splitter #(
   // element address generation
 
   reg  [2:0]  gen_count;
-  reg  [1:0]  gen_tag;
   reg  [11:0] gen_element;
   reg  [3:0]  gen_window;
   reg  [47:0] gen_address;
   reg  [8:0]  gen_beats;
   reg  [8:0]  gen_index_beats;
 
-  wire        gen_has = gen_count != 3'd0;
-  wire [1:0]  gen_kind = op_kind[gen_tag];
-  wire [1:0]  gen_eew = op_eew[gen_tag];
-  wire [11:0] gen_vl = op_vl[gen_tag];
-  wire [47:0] gen_base = op_base[gen_tag];
-  wire [47:0] gen_stride = op_stride[gen_tag];
-  wire        gen_killed = op_killed[gen_tag];
+  assign      gen_has = gen_count != 3'd0;
+  wire [1:0]  gen_kind = op_kind[gen_slot];
+  wire [1:0]  gen_eew = op_eew[gen_slot];
+  wire [11:0] gen_vl = op_vl[gen_slot];
+  wire [47:0] gen_base = op_base[gen_slot];
+  wire [47:0] gen_stride = op_stride[gen_slot];
+  wire        gen_killed = op_killed[gen_slot];
   reg         gen_draining;
   reg  [8:0]  drain_beats;
   reg  [8:0]  drain_index_beats;
 
-  // a faulted micro-op may be reported, and its tag taken again, before its
-  // last beats arrive, so its drain runs from counts copied at the fault
-  wire        gen_drop = gen_draining | op_killed[gen_tag];
+  // a faulted micro-op may be reported before its last beats arrive, and
+  // its drain runs from counts copied at the fault
+  wire        gen_drop = gen_draining | gen_killed;
   wire        gen_unit = gen_kind == 2'd0;
   wire        gen_indexed = gen_kind == 2'd2;
   wire        gen_flush = gen_kind == 2'd3;
@@ -488,7 +503,7 @@ module vsu_splitter #(
   // window register (edge 2)
 
   reg             b_valid;
-  reg  [1:0]      b_tag;
+  reg  [4:0]      b_tag;
   reg             b_unit;
   reg             b_indexed;
   reg  [1:0]      b_eew;
@@ -540,12 +555,14 @@ module vsu_splitter #(
     end
   end
 
-  wire gen_finish = gen_skip | (gen_advance & (cand_end_only | window_last));
+  assign gen_finish = gen_skip | (gen_advance & (cand_end_only | window_last));
+  assign drain_release = gen_skip;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       gen_count <= 3'd0;
-      gen_tag <= 2'd0;
+      gen_slot <= 2'd0;
+      gen_tag <= 5'd0;
       gen_element <= 12'd0;
       gen_window <= 4'd0;
       gen_beats <= 9'd0;
@@ -558,7 +575,8 @@ module vsu_splitter #(
       else if (fault_load & gen_has & (gen_tag == walk_tag))
         gen_draining <= 1'b1;
       if (gen_finish) begin
-        gen_tag <= gen_tag + 2'd1;
+        gen_slot <= gen_slot + 2'd1;
+        gen_tag <= gen_tag + 5'd1;
         gen_element <= 12'd0;
         gen_window <= 4'd0;
         gen_beats <= 9'd0;
@@ -1053,6 +1071,10 @@ module vsu_splitter #(
 
   wire end_now = (window_done & b_last) | (b_valid & b_end_only) | fault_event;
 
+  // a window that ends its micro-op's generation frees the micro-op's entry
+  // when it leaves, or when it faults
+  assign window_release = b_valid & end_now & (b_last | b_end_only);
+
   assign b_load = ~b_valid | window_done | b_end_only | fault_event;
 
   // window register and steering state
@@ -1112,6 +1134,7 @@ module vsu_splitter #(
       tail_high2 <= last_high2;
     end
     if (b_load) begin
+      b_slot <= gen_slot;
       b_tag <= gen_tag;
       b_unit <= gen_unit & ~cand_end_only;
       b_indexed <= gen_indexed;
@@ -1159,7 +1182,7 @@ module vsu_splitter #(
   reg         walk_trim_q;
   reg  [5:0]  walk_low_q;
   reg  [11:0] fault_element;
-  reg  [1:0]  fault_tag;
+  reg  [4:0]  fault_tag;
   reg         fault_trim;
   reg  [5:0]  fault_low;
   reg         fb_valid_q;
@@ -1218,7 +1241,7 @@ module vsu_splitter #(
   // steering register (edge 3)
 
   reg             c_valid;
-  reg  [1:0]      c_tag;
+  reg  [4:0]      c_tag;
   reg             c_unit;
   reg             c_half_lane;
   reg  [1:0]      c_eew;
@@ -1240,7 +1263,7 @@ module vsu_splitter #(
   reg  [4*6-1:0]  c_first;
   reg  [4*6-1:0]  c_last;
   reg             c_cp_valid;
-  reg  [1:0]      c_cp_tag;
+  reg  [4:0]      c_cp_tag;
   reg  [11:0]     c_cp_passed;
   reg             c_cp_end;
   reg  [1:0]      c_cp_status;
@@ -1319,7 +1342,7 @@ module vsu_splitter #(
   // broadcast register (edge 4)
 
   reg                bc_valid_q;
-  reg  [1:0]         bc_tag_q;
+  reg  [4:0]         bc_tag_q;
   reg                bc_unit_q;
   reg  [1:0]         bc_eew_q;
   reg  [5:0]         bc_rot_q;
@@ -1336,7 +1359,7 @@ module vsu_splitter #(
   reg  [3:0]         d_time;
   reg                d_direct;
   reg                d_cp_valid;
-  reg  [1:0]         d_cp_tag;
+  reg  [4:0]         d_cp_tag;
   reg  [11:0]        d_cp_passed;
   reg                d_cp_end;
   reg  [1:0]         d_cp_status;
@@ -1442,13 +1465,13 @@ module vsu_splitter #(
   // progress messages, two edges after the broadcast register
 
   reg         e_cp_valid;
-  reg  [1:0]  e_cp_tag;
+  reg  [4:0]  e_cp_tag;
   reg  [11:0] e_cp_passed;
   reg         e_cp_end;
   reg  [1:0]  e_cp_status;
   reg  [12:0] e_cp_lines;
   reg         cp_valid_q;
-  reg  [1:0]  cp_tag_q;
+  reg  [4:0]  cp_tag_q;
   reg  [11:0] cp_passed_q;
   reg         cp_end_q;
   reg  [1:0]  cp_status_q;

@@ -36,7 +36,7 @@ PLANNED_SLICE = (100.0, 140.0)
 PLANNED_SPLITTER = (40.0, 140.0)
 
 SHARED_BROADCAST = [
-    ("bc_valid", 1), ("bc_tag", 2), ("bc_unit", 1), ("bc_eew", 2),
+    ("bc_valid", 1), ("bc_tag", 5), ("bc_unit", 1), ("bc_eew", 2),
     ("bc_rot", 6), ("bc_data", 512), ("bc_mask", 64), ("bc_lane", 12 * LANES),
 ]
 SLICE_BROADCAST = [
@@ -46,16 +46,16 @@ SLICE_BROADCAST = [
 FAULT = [("fb_valid", 1), ("fb_trim", 1), ("fb_lo", 6), ("fb_hi", 6)]
 DRAIN = [("dr_valid", 1), ("dr_addr", 42), ("dr_be", 64), ("dr_data", 512)]
 HEAD = [
-    ("hd_valid", 1), ("hd_ready", 1), ("hd_full", 1), ("hd_tag", 2),
+    ("hd_valid", 1), ("hd_ready", 1), ("hd_full", 1), ("hd_tag", 5),
     ("hd_first", 11), ("hd_last", 11),
     ("gnt_valid", 1), ("gnt_trim", 1), ("gnt_drop", 1),
 ]
 PROGRESS = [
-    ("cp_valid", 1), ("cp_tag", 2), ("cp_passed", 12), ("cp_end", 1),
+    ("cp_valid", 1), ("cp_tag", 5), ("cp_passed", 12), ("cp_end", 1),
     ("cp_status", 2), ("cp_lines", 13),
 ]
 CREDIT = [("cr_slot", 1), ("cr_park", 1)]
-COMPLETION = [("flt_valid", 1), ("flt_tag", 2)]
+COMPLETION = [("flt_valid", 1)]
 RING = [
     ("ring_in_valid", 1), ("ring_in_write", 1), ("ring_in_addr", 8), ("ring_in_data", 32),
     ("ring_in_done", 1), ("ring_in_error", 1),
@@ -268,7 +268,7 @@ def bus_list():
         Bus("cr_", CREDIT, "credit register of each slice", "splitter credit counters",
             "M6", "none", None, {index: set(range(index)) for index in range(SLICES)},
             timing=["cr_ to the splitter"], pins=[("u_slice_*", CREDIT, "out")]),
-        Bus("flt_", COMPLETION, "arbiter report register", "splitter tag release",
+        Bus("flt_", COMPLETION, "arbiter report register", "splitter held count",
             "M6", "none", {0, 1}, timing=["flt_ to the splitter"], pins=[("u_splitter", COMPLETION, "in")]),
         Bus("ring_", RING, "ring node of each partition", "next ring node on ring_clk",
             "M4 and M6 in the south margin", "none between the nodes", set(),
@@ -388,7 +388,9 @@ STATIONS = [
     ("u_drain_3", "drain station 3", "c3", [("u_slice_3", DRAIN, "out"), CHAIN[2]], ["dr_ from slice 3"]),
     ("u_cp_station", "``cp_`` register", "c1", [("u_splitter", PROGRESS, "out")], ["cp_ to c1"]),
     ("u_arbiter", "arbiter", "c2", [("u_slice_*", HEAD[:6], "out"), ("u_slice_*", HEAD[6:], "in")],
-     [f"hd_ to gnt_, slice {index}" for index in range(SLICES)] + ["flt_ to the splitter"]),
+     [f"hd_ to gnt_, slice {index}" for index in range(SLICES)]),
+    ("u_report", "end records and report pipeline", "north margin", [("u_splitter", COMPLETION, "in")],
+     ["flt_ to the splitter"]),
     ("u_l2", "L2 register and credit counter", "east region", [CHAIN[3]], []),
     ("u_ring", "ring node", "south margin", [("u_slice_3", RING_OUT, "out")], []),
 ]

@@ -16,7 +16,7 @@ module vsu_reset_x_tb;
   wire         ptw_req_valid;
   wire [35:0]  ptw_req_vpn;
   wire         flt_valid;
-  wire [1:0]   flt_tag;
+  wire [4:0]   flt_tag;
   wire [1:0]   flt_status;
   wire [10:0]  flt_index;
   wire         l2_valid;
