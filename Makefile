@@ -7,14 +7,14 @@ LEVELS := vsu_slice vsu_splitter
 vsu_slice_SDC ?= constraints/vsu_slice/func.sdc
 vsu_slice_CONFIG := flow/vsu_slice/config.mk
 vsu_slice_HEIGHT := 140
-vsu_slice_UTILIZATION := 0.48
+vsu_slice_WIDTH := 80.784
 vsu_slice_MACRO_LEFS := $(RAM_LEFS)
 vsu_slice_ROUTE_CONFIG := flow/vsu_slice/route.mk
 
 vsu_splitter_SDC ?= constraints/vsu_splitter/func.sdc
 vsu_splitter_CONFIG := flow/vsu_splitter/config.mk
 vsu_splitter_HEIGHT := 140
-vsu_splitter_UTILIZATION := 0.58
+vsu_splitter_WIDTH := 71.280
 vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 vsu_splitter_ROUTE_CONFIG := flow/vsu_splitter/route.mk
 

@@ -19,7 +19,6 @@ SITE = 0.054
 ROW = 0.270
 # macros stand on the grid where rows and M4 tracks meet
 MACRO_GRID = 2.16
-OUTLINE_GRID = 0.432
 KEEP_OUT = 1.08
 HALO = 2.16
 PIN_ROOM = 10.0
@@ -28,6 +27,7 @@ MAX_CHAIN = 1000
 TARGETS = {
     "vsu_slice": {
         "height": 140.0,
+        "width": 80.784,
         "utilization": 0.48,
         "layers": ("M2", "M5"),
         "supply_layer": "M5",
@@ -44,6 +44,7 @@ TARGETS = {
     },
     "vsu_splitter": {
         "height": 140.0,
+        "width": 71.280,
         "utilization": 0.58,
         "layers": ("M2", "M6"),
         "supply_layer": "M6",
@@ -277,11 +278,13 @@ def main():
     design = read_def(args.layout)
     components = design["components"]
 
-    # outline from the synthesized netlist at the frozen utilization
+    # The outline is release 1.0's, which the chip has placed; its utilization
+    # at that release's freeze is printed beside today's.
     die = design["die"]
     height = die[3] - die[1]
     width = die[2] - die[0]
-    check(abs(height - target["height"]) < 0.001, "die height %.3f um, planned %.3f" % (height, target["height"]))
+    check(abs(height - target["height"]) < 0.001, "die height %.3f um, released %.3f" % (height, target["height"]))
+    check(abs(width - target["width"]) < 0.001, "die width %.3f um, released %.3f" % (width, target["width"]))
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     with open(args.netlist) as handle:
@@ -297,10 +300,6 @@ def main():
         else:
             cell_area += w * h
     core_height = core[3] - core[1]
-    expected = (macro_area + cell_area / target["utilization"]) / core_height + 2 * (core[0] - die[0])
-    expected = -(-expected // OUTLINE_GRID) * OUTLINE_GRID
-    check(abs(width - expected) < OUTLINE_GRID / 2,
-          "die width %.3f um, but the synthesized area at %.0f%% gives %.3f" % (width, 100 * target["utilization"], expected))
     synthesized = cell_area / ((core[2] - core[0]) * core_height - macro_area)
     placed_area = 0.0
     for name, component in components.items():
@@ -309,11 +308,12 @@ def main():
             w, h = macros[master]["size"]
             placed_area += w * h
     placed = placed_area / ((core[2] - core[0]) * core_height - macro_area)
-    check(target["utilization"] - 0.03 <= synthesized <= target["utilization"] + 0.001,
-          "synthesized utilization %.3f, frozen at %.2f" % (synthesized, target["utilization"]))
+    check(target["utilization"] - 0.03 <= synthesized <= target["utilization"] + 0.03,
+          "synthesized utilization %.3f, more than 3 points from the %.2f of release 1.0" % (synthesized, target["utilization"]))
     check(placed <= target["utilization"] + 0.15,
-          "placed utilization %.3f, more than 15 points over the frozen %.2f" % (placed, target["utilization"]))
-    notes.append("die %.3f x %.3f um, utilization %.3f synthesized, %.3f placed" % (width, height, synthesized, placed))
+          "placed utilization %.3f, more than 15 points over the %.2f of release 1.0" % (placed, target["utilization"]))
+    notes.append("die %.3f x %.3f um, utilization %.3f synthesized (release 1.0 %.3f at its freeze), %.3f placed"
+                 % (width, height, synthesized, target["utilization"], placed))
 
     # routing layers and supply
     settings = {}

@@ -30,19 +30,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# snap to rows and sites
+# The die is the released outline, on a 0.432 um grid that keeps the site
+# and M5 track grids aligned at both edges, and the core snaps to rows and
+# sites inside it.
 set site_width 0.054
 set row_height 0.270
 set margin 1.08
 set height $::env(OUTLINE_HEIGHT)
-set utilization $::env(OUTLINE_UTILIZATION)
+set width $::env(OUTLINE_WIDTH)
 set rows [expr {int(floor(($height - 2 * $margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {($macro_area + $cell_area / $utilization) / $core_height}]
-
-# a die width on a 0.432 um grid keeps the site and M5 track grids aligned at both edges
-set grid 0.432
-set width [expr {ceil(($core_width + 2 * $margin) / $grid) * $grid}]
 set sites [expr {int(floor(($width - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_area [expr {$core_width * $core_height}]
