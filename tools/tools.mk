@@ -8,7 +8,7 @@
 #                                 global and detailed route and filler cells
 #   $(call gds_stage,LEVEL)       the final database, DEF, netlist and SDC, and the GDS merge
 #
-# A level sets LEVEL_SDC, LEVEL_CONFIG (ORFS config.mk), LEVEL_HEIGHT and LEVEL_UTILIZATION, and
+# A level sets LEVEL_SDC, LEVEL_CONFIG (ORFS config.mk), LEVEL_HEIGHT and LEVEL_WIDTH (its die), and
 # may set LEVEL_KEEP (modules whose hierarchy synthesis keeps), LEVEL_MACRO_LEFS,
 # LEVEL_PIN_FOLLOW (the pins.txt of a partition whose pins of the same name this level's meet),
 # LEVEL_BOXES with LEVEL_BOX_LIBS and LEVEL_BOX_LEFS (hardened partitions, which synthesis
@@ -52,7 +52,7 @@ endef
 define place_stage
 $(REDO) $(BUILD)/$(1)/outline.stamp $(BUILD)/$(1)/synth.v flow/common/outline.tcl -- \
   env OUTLINE_NETLIST=$(BUILD)/$(1)/synth.v OUTLINE_TOP=$(1) OUTLINE_HEIGHT=$($(1)_HEIGHT) \
-    OUTLINE_UTILIZATION=$($(1)_UTILIZATION) OUTLINE_FILE=$(BUILD)/$(1)/outline.mk \
+    OUTLINE_WIDTH=$($(1)_WIDTH) OUTLINE_FILE=$(BUILD)/$(1)/outline.mk \
     OUTLINE_MACRO_LEFS="$($(1)_MACRO_LEFS)" $(LAYPNR) -exit flow/common/outline.tcl
 @cat $(BUILD)/$(1)/outline.mk
 $(REDO) $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/outline.mk $($(1)_SDC) \
