@@ -35,7 +35,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3
-export PLACE_DENSITY = 0.62
+# Release 1.1's wider slot tags bring the synthesized utilization to about
+# 50% on the kept outline. At a density of 0.62 the logic west of the data
+# macros left vertical overflow and one short at their pin face, so the
+# placer spreads it further.
+export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
