@@ -174,7 +174,7 @@ Checks
      - ``seq_ready`` is 1 with 32 micro-ops held, counting a report free
        only in the cycle after it; ``seq_ready`` is 1 while a micro-op
        waits on its walk with three younger ones held (four in the issue
-       queue); ``seq_ready`` is 0 with fewer than 32 held once generation is
+       queue), or five are held from it; ``seq_ready`` is 0 with fewer than 32 held once generation is
        over (below)
    * - Reset
      - any ready, ``l2_valid``, ``flt_valid`` or ``ptw_req_valid`` is 1
@@ -472,28 +472,13 @@ and 1.0 lines a cycle.
 Release 1.1 RTL
 ---------------
 
-On the release 1.1 RTL as it stood before its commit (5-bit tags, the
-four-entry issue queue), with ``TAG_BITS`` of 5, all twelve slice runs pass.
-Every run of the top fails on the walk check of Issue alone, 129 failures
-over the twelve runs, first in the unit run:
+On the release 1.1 RTL (commit 818493e) with ``TAG_BITS`` of 5, every run of
+``designs/vsu.json`` and of ``designs/vsu_slice.json`` ends in ``BENCH
+PASS`` in the simulator with seed 1, and so do the held, wrap and walk runs
+alone. Run with the latency monitors, the strided, faults, order and
+workload runs end in ``LATENCY PASS`` with 6 cycles a beat and 3 a fault.
 
-.. code-block:: text
-
-   BENCH FAIL 222.501 ns cycle 178: seq_ready with 4 micro-ops queued from the one waiting on its walk
-
-Tag 0, a one-byte store, is taken in cycle 173 and tags 1 to 3 in cycles 174
-to 176. The walk request for tag 0's page is on ``ptw_`` in cycle 177, and
-``seq_ready`` is 1 in cycle 178, so a fifth micro-op is taken while tag 0
-waits on its walk. The specification keeps a micro-op that waits on a page
-walk in the issue queue until the walk is answered (Sequencer issue), so the
-queue holds four and ``seq_ready`` must be 0. That RTL frees the entry when
-the micro-op's last window is loaded into the window register, the cycle
-before its walk request. The check stays as the specification states it.
-
-With that one check counting five micro-ops instead of four, every run of
-the top passes on that RTL, and the short-store figures are these.
-
-.. list-table:: Short-store figures of the workload run, release 1.1 RTL before its commit
+.. list-table:: Short-store figures of the workload run, release 1.1 RTL
    :header-rows: 1
 
    * - Stream
@@ -512,8 +497,29 @@ the top passes on that RTL, and the short-store figures are these.
      - 33.25
      - 14.4
 
-Each new case was seen to fail on a copy of that RTL with one change
-planted, with the walk check counting five as above.
+The unaligned one-slice stream runs at the aligned one's rate, since its two
+lines a store fall in two slices (Rates).
+
+Before its commit, the RTL freed a micro-op's issue queue entry when its last
+window was loaded into the window register, the cycle before its walk
+request, and the walk check of Issue failed in every run of the top, first in
+the unit run:
+
+.. code-block:: text
+
+   BENCH FAIL 222.501 ns cycle 178: seq_ready with 4 micro-ops queued from the one waiting on its walk
+
+Tag 0 was taken in cycle 173 and tags 1 to 3 in cycles 174 to 176, the walk
+request for tag 0's page came in cycle 177, and ``seq_ready`` was 1 in cycle
+178. The specification keeps a micro-op that waits on a walk in the queue
+until the walk is answered (Sequencer issue), so the queue held four. The
+committed RTL frees the entry when the window register is done with the last
+window. In the walk case the fifth micro-op was taken before the walk request
+was on ``ptw_``, so the bench also fails when five micro-ops are held from
+one waiting on its walk.
+
+Each new case was seen to fail on a copy of the committed RTL with one change
+planted.
 
 .. list-table:: Planted changes
    :header-rows: 1
@@ -546,6 +552,10 @@ planted, with the walk check counting five as above.
      - fails
      - fails
      - passes
+   * - the entry freed when the last window leaves the generator
+     - fails
+     - fails
+     - fails
 
 The kill-mark change in the cycle of a fault passed every run until the kill
 case offered micro-ops in each cycle around the walk answer.
@@ -635,10 +645,8 @@ faults run at least one fault at the fault registers. Every run that resolves
 a fault must time one. A run that must time some and times none fails, and so
 does a beat or a fault that has not arrived 32 cycles after its start.
 
-The table below is from release 1.0's RTL and bench and was not run again
-for release 1.1. Run with the monitors on release 1.0's RTL and ``TAG_BITS``
-of 2, the new bench's strided and faults runs end in ``LATENCY PASS`` with the
-same worst figures, 6 cycles a beat and 3 a fault.
+The table below is from release 1.0's RTL and bench and was not run again in
+full for release 1.1 (Release 1.1 RTL gives the runs that were).
 
 .. list-table:: Latency timed by ``make bench-latency``, in cycles
    :header-rows: 1
