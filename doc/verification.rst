@@ -413,7 +413,7 @@ after its line.
      - the same, with every store 29 bytes past a line start
 
 The run also measures 120 one-beat stores at a 16 KB pitch, line-aligned and
-29 bytes past a line start, whose lines fall in one slice, and two for the
+29 bytes past a line start, whose lines fall in one slice, or in two for the
 unaligned stream, since adjacent lines always lie in different slices. It
 prints these as ``vsu_tb rate`` lines.
 
