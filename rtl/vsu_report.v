@@ -60,11 +60,26 @@ module vsu_report (
     end
   end
 
+  // The record of the next micro-op to complete is read into a register a
+  // cycle ahead, the following one's too, and a record written in that
+  // cycle is taken from the message, so that no table read stands in the
+  // completion loop.
+  reg  [4:0]  complete_tag;
+  reg  [1:0]  head_status;
+  reg  [13:0] head_lines;
+
+  wire [4:0]  following_tag = complete_tag + 5'd1;
+  wire        write_current = message_end & (cp_tag == complete_tag);
+  wire        write_following = message_end & (cp_tag == following_tag);
+  wire [15:0] current_record = write_current ? {cp_status, line_total_next}
+                                             : {record_status[complete_tag], record_lines[complete_tag]};
+  wire [15:0] following_record = write_following ? {cp_status, line_total_next}
+                                                 : {record_status[following_tag], record_lines[following_tag]};
+
   // Grants go in tag order, so a micro-op's lines are all granted once the
   // grant count reaches the line count at its end.
-  reg  [4:0]  complete_tag;
   wire [4:0]  complete_age = complete_tag - oldest;
-  wire [13:0] grant_margin = grant_total - record_lines[complete_tag];
+  wire [13:0] grant_margin = grant_total - head_lines;
   wire        complete = ({1'b0, complete_age} < ended_count) & ~grant_margin[13];
 
   always @(posedge clk) begin
@@ -80,6 +95,10 @@ module vsu_report (
     end
   end
 
+  always @(posedge clk) begin
+    {head_status, head_lines} <= complete ? following_record : current_record;
+  end
+
   // report pipeline
   reg [STAGES-1:0] stage_valid;
   reg [1:0]        stage_status [0:STAGES-1];
@@ -93,7 +112,7 @@ module vsu_report (
   end
 
   always @(posedge clk) begin
-    stage_status[0] <= record_status[complete_tag];
+    stage_status[0] <= head_status;
     for (stage = 1; stage < STAGES; stage = stage + 1)
       stage_status[stage] <= stage_status[stage-1];
   end
