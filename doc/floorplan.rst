@@ -46,8 +46,8 @@ Regions
      - ``u_l2``
    * - north and south margins
      - 5 tall
-     - port buffers, and in the south margin ``u_ring`` and the reset
-       synchronizers
+     - port buffers, ``u_report`` in the north margin above c2, and in the
+       south margin ``u_ring`` and the reset synchronizers
 
 The partitions are 140 um tall and stand between the north and south margins,
 so the die is 150.12 um tall, a whole number of rows. Its width is the sum of
@@ -71,6 +71,12 @@ about 1,180 um2. After placement and repair c2 is the fullest channel, with
 about 60% of its rows taken, and c3 the emptiest at about 40%. The channels are kept at
 10 um, inside the limit of 12, so that the head and grant loop and the
 broadcast stay short.
+
+Release 1.1 keeps only the head and grant loop in c2 (head ordering, the
+frontier and fault compares, the grant). The end records and the report
+pipeline, ``u_report``, about 560 registers that ``cp_`` writes and
+``flt_`` reads, stand in a region of their own in the north margin above c2,
+under the ``flt_`` pins, so that c2 keeps its release 1.0 load.
 
 Grids
 -----
@@ -105,6 +111,9 @@ over nets of up to 32 pins. Cells that reach no station, such as the
      - c1
    * - ``u_arbiter``
      - c2
+   * - ``u_report``
+     - north margin, 160 um wide, centred on c2, from 1.08 um above the
+       partitions to the core's edge
    * - ``u_l2``
      - east region
    * - ``u_ring``, ``u_ring_reset_sync``

@@ -28,6 +28,7 @@ proc vsu_plan {} {
   set bottom [vsu_snap $margin 0.192]
 
   dict set plan margin $margin
+  dict set plan halo $::env(VSU_HALO)
   dict set plan channel $channel
   dict set plan bottom $bottom
   dict set plan top [expr {$bottom + $height}]
@@ -68,6 +69,11 @@ proc vsu_areas {plan} {
   dict set areas east [list $low 0 $high $height]
   dict set areas south_ring [list [lindex [dict get $plan u_slice_3] 0] 0 $width $bottom]
   dict set areas south_reset [list [expr {$middle - 20}] 0 [expr {$middle + 20}] $bottom]
+
+  # the end records and report pipeline sit above c2, by the flt_ pins,
+  # since c2 itself is full with the grant loop and the drain station
+  set north [expr {[dict get $plan top] + [dict get $plan halo]}]
+  dict set areas north_report [list [expr {$middle - 80}] $north [expr {$middle + 80}] [expr {$height - 0.270}]]
   return $areas
 }
 
@@ -79,6 +85,7 @@ proc vsu_stations {} {
     u_drain_3 channel_3
     u_cp_station channel_1
     u_arbiter channel_2
+    u_report north_report
     u_l2 east
     u_ring south_ring
     u_ring_reset_sync south_ring
