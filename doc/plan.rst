@@ -251,9 +251,17 @@ completed micro-op a cycle. From a micro-op's last grant to its report on
 stages and the ``flt_`` register), so the report comes in the cycle of its
 last line on ``l2_``. With a micro-op finishing every cycle, eight are in
 that delay at once. A micro-op without lines is complete once its end record
-is written and takes the same pipeline, so its report comes at least eight
-cycles after its end message, about five cycles later than in release 1.0.
-The report also returns the tag to the splitter.
+is written and takes the same pipeline, so its report leaves ``flt_`` seven
+cycles after its end message reaches the top, five cycles later than in
+release 1.0. The report also lowers the splitter's held count, which needs
+``flt_valid`` alone.
+
+The record of the next micro-op to complete, and of the one after it, is read
+into a register a cycle ahead, with a record written in that cycle taken from
+the message itself. The completion loop (the completed tag, the comparison of
+the grant count with the record, and the step to the next tag) therefore holds
+no 32-entry read. With the read inside it the loop took 1,177 ps of the
+1,250 ps cycle at the top's first global route.
 
 A micro-op holds its tag from issue until the cycle after its report. A
 one-beat unit-stride store, measured in simulation on release 1.0 with its
@@ -455,7 +463,7 @@ runs/RECORD.rst, Release 1.1, from ``make check-utilization``.
    * - splitter
      - 1,092 (``rf_st_`` 578, ``rf_ix_`` 514)
      - 192 (``seq_`` 115, ``ptw_`` 77)
-     - 973 (``bc_`` 911, ``fb_`` 14, ``cp_`` 34, ``cr_`` 8, ``flt_`` 6)
+     - 968 (``bc_`` 911, ``fb_`` 14, ``cp_`` 34, ``cr_`` 8, ``flt_`` 1)
      - 112 (clocks, resets, test, scan 18, ring 88)
    * - top
      - 1,092
@@ -464,7 +472,8 @@ runs/RECORD.rst, Release 1.1, from ``make check-utilization``.
      - 178 (clocks, resets, test, scan 86, ring 86)
 
 The counts include release 1.1's 5-bit ``bc_tag``, ``hd_tag``, ``cp_tag`` and
-``flt_tag``, three pins more for each than release 1.0. The slice's west edge
+``flt_tag``, three pins more for each than release 1.0, and the splitter's
+``flt_`` input is ``flt_valid`` alone. The slice's west edge
 takes its pins on M4 in 140 um, one pin for every two tracks of the 0.048 um
 pitch, with the ``bc_`` and ``dr_`` bits in bit order at the same y in every
 slice.
@@ -850,8 +859,10 @@ closes.
 Completion (``flt_``), arbiter to the splitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flt_valid`` and ``flt_tag[4:0]`` are the arbiter's report, the same signals
-as the top's ``flt_`` ports. They free the tag in the splitter.
+``flt_valid`` is the report valid of ``vsu_report``, the same signal as the
+top's port. It lowers the splitter's held count. The splitter takes no
+``flt_tag`` from release 1.1 on, since its issue queue frees entries at the
+end of generation and the held count needs only the valid.
 
 Head and grant (``hd_``, ``gnt_``), each slice and the arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
