@@ -220,7 +220,7 @@ broadcast before the fault resolves.
        cleared at that micro-op's report
      - c2
    * - end records
-     - 32, by tag: status and the cumulative line count at the micro-op's
+     - 32, by tag: status and the cumulative line count, modulo 2048, at the micro-op's
        end, written in tag order by end messages and read in tag order at
        completion
      - north margin
@@ -463,7 +463,7 @@ runs/RECORD.rst, Release 1.1, from ``make check-utilization``.
    * - splitter
      - 1,092 (``rf_st_`` 578, ``rf_ix_`` 514)
      - 192 (``seq_`` 115, ``ptw_`` 77)
-     - 968 (``bc_`` 911, ``fb_`` 14, ``cp_`` 34, ``cr_`` 8, ``flt_`` 1)
+     - 966 (``bc_`` 911, ``fb_`` 14, ``cp_`` 32, ``cr_`` 8, ``flt_`` 1)
      - 112 (clocks, resets, test, scan 18, ring 88)
    * - top
      - 1,092
@@ -838,8 +838,8 @@ Progress (``cp_``), splitter to the commit arbiter
      - with ``cp_end``: 0 complete, 1 faulted (the fault index is
        ``cp_passed``), 2 killed
    * - ``cp_lines``
-     - 13
-     - with ``cp_end``: the number of lines of the micro-op
+     - 11
+     - with ``cp_end``: the number of lines of the micro-op, modulo 2048
 
 A ``cp_`` message leaves the splitter's register two edges after the
 broadcast register held the last piece it covers, passes a register in

@@ -126,13 +126,13 @@ module vsu (
   wire [11:0] split_cp_passed;
   wire        split_cp_end;
   wire [1:0]  split_cp_status;
-  wire [12:0] split_cp_lines;
+  wire [10:0] split_cp_lines;
   wire        cp_valid;
   wire [4:0]  cp_tag;
   wire [11:0] cp_passed;
   wire        cp_end;
   wire [1:0]  cp_status;
-  wire [12:0] cp_lines;
+  wire [10:0] cp_lines;
   wire [3:0]  cr_slot;
   wire [3:0]  cr_park;
 

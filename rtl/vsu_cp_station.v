@@ -6,13 +6,13 @@ module vsu_cp_station (
   input  wire [11:0] in_passed,
   input  wire        in_end,
   input  wire [1:0]  in_status,
-  input  wire [12:0] in_lines,
+  input  wire [10:0] in_lines,
   output reg         cp_valid,
   output reg  [4:0]  cp_tag,
   output reg  [11:0] cp_passed,
   output reg         cp_end,
   output reg  [1:0]  cp_status,
-  output reg  [12:0] cp_lines
+  output reg  [10:0] cp_lines
 );
 
   always @(posedge clk) begin

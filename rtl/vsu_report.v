@@ -6,7 +6,7 @@ module vsu_report (
   input  wire [11:0] cp_passed,
   input  wire        cp_end,
   input  wire [1:0]  cp_status,
-  input  wire [12:0] cp_lines,
+  input  wire [10:0] cp_lines,
   input  wire        grant_taken,
   output wire        report,
   output wire        report_faulted,
@@ -45,13 +45,16 @@ module vsu_report (
       fault_index <= cp_passed[10:0];
   end
 
-  // end records, by tag, with the line count of all micro-ops up to each
+  // End records, by tag, with the line count of all micro-ops up to each,
+  // modulo 2048. When a record is compared, its micro-op has ended, so the
+  // lines not yet granted all stand in the slices or the broadcast behind
+  // them, about 300 at most, and the count's sign bit is safe.
   reg  [1:0]  record_status [0:31];
-  reg  [13:0] record_lines [0:31];
-  reg  [13:0] line_total;
-  reg  [13:0] grant_total;
+  reg  [10:0] record_lines [0:31];
+  reg  [10:0] line_total;
+  reg  [10:0] grant_total;
 
-  wire [13:0] line_total_next = line_total + {1'b0, cp_lines};
+  wire [10:0] line_total_next = line_total + cp_lines;
 
   always @(posedge clk) begin
     if (message_end) begin
@@ -66,31 +69,31 @@ module vsu_report (
   // completion loop.
   reg  [4:0]  complete_tag;
   reg  [1:0]  head_status;
-  reg  [13:0] head_lines;
+  reg  [10:0] head_lines;
 
   wire [4:0]  following_tag = complete_tag + 5'd1;
   wire        write_current = message_end & (cp_tag == complete_tag);
   wire        write_following = message_end & (cp_tag == following_tag);
-  wire [15:0] current_record = write_current ? {cp_status, line_total_next}
+  wire [12:0] current_record = write_current ? {cp_status, line_total_next}
                                              : {record_status[complete_tag], record_lines[complete_tag]};
-  wire [15:0] following_record = write_following ? {cp_status, line_total_next}
+  wire [12:0] following_record = write_following ? {cp_status, line_total_next}
                                                  : {record_status[following_tag], record_lines[following_tag]};
 
   // Grants go in tag order, so a micro-op's lines are all granted once the
   // grant count reaches the line count at its end.
   wire [4:0]  complete_age = complete_tag - oldest;
-  wire [13:0] grant_margin = grant_total - head_lines;
-  wire        complete = ({1'b0, complete_age} < ended_count) & ~grant_margin[13];
+  wire [10:0] grant_margin = grant_total - head_lines;
+  wire        complete = ({1'b0, complete_age} < ended_count) & ~grant_margin[10];
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
-      line_total <= 14'd0;
-      grant_total <= 14'd0;
+      line_total <= 11'd0;
+      grant_total <= 11'd0;
       complete_tag <= 5'd0;
     end else begin
       if (message_end)
         line_total <= line_total_next;
-      grant_total <= grant_total + {13'd0, grant_taken};
+      grant_total <= grant_total + {10'd0, grant_taken};
       complete_tag <= complete_tag + {4'd0, complete};
     end
   end

@@ -61,7 +61,7 @@ module vsu_splitter #(
   output wire [11:0]          cp_passed,
   output wire                 cp_end,
   output wire [1:0]           cp_status,
-  output wire [12:0]          cp_lines,
+  output wire [10:0]          cp_lines,
   input  wire [3:0]           cr_slot,
   input  wire [3:0]           cr_park,
   input  wire                 flt_valid,
@@ -1363,12 +1363,13 @@ module vsu_splitter #(
   reg  [11:0]        d_cp_passed;
   reg                d_cp_end;
   reg  [1:0]         d_cp_status;
-  reg  [12:0]        d_cp_lines;
+  reg  [10:0]        d_cp_lines;
 
   assign read_entry = c_entry;
 
-  // lines of the micro-op in the window, counted from the registered batch
-  reg  [12:0]        line_total;
+  // lines of the micro-op in the window, counted from the registered batch,
+  // modulo 2048, which is all that the top's end records keep
+  reg  [10:0]        line_total;
   reg  [2:0]         new_count;
 
   always @(*) begin
@@ -1378,7 +1379,7 @@ module vsu_splitter #(
   end
 
   always @(posedge clk) begin
-    line_total <= (c_restart ? 13'd0 : line_total) + {10'd0, new_count};
+    line_total <= (c_restart ? 11'd0 : line_total) + {8'd0, new_count};
   end
 
   reg  [511:0]       lane_data;
@@ -1443,7 +1444,7 @@ module vsu_splitter #(
     d_cp_passed <= c_cp_passed;
     d_cp_end <= c_cp_end;
     d_cp_status <= c_cp_status;
-    d_cp_lines <= (c_restart ? 13'd0 : line_total) + {10'd0, new_count};
+    d_cp_lines <= (c_restart ? 11'd0 : line_total) + {8'd0, new_count};
   end
 
   assign bc_valid = bc_valid_q;
@@ -1469,13 +1470,13 @@ module vsu_splitter #(
   reg  [11:0] e_cp_passed;
   reg         e_cp_end;
   reg  [1:0]  e_cp_status;
-  reg  [12:0] e_cp_lines;
+  reg  [10:0] e_cp_lines;
   reg         cp_valid_q;
   reg  [4:0]  cp_tag_q;
   reg  [11:0] cp_passed_q;
   reg         cp_end_q;
   reg  [1:0]  cp_status_q;
-  reg  [12:0] cp_lines_q;
+  reg  [10:0] cp_lines_q;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -52,7 +52,7 @@ HEAD = [
 ]
 PROGRESS = [
     ("cp_valid", 1), ("cp_tag", 5), ("cp_passed", 12), ("cp_end", 1),
-    ("cp_status", 2), ("cp_lines", 13),
+    ("cp_status", 2), ("cp_lines", 11),
 ]
 CREDIT = [("cr_slot", 1), ("cr_park", 1)]
 COMPLETION = [("flt_valid", 1)]
