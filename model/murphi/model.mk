@@ -8,7 +8,9 @@ MODEL_CC := cc -O2 -mcx16
 # the message model is searched to a depth of 32 rules, on one thread because
 # the states counted at a depth bound vary with the thread count
 MODEL_OPTIONS_commit_messages := --bound 32 --threads 1
-MODEL_OPTIONS_commit_pipeline := --threads 2
+# the pipeline model's complete search had not ended after 20 minutes on four
+# threads, so it is searched to a depth of 60 cycles
+MODEL_OPTIONS_commit_pipeline := --bound 60 --threads 4
 
 .PHONY: model model-faults
 
