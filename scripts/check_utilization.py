@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Reports each partition's utilization at placement and in its final database, against the
-figure it was frozen at and the outline's own.
+figure that release 1.0 froze it at and the released outline's own.
 
     check_utilization.py [LEVEL ...] [--build DIR] [--outline LEVEL=FILE] [--synth LEVEL=FILE]
                          [--placed LEVEL=FILE] [--final LEVEL=FILE]
@@ -17,6 +17,7 @@ import sys
 
 from layout_read import PHYSICAL, kit_lefs, logic_cell, netlist_masters, read_def, read_sizes
 
+# release 1.0 at its freeze; the outline has stayed since
 FROZEN = {"vsu_slice": 0.48, "vsu_splitter": 0.58}
 ROW = 0.27
 
@@ -83,7 +84,7 @@ def main():
         if missing:
             failures.append("%s lacks %s" % (level, ", ".join(missing)))
 
-        # what the outline was sized to
+        # synthesized cells on the outline
         outline = None
         if os.path.exists(files["outline"]) and os.path.exists(files["synth"]):
             core = outline_core(files["outline"])
@@ -93,8 +94,9 @@ def main():
                                 % (level, files["outline"], " ".join(sorted(unknown)[:3])))
             else:
                 outline = (core, cells / (core - macros))
-                print("utilization: %s frozen at %.0f%%, outline sized to %.1f%% (%.1f um2 of synthesized cells, "
-                      "flops as scan flops)" % (level, 100 * FROZEN[level], 100 * outline[1], cells))
+                print("utilization: %s %.1f%% synthesized on the released outline, %.0f%% at release 1.0's freeze "
+                      "(%.1f um2 of synthesized cells, flops as scan flops)"
+                      % (level, 100 * outline[1], 100 * FROZEN[level], cells))
 
         # placement and the final database
         for stage in ("placed", "final"):
