@@ -257,8 +257,8 @@ reviewed like the plan.
        reuse.
      - serious
      - Release 1.1 holds 32 micro-ops with 5-bit tags, reviewed below
-       (rows V1 to V4). The row stays in signoff/pending until the release
-       1.1 workload run meets the stated rates.
+       (rows V1 to V4). The release 1.1 workload run measures 64.0 bytes
+       per cycle, and the row has left signoff/pending.
      - bench ``workload`` (``short_store_bytes_per_cycle``)
    * - F3
      - Synthesis built the reset synchronizer's test-mode mux with a
@@ -380,9 +380,8 @@ Review of release 1.1
 ---------------------
 
 Release 1.1 holds up to 32 micro-ops with 5-bit tags (Ussuri-VSU plan,
-Release 1.1). The runs that cover these rows have not been made yet. Each
-row's last column ends with its state, "to be run" until the run is recorded
-in runs/RECORD.rst, Release 1.1.
+Release 1.1). Each row's last column ends with the run that covered it,
+recorded in runs/RECORD.rst, Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -403,14 +402,19 @@ in runs/RECORD.rst, Release 1.1.
        and went over 70% utilization.
      - serious
      - A four-entry issue queue carries each micro-op's tag and fields and
-       frees the entry when its address generation ends. ``seq_ready`` is
+       frees the entry when the window register is done with the micro-op's
+       last window, so a micro-op waiting on a walk keeps it. ``seq_ready`` is
        0 at 32 held or with the queue full. Kills are kept as a kill mode
        and kill marks in the queue entries, since a killed micro-op reaches
        the arbiter as an end message (Ussuri-VSU plan, Issue queue).
      - bench ``walk`` (a 40-cycle walk in a short-store stream with the
        issue queue full behind it, checked against the model), and the
        splitter's flop count at synthesis (runs/RECORD.rst, Release 1.1).
-       To be run.
+       The walk run passes. The bench's check of a walking micro-op's entry
+       failed on the RTL as first written, which freed the entry when the
+       last window entered the window register, and the RTL was changed.
+       The splitter synthesizes to 7,181 registers against 7,147 in
+       release 1.0.
    * - V2
      - Channel c2 was about 60% full after repair with slice 2's drain
        station, the broadcast repeaters and the arbiter. About 600 more
@@ -423,7 +427,11 @@ in runs/RECORD.rst, Release 1.1.
        the ``flt_`` pins.
      - the top's first global route, with overflow and c2 density
        (runs/RECORD.rst, Release 1.1), and flat timing of the grant loop
-       (``make flat-timing``, doc/flat_timing.rst). To be run.
+       (``make flat-timing``, doc/flat_timing.rst). After placement and
+       repair c2's rows are 60.8% full and the new region's 62.8%. Global
+       route leaves no edge without free tracks, and the top routes with no
+       violation. The loop's flat slack is 192.6 ps at SS (slice 3), against
+       215.5 ps in release 1.0.
    * - V3
      - The short-store rate of 64 bytes per cycle was stated for any
        addresses. Aligned one-beat stores to the same line, or at a 16 KB
@@ -436,7 +444,11 @@ in runs/RECORD.rst, Release 1.1.
        (Ussuri-VSU interface, Rates).
      - bench ``workload``, its four short-store rate checks
        (``FIGURE short_store_bytes_per_cycle`` and
-       ``short_store_unaligned_bytes_per_cycle``). To be run.
+       ``short_store_unaligned_bytes_per_cycle``). The workload run measures
+       64.0, 36.1, 33.0 and 33.3 bytes per cycle against 64, 32, 32 and 16.
+       The last stream cannot stay in one slice, since a line-crossing
+       store's two lines are adjacent and the hash puts adjacent lines in
+       different slices, so its stated 16 is a floor.
    * - V4
      - 192 more slot-tag flops and their enables add about 110 um2 to the
        slice, which its released outline holds at about 49.2%, not 48%.
@@ -446,8 +458,8 @@ in runs/RECORD.rst, Release 1.1.
        it, and release 1.1 states the slice's utilization beside the 48%
        that release 1.0 met at its freeze (Ussuri-VSU plan, Outline at RTL
        freeze).
-     - ``make check-utilization``, with the figure in the README. To be
-       run.
+     - ``make check-utilization``, with the figure in the README. The
+       slice synthesizes to 49.6% on the released outline.
    * - V5
      - Four stores every 19 cycles is 13.5 bytes per cycle by hand, while
        the workload run measured 13.7 over its window.
