@@ -475,7 +475,10 @@ Release 1.1 RTL
 On the release 1.1 RTL (commit 818493e) with ``TAG_BITS`` of 5, every run of
 ``designs/vsu.json`` and of ``designs/vsu_slice.json`` ends in ``BENCH
 PASS`` in the simulator with seed 1, and so do the held, wrap and walk runs
-alone. Run with the latency monitors, the strided, faults, order and
+alone. The two later RTL commits, which read the next end record a cycle
+ahead (59b8ea6) and keep line counts modulo 2048 (0583d15), change no figure:
+every run of the top and the held, wrap and walk runs pass again on
+fc1c159, with the same short-store figures. Run with the latency monitors, the strided, faults, order and
 workload runs end in ``LATENCY PASS`` with 6 cycles a beat and 3 a fault.
 
 .. list-table:: Short-store figures of the workload run, release 1.1 RTL
@@ -645,8 +648,8 @@ faults run at least one fault at the fault registers. Every run that resolves
 a fault must time one. A run that must time some and times none fails, and so
 does a beat or a fault that has not arrived 32 cycles after its start.
 
-The table below is from release 1.0's RTL and bench and was not run again in
-full for release 1.1 (Release 1.1 RTL gives the runs that were).
+The table below is from ``make bench-latency`` on the release 1.1 RTL
+(commit fc1c159).
 
 .. list-table:: Latency timed by ``make bench-latency``, in cycles
    :header-rows: 1
@@ -673,13 +676,20 @@ full for release 1.1 (Release 1.1 RTL gives the runs that were).
      - 0
      -
    * - faults
-     - 0
-     -
-     - 12
-     - 3
+     - 6
+     - 6
      - 13
+     - 3
+     - 27
      - 2
    * - order
+     - 4
+     - 6
+     - 0
+     -
+     - 0
+     -
+   * - reset_clk
      - 2
      - 6
      - 0
@@ -694,7 +704,7 @@ full for release 1.1 (Release 1.1 RTL gives the runs that were).
      - 0
      -
    * - workload
-     - 6
+     - 13
      - 6
      - 0
      -
@@ -705,17 +715,17 @@ full for release 1.1 (Release 1.1 RTL gives the runs that were).
      -
      - 0
      -
-     - 35
+     - 28
      - 2
    * - random, seed 2
      - 0
      -
      - 0
      -
-     - 28
+     - 27
      - 2
 
-The unit run and the three reset runs time nothing. ``make latency-fault``
+The unit, reset_ring and reset_both runs time nothing. ``make latency-fault``
 applies ``tests/faults/latency_beat_stations.patch``, two register stages on
 the broadcast to slice 3, and ``tests/faults/latency_fault_stations.patch``,
 two stages between the fault broadcast and every slice's fault register, and
