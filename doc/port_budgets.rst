@@ -250,119 +250,119 @@ have no budget.
      - Hold slack at FF (ps)
      - Left of the hold budget (ps)
    * - ``bc_`` out
-     - 446.5
-     - 9196.5
-     - 383.3
-     - 36.1
-     - 6.5
+     - 346.7
+     - 9096.7
+     - 288.8
+     - 26.9
+     - 2.4
    * - ``cp_`` out
-     - 352.1
-     - 9102.1
-     - 332.4
-     - 63.8
-     - 37.4
+     - 776.8
+     - 9526.8
+     - 764.3
+     - 44.9
+     - 20.1
    * - ``cr_`` in
-     - 416.5
-     - 9166.5
-     - 99.0
-     - 94.4
-     - 67.0
+     - 361.4
+     - 9111.4
+     - 36.2
+     - 107.7
+     - 73.0
    * - ``fb_`` out
-     - 591.6
-     - 9341.6
-     - 539.5
-     - 79.6
-     - 39.8
+     - 627.7
+     - 9377.7
+     - 570.0
+     - 52.5
+     - 8.5
    * - ``flt_`` in
-     - 408.6
-     - 9158.6
-     - 93.4
-     - 215.9
-     - 158.9
+     - 294.3
+     - 9044.3
+     - -5.0
+     - 258.9
+     - 229.3
    * - ``ptw_`` in
-     - 111.7
-     - 8861.5
-     - 1.1
-     - 26.2
-     - 14.4
+     - 111.4
+     - 8861.4
+     - 15.5
+     - 33.5
+     - 15.0
    * - ``ptw_`` out
-     - 296.4
-     - 9046.4
-     - 5.6
-     - 35.6
-     - 1.1
+     - 315.2
+     - 9065.2
+     - 42.1
+     - 77.6
+     - 19.8
    * - ``rf_`` in
-     - 146.3
-     - 8896.3
-     - -5.4
-     - 33.6
-     - 14.4
+     - 179.9
+     - 8929.9
+     - 6.0
+     - 34.3
+     - 15.0
    * - ``rf_`` out
-     - 441.4
-     - 9191.4
-     - 43.3
-     - 48.0
-     - 1.1
+     - 485.9
+     - 9235.9
+     - 73.2
+     - 63.4
+     - 19.5
    * - ``ring_in_`` in
-     - 5044.3
-     - 5044.3
-     - 598.3
-     - 30.4
-     - 20.3
+     - 5107.6
+     - 5107.6
+     - 652.6
+     - 30.3
+     - 19.7
    * - ``ring_out_`` out
-     - 9325.8
-     - 9325.8
-     - 4518.3
-     - 93.8
-     - 57.1
+     - 9352.6
+     - 9352.6
+     - 4573.0
+     - 97.2
+     - 51.2
    * - ``ring_rst_n`` in
-     - 9477.1
-     - 8961.5
-     - 4521.0
+     - 9506.9
+     - 8996.3
+     - 4552.9
      - no check
      - no check
    * - ``rst_n`` in
-     - 927.3
-     - 9073.3
-     - 480.4 in func, 4730.4 in shift
+     - 948.8
+     - 9144.6
+     - 501.1 in func, 4751.1 in shift
      - no check
      - no check
    * - ``scan_in[7:0]`` in
-     - 636.6
-     - 7186.6
-     - 245.6 in func, 2420.6 in shift
-     - 35.6
-     - 16.3
+     - 639.2
+     - 7189.2
+     - 269.5 in func, 2444.5 in shift
+     - 40.6
+     - 15.7
    * - ``scan_in[8]`` in
-     - 9462.8
-     - 7262.8
-     - 273.8 in func, 2448.8 in shift
-     - 33.2
-     - 24.3
+     - 9472.4
+     - 7272.4
+     - 278.0 in func, 2453.0 in shift
+     - 32.3
+     - 24.9
    * - ``scan_out[7:0]`` out
-     - 657.9
-     - 7207.9
-     - 227.1 in func, 2402.1 in shift
-     - 25.0
-     - 2.0
+     - 738.9
+     - 7288.9
+     - 290.9 in func, 2465.9 in shift
+     - 38.9
+     - 20.7
    * - ``scan_out[8]`` out
-     - 9506.3
-     - 7306.3
-     - 291.3 in func, 2466.3 in shift
-     - 54.8
-     - 26.9
+     - 9478.1
+     - 7278.1
+     - 289.8 in func, 2464.8 in shift
+     - 55.9
+     - 15.4
    * - ``seq_`` in
-     - 133.5
-     - 8883.5
-     - -24.9
-     - 37.4
-     - 14.4
+     - 104.9
+     - 8854.9
+     - -12.1
+     - 35.5
+     - 15.0
    * - ``seq_`` out
-     - 203.3
-     - 8953.3
-     - 40.3
-     - 108.8
-     - 2.6
+     - 300.6
+     - 9050.6
+     - 44.4
+     - 95.7
+     - 38.2
 
 .. end of the flat slack of vsu_splitter
 
@@ -465,89 +465,89 @@ that is farthest from its neighbour for setup and the nearest for hold.
      - Hold slack at FF (ps)
      - Left of the hold budget (ps)
    * - ``bc_`` in
-     - 446.5 (slice 3)
-     - 9196.5 (slice 3)
-     - 245.8 (slice 3)
-     - 36.1 (slice 0)
-     - 8.9 (slice 0)
+     - 346.7 (slice 3)
+     - 9096.7 (slice 3)
+     - 286.6 (slice 3)
+     - 26.9 (slice 0)
+     - -0.5 (slice 0)
    * - ``cr_`` out
-     - 416.5 (slice 3)
-     - 9166.5 (slice 3)
-     - 378.9 (slice 3)
-     - 94.4 (slice 0)
-     - 75.2 (slice 0)
+     - 361.4 (slice 3)
+     - 9111.4 (slice 3)
+     - 304.4 (slice 3)
+     - 107.7 (slice 0)
+     - 91.5 (slice 0)
    * - ``dr_`` out
-     - 291.5 (slice 2)
-     - 9041.5 (slice 2)
-     - 140.3 (slice 2)
-     - 21.3 (slice 2)
-     - 3.4 (slice 2)
+     - 259.2 (slice 3)
+     - 9009.2 (slice 3)
+     - 111.9 (slice 3)
+     - 15.8 (slice 3)
+     - 1.6 (slice 3)
    * - ``fb_`` in
-     - 591.6 (slice 3)
-     - 9341.6 (slice 3)
-     - 446.0 (slice 3)
-     - 79.6 (slice 0)
-     - 39.4 (slice 0)
+     - 627.7 (slice 3)
+     - 9377.7 (slice 3)
+     - 455.2 (slice 3)
+     - 52.5 (slice 0)
+     - 19.5 (slice 0)
    * - ``gnt_`` in
-     - 215.5 (slice 3)
-     - 8965.5 (slice 3)
-     - 130.2 (slice 0)
-     - 123.0 (slice 3)
-     - 90.1 (slice 3)
+     - 192.6 (slice 3)
+     - 8942.6 (slice 3)
+     - 119.6 (slice 0)
+     - 100.4 (slice 2)
+     - 65.1 (slice 2)
    * - ``hd_`` out
-     - 140.9 (slice 3)
-     - 8890.9 (slice 3)
-     - 140.5 (slice 3)
-     - 81.5 (slice 2)
-     - 68.6 (slice 2)
+     - 166.6 (slice 1)
+     - 8916.6 (slice 1)
+     - 155.3 (slice 3)
+     - 93.3 (slice 2)
+     - 88.4 (slice 2)
    * - ``ring_in_`` in
-     - 9200.9 (slice 3)
-     - 9200.9 (slice 3)
-     - 4656.1 (slice 1)
-     - 93.8 (slice 0)
-     - 69.4 (slice 0)
+     - 9266.8 (slice 1)
+     - 9266.8 (slice 1)
+     - 4682.3 (slice 1)
+     - 97.2 (slice 0)
+     - 77.7 (slice 0)
    * - ``ring_out_`` out
-     - 9200.9 (slice 2)
-     - 9200.9 (slice 2)
-     - 4426.8 (slice 2)
-     - 45.8 (slice 3)
-     - 24.2 (slice 3)
+     - 9266.8 (slice 0)
+     - 9266.8 (slice 0)
+     - 4478.6 (slice 1)
+     - 48.8 (slice 3)
+     - 25.9 (slice 3)
    * - ``ring_rst_n`` in
-     - 9530.6 (slice 0)
-     - 9049.3 (slice 0)
-     - 4580.4 (slice 0)
+     - 9568.1 (slice 0)
+     - 9138.0 (slice 0)
+     - 4617.1 (slice 0)
      - no check
      - no check
    * - ``rst_n`` in
-     - 934.8 (slice 0)
-     - 9177.3 (slice 0)
-     - 492.2 (slice 0) in func, 4742.2 (slice 0) in shift
+     - 947.4 (slice 0)
+     - 9140.4 (slice 0)
+     - 505.9 (slice 0) in func, 4755.9 (slice 0) in shift
      - no check
      - no check
    * - ``scan_in[5:0]`` in
-     - 627.7 (slice 0)
-     - 7177.7 (slice 0)
-     - 265.2 (slice 0) in func, 2440.2 (slice 0) in shift
-     - 31.1 (slice 1)
-     - 9.1 (slice 1)
+     - 600.9 (slice 3)
+     - 7150.9 (slice 3)
+     - 259.6 (slice 3) in func, 2434.6 (slice 3) in shift
+     - 34.7 (slice 2)
+     - 11.6 (slice 2)
    * - ``scan_in[6]`` in
-     - 9478.6 (slice 1)
-     - 7278.6 (slice 1)
-     - 277.7 (slice 1) in func, 2452.7 (slice 1) in shift
-     - 22.2 (slice 0)
-     - 18.9 (slice 0)
+     - 9488.2 (slice 2)
+     - 7288.2 (slice 2)
+     - 282.2 (slice 2) in func, 2457.2 (slice 2) in shift
+     - 22.5 (slice 0)
+     - 19.8 (slice 0)
    * - ``scan_out[5:0]`` out
-     - 624.4 (slice 1)
-     - 7174.4 (slice 1)
-     - 233.3 (slice 1) in func, 2408.3 (slice 1) in shift
-     - 32.8 (slice 0)
-     - 20.2 (slice 0)
+     - 678.0 (slice 2)
+     - 7228.0 (slice 2)
+     - 260.6 (slice 2) in func, 2435.6 (slice 2) in shift
+     - 29.6 (slice 3)
+     - 18.6 (slice 3)
    * - ``scan_out[6]`` out
-     - 9490.9 (slice 2)
-     - 7290.9 (slice 2)
-     - 281.1 (slice 2) in func, 2456.1 (slice 2) in shift
-     - 42.7 (slice 3)
-     - 32.8 (slice 3)
+     - 9484.7 (slice 3)
+     - 7284.7 (slice 3)
+     - 285.6 (slice 3) in func, 2460.6 (slice 3) in shift
+     - 50.2 (slice 1)
+     - 33.7 (slice 1)
    * - ``slice_id`` in
      - tied in the top
      -
@@ -679,28 +679,28 @@ The generated tables of this document come from ``make port-groups`` and
 ``make port-budgets-doc`` with the reports in build/flat, on these
 netlists and parasitics, at both corners and in both modes.
 
-- ``build/vsu/final.v`` of 2026-12-24 01:58
-- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-24 01:58
-- ``build/vsu/views/vsu_slice.v`` of 2026-12-24 01:55
-- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-24 01:55
-- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-24 01:55
-- ``build/vsu/views/vsu_splitter.v`` of 2026-12-24 01:55
-- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-24 01:55
-- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-24 01:55
+- ``build/vsu/final.v`` of 2026-12-24 08:57
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-24 08:58
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-24 08:53
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-24 08:53
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-24 08:53
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-24 08:53
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-24 08:53
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-24 08:53
 
 .. end of the flat run
 
-At that run no flat path fails and ``make check-port-budgets`` passes. Its
-notes name the budgets that are generous: the splitter's ``bc_``, ``fb_``,
-``cp_`` and ``flt_`` and the slice's ``bc_``, ``fb_``, ``cr_``, ``dr_``,
-``hd_`` and ``gnt_``, whose flat paths leave 30 to 440 ps more than the
-levels' uncertainty and skew explain and could give it back to the
-partitions. The top's share is over the budget within the uncertainty on
-the splitter's ``seq_`` inputs (24.9 ps, at ``seq_restart``) and ``rf_``
-inputs (5.4 ps), and for hold on the slice's ``clk`` scan inputs (2.3 ps),
-each held by flat slack. The slice's outputs hold 20 ps for their receivers'
-later clock (Hold, above), which put the drain line 8.6 ps over a budget of
-0 before.
+At that run, the release 1.1 ``make signoff`` of commit fc1c159, no flat
+path fails and ``make check-port-budgets`` passes. Its notes name the budgets
+that are generous: the splitter's ``bc_``, ``cp_``, ``fb_`` and ``rf_``
+outputs and the slice's ``bc_``, ``cr_``, ``dr_``, ``fb_``, ``gnt_`` and
+``hd_``, whose flat paths leave 13 to 704 ps more than the levels'
+uncertainty and skew explain and could give it back to the partitions. The
+top's share is over the budget within the uncertainty on the splitter's
+``seq_`` inputs (12.1 ps, at ``seq_base``) and its ``flt_valid`` input
+(5.0 ps, now driven from the report block in the north margin), and for hold
+on the slice's ``bc_`` inputs (0.5 ps), each held by flat slack. The slice's
+outputs hold 20 ps for their receivers' later clock (Hold, above).
 
 Not covered
 ~~~~~~~~~~~
