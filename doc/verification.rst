@@ -571,17 +571,17 @@ and branches that it reaches. ``make ci`` runs it. No code is excluded and no
 pragma switches coverage off. Two points in constant code are not counted by
 the check itself.
 
-.. list-table:: Coverage of the RTL by the bench, LANES = 4
+.. list-table:: Coverage of the RTL by the bench, LANES = 4, release 1.1 make signoff of fc1c159
    :header-rows: 1
 
    * - Measure
      - Covered
      - Bar
    * - lines
-     - 1,109 of 1,111 (99.8%)
+     - 1,158 of 1,160 (99.8%)
      - 90%
    * - branches
-     - 422 of 424 (99.5%)
+     - 452 of 454 (99.6%)
      - 90%
 
 The points not reached are two, both in the splitter's lane window and both
@@ -968,6 +968,22 @@ and counts them as survivors.
        pointer of the window's current place. That is the value it sent last
        for the micro-op, or 0, which the arbiter holds from the report that
        freed the tag, so the arbiter's state does not change.
+
+At the release 1.1 sign-off of fc1c159 the top keeps eight survivors, 26 of
+30 caught and 16 of 20 in control logic. Seven are entries above: the ring
+reset synchronizer's test-mode term, ``fault_hi``, the lane placement's line
+byte, the fault event in the completion valid, the fault tag, the drain
+valid's reset and the unit-stride flag. The eighth is not argued:
+
+- the window register's ``b_upper_last`` loaded in every cycle instead of
+  only with a new window (survivor 100, control). It gives the last byte of
+  a unit-stride beat's first piece, and so the line's last element on
+  ``hd_``. A changed value matters only where that piece is sent after the
+  window's first cycle, behind a walk for its page, and where the arbiter
+  then compares the line's last element with a fault index inside the same
+  beat, as when the beat's second piece faults after the first piece's
+  walk. No bench run has been seen to make that case, and no test for it has
+  been written yet. It stays listed as a survivor.
 
 Rules the bench applies beyond the specification
 ------------------------------------------------
