@@ -104,11 +104,38 @@ The folder ``build/flat/CORNER_MODE/`` holds the full paths of each group
 ``grant_loop.txt``, ``broadcast.txt``, ``drain.txt``) and the list of the
 drivers that lack parasitics (``unannotated.txt``).
 
-The nets without parasitics are 21 in the run of the released databases, 5
-in the top and 16 in the splitter, each the ``CON`` output of a full adder
+The nets without parasitics are 25 in the release 1.1 run of fc1c159, 10
+in the top and 15 in the splitter (21 in release 1.0), each the ``CON`` output of a full adder
 (``FAx1``) of which synthesis uses the sum alone. A net with no load has no
 wire, so extraction writes nothing for it, and it carries no delay to any
 endpoint. The session fails if a net without parasitics has a load.
+
+In the release 1.1 ``make signoff`` of fc1c159 no group fails at either
+corner in either mode.
+
+.. list-table:: Worst flat setup slack at SS in func, ps
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (6ee42a6)
+     - Release 1.1 (fc1c159)
+   * - all paths
+     - 53.2
+     - 35.6, in the splitter's window logic
+   * - grant loop
+     - 215.5, slice 3
+     - 192.6, slice 3
+   * - broadcast
+     - 446.5, slice 3
+     - 346.7, slice 3
+   * - drain
+     - 354.4, slice 0 to c0
+     - 259.2, slice 3 to c3
+
+Flat hold is 17.5 ps at SS and 3.2 ps at FF in release 1.1, against 18.6 and
+4.1 ps in release 1.0. The grant loop keeps its compares in c2 with a 5-bit
+age subtract for each head in place of release 1.0's read of four passed
+pointers, and lost 22.9 ps to the wider tags and keys.
 
 Clock insertion and skew
 ------------------------
