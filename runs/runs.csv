@@ -54,3 +54,6 @@ signoff-3c2d4cb,vsu,signoff,120.2,0.0,4.2,,0,2739.1,20683,3c2d4cb
 release-6ee42a6,vsu_slice,signoff,26.2,0.0,4.6,,0,4142.9,28709,6ee42a6
 release-6ee42a6,vsu_splitter,signoff,57.5,0.0,8.0,,0,6458.8,46862,6ee42a6
 release-6ee42a6,vsu,signoff,120.2,0.0,4.2,,0,2739.1,20683,6ee42a6
+signoff-release-fc1c159,vsu_slice,signoff,26.9,0.0,4.4,,0,4297.1,29751,fc1c159
+signoff-release-fc1c159,vsu_splitter,signoff,41.6,0.0,9.2,,0,6449.3,46733,fc1c159
+signoff-release-fc1c159,vsu,signoff,115.2,0.0,1.1,,0,2913.3,22034,fc1c159
