@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by working concrete cases
-through it by hand, and its change for release 1.1 was reviewed the same way.
+Concrete cases were worked through the plan twice by reading it against the
+requirements, and through its change for release 1.1 the same way.
 Each row gives the failing case, its severity, the fix now in the
 specification (doc/plan.rst and doc/interface.rst) and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument
@@ -461,8 +461,8 @@ recorded in runs/RECORD.rst, Release 1.1.
      - ``make check-utilization``, with the figure in the README. The
        slice synthesizes to 49.6% on the released outline.
    * - V5
-     - Four stores every 19 cycles is 13.5 bytes per cycle by hand, while
-       the workload run measured 13.7 over its window.
+     - The rate computed from four stores every 19 cycles is 13.5 bytes
+       per cycle, while the workload run measured 13.7 over its window.
      - lesser
      - None. The difference is the window of the measure, and release 1.1
        no longer states a four-tag rate.
@@ -474,3 +474,84 @@ recorded in runs/RECORD.rst, Release 1.1.
      - lesser
      - None in this repository, whose documents give the hash of row S6.
      - bench ``workload`` (unaligned start) and ``strided``, as row S6
+
+Review of release 1.2
+---------------------
+
+Release 1.2 places spare-cell groups in every level (Ussuri-VSU plan,
+Release 1.2: spare cells). Its plan also covers the first use of the
+splitter's spares, bit 2 of the splitter node's ``CONTROL`` in release 1.2.1.
+Rows E1 and E2 are fixed in release 1.2 and end with its run, recorded in
+runs/RECORD.rst, Release 1.2. Rows E3 to E5 are decisions for release 1.2.1,
+which is not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first groups used ``NAND2xp5``, ``NOR2xp33``, ``AOI21xp5``,
+       ``OAI21xp5`` and ``XOR2xp5``. Every level's dont-use list takes the
+       ``xp`` sizes, and the flow's dont-use check after placement repair
+       stops on any placed cell of the list.
+     - serious
+     - Every spare is an x1 size.
+     - the dont-use check after placement at all three levels, and the
+       spare list in doc/floorplan.rst (Spare cells). The result is that of
+       release 1.2's ``make signoff`` (runs/RECORD.rst, Release 1.2).
+   * - E2
+     - Plain spare flops (``DFFHQNx1``) placed after global placement stood
+       on no scan chain, since flops become scan flops after the floorplan
+       and the stitch takes only scan flops. The floorplan check fails on
+       such flops, and in release 1.2.1 a flop taken into service could not
+       shift.
+     - serious
+     - The spare flops are ``SDFHx1``, made before the stitch with SE on
+       ``scan_en`` and D held, and stitched by location like every flop.
+     - the floorplan check and ``make check-spares``, which fail on a spare
+       flop on no chain, and the scan-shift runs. The result is that of
+       release 1.2's ``make signoff`` (runs/RECORD.rst, Release 1.2). A
+       taken flop's shift is left to release 1.2.1's scan runs, not yet
+       made.
+   * - E3
+     - Folding "four or more held" into the next value of ``seq_ready``'s
+       register put two or three gates on the splitter's worst setup path,
+       from ``seq_valid`` through the take and the next held count, with
+       41.6 ps of slack at release 1.1's sign-off. No cell on it may be
+       resized in a metal-only change, and the spares stand a grid pitch
+       away, about 50 to 100 ps of reach at SS. One more micro-op could also be
+       taken in the cycle after the bit was set.
+     - serious
+     - One gate between ``seq_ready``'s register and all its loads, fed
+       from bit 2 and the held count's register.
+     - release 1.2.1, not yet made: the splitter's setup at SS in its
+       sign-off beside release 1.2's, and the bench case that sets the bit
+       with 32 held
+   * - E4
+     - A patch to ``vsu_ring_node`` changes the RTL of every level while
+       only the splitter is signed off again, so the levels check fails at
+       the top, and the top's GDS changes with no ``[frozen]`` table. The
+       plan also read the layers of a ``[frozen]`` table as those that may
+       change, where they name the layers held.
+     - serious
+     - The patch keeps to the splitter where it can. The splitter and the
+       top each get an ECO configuration with a ``[frozen]`` table, and the
+       slice too if the patch touches a file that it reads. Each table's
+       layers name the metal that the reroute leaves alone.
+     - release 1.2.1's ECO sign-off, not yet made
+   * - E5
+     - A ``clk`` reset clears bit 2, since ``CONTROL`` is reset by
+       ``rst_n``. ``seq_ready`` rises three edges after ``rst_n`` rises,
+       while a ring write reaches the ``clk`` side 24 to 32 cycles later,
+       so the sequencer can take up to 32 micro-ops in that window.
+     - serious
+     - Bit 2 stays in the ``clk`` domain. The specification and the
+       integration notes are to state that the chip's reset sequence writes it
+       after every ``rst_n``, before the sequencer issues.
+     - release 1.2.1's bench case in which a ``clk`` reset clears the bit
+       and a write restores the limit, not yet made

@@ -127,6 +127,63 @@ ends. Repair buffers and legalization then move freely within the top's areas,
 and a few station registers end up in a margin next to their channel. The
 placed-timing report counts them.
 
+Spare cells
+-----------
+
+Release 1.2 gives the top eight groups of spare cells (Ussuri-VSU plan,
+Release 1.2: spare cells) by the blocks that a later fix is most likely to
+touch: three by the arbiter in c2, two by the report block in the north
+margin, one by slice 0's drain station in c0 and two by the L2 stage in the
+east region. They are made after global placement, before the scan stitch,
+on rings around the mean position of each block's cells. The channels are
+narrow, so a group's place there keeps 1.5 um from a partition's outline
+rather than the 4 um that a partition's groups keep from its macros, and
+detailed placement then sets it clear of the keep-out.
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Where
+   * - slice, each copy
+     - 16
+     - 208
+     - 26.6
+     - 5 by the slot and park control (``u_store.slot_*``, ``park_*``,
+       ``fetch_*``, ``drain_slot*``, ``queue_count*``), 3 by the head and
+       grant logic (``u_store.hd_*``, ``g_grant*``, ``granted_head*``), 8 on
+       a grid
+   * - splitter
+     - 24
+     - 312
+     - 39.9
+     - 4 by ``seq_ready``'s register and the held count (``seq_ready_q``,
+       ``held``), 2 by the issue queue (``op_*``), 4 by the ring node
+       (``u_ring_node``), 4 by the fault compare and walk registers
+       (``fault_*``, ``walk_*``), 10 on a grid
+   * - top
+     - 8
+     - 104
+     - 13.3
+     - 3 by ``u_arbiter`` in c2, 2 by ``u_report`` in the north margin,
+       1 by ``u_drain_0`` in c0, 2 by ``u_l2`` in the east region
+
+Where each level's groups stand is shown in
+runs/vsu_slice/vsu_slice.spares.png, runs/vsu_splitter/vsu_splitter.spares.png
+and runs/vsu/vsu.spares.png, which ``make pictures`` draws from the routed
+layouts with the groups marked. ``make check-spares`` counts every level's groups,
+cells and area in its final layout and fails on a missing group or cell, a
+wrong master, an input off its group's tie, a flop whose D is off the low tie,
+whose SE is off ``scan_en``, that ``clk`` does not clock or that is on no scan
+chain, and a group spread over more than 10 um. The floorplan check applies
+the same tests to each partition's placed layout. ``make check-spares-bad``
+runs the check on a planted splitter layout and requires five of these
+failures: only two groups, a group without ``nand_1``, a flop
+on no chain, a loose ``XOR2`` input and a group spread over 35.9 um.
+
 Pins
 ----
 

@@ -950,3 +950,112 @@ than by adding tags. The rates, the utilization, the splitter's flop count,
 the top's first global route and the loop's flat timing of release 1.1 come
 from its runs, and are recorded in runs/RECORD.rst, Release 1.1, and the
 README.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 places groups of spare cells in every level, so that a later
+change of logic can be made in metal alone. The RTL is release 1.1's, and the
+outlines, pins, floorplans, bus plans, clocks and power grids stay as
+released. The one other change is a port budget (below).
+
+A group is 13 LVT cells standing together in two rows, 6.156 um of row over
+both and 1.66 um2. Its cells are named ``spare_N_CELL`` for group ``N``, as
+``spare_3_nand_1``, and its tie nets ``spare_N_high`` and ``spare_N_low``.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Cell
+     - Instances
+     - Row
+     - Inputs
+   * - ``SDFHx1``
+     - ``flop_0``, ``flop_1``
+     - first
+     - D on the low tie, SE on ``scan_en``, CLK on the ``clk`` port net
+   * - ``TIEHIx1``
+     - ``high``
+     - first
+     -
+   * - ``TIELOx1``
+     - ``low``
+     - first
+     -
+   * - ``INVx1``
+     - ``inv_0``, ``inv_1``
+     - second
+     - low tie
+   * - ``NAND2x1``
+     - ``nand_0``, ``nand_1``
+     - second
+     - low tie
+   * - ``NOR2x1``
+     - ``nor_0``, ``nor_1``
+     - second
+     - high tie
+   * - ``AOI21x1``
+     - ``aoi_0``
+     - second
+     - low tie
+   * - ``OAI21x1``
+     - ``oai_0``
+     - second
+     - high tie
+   * - ``XOR2x1``
+     - ``xor_0``
+     - second
+     - low tie
+
+Every gate's inputs are held by its group's ties, so its output is
+constant. The cells are x1 because every level's dont-use list takes every
+``xp`` and ``x1p`` size and the flow stops after placement repair on any
+placed cell of the list (design review, E1). The combinational spares, the
+ties and the tie nets are dont_touch, so repair neither removes nor resizes
+them. The flops are not dont_touch, since such a flop stops the clock tree
+builder. They are sinks of the ``clk`` tree like any other flop, and the
+stitch takes them by location, so a flop taken into service is already
+clocked and on its chain (design review, E2).
+
+A slice holds 16 groups, the splitter 24 and the top 8, about 1% of each
+level's cells (22,151, 36,003 and 12,938 after release 1.1's synthesis). Most
+groups stand by the control logic and the ports with the tightest budgets,
+where a later fix is most likely and where a gate a grid pitch away would
+cost the most time. In the slice these are the slot and park control and the
+``hd_`` and ``gnt_`` logic of the head-to-grant loop. In the splitter they
+are ``seq_ready``'s register and the held count, the issue queue, the ring
+node and the fault compare and walk registers. In the top they are the
+arbiter, the report block that drives ``flt_``, slice 0's drain station and
+the L2 stage. The rest of each partition's groups stand on a regular grid
+over its core. Ussuri-VSU top floorplan, Spare cells, lists the groups of
+every level.
+
+The flow finds the places by query. Each entry of a level's list puts its
+groups on rings around the mean position of the cells whose names match its
+patterns, or on a regular grid over the core. A place keeps 4 um from the
+macros, and 1.5 um from the partitions in the top's 10 um channels. In the
+partitions the groups are made in the hook after the first global placement,
+the one without pins, before the chains are stitched. They are legalized at
+once by detailed placement and set FIRM, so the main global placement works
+around them and the stitch takes their flops by location. In the top they are
+made after global placement, before the stitch, in the same way. Their power
+pins are connected with those of the other cells. scripts/check_spares.py
+holds every level's final layout to this plan in ``make project-checks``, as
+the floorplan check does each partition's placed layout.
+
+At 1.66 um2 a group, the spares move each partition's utilization by a
+fraction of a point, about 0.4 of a point on its released core, an estimate.
+``make check-utilization`` measures it in release 1.2's sign-off
+(runs/RECORD.rst, Release 1.2).
+
+The splitter's ``flt_`` input budget goes from 500 to 600 ps, the top's
+share, and the splitter keeps 650. The report block in the top's north
+margin drives ``flt_valid``, and its path took 505 ps in the flat timing of
+release 1.1's sign-off, 5.0 ps over the top's share, while the splitter's
+own path from the pin needed about 330 ps. The splitter's constraints and
+sign-off configuration carry the new figure.
+
+Release 1.2.1 is to make bit 2 of the splitter node's ``CONTROL``, hold at
+most four micro-ops, as a metal-only change on the splitter's spares. It is
+not yet made, and rows E3 to E5 of the design review give the decisions it
+follows.
