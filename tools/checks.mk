@@ -1,11 +1,14 @@
 CHECKS_BUILD ?= $(BUILD)/checks
 
-.PHONY: project-checks project-checks-bad check-slvt check-utilization check-ir \
+.PHONY: project-checks project-checks-bad check-slvt check-utilization check-ir check-spares check-spares-bad \
   check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad \
   check-port-budgets check-port-budgets-bad port-budgets-doc
 
 # the unit's figures that sign-off does not judge, read from what the builds and sign-off left
-project-checks: check-slvt check-utilization check-ir check-port-budgets
+project-checks: check-slvt check-utilization check-ir check-port-budgets check-spares
+
+check-spares:
+	$(foreach level,vsu_slice vsu_splitter vsu,python3 scripts/check_spares.py $(level) --def $(BUILD)/$(level)/final.def &&) true
 
 check-slvt:
 	python3 scripts/check_slvt.py --build $(BUILD)
@@ -17,7 +20,7 @@ check-ir:
 	python3 scripts/check_ir.py --signoff $(BUILD)/signoff
 
 # each check must fail on its planted case with the expected message
-project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad check-port-budgets-bad
+project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad check-port-budgets-bad check-spares-bad
 
 check-slvt-bad:
 	@mkdir -p $(CHECKS_BUILD)
@@ -73,3 +76,14 @@ check-port-budgets-bad:
 	grep -q "slice gnt_ in at u_slice_2, slow func setup: flat slack -25.0 ps fails while the slice meets its budget by 35.0 ps" \
 	  $(CHECKS_BUILD)/port_budgets_bad.log
 	@echo "check_port_budgets: the grant failing flat within its budget fails as it should"
+
+SPARES_CASE := tests/cases/spares
+check-spares-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	! python3 scripts/check_spares.py vsu_splitter --def $(SPARES_CASE)/bad_splitter.def > $(CHECKS_BUILD)/spares_bad.log
+	grep -q "spare groups \[0, 1\], planned 24" $(CHECKS_BUILD)/spares_bad.log
+	grep -q "spare group 1 has no nand_1" $(CHECKS_BUILD)/spares_bad.log
+	grep -q "spare flop spare_0_flop_1 is on no scan chain" $(CHECKS_BUILD)/spares_bad.log
+	grep -q "spare spare_0_xor_0 input B is off its group's low tie" $(CHECKS_BUILD)/spares_bad.log
+	grep -q "spare group 1 spreads over 35.9 by 0.0 um" $(CHECKS_BUILD)/spares_bad.log
+	@echo "check_spares: the groups with a missing cell, an unchained flop and a loose input fail as they should"
