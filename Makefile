@@ -68,7 +68,21 @@ $(BUILD)/vsu/pictures/vsu.6_final.png: $(BUILD)/vsu/final.def
 	  PICTURE_LEFS="$(VSU_VIEWS)/vsu_slice.lef $(VSU_VIEWS)/vsu_splitter.lef" \
 	  $(OPENROAD) -no_init -exit flow/vsu/picture.tcl > $(BUILD)/vsu/picture_final.log 2>&1
 
-pictures: $(BUILD)/vsu/pictures/vsu.6_final.png
+# each routed level with its spare groups marked
+SPARE_PICTURE_LEFS_vsu_slice := $(RAM_LEFS)
+SPARE_PICTURE_LEFS_vsu := $(VSU_VIEWS)/vsu_slice.lef $(VSU_VIEWS)/vsu_splitter.lef
+define spare_picture
+$(BUILD)/$(1)/pictures/$(1).spares.png: $(BUILD)/$(1)/final.def
+	@mkdir -p $$(dir $$@)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_OUT=$$@ PICTURE_LEFS="$(SPARE_PICTURE_LEFS_$(1))" \
+	  $(OPENROAD) -gui -no_init flow/common/spare_picture.tcl > $(BUILD)/$(1)/spare_picture.log 2>&1
+	test -s $$@
+endef
+$(foreach level,vsu_slice vsu_splitter vsu,$(eval $(call spare_picture,$(level))))
+
+RUN_PICTURES += vsu_slice/vsu_slice.spares.png vsu_splitter/vsu_splitter.spares.png vsu/vsu.spares.png
+
+pictures: $(BUILD)/vsu/pictures/vsu.6_final.png $(foreach level,vsu_slice vsu_splitter vsu,$(BUILD)/$(level)/pictures/$(level).spares.png)
 	$(foreach picture,$(RUN_PICTURES),mkdir -p runs/$(dir $(picture)) && \
 	  magick $(BUILD)/$(dir $(picture))pictures/$(notdir $(picture)) -resize 800x -colors 8 -strip runs/$(picture);)
 

@@ -487,6 +487,11 @@ def main():
     missing = [n for n in scan if n not in chained]
     check(not missing, "%d scan flops are on no chain, such as %s" % (len(missing), missing[:3]))
 
+    from check_spares import check_spares
+    spare_notes, spare_failures = check_spares(args.level, design, netlist, macros)
+    notes += spare_notes
+    failures += spare_failures
+
     for note in notes:
         print("check_floorplan: %s: %s" % (args.level, note))
     for failure in failures:

@@ -16,9 +16,27 @@ proc scan::port_net {block name} {
   return $net
 }
 
+# the buffer that the flow put on a port's net, or ""
+proc scan::port_buffer {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  expr {[regexp {^BUF} [[$inst getMaster] getName]] ? $inst : ""}
+}
+
 proc scan::center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A partition's chains are stitched again once its spare flops have joined, so every scan input
+# is freed first.
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFHx} [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+  }
 }
 
 # scan flops by domain
@@ -62,6 +80,10 @@ dict for {clock count} $scan_chains {
     set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [lindex $order $last]]
 
     set previous [scan::port_net $block scan_in\[$bit\]]
+    set buffer [scan::port_buffer $previous]
+    if {$buffer ne ""} {
+      set previous [[$buffer findITerm Y] getNet]
+    }
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -77,8 +99,15 @@ dict for {clock count} $scan_chains {
       error "scan: the design has no port scan_out\[$bit\]"
     }
     set tied [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $previous
+    set buffer [expr {$tied eq "NULL" ? "" : [scan::port_buffer $tied]}]
+    if {$buffer ne ""} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $previous
+      set tied "NULL"
+    } else {
+      $bterm disconnect
+      $bterm connect $previous
+    }
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
       foreach iterm [$tied getITerms] {
         set driver [$iterm getInst]

@@ -41,5 +41,6 @@ export IO_PLACER_V = M3
 # placer spreads it further.
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl

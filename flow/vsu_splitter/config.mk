@@ -32,5 +32,6 @@ export PLACE_DENSITY = 0.70
 # of ptw_rsp_present, since skipping buffer removal binds only the timing repair.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
