@@ -200,12 +200,13 @@ die edge and the splitter's west or north edge are given 100 ps.
        credit counters
    * - ``flt_valid``
      - in
-     - 500
+     - 600
      - -20
-     - 500
-     - from the arbiter's report register in c2, about 185 um and 150 ps
-       of wire from the east edge with the register's clock-to-output
-       besides, which leaves 750 to lower the held count
+     - 600
+     - from the report block's register in the north margin above c2,
+       whose path to the pin took 505 ps in release 1.1's flat timing,
+       which leaves 650 to lower the held count, where the splitter's own
+       path needs about 330
    * - ``ring_in_``, ``ring_out_``
      - in, out
      - 5,000 on ``ring_clk``

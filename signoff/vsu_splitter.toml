@@ -53,7 +53,7 @@ input_ns = [-0.020, 0.500]
 
 [[timing.port]]
 name = "flt_*"
-input_ns = [-0.020, 0.500]
+input_ns = [-0.020, 0.600]
 
 [[timing.port]]
 name = "ring_in_*"

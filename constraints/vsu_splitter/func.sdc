@@ -49,9 +49,15 @@ set_output_delay {*}$main -min 0 [get_ports {bc_* fb_*}]
 set_output_delay {*}$main -max 1000 [get_ports cp_*]
 set_output_delay {*}$main -min 0 [get_ports cp_*]
 
-# credits from the station in c0, completions from the arbiter in c2
-set_input_delay {*}$main -max 500 [get_ports {cr_* flt_*}]
-set_input_delay {*}$main -min -20 [get_ports {cr_* flt_*}]
+# credits from the station in c0
+set_input_delay {*}$main -max 500 [get_ports cr_*]
+set_input_delay {*}$main -min -20 [get_ports cr_*]
+
+# Completions come from the report block in the top's north margin, whose path to this pin
+# took 505 ps in release 1.1's flat timing, so the top takes 600 and the splitter keeps 650,
+# where its own path needed about 330.
+set_input_delay {*}$main -max 600 [get_ports flt_*]
+set_input_delay {*}$main -min -20 [get_ports flt_*]
 
 # scan chains of clk, whose ends sit where stitching puts them
 set_input_delay {*}$main -max 625 [get_ports {scan_in[7:0]}]
