@@ -1033,12 +1033,16 @@ every level.
 The flow finds the places by query. Each entry of a level's list puts its
 groups on rings around the mean position of the cells whose names match its
 patterns, or on a regular grid over the core. A place keeps 4 um from the
-macros, and 1.5 um from the partitions in the top's 10 um channels. In the
-partitions the groups are made in the hook after the first global placement,
-the one without pins, before the chains are stitched. They are legalized at
-once by detailed placement and set FIRM, so the main global placement works
-around them and the stitch takes their flops by location. In the top they are
-made after global placement, before the stitch, in the same way. Their power
+macros, and 1.5 um from the partitions in the top's 10 um channels. Each
+group is put on legal sites at once and set FIRM, and the cells already
+placed keep their places. The groups are made after the global placement that
+puts the logic by its pins, so that they stand by the cells they serve. In the
+partitions the pins and a first stitch come from the earlier placement without
+pins, as in release 1.1, so the pins stay exactly as released, and once the
+groups are in place every chain is stitched again by location with the spare
+flops among the others, through the port buffers that the flow has put on the
+scan ports. In the top the groups are made after global placement and before
+its only stitch. Legalization and repair then work around them. Their power
 pins are connected with those of the other cells. scripts/check_spares.py
 holds every level's final layout to this plan in ``make project-checks``, as
 the floorplan check does each partition's placed layout.
