@@ -291,7 +291,10 @@ Runs
        and 4 bytes that cross into an unmapped page with 1 to 7 and 1 to 3
        bytes in a page already in the translation buffer, so that the
        second piece walks at once, one after another with a different
-       trimmed range each; the wrap and kill cases; random faults in traffic
+       trimmed range each; the same crossings from a page not yet in the
+       buffer, in two-beat stores whose second beat is taken before the
+       first page's walk answers and has its elements past the fourth
+       masked off; the wrap and kill cases; random faults in traffic
    * - ``+test=order``
      - a 2048-element store and one-line stores back to back under L2
        back-pressure; several micro-ops writing one line; stores whose
@@ -973,17 +976,52 @@ At the release 1.1 sign-off of fc1c159 the top keeps eight survivors, 26 of
 30 caught and 16 of 20 in control logic. Seven are entries above: the ring
 reset synchronizer's test-mode term, ``fault_hi``, the lane placement's line
 byte, the fault event in the completion valid, the fault tag, the drain
-valid's reset and the unit-stride flag. The eighth is not argued:
+valid's reset and the unit-stride flag. The eighth was not argued then and
+is now killed by the late first piece case of the faults run
+(``case_late_first_piece``):
 
 - the window register's ``b_upper_last`` loaded in every cycle instead of
   only with a new window (survivor 100, control). It gives the last byte of
   a unit-stride beat's first piece, and so the line's last element on
-  ``hd_``. A changed value matters only where that piece is sent after the
-  window's first cycle, behind a walk for its page, and where the arbiter
-  then compares the line's last element with a fault index inside the same
-  beat, as when the beat's second piece faults after the first piece's
-  walk. No bench run has been seen to make that case, and no test for it has
-  been written yet. It stays listed as a survivor.
+  ``hd_``. While a window waits, the mutant holds the byte of the beat that
+  the generator offers next. A changed value matters only where that piece
+  is sent after the window's first cycle, behind a walk for its page, and
+  where the arbiter then compares the line's last element with a fault
+  index inside the same beat, as when the beat's second piece faults after
+  the first piece's walk. If the next beat's first piece ends below the
+  faulting element, the arbiter finds the line passed and writes it whole,
+  with the faulting element's first bytes.
+
+The case makes exactly that. Ten two-beat unit-stride stores cross at element
+4 from a page that is not in the translation buffer into an unmapped page,
+with 1 to 7 bytes of an 8-byte element and 1 to 3 bytes of a 4-byte element
+in the first page. Data beats come without gaps and walks are answered after
+20 to 30 cycles, so the second beat is taken before the first page's walk
+answers. Its elements past the fourth are masked off, so its first piece
+ends at its fourth element, and with the mutant the line then ends at element
+3. Each store must fault at element 4 with its first line trimmed,
+as the model gives, and the case fails as not reached when the second beat
+comes after the walk answer.
+
+With the case in the faults run, on a copy of the committed RTL with
+``b_upper_last`` loaded in every cycle, the faults run fails at every one of
+the ten stores, first with
+
+.. code-block:: text
+
+   BENCH FAIL 3197.501 ns cycle 2558: line 047f0d7617f byte 63 is no remaining byte of store tag 18 kind 0 eew 3 vl 16 base 123456140fdf stride 000000000000 restart 1
+
+and the other eleven runs pass. On the committed RTL all twelve runs end in
+``BENCH PASS`` with seed 1. A copy of the bench with walks answered after one
+cycle and 95% gaps between data beats fails the case as not reached for seven
+of the ten stores on the committed RTL.
+
+Sign-off's mutation check at the top (``signoff run signoff/vsu.toml --only
+mutants``), run again on the RTL of b1c7612, which later commits leave
+unchanged, with the case in the bench, catches survivor 100 in the faults
+run. It passes with 26 of 30 caught, one more proved equivalent, and 17 of 20
+in control logic, and the seven survivors left are the seven entries named
+above.
 
 Rules the bench applies beyond the specification
 ------------------------------------------------
