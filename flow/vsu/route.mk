@@ -9,7 +9,9 @@ export BALANCE_TOLERANCE = 10
 export BALANCE_DELAY_CELL = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 5
+# Detailed route took up to 5 ps of hold at FF from the repaired value, and sign-off read 2 ps
+# less than the flow in release 1.1, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # global route
