@@ -975,11 +975,11 @@ both and 1.66 um2. Its cells are named ``spare_N_CELL`` for group ``N``, as
      - first
      - D on the low tie, SE on ``scan_en``, CLK on the ``clk`` port net
    * - ``TIEHIx1``
-     - ``high``
+     - ``tie_high``
      - first
      -
    * - ``TIELOx1``
-     - ``low``
+     - ``tie_low``
      - first
      -
    * - ``INVx1``

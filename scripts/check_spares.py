@@ -21,7 +21,7 @@ GROUP = {
     "nand_0": "NAND2x1", "nand_1": "NAND2x1",
     "nor_0": "NOR2x1", "nor_1": "NOR2x1",
     "aoi_0": "AOI21x1", "oai_0": "OAI21x1", "xor_0": "XOR2x1",
-    "high": "TIEHIx1", "low": "TIELOx1",
+    "tie_high": "TIEHIx1", "tie_low": "TIELOx1",
 }
 # inputs held high, the rest are held low
 HELD_HIGH = ("nor_", "oai_")
@@ -82,8 +82,8 @@ def check_spares(level, design, netlist, macros):
             if max(xs) - min(xs) > SPREAD or max(ys) - min(ys) > SPREAD:
                 failures.append("spare group %d spreads over %.1f by %.1f um" % (index, max(xs) - min(xs), max(ys) - min(ys)))
 
-        high = netlist.net_of.get((members.get("high"), "H"))
-        low = netlist.net_of.get((members.get("low"), "L"))
+        high = netlist.net_of.get((members.get("tie_high"), "H"))
+        low = netlist.net_of.get((members.get("tie_low"), "L"))
         for cell, name in members.items():
             master = components[name][0]
             if master not in macros:

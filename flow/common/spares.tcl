@@ -1,7 +1,7 @@
 namespace eval spares {
   # two rows of a group, west to east
   variable rows {
-    {flop_0 SDFHx1 flop_1 SDFHx1 high TIEHIx1 low TIELOx1}
+    {flop_0 SDFHx1 flop_1 SDFHx1 tie_high TIEHIx1 tie_low TIELOx1}
     {inv_0 INVx1 inv_1 INVx1 nand_0 NAND2x1 nand_1 NAND2x1 nor_0 NOR2x1 nor_1 NOR2x1
      aoi_0 AOI21x1 oai_0 OAI21x1 xor_0 XOR2x1}
   }

@@ -8,8 +8,8 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1300 BY 1 STEP 54 0 ;
 COMPONENTS 25 ;
     - spare_0_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 2160 1080 ) N ;
     - spare_0_flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 2700 1080 ) N ;
-    - spare_0_high TIEHIx1_ASAP7_75t_L + PLACED ( 3240 1080 ) N ;
-    - spare_0_low TIELOx1_ASAP7_75t_L + PLACED ( 3780 1080 ) N ;
+    - spare_0_tie_high TIEHIx1_ASAP7_75t_L + PLACED ( 3240 1080 ) N ;
+    - spare_0_tie_low TIELOx1_ASAP7_75t_L + PLACED ( 3780 1080 ) N ;
     - spare_0_inv_0 INVx1_ASAP7_75t_L + PLACED ( 4320 1080 ) N ;
     - spare_0_inv_1 INVx1_ASAP7_75t_L + PLACED ( 4860 1080 ) N ;
     - spare_0_nand_0 NAND2x1_ASAP7_75t_L + PLACED ( 5400 1080 ) N ;
@@ -21,8 +21,8 @@ COMPONENTS 25 ;
     - spare_0_xor_0 XOR2x1_ASAP7_75t_L + PLACED ( 8640 1080 ) N ;
     - spare_1_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 22160 1080 ) N ;
     - spare_1_flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 22700 1080 ) N ;
-    - spare_1_high TIEHIx1_ASAP7_75t_L + PLACED ( 23240 1080 ) N ;
-    - spare_1_low TIELOx1_ASAP7_75t_L + PLACED ( 23780 1080 ) N ;
+    - spare_1_tie_high TIEHIx1_ASAP7_75t_L + PLACED ( 23240 1080 ) N ;
+    - spare_1_tie_low TIELOx1_ASAP7_75t_L + PLACED ( 23780 1080 ) N ;
     - spare_1_inv_0 INVx1_ASAP7_75t_L + PLACED ( 24320 1080 ) N ;
     - spare_1_inv_1 INVx1_ASAP7_75t_L + PLACED ( 24860 1080 ) N ;
     - spare_1_nand_0 NAND2x1_ASAP7_75t_L + PLACED ( 25400 1080 ) N ;
@@ -57,9 +57,9 @@ NETS 10 ;
     - chain_a ( spare_0_flop_0 QN ) ( spare_1_flop_0 SI ) ;
     - chain_b ( spare_1_flop_0 QN ) ( spare_1_flop_1 SI ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( spare_1_flop_1 QN ) ;
-    - spare_0_low ( spare_0_low L ) ( spare_0_flop_0 D ) ( spare_0_flop_1 D ) ( spare_0_inv_0 A ) ( spare_0_inv_1 A ) ( spare_0_nand_0 A ) ( spare_0_nand_0 B ) ( spare_0_nand_1 A ) ( spare_0_nand_1 B ) ( spare_0_aoi_0 A1 ) ( spare_0_aoi_0 A2 ) ( spare_0_aoi_0 B ) ( spare_0_xor_0 A ) ;
-    - spare_0_high ( spare_0_high H ) ( spare_0_nor_0 A ) ( spare_0_nor_0 B ) ( spare_0_nor_1 A ) ( spare_0_nor_1 B ) ( spare_0_oai_0 A1 ) ( spare_0_oai_0 A2 ) ( spare_0_oai_0 B ) ;
-    - spare_1_low ( spare_1_low L ) ( spare_1_flop_0 D ) ( spare_1_flop_1 D ) ( spare_1_inv_0 A ) ( spare_1_inv_1 A ) ( spare_1_nand_0 A ) ( spare_1_nand_0 B ) ( spare_1_aoi_0 A1 ) ( spare_1_aoi_0 A2 ) ( spare_1_aoi_0 B ) ( spare_1_xor_0 A ) ( spare_1_xor_0 B ) ;
-    - spare_1_high ( spare_1_high H ) ( spare_1_nor_0 A ) ( spare_1_nor_0 B ) ( spare_1_nor_1 A ) ( spare_1_nor_1 B ) ( spare_1_oai_0 A1 ) ( spare_1_oai_0 A2 ) ( spare_1_oai_0 B ) ;
+    - spare_0_low ( spare_0_tie_low L ) ( spare_0_flop_0 D ) ( spare_0_flop_1 D ) ( spare_0_inv_0 A ) ( spare_0_inv_1 A ) ( spare_0_nand_0 A ) ( spare_0_nand_0 B ) ( spare_0_nand_1 A ) ( spare_0_nand_1 B ) ( spare_0_aoi_0 A1 ) ( spare_0_aoi_0 A2 ) ( spare_0_aoi_0 B ) ( spare_0_xor_0 A ) ;
+    - spare_0_high ( spare_0_tie_high H ) ( spare_0_nor_0 A ) ( spare_0_nor_0 B ) ( spare_0_nor_1 A ) ( spare_0_nor_1 B ) ( spare_0_oai_0 A1 ) ( spare_0_oai_0 A2 ) ( spare_0_oai_0 B ) ;
+    - spare_1_low ( spare_1_tie_low L ) ( spare_1_flop_0 D ) ( spare_1_flop_1 D ) ( spare_1_inv_0 A ) ( spare_1_inv_1 A ) ( spare_1_nand_0 A ) ( spare_1_nand_0 B ) ( spare_1_aoi_0 A1 ) ( spare_1_aoi_0 A2 ) ( spare_1_aoi_0 B ) ( spare_1_xor_0 A ) ( spare_1_xor_0 B ) ;
+    - spare_1_high ( spare_1_tie_high H ) ( spare_1_nor_0 A ) ( spare_1_nor_0 B ) ( spare_1_nor_1 A ) ( spare_1_nor_1 B ) ( spare_1_oai_0 A1 ) ( spare_1_oai_0 A2 ) ( spare_1_oai_0 B ) ;
 END NETS
 END DESIGN
