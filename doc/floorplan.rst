@@ -138,7 +138,8 @@ east region. They are made after global placement, before the scan stitch,
 on rings around the mean position of each block's cells. The channels are
 narrow, so a group's place there keeps 1.5 um from a partition's outline
 rather than the 4 um that a partition's groups keep from its macros, and
-detailed placement then sets it clear of the keep-out.
+the group is put on the nearest free sites along its row, clear of the
+keep-out.
 
 .. list-table:: Spare groups by level
    :header-rows: 1

@@ -125,6 +125,34 @@ report. The rates of back-to-back one-beat stores are in the specification's
 rates table (Ussuri-VSU interface, Rates). The north edge has three pins
 more, for the wider ``flt_tag``.
 
+Spare cells in release 1.2
+--------------------------
+
+Release 1.2 adds spare-cell groups to every level for later metal-only
+changes (Ussuri-VSU plan, Release 1.2: spare cells) and changes nothing at
+the ports. The outlines, pins, pin order, clocks, power grids and port
+budgets at the top's ports are release 1.1's. The spare flops stand on the
+scan chains like every flop, so the chains keep their number and grow by
+them.
+
+.. list-table:: Scan chains on ``clk`` (flops per chain)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Release 1.2
+   * - slice, six chains
+     - 935 (one of 931)
+     - 940 (one of 938)
+   * - splitter, eight chains
+     - 891 (one of 890)
+     - 897 (one of 896)
+   * - top's own, five chains
+     - 772 (one of 770)
+     - 775 (one of 774)
+
+The ``ring_clk`` chains keep 50 flops in each partition and 52 in the top.
+
 Clock
 -----
 
