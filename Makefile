@@ -80,11 +80,14 @@ $(BUILD)/$(1)/pictures/$(1).spares.png: $(BUILD)/$(1)/final.def
 endef
 $(foreach level,vsu_slice vsu_splitter vsu,$(eval $(call spare_picture,$(level))))
 
-RUN_PICTURES += vsu_slice/vsu_slice.spares.png vsu_splitter/vsu_splitter.spares.png vsu/vsu.spares.png
+# the spare pictures keep their colours, since the marked groups are a few pixels wide
+SPARE_RUN_PICTURES := vsu_slice/vsu_slice.spares.png vsu_splitter/vsu_splitter.spares.png vsu/vsu.spares.png
 
 pictures: $(BUILD)/vsu/pictures/vsu.6_final.png $(foreach level,vsu_slice vsu_splitter vsu,$(BUILD)/$(level)/pictures/$(level).spares.png)
 	$(foreach picture,$(RUN_PICTURES),mkdir -p runs/$(dir $(picture)) && \
 	  magick $(BUILD)/$(dir $(picture))pictures/$(notdir $(picture)) -resize 800x -colors 8 -strip runs/$(picture);)
+	$(foreach picture,$(SPARE_RUN_PICTURES),magick $(BUILD)/$(dir $(picture))pictures/$(notdir $(picture)) \
+	  -resize 1200x -strip runs/$(picture);)
 
 # the floorplan check must fail on a layout that breaks the plan
 check-floorplan-bad:
