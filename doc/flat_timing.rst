@@ -104,13 +104,19 @@ The folder ``build/flat/CORNER_MODE/`` holds the full paths of each group
 ``grant_loop.txt``, ``broadcast.txt``, ``drain.txt``) and the list of the
 drivers that lack parasitics (``unannotated.txt``).
 
-The nets without parasitics are 25 in the release 1.1 run of fc1c159, 10
-in the top and 15 in the splitter (21 in release 1.0), each the ``CON`` output of a full adder
-(``FAx1``) of which synthesis uses the sum alone. A net with no load has no
-wire, so extraction writes nothing for it, and it carries no delay to any
-endpoint. The session fails if a net without parasitics has a load.
+The nets without parasitics are 927 in the release 1.2 run of a7e0e76, every
+one without a load. 864 are the outputs of the spare gates, whose inputs are
+tied and whose outputs are left open (Ussuri-VSU plan, Release 1.2: spare
+cells). 19 are the ``CON`` outputs of full adders (``FAx1``) of which
+synthesis uses the sum alone, 9 in the top and 10 in the splitter (25 in
+release 1.1). The last 44 are the outputs of 11 buffers in each slice copy
+(``rebuffer*``) that timing-driven global placement put on scan nets and that
+the second stitch left without a load. They are dead cells of release 1.2's
+slice (runs/RECORD.rst, Release 1.2). A net with no load has no wire, so
+extraction writes nothing for it, and it carries no delay to any endpoint.
+The session fails if a net without parasitics has a load.
 
-In the release 1.1 ``make signoff`` of fc1c159 no group fails at either
+In the release 1.2 ``make signoff`` of a7e0e76 no group fails at either
 corner in either mode.
 
 .. list-table:: Worst flat setup slack at SS in func, ps
@@ -119,23 +125,30 @@ corner in either mode.
    * - Group
      - Release 1.0 (6ee42a6)
      - Release 1.1 (fc1c159)
+     - Release 1.2 (a7e0e76)
    * - all paths
      - 53.2
      - 35.6, in the splitter's window logic
+     - 34.8, in the splitter's park credits
    * - grant loop
      - 215.5, slice 3
      - 192.6, slice 3
+     - 243.7, slice 0
    * - broadcast
      - 446.5, slice 3
      - 346.7, slice 3
+     - 426.3, slice 3
    * - drain
      - 354.4, slice 0 to c0
      - 259.2, slice 3 to c3
+     - 471.1, slice 2 to c2
 
-Flat hold is 17.5 ps at SS and 3.2 ps at FF in release 1.1, against 18.6 and
-4.1 ps in release 1.0. The grant loop keeps its compares in c2 with a 5-bit
-age subtract for each head in place of release 1.0's read of four passed
-pointers, and lost 22.9 ps to the wider tags and keys.
+Flat hold is 18.2 ps at SS and 5.1 ps at FF in release 1.2, against 17.5 and
+3.2 ps in release 1.1 and 18.6 and 4.1 ps in release 1.0. Release 1.1's grant
+loop keeps its compares in c2 with a 5-bit age subtract for each head in
+place of release 1.0's read of four passed pointers, and lost 22.9 ps to the
+wider tags and keys. Release 1.2 changes no logic, and its figures move with
+the placement that the spares and the re-stitched chains give.
 
 Clock insertion and skew
 ------------------------

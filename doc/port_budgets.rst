@@ -251,119 +251,119 @@ have no budget.
      - Hold slack at FF (ps)
      - Left of the hold budget (ps)
    * - ``bc_`` out
-     - 346.7
-     - 9096.7
-     - 288.8
-     - 26.9
-     - 2.4
+     - 426.3
+     - 9176.3
+     - 364.8
+     - 33.2
+     - 3.5
    * - ``cp_`` out
-     - 776.8
-     - 9526.8
-     - 764.3
-     - 44.9
-     - 20.1
+     - 796.4
+     - 9546.4
+     - 792.7
+     - 61.2
+     - 27.8
    * - ``cr_`` in
-     - 361.4
-     - 9111.4
-     - 36.2
-     - 107.7
-     - 73.0
+     - 445.0
+     - 9195.0
+     - 74.5
+     - 119.3
+     - 75.0
    * - ``fb_`` out
-     - 627.7
-     - 9377.7
-     - 570.0
-     - 52.5
-     - 8.5
+     - 632.0
+     - 9382.0
+     - 578.7
+     - 51.0
+     - 11.9
    * - ``flt_`` in
-     - 294.3
-     - 9044.3
-     - -5.0
-     - 258.9
-     - 229.3
+     - 280.4
+     - 9030.4
+     - 155.8
+     - 231.5
+     - 201.8
    * - ``ptw_`` in
-     - 111.4
-     - 8861.4
-     - 15.5
-     - 33.5
-     - 15.0
+     - 100.2
+     - 8849.6
+     - 37.0
+     - 43.3
+     - 16.0
    * - ``ptw_`` out
-     - 315.2
-     - 9065.2
-     - 42.1
-     - 77.6
-     - 19.8
+     - 325.2
+     - 9075.2
+     - 18.9
+     - 69.5
+     - 16.4
    * - ``rf_`` in
-     - 179.9
-     - 8929.9
-     - 6.0
-     - 34.3
-     - 15.0
+     - 168.8
+     - 8918.8
+     - -24.5
+     - 38.4
+     - 17.0
    * - ``rf_`` out
-     - 485.9
-     - 9235.9
-     - 73.2
-     - 63.4
-     - 19.5
+     - 464.9
+     - 9214.9
+     - 46.0
+     - 62.5
+     - 16.9
    * - ``ring_in_`` in
-     - 5107.6
-     - 5107.6
-     - 652.6
-     - 30.3
-     - 19.7
+     - 5105.8
+     - 5105.8
+     - 653.3
+     - 32.0
+     - 21.4
    * - ``ring_out_`` out
-     - 9352.6
-     - 9352.6
-     - 4573.0
-     - 97.2
-     - 51.2
-   * - ``ring_rst_n`` in
-     - 9506.9
-     - 8996.3
+     - 9359.6
+     - 9359.6
      - 4552.9
+     - 98.1
+     - 55.9
+   * - ``ring_rst_n`` in
+     - 9526.9
+     - 9015.7
+     - 4571.8
      - no check
      - no check
    * - ``rst_n`` in
-     - 948.8
-     - 9144.6
-     - 501.1 in func, 4751.1 in shift
+     - 928.1
+     - 9158.4
+     - 480.9 in func, 4730.9 in shift
      - no check
      - no check
    * - ``scan_in[7:0]`` in
-     - 639.2
-     - 7189.2
-     - 269.5 in func, 2444.5 in shift
-     - 40.6
-     - 15.7
+     - 619.9
+     - 7169.9
+     - 243.1 in func, 2418.1 in shift
+     - 45.0
+     - 17.9
    * - ``scan_in[8]`` in
-     - 9472.4
-     - 7272.4
-     - 278.0 in func, 2453.0 in shift
-     - 32.3
-     - 24.9
+     - 9456.1
+     - 7256.1
+     - 262.2 in func, 2437.2 in shift
+     - 41.1
+     - 32.4
    * - ``scan_out[7:0]`` out
-     - 738.9
-     - 7288.9
-     - 290.9 in func, 2465.9 in shift
-     - 38.9
-     - 20.7
+     - 638.5
+     - 7188.5
+     - 266.3 in func, 2441.3 in shift
+     - 47.3
+     - 18.7
    * - ``scan_out[8]`` out
-     - 9478.1
-     - 7278.1
-     - 289.8 in func, 2464.8 in shift
-     - 55.9
-     - 15.4
+     - 9496.4
+     - 7296.4
+     - 283.2 in func, 2458.2 in shift
+     - 56.9
+     - 27.3
    * - ``seq_`` in
-     - 104.9
-     - 8854.9
-     - -12.1
-     - 35.5
-     - 15.0
+     - 85.2
+     - 8835.2
+     - -16.2
+     - 31.1
+     - 16.1
    * - ``seq_`` out
-     - 300.6
-     - 9050.6
-     - 44.4
-     - 95.7
-     - 38.2
+     - 323.3
+     - 9073.3
+     - 24.2
+     - 70.5
+     - 30.4
 
 .. end of the flat slack of vsu_splitter
 
@@ -466,89 +466,89 @@ that is farthest from its neighbour for setup and the nearest for hold.
      - Hold slack at FF (ps)
      - Left of the hold budget (ps)
    * - ``bc_`` in
-     - 346.7 (slice 3)
-     - 9096.7 (slice 3)
-     - 286.6 (slice 3)
-     - 26.9 (slice 0)
-     - -0.5 (slice 0)
+     - 426.3 (slice 3)
+     - 9176.3 (slice 3)
+     - 232.5 (slice 3)
+     - 33.2 (slice 0)
+     - -2.8 (slice 0)
    * - ``cr_`` out
-     - 361.4 (slice 3)
-     - 9111.4 (slice 3)
-     - 304.4 (slice 3)
-     - 107.7 (slice 0)
-     - 91.5 (slice 0)
+     - 445.0 (slice 2)
+     - 9195.0 (slice 2)
+     - 400.7 (slice 3)
+     - 119.3 (slice 0)
+     - 104.2 (slice 0)
    * - ``dr_`` out
-     - 259.2 (slice 3)
-     - 9009.2 (slice 3)
-     - 111.9 (slice 3)
-     - 15.8 (slice 3)
-     - 1.6 (slice 3)
+     - 418.9 (slice 3)
+     - 9168.9 (slice 3)
+     - 272.9 (slice 3)
+     - 19.9 (slice 2)
+     - 3.0 (slice 2)
    * - ``fb_`` in
-     - 627.7 (slice 3)
-     - 9377.7 (slice 3)
-     - 455.2 (slice 3)
-     - 52.5 (slice 0)
-     - 19.5 (slice 0)
+     - 632.0 (slice 3)
+     - 9382.0 (slice 3)
+     - 480.2 (slice 3)
+     - 51.0 (slice 0)
+     - 7.9 (slice 0)
    * - ``gnt_`` in
-     - 192.6 (slice 3)
-     - 8942.6 (slice 3)
-     - 119.6 (slice 0)
-     - 100.4 (slice 2)
-     - 65.1 (slice 2)
+     - 243.7 (slice 0)
+     - 8993.7 (slice 0)
+     - 158.9 (slice 0)
+     - 125.9 (slice 2)
+     - 76.5 (slice 2)
    * - ``hd_`` out
-     - 166.6 (slice 1)
-     - 8916.6 (slice 1)
-     - 155.3 (slice 3)
-     - 93.3 (slice 2)
-     - 88.4 (slice 2)
+     - 137.9 (slice 0)
+     - 8887.9 (slice 0)
+     - 111.2 (slice 0)
+     - 63.2 (slice 2)
+     - 57.6 (slice 2)
    * - ``ring_in_`` in
-     - 9266.8 (slice 1)
-     - 9266.8 (slice 1)
-     - 4682.3 (slice 1)
-     - 97.2 (slice 0)
-     - 77.7 (slice 0)
+     - 9271.3 (slice 1)
+     - 9271.3 (slice 1)
+     - 4676.0 (slice 1)
+     - 98.1 (slice 0)
+     - 72.3 (slice 0)
    * - ``ring_out_`` out
-     - 9266.8 (slice 0)
-     - 9266.8 (slice 0)
-     - 4478.6 (slice 1)
-     - 48.8 (slice 3)
-     - 25.9 (slice 3)
+     - 9271.3 (slice 0)
+     - 9271.3 (slice 0)
+     - 4502.3 (slice 0)
+     - 42.7 (slice 3)
+     - 26.0 (slice 3)
    * - ``ring_rst_n`` in
-     - 9568.1 (slice 0)
-     - 9138.0 (slice 0)
-     - 4617.1 (slice 0)
+     - 9584.6 (slice 0)
+     - 9163.3 (slice 0)
+     - 4632.7 (slice 0)
      - no check
      - no check
    * - ``rst_n`` in
-     - 947.4 (slice 0)
-     - 9140.4 (slice 0)
-     - 505.9 (slice 0) in func, 4755.9 (slice 0) in shift
+     - 922.0 (slice 0)
+     - 9122.0 (slice 0)
+     - 485.8 (slice 0) in func, 4735.8 (slice 0) in shift
      - no check
      - no check
    * - ``scan_in[5:0]`` in
-     - 600.9 (slice 3)
-     - 7150.9 (slice 3)
-     - 259.6 (slice 3) in func, 2434.6 (slice 3) in shift
-     - 34.7 (slice 2)
-     - 11.6 (slice 2)
+     - 615.5 (slice 3)
+     - 7165.5 (slice 3)
+     - 269.0 (slice 3) in func, 2444.0 (slice 3) in shift
+     - 33.9 (slice 0)
+     - 8.7 (slice 0)
    * - ``scan_in[6]`` in
-     - 9488.2 (slice 2)
-     - 7288.2 (slice 2)
-     - 282.2 (slice 2) in func, 2457.2 (slice 2) in shift
-     - 22.5 (slice 0)
-     - 19.8 (slice 0)
+     - 9482.6 (slice 1)
+     - 7282.6 (slice 1)
+     - 281.2 (slice 1) in func, 2456.2 (slice 1) in shift
+     - 25.8 (slice 3)
+     - 20.0 (slice 3)
    * - ``scan_out[5:0]`` out
-     - 678.0 (slice 2)
-     - 7228.0 (slice 2)
-     - 260.6 (slice 2) in func, 2435.6 (slice 2) in shift
-     - 29.6 (slice 3)
-     - 18.6 (slice 3)
+     - 619.1 (slice 0)
+     - 7169.1 (slice 0)
+     - 254.2 (slice 0) in func, 2429.2 (slice 0) in shift
+     - 31.3 (slice 2)
+     - 17.3 (slice 2)
    * - ``scan_out[6]`` out
-     - 9484.7 (slice 3)
-     - 7284.7 (slice 3)
-     - 285.6 (slice 3) in func, 2460.6 (slice 3) in shift
-     - 50.2 (slice 1)
-     - 33.7 (slice 1)
+     - 9475.9 (slice 0)
+     - 7275.9 (slice 0)
+     - 285.8 (slice 0) in func, 2460.8 (slice 0) in shift
+     - 54.1 (slice 2)
+     - 33.2 (slice 2)
    * - ``slice_id`` in
      - tied in the top
      -
@@ -680,27 +680,28 @@ The generated tables of this document come from ``make port-groups`` and
 ``make port-budgets-doc`` with the reports in build/flat, on these
 netlists and parasitics, at both corners and in both modes.
 
-- ``build/vsu/final.v`` of 2026-12-24 08:57
-- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-24 08:58
-- ``build/vsu/views/vsu_slice.v`` of 2026-12-24 08:53
-- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-24 08:53
-- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-24 08:53
-- ``build/vsu/views/vsu_splitter.v`` of 2026-12-24 08:53
-- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-24 08:53
-- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-24 08:53
+- ``build/vsu/final.v`` of 2026-12-24 17:10
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-24 17:10
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-24 17:06
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-24 17:06
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-24 17:06
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-24 17:06
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-24 17:06
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-24 17:06
 
 .. end of the flat run
 
-At that run, the release 1.1 ``make signoff`` of commit fc1c159, no flat
+At that run, the release 1.2 ``make signoff`` of commit a7e0e76, no flat
 path fails and ``make check-port-budgets`` passes. Its notes name the budgets
-that are generous: the splitter's ``bc_``, ``cp_``, ``fb_`` and ``rf_``
-outputs and the slice's ``bc_``, ``cr_``, ``dr_``, ``fb_``, ``gnt_`` and
-``hd_``, whose flat paths leave 13 to 704 ps more than the levels'
-uncertainty and skew explain and could give it back to the partitions. The
-top's share is over the budget within the uncertainty on the splitter's
-``seq_`` inputs (12.1 ps, at ``seq_base``) and its ``flt_valid`` input
-(5.0 ps, now driven from the report block in the north margin), and for hold
-on the slice's ``bc_`` inputs (0.5 ps), each held by flat slack. The slice's
+that are generous: the splitter's ``bc_``, ``cp_``, ``fb_`` and ``flt_``
+and the slice's ``bc_``, ``cr_``, ``dr_``, ``fb_`` and ``gnt_``, whose flat
+paths leave more than the levels' uncertainty and skew explain. The
+``flt_valid`` budget, re-split in release 1.2, leaves the top 155.8 ps, where
+release 1.1's left it 5.0 ps short. The top's share is over the budget
+within the uncertainty on the splitter's ``rf_`` inputs (24.5 ps, at
+``rf_st_mask[45]``) and ``seq_`` inputs (16.2 ps, at ``seq_vl[7]``), for
+hold on the splitter's ``ptw_`` outputs (0.1 ps) and on the slice's ``bc_``
+inputs (2.8 ps), each held by flat slack of 33 ps or more. The slice's
 outputs hold 20 ps for their receivers' later clock (Hold, above).
 
 Not covered

@@ -4,48 +4,48 @@ vsu,bench_short_store_bytes_per_cycle,64
 vsu,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu,bench_strided_lines_per_cycle,1
 vsu,bench_unit_stride_bytes_per_cycle,64
-vsu,cell_area_um2,2913.35
+vsu,cell_area_um2,2922.05
 vsu,core_area_um2,68099.9
 vsu,die_area_um2,68361.9
 vsu,excepted_endpoints,1404
 vsu,exceptions,30
-vsu,hold_slack_ns,0.001124
+vsu,hold_slack_ns,0.004295
 vsu,max_delays_ns,11.25
 vsu,period_ns,1.25
-vsu,power_mw,133.359
-vsu,setup_slack_ns,0.115157
-vsu,synth_cells,12938
-vsu,timed_endpoints,25952
-vsu,wire_length_um,784762
+vsu,power_mw,133.715
+vsu,setup_slack_ns,0.09545
+vsu,synth_cells,12923
+vsu,timed_endpoints,25984
+vsu,wire_length_um,778993
 vsu_slice,bench_cycles,6130
-vsu_slice,cell_area_um2,4297.06
+vsu_slice,cell_area_um2,4348.12
 vsu_slice,core_area_um2,10826.5
 vsu_slice,die_area_um2,11309.8
 vsu_slice,excepted_endpoints,13696
 vsu_slice,exceptions,34
-vsu_slice,hold_slack_ns,0.004436
+vsu_slice,hold_slack_ns,0.00556
 vsu_slice,max_delays_ns,6.75
 vsu_slice,period_ns,1.25
-vsu_slice,power_mw,27.0509
-vsu_slice,setup_slack_ns,0.026895
+vsu_slice,power_mw,27.1614
+vsu_slice,setup_slack_ns,0.027561
 vsu_slice,synth_cells,22151
-vsu_slice,timed_endpoints,25708
-vsu_slice,wire_length_um,229518
+vsu_slice,timed_endpoints,25772
+vsu_slice,wire_length_um,233022
 vsu_splitter,bench_cycles,37555
 vsu_splitter,bench_short_store_bytes_per_cycle,64
 vsu_splitter,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu_splitter,bench_strided_lines_per_cycle,1
 vsu_splitter,bench_unit_stride_bytes_per_cycle,64
-vsu_splitter,cell_area_um2,6449.27
+vsu_splitter,cell_area_um2,6525.95
 vsu_splitter,core_area_um2,9517.82
 vsu_splitter,die_area_um2,9979.2
 vsu_splitter,excepted_endpoints,1538
 vsu_splitter,exceptions,30
-vsu_splitter,hold_slack_ns,0.00917
+vsu_splitter,hold_slack_ns,0.009993
 vsu_splitter,max_delays_ns,6.75
 vsu_splitter,period_ns,1.25
-vsu_splitter,power_mw,14.124
-vsu_splitter,setup_slack_ns,0.041614
-vsu_splitter,synth_cells,36003
-vsu_splitter,timed_endpoints,30818
-vsu_splitter,wire_length_um,287656
+vsu_splitter,power_mw,14.1505
+vsu_splitter,setup_slack_ns,0.037237
+vsu_splitter,synth_cells,36206
+vsu_splitter,timed_endpoints,30914
+vsu_splitter,wire_length_um,267282
