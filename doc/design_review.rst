@@ -502,8 +502,9 @@ which is not yet made.
      - serious
      - Every spare is an x1 size.
      - the dont-use check after placement at all three levels, and the
-       spare list in doc/floorplan.rst (Spare cells). The result is that of
-       release 1.2's ``make signoff`` (runs/RECORD.rst, Release 1.2).
+       spare list in doc/floorplan.rst (Spare cells). In release 1.2's
+       ``make signoff`` of a7e0e76 (runs/RECORD.rst, Release 1.2) every
+       level placed and routed with the check passing.
    * - E2
      - Plain spare flops (``DFFHQNx1``) placed after global placement stood
        on no scan chain, since flops become scan flops after the floorplan
@@ -514,10 +515,12 @@ which is not yet made.
      - The spare flops are ``SDFHx1``, made before the stitch with SE on
        ``scan_en`` and D held, and stitched by location like every flop.
      - the floorplan check and ``make check-spares``, which fail on a spare
-       flop on no chain, and the scan-shift runs. The result is that of
-       release 1.2's ``make signoff`` (runs/RECORD.rst, Release 1.2). A
-       taken flop's shift is left to release 1.2.1's scan runs, not yet
-       made.
+       flop on no chain, and the scan-shift runs. On the databases of release 1.2's
+       ``make signoff`` of a7e0e76 both checks pass with 32, 48 and 16 spare flops
+       on the chains of a slice, the splitter and the top, and
+       ``make scan-shift-vsu`` shifts every chain of the routed unit with
+       them (runs/RECORD.rst, Release 1.2). A taken flop's shift is left to
+       release 1.2.1's scan runs, not yet made.
    * - E3
      - Folding "four or more held" into the next value of ``seq_ready``'s
        register put two or three gates on the splitter's worst setup path,

@@ -57,3 +57,12 @@ release-6ee42a6,vsu,signoff,120.2,0.0,4.2,,0,2739.1,20683,6ee42a6
 signoff-release-fc1c159,vsu_slice,signoff,26.9,0.0,4.4,,0,4297.1,29751,fc1c159
 signoff-release-fc1c159,vsu_splitter,signoff,41.6,0.0,9.2,,0,6449.3,46733,fc1c159
 signoff-release-fc1c159,vsu,signoff,115.2,0.0,1.1,,0,2913.3,22034,fc1c159
+spares,vsu_slice,5_route,25.7,0.0,1.4,,0,4348.1,30183,c54137c
+spares,vsu_splitter,5_route,30.1,0.0,10.8,,0,6525.9,47542,554efd0
+spares,vsu,5_route,85.2,0.0,0.2,,0,2915.1,21945,c54137c
+slice-hold-10,vsu_slice,5_1_grt,9.0,0.0,9.9,16,,4439.0,31262,c54137c
+slice-hold-10,vsu_slice,5_route,,,,,1,,,c54137c
+top-hold-10,vsu,5_route,96.1,0.0,2.6,,0,2922.1,22008,84d2f23
+signoff-release-a7e0e76,vsu_slice,signoff,27.6,0.0,5.6,,0,4348.1,30183,a7e0e76
+signoff-release-a7e0e76,vsu_splitter,signoff,37.2,0.0,10.0,,0,6525.9,47542,a7e0e76
+signoff-release-a7e0e76,vsu,signoff,95.5,0.0,4.3,,0,2922.1,22008,a7e0e76
