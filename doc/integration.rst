@@ -187,6 +187,29 @@ must be built to the same insertion delay at their registers that face the
 unit, or their difference from the mean be taken off the budgets above.
 ``ring_clk`` has no insertion limit and its figures are not measured.
 
+Hold limit in release 1.2.1
+---------------------------
+
+Release 1.2.1 adds bit 2 of the splitter node's ``CONTROL`` register
+(address 0x01 on the ring), the hold limit. With the bit set the unit holds at
+most four micro-ops, as release 1.0 did, and one-beat stores run at release
+1.0's rate (Ussuri-VSU interface, Sequencer issue and Rates). It is meant as a
+fallback should the window of 32 held micro-ops fail in the chip, and is off
+after reset. Release 1.2.1 is a change to release 1.2 in metal and vias alone,
+made on the splitter's spare cells (Ussuri-VSU ECO 1.2.1), so the base
+masks, outlines, pins, clocks and power grids are release 1.2's.
+
+``rst_n`` clears the bit with the rest of ``CONTROL``, and ``seq_ready`` rises
+three ``clk`` edges after ``rst_n`` rises, long before a ring write can reach
+the ``clk`` side. A chip that uses the limit must therefore, after every
+``rst_n``, write ``CONTROL`` of node 0 with bit 2 set (0x5 keeps the counters
+running) and wait for the write to come out on ``ring_out_`` before its
+sequencer issues. Bits 0 and 1 keep their meaning at every node, and bit 2
+reads 0 at the slices and the top.
+
+``seq_ready`` leaves its register through one gate in release 1.2.1, and
+still meets its budget at the north edge (Ports by edge).
+
 Resets
 ------
 

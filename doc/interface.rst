@@ -94,7 +94,9 @@ Sequencer issue
      - The unit takes the micro-op in a cycle where ``seq_valid`` and
        ``seq_ready`` are both 1. Driven from a register. Low while the
        ``clk`` domain is in reset, while 32 micro-ops are held, and while
-       the issue queue holds four micro-ops.
+       the issue queue holds four micro-ops. From release 1.2.1 it leaves
+       that register through one gate, which also holds it low while the
+       splitter's hold limit is set and four or more micro-ops are held.
    * - ``seq_kind[1:0]``
      - in
      - 0 unit-stride, 1 strided, 2 indexed, 3 flush of the translation
@@ -121,6 +123,17 @@ A micro-op is held from the cycle it is taken until its report on ``flt_``.
 At most 32 are held. Each gets a 5-bit tag at issue, counting up from 0
 after reset and wrapping from 31 to 0, and reports come back in issue order,
 so ``flt_tag`` of a report equals the tag the sequencer can count itself.
+
+Release 1.2.1 adds a hold limit, bit 2 of the splitter node's ``CONTROL``
+register (Register ring). While the bit is 1, ``seq_ready`` is 0 in every
+cycle that begins with four or more micro-ops held, counting those taken in
+earlier cycles whose reports did not come in an earlier cycle. No micro-op is
+then taken until fewer than four are held, however many were held when the
+bit was set, and from then on at most four are held. The limit acts from the
+``clk`` cycle after the write of the bit is performed, which is before the
+write comes out on ``ring_out_``. A write of 0 returns the unit to 32 held
+micro-ops in the same way. The bit falls back to release 1.0's window of four
+should the window of 32 fail, and costs one-beat stores their rate (Rates).
 
 The issue queue holds the taken micro-ops whose address generation has not
 ended, four at most. A micro-op enters it in the cycle it is taken and leaves
@@ -381,6 +394,10 @@ Rates
      - 32 bytes per cycle, one line every two cycles
    * - the same, not line-aligned
      - 16 bytes per cycle
+   * - one-beat line-aligned stores back to back with the hold limit of
+       release 1.2.1 set
+     - four stores every 19 cycles, release 1.0's rate of 13.5 bytes per
+       cycle
 
 Lines are spread over four slices by ``slice = (a[7:6] + a[9:8] + a[11:10] -
 a[13:12]) mod 4`` of the virtual line address ``a``, so adjacent lines always
@@ -451,7 +468,10 @@ The ring carries one register access at a time on ``ring_clk``.
      - read, write
      - 0x1
      - bit 0 counters run. Writing 1 to bit 1 clears the node's counters;
-       it reads as 0.
+       it reads as 0. Bit 2, at the splitter node from release 1.2.1, is the
+       hold limit (Sequencer issue) and resets to 0. Bit 2 reads 0 and
+       ignores writes at the slice and top nodes, and at every node before
+       release 1.2.1.
    * - 2 to 5 ``COUNT0`` to ``COUNT3``
      - clk
      - read
@@ -496,7 +516,11 @@ that is not yet on ``l2_`` is lost. ``seq_ready``, ``rf_st_ready`` and
 ``rf_ix_ready`` are 0 and ``l2_valid``, ``flt_valid`` and ``ptw_req_valid``
 are 0 from the third ``clk`` edge after ``rst_n`` falls until the third edge
 after it rises, and the three readies are 1 from that edge on. After that the unit is as after power-up: 16 L2 credits, tag
-0 next, the translation buffer empty, the counters 0 and ``CONTROL`` 0x1. The
+0 next, the translation buffer empty, the counters 0 and ``CONTROL`` 0x1, so
+the hold limit of release 1.2.1 is off. A chip that uses the limit must write
+it again after every ``rst_n``, before the sequencer issues, since the write
+reaches the ``clk`` side only some ``ring_clk`` cycles after ``seq_ready``
+rises. The
 sequencer, register file, page walker and L2 port of this unit must be reset
 with it. The ring keeps running: an ID read completes normally, and an access
 to a ``clk`` register completes with ``ring_out_error`` set and is not
