@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Counts a level's spare groups in its layout and holds each to the plan.
 
-    check_spares.py LEVEL --def LAYOUT.def
+    check_spares.py LEVEL --def LAYOUT.def [--taken FILE]
 
 A group has every planned cell, its inputs on the group's own ties, its flops on clk with their
-enable on scan_en, on a scan chain, and its cells within a few microns of one another.
+enable on scan_en, on a scan chain, and its cells within a few microns of one another. A spare
+that a metal-only change has taken into service (named in the --taken file, one a line) has
+every input off the ties instead, and a taken flop stays on clk, scan_en and its chain.
 """
 import argparse
 import glob
@@ -47,7 +49,7 @@ def chained_flops(design, netlist):
     return reached
 
 
-def check_spares(level, design, netlist, macros):
+def check_spares(level, design, netlist, macros, taken=()):
     failures = []
     notes = []
     components = design["components"]
@@ -56,6 +58,14 @@ def check_spares(level, design, netlist, macros):
         match = NAME.match(name)
         if match:
             groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
+
+    for name in taken:
+        if not NAME.match(name) or name not in components:
+            failures.append("taken spare %s is not a spare of the layout" % name)
+    ties = set()
+    for index, members in groups.items():
+        ties.add(netlist.net_of.get((members.get("tie_high"), "H")))
+        ties.add(netlist.net_of.get((members.get("tie_low"), "L")))
 
     expected = GROUPS[level]
     if sorted(groups) != list(range(expected)):
@@ -93,9 +103,15 @@ def check_spares(level, design, netlist, macros):
             area += width * height
             pins = [pin for pin, direction in macros[master]["pins"].items()
                     if direction == "INPUT" and pin not in ("VDD", "VSS")]
+            if name in taken:
+                for pin in pins:
+                    if pin not in ("SE", "SI") and netlist.net_of.get((name, pin)) in ties:
+                        failures.append("taken spare %s input %s is still on a tie" % (name, pin))
             if master.startswith("SDFH"):
                 flops += 1
-                if netlist.net_of.get((name, "D")) != low or low is None:
+                if name in taken:
+                    pass
+                elif netlist.net_of.get((name, "D")) != low or low is None:
                     failures.append("spare flop %s has D off its group's low tie" % name)
                 source, pin = netlist.source(netlist.net_of.get((name, "SE")))
                 if (source, pin) != ("PIN", "scan_en"):
@@ -105,14 +121,16 @@ def check_spares(level, design, netlist, macros):
                 if name not in chained:
                     failures.append("spare flop %s is on no scan chain" % name)
                 continue
+            if name in taken:
+                continue
             tie = high if cell.startswith(HELD_HIGH) else low
             for pin in pins:
                 if tie is None or netlist.net_of.get((name, pin)) != tie:
                     failures.append("spare %s input %s is off its group's %s tie" % (
                         name, pin, "high" if cell.startswith(HELD_HIGH) else "low"))
 
-    notes.append("%d spare groups, %d cells, %.1f um2, %d spare flops on chains" % (
-        len(groups), cells, area, len([f for f in chained if NAME.match(f)])))
+    notes.append("%d spare groups, %d cells, %.1f um2, %d spare flops on chains, %d cells taken into service" % (
+        len(groups), cells, area, len([f for f in chained if NAME.match(f)]), len(taken)))
     return notes, failures
 
 
@@ -120,7 +138,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(GROUPS))
     parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--taken", help="spares taken into service, one a line")
     args = parser.parse_args()
+    taken = []
+    if args.taken:
+        with open(args.taken) as handle:
+            taken = [line.strip() for line in handle if line.strip()]
+        if not taken:
+            print("check_spares: %s: FAIL %s names no spare" % (args.level, args.taken))
+            return 1
 
     lefs = [os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor) for flavor in ("L", "SL")]
     lefs += glob.glob(os.path.join(PLATFORM, "lef", "fake*.lef"))
@@ -129,7 +155,7 @@ def main():
     # partitions at the top are blocks without a view here, and their pins are inputs
     for master, *_ in design["components"].values():
         macros.setdefault(master, {"size": (0.0, 0.0), "block": True, "pins": {}})
-    notes, failures = check_spares(args.level, design, Netlist(design, macros), macros)
+    notes, failures = check_spares(args.level, design, Netlist(design, macros), macros, taken)
     for note in notes:
         print("check_spares: %s: %s" % (args.level, note))
     for failure in failures:
