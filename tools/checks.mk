@@ -8,7 +8,8 @@ CHECKS_BUILD ?= $(BUILD)/checks
 project-checks: check-slvt check-utilization check-ir check-port-budgets check-spares
 
 check-spares:
-	$(foreach level,vsu_slice vsu_splitter vsu,python3 scripts/check_spares.py $(level) --def $(BUILD)/$(level)/final.def &&) true
+	$(foreach level,vsu_slice vsu_splitter vsu,python3 scripts/check_spares.py $(level) --def $(BUILD)/$(level)/final.def \
+	  $(if $(SPARES_TAKEN_$(level)),--taken $(SPARES_TAKEN_$(level))) &&) true
 
 check-slvt:
 	python3 scripts/check_slvt.py --build $(BUILD)
@@ -86,4 +87,8 @@ check-spares-bad:
 	grep -q "spare flop spare_0_flop_1 is on no scan chain" $(CHECKS_BUILD)/spares_bad.log
 	grep -q "spare spare_0_xor_0 input B is off its group's low tie" $(CHECKS_BUILD)/spares_bad.log
 	grep -q "spare group 1 spreads over 35.9 by 0.0 um" $(CHECKS_BUILD)/spares_bad.log
-	@echo "check_spares: the groups with a missing cell, an unchained flop and a loose input fail as they should"
+	! python3 scripts/check_spares.py vsu_splitter --def $(SPARES_CASE)/bad_splitter.def --taken $(SPARES_CASE)/taken.txt \
+	  > $(CHECKS_BUILD)/spares_taken_bad.log
+	grep -q "taken spare spare_0_nand_0 input A is still on a tie" $(CHECKS_BUILD)/spares_taken_bad.log
+	grep -q "taken spare spare_9_nor_0 is not a spare of the layout" $(CHECKS_BUILD)/spares_taken_bad.log
+	@echo "check_spares: the groups with a missing cell, an unchained flop and a loose input fail as they should, and so do a taken spare left on its ties and one that is not there"
