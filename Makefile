@@ -25,6 +25,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 .PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) equiv-$(level))
 
