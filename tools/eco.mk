@@ -113,10 +113,30 @@ eco-top-gds:
 # reads its verdict, then the project's scripts on the ECO's tree. The bus plan is not among them:
 # the top's wiring is release 1.2's, and the script writes the plan's document.
 ECO_SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
-ECO_SCRIPTS := power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
+ECO_SCRIPTS := eco-bench-release-1-2 power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
   bench-latency-gates latency-gates-fault
 ECO_SCRIPT_SETTINGS := BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl THREADS=$(SIGNOFF_BUILD_THREADS) \
   SPARES_TAKEN_vsu_splitter=$(ECO_SPLITTER)/spares_taken.txt
+
+# The patched bench on release 1.2's RTL: the three runs that hold the new cases fail there, and
+# the other nine pass as before.
+ECO_BENCH_NEW := test=workload test=ring test=reset_clk
+ECO_BENCH_OLD := $(ECO_BUILD)/bench_release_1_2
+
+.PHONY: eco-bench-release-1-2
+eco-bench-release-1-2: eco-source
+	rm -rf $(ECO_BENCH_OLD) && mkdir -p $(ECO_BENCH_OLD)
+	printf '%s\n' $(abspath $(ECO_SOURCE)/model/vsu_model_pkg.sv) $(abspath rtl)/*.v $(abspath rtl)/macro_models/*.v \
+	  $(abspath tests/models/ICGx1_ASAP7_75t_L.v) $(abspath $(ECO_SOURCE)/tb/vsu_tb.sv) > $(ECO_BENCH_OLD)/files.f
+	status=0; for run in $(BENCH_RUNS); do \
+	  log=$(ECO_BENCH_OLD)/$$run.log; \
+	  if poppy sim -f $(ECO_BENCH_OLD)/files.f -I$(ECO_SOURCE)/tb -Irtl --top vsu_tb --seed 1 --threads 1 --build-threads 1 \
+	    $$(echo $$run | sed 's/^/+/; s/,/ +/g') > $$log 2>&1 && tail -n 1 $$log | grep -qx 'BENCH PASS'; \
+	  then verdict=PASS; else verdict=FAIL; fi; \
+	  case " $(ECO_BENCH_NEW) " in *" $$run "*) expected=FAIL;; *) expected=PASS;; esac; \
+	  echo "$$verdict $$run, expected $$expected$$(grep -m 1 -h 'hold limit' $$log | sed 's/^/: /')"; \
+	  [ $$verdict = $$expected ] || status=1; \
+	done; exit $$status
 
 # every chain of the changed splitter, the taken flop's among them, and of the unit through it
 .PHONY: eco-scan-shift
