@@ -1,5 +1,8 @@
 # Release 1.2.1 at the top, whose own layout is release 1.2's: its GDS holds the changed
-# splitter, and the splitter's views come from the changed layout (doc/eco.rst).
+# splitter, and the splitter's views come from the changed layout (doc/eco.rst). Its DEF and
+# netlist equal release 1.2's, and sign-off takes no [frozen] table whose start is the final
+# layout itself, so make eco-unchanged holds them to release 1.2's instead, and its GDS to
+# release 1.2's outside the splitter.
 name = "vsu-eco"
 include = "signoff/vsu.limits.toml"
 design = "designs/vsu_eco.json"
@@ -8,32 +11,6 @@ design = "designs/vsu_eco.json"
 synth = "build/vsu/synth.v"
 def = "build/eco/vsu/final.def"
 gds = "build/eco/vsu/final.gds"
-
-[frozen]
-start = "build/eco/vsu/start.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the top's own netlist, placement and wiring are release 1.2's; only the splitter inside it changes"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 [[mode]]
 name = "func"

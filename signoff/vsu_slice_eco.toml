@@ -1,6 +1,7 @@
-# Release 1.2.1 on the slice, whose layout is release 1.2's: the patch changes the ring node,
-# which the slice reads, but not the slice's logic, since only the splitter sets the node's
-# parameter (doc/eco.rst).
+# Release 1.2.1 on the slice: the patch changes the ring node, which the slice reads, but not
+# the slice's logic, since only the splitter sets the node's parameter (doc/eco.rst). The layout
+# is release 1.2's own files, and sign-off takes no [frozen] table whose start is the final
+# layout itself, so make eco-unchanged holds them to release 1.2's instead.
 name = "vsu_slice-eco"
 include = "signoff/vsu_slice.limits.toml"
 design = "designs/vsu_slice_eco.json"
@@ -9,32 +10,6 @@ design = "designs/vsu_slice_eco.json"
 synth = "build/vsu_slice/synth.v"
 def = "build/vsu_slice/final.def"
 gds = "build/vsu_slice/final.gds"
-
-[frozen]
-start = "build/eco/vsu_slice_start.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
-reason = "the slice's layout is release 1.2's in every layer"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 [[mode]]
 name = "func"
