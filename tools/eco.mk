@@ -113,9 +113,9 @@ eco-top-gds:
 # reads its verdict, then the project's scripts on the ECO's tree. The bus plan is not among them:
 # the top's wiring is release 1.2's, and the script writes the plan's document.
 ECO_SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
-ECO_SCRIPTS := eco-bench-release-1-2 power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
+ECO_SCRIPTS := eco-bench-release-1-2 eco-unchanged eco-unchanged-bad power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
   bench-latency-gates latency-gates-fault
-ECO_SCRIPT_SETTINGS := BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl THREADS=$(SIGNOFF_BUILD_THREADS) \
+ECO_SCRIPT_SETTINGS = BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl THREADS=$(SIGNOFF_BUILD_THREADS) \
   SPARES_TAKEN_vsu_splitter=$(ECO_SPLITTER)/spares_taken.txt
 
 # The patched bench on release 1.2's RTL: the three runs that hold the new cases fail there, and
@@ -138,6 +138,24 @@ eco-bench-release-1-2: eco-source
 	  [ $$verdict = $$expected ] || status=1; \
 	done; exit $$status
 
+# The slice and the top keep release 1.2's layout. Their DEF and netlists equal release 1.2's, and
+# the top's GDS differs from release 1.2's in the splitter's cell alone.
+PYTHON_EXE ?= /opt/eda/bin/python3
+ECO_UNCHANGED = $(PYTHON_EXE) scripts/eco_unchanged.py
+
+.PHONY: eco-unchanged eco-unchanged-bad
+eco-unchanged:
+	$(ECO_UNCHANGED) $(foreach kind,def v gds,--same $(BUILD)/vsu_slice/final.$(kind) $(ECO_BUILD)/vsu_slice/final.$(kind)) \
+	  $(foreach kind,def v,--same $(BUILD)/vsu/final.$(kind) $(ECO_TOP)/final.$(kind)) \
+	  --gds $(BUILD)/vsu/final.gds $(ECO_TOP)/final.gds --may-differ vsu_splitter
+
+# the changed splitter's own GDS against release 1.2's, with no cell allowed to differ
+eco-unchanged-bad:
+	@mkdir -p $(ECO_BUILD)/checks
+	! $(ECO_UNCHANGED) --gds $(BUILD)/vsu_splitter/final.gds $(ECO_SPLITTER)/final.gds > $(ECO_BUILD)/checks/unchanged_bad.log
+	grep -q "FAIL cell vsu_splitter differs on layers" $(ECO_BUILD)/checks/unchanged_bad.log
+	@echo "eco_unchanged: the changed splitter fails as it should"
+
 # every chain of the changed splitter, the taken flop's among them, and of the unit through it
 .PHONY: eco-scan-shift
 eco-scan-shift:
@@ -145,6 +163,15 @@ eco-scan-shift:
 	tools/scan_shift vsu_splitter --build $(ECO_BUILD) --out $(ECO_BUILD)/scan_shift/vsu_splitter --threads $(SCAN_THREADS)
 	tools/scan_shift vsu --build $(ECO_BUILD) --placed $(VSU_RESULTS)/3_6_place_repair_timing.odb \
 	  --out $(ECO_BUILD)/scan_shift/vsu --threads $(SCAN_THREADS)
+
+# the part of the changed splitter that the change reaches, with the taken spares and new nets
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(ECO_SPLITTER)/pictures runs/vsu_splitter
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_SPLITTER)/final.def PICTURE_TAKEN=$(ECO_SPLITTER)/spares_taken.txt \
+	  PICTURE_OUT=$(ECO_SPLITTER)/pictures/vsu_splitter.eco.png \
+	  $(OPENROAD) -gui -no_init eco/picture.tcl > $(ECO_SPLITTER)/picture.log 2>&1
+	magick $(ECO_SPLITTER)/pictures/vsu_splitter.eco.png -resize 600x -strip runs/vsu_splitter/vsu_splitter.eco_1_2_1.png
 
 # the hand-off views of release 1.2.1, from the ECO's tree into $(ECO_BUILD)/handoff
 .PHONY: eco-handoff
