@@ -113,30 +113,38 @@ eco-top-gds:
 # reads its verdict, then the project's scripts on the ECO's tree. The bus plan is not among them:
 # the top's wiring is release 1.2's, and the script writes the plan's document.
 ECO_SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
-ECO_SCRIPTS := eco-bench-release-1-2 eco-unchanged eco-unchanged-bad power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
+ECO_SCRIPTS := eco-bench eco-bench-release-1-2 eco-unchanged eco-unchanged-bad power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
   bench-latency-gates latency-gates-fault
 ECO_SCRIPT_SETTINGS = BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl THREADS=$(SIGNOFF_BUILD_THREADS) \
   SPARES_TAKEN_vsu_splitter=$(ECO_SPLITTER)/spares_taken.txt
 
-# The patched bench on release 1.2's RTL: the three runs that hold the new cases fail there, and
-# the other nine pass as before.
+# The patched bench on the RTL of release 1.2.1, where every run passes, and on release 1.2's,
+# where the three runs that hold the new cases fail and the other nine pass as before.
 ECO_BENCH_NEW := test=workload test=ring test=reset_clk
-ECO_BENCH_OLD := $(ECO_BUILD)/bench_release_1_2
 
-.PHONY: eco-bench-release-1-2
+# eco_bench RTL OUT EXPECTED_FAILS
+define eco_bench
+rm -rf $(2) && mkdir -p $(2)
+printf '%s\n' $(abspath $(ECO_SOURCE)/model/vsu_model_pkg.sv) $(abspath $(1))/*.v $(abspath $(1))/macro_models/*.v \
+  $(abspath tests/models/ICGx1_ASAP7_75t_L.v) $(abspath $(ECO_SOURCE)/tb/vsu_tb.sv) > $(2)/files.f
+status=0; for run in $(BENCH_RUNS); do \
+  log=$(2)/$$run.log; \
+  if poppy sim -f $(2)/files.f -I$(ECO_SOURCE)/tb -I$(1) --top vsu_tb --seed 1 --threads 1 --build-threads 1 \
+    $$(echo $$run | sed 's/^/+/; s/,/ +/g') > $$log 2>&1 && tail -n 1 $$log | grep -qx 'BENCH PASS'; \
+  then verdict=PASS; else verdict=FAIL; fi; \
+  case " $(3) " in *" $$run "*) expected=FAIL;; *) expected=PASS;; esac; \
+  echo "$$verdict $$run, expected $$expected$$(grep -m 1 -h '^BENCH FAIL' $$log | sed 's/^/: /')"; \
+  [ $$verdict = $$expected ] || status=1; \
+done; exit $$status
+endef
+
+.PHONY: eco-bench eco-bench-release-1-2
+eco-bench: eco-source
+	$(call eco_bench,$(ECO_SOURCE)/rtl,$(ECO_BUILD)/bench)
+	@grep -h '^FIGURE short_store' $(ECO_BUILD)/bench/test=workload.log
+
 eco-bench-release-1-2: eco-source
-	rm -rf $(ECO_BENCH_OLD) && mkdir -p $(ECO_BENCH_OLD)
-	printf '%s\n' $(abspath $(ECO_SOURCE)/model/vsu_model_pkg.sv) $(abspath rtl)/*.v $(abspath rtl)/macro_models/*.v \
-	  $(abspath tests/models/ICGx1_ASAP7_75t_L.v) $(abspath $(ECO_SOURCE)/tb/vsu_tb.sv) > $(ECO_BENCH_OLD)/files.f
-	status=0; for run in $(BENCH_RUNS); do \
-	  log=$(ECO_BENCH_OLD)/$$run.log; \
-	  if poppy sim -f $(ECO_BENCH_OLD)/files.f -I$(ECO_SOURCE)/tb -Irtl --top vsu_tb --seed 1 --threads 1 --build-threads 1 \
-	    $$(echo $$run | sed 's/^/+/; s/,/ +/g') > $$log 2>&1 && tail -n 1 $$log | grep -qx 'BENCH PASS'; \
-	  then verdict=PASS; else verdict=FAIL; fi; \
-	  case " $(ECO_BENCH_NEW) " in *" $$run "*) expected=FAIL;; *) expected=PASS;; esac; \
-	  echo "$$verdict $$run, expected $$expected$$(grep -m 1 -h 'hold limit' $$log | sed 's/^/: /')"; \
-	  [ $$verdict = $$expected ] || status=1; \
-	done; exit $$status
+	$(call eco_bench,rtl,$(ECO_BUILD)/bench_release_1_2,$(ECO_BENCH_NEW))
 
 # The slice and the top keep release 1.2's layout. Their DEF and netlists equal release 1.2's, and
 # the top's GDS differs from release 1.2's in the splitter's cell alone.
