@@ -113,6 +113,7 @@ eco-top-gds:
 # reads its verdict, then the project's scripts on the ECO's tree. The bus plan is not among them:
 # the top's wiring is release 1.2's, and the script writes the plan's document.
 ECO_SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_RECORD)
 ECO_SCRIPTS := eco-bench eco-bench-release-1-2 eco-unchanged eco-unchanged-bad power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
   bench-latency-gates latency-gates-fault
 ECO_SCRIPT_SETTINGS = BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl THREADS=$(SIGNOFF_BUILD_THREADS) \
@@ -193,7 +194,7 @@ eco-signoff:
 	failed=0; verdicts=""; \
 	for level in $(ECO_SIGNOFF_LEVELS); do \
 	  echo "eco-signoff: signoff run on $$level-eco"; \
-	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(ECO_BUILD)/signoff/$$level \
+	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/$$level \
 	    > $(ECO_BUILD)/signoff/$$level.log 2>&1; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(ECO_BUILD)/signoff/$$level.log | tail -1); \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=$$((failed + 1));; esac; \
@@ -209,17 +210,7 @@ eco-signoff:
 	echo "eco-signoff: $$failed failed"; \
 	test $$failed -eq 0
 
-# the release bars on the ECO's databases, one configuration at a time
+# The same with the release bars, which judge the figures that eco-signoff recorded. Its runs
+# replace eco-signoff's, since the top's levels check reads the partitions' reports there.
 eco-release:
-	@mkdir -p $(ECO_BUILD)/signoff/release; failed=0; verdicts=""; \
-	for level in $(ECO_SIGNOFF_LEVELS); do \
-	  echo "eco-release: signoff run --release on $$level-eco"; \
-	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) --release --out $(ECO_BUILD)/signoff/release/$$level \
-	    > $(ECO_BUILD)/signoff/release_$$level.log 2>&1; \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(ECO_BUILD)/signoff/release_$$level.log | tail -1); \
-	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=$$((failed + 1));; esac; \
-	  verdicts="$$verdicts$$level-eco: $${verdict:-no verdict ($(ECO_BUILD)/signoff/release_$$level.log)}\n"; \
-	done; \
-	printf "$$verdicts" | sed 's/^/eco-release: /'; \
-	echo "eco-release: $$failed failed"; \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory ECO_SIGNOFF_FLAGS=--release eco-signoff
