@@ -114,7 +114,8 @@ eco-top-gds:
 # the top's wiring is release 1.2's, and the script writes the plan's document.
 ECO_SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_RECORD)
-ECO_SCRIPTS := eco-bench eco-bench-release-1-2 eco-unchanged eco-unchanged-bad power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
+ECO_OWN_SCRIPTS := eco-bench eco-bench-release-1-2 eco-unchanged eco-unchanged-bad eco-scan-shift
+ECO_SCRIPTS := power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
   bench-latency-gates latency-gates-fault
 ECO_SCRIPT_SETTINGS = BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl THREADS=$(SIGNOFF_BUILD_THREADS) \
   SPARES_TAKEN_vsu_splitter=$(ECO_SPLITTER)/spares_taken.txt
@@ -200,9 +201,10 @@ eco-signoff:
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=$$((failed + 1));; esac; \
 	  verdicts="$$verdicts$$level-eco: $${verdict:-no verdict ($(ECO_BUILD)/signoff/$$level.log)}\n"; \
 	done; \
-	for script in $(ECO_SCRIPTS) eco-scan-shift; do \
+	for script in $(ECO_OWN_SCRIPTS) $(ECO_SCRIPTS); do \
 	  echo "eco-signoff: make $$script"; \
-	  if $(MAKE) --no-print-directory $(ECO_SCRIPT_SETTINGS) $$script > $(ECO_BUILD)/signoff/$$script.log 2>&1; \
+	  case $$script in eco-*) settings="THREADS=$(SIGNOFF_BUILD_THREADS)";; *) settings="$(ECO_SCRIPT_SETTINGS)";; esac; \
+	  if $(MAKE) --no-print-directory $$settings $$script > $(ECO_BUILD)/signoff/$$script.log 2>&1; \
 	  then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  verdicts="$$verdicts$$script: $$result\n"; \
 	done; \
