@@ -566,6 +566,62 @@ planted.
 The kill-mark change in the cycle of a fault passed every run until the kill
 case offered micro-ops in each cycle around the walk answer.
 
+Release 1.2.1 RTL
+-----------------
+
+The cases of release 1.2.1's hold limit are in eco/bench.patch, which make
+applies with the RTL patch to a copy of the bench (Ussuri-VSU ECO 1.2.1). The
+bench follows bit 2 of node 0's ``CONTROL`` from the ring ports. While the bit
+is set for certain, ``seq_ready`` must be 0 in every cycle that begins with
+four or more held, counted at the ports as taken less reported, from the
+``clk`` cycle in which the write comes out on ``ring_out_``; the bench cannot
+see the cycle in which the write is performed, so it checks nothing earlier.
+Every clean ``CONTROL`` read is held to the bits written, with bit 2 reading 0
+at nodes 1 to 5. The cases go at the end of three existing runs, so the
+twelve runs stay twelve.
+
+.. list-table:: Cases of the hold limit
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - workload
+     - the bit set, 200 back-to-back one-beat line-aligned stores: at most
+       four held and ``short_store_limited_bytes_per_cycle`` within 3% of
+       13.69; the bit cleared, the same stream at 57.6 bytes a cycle or
+       more; the bit set in a running stream; the bit set with 32 held and
+       the L2 stalled, the next take with fewer than four held
+   * - reset_clk
+     - read-back of 5 and 1, four held with the bit set, a ``clk`` reset
+       that leaves ``CONTROL`` at 0x1, then the write before the first
+       issue and four held, not eight
+   * - ring
+     - writes of 5, 7 and 4 at all six nodes, with the reads, exact counts,
+       a clear and stopped counters that bits 0 and 1 give
+
+The 3% bound holds four stores every 19 cycles over the 200-store window
+(13.69 bytes a cycle; 13.5 sustained), and a release one cycle early (14.45)
+or late (13.01) falls outside it. ``make eco-bench`` runs the patched bench
+on the patched RTL, where all twelve runs pass with 13.69 bytes a cycle with
+the bit set, 64.00 with it clear and at most four held. ``make
+eco-bench-release-1-2`` runs it on release 1.2's RTL, where the workload,
+ring and ``reset_clk`` runs fail and the other nine pass:
+
+.. code-block:: text
+
+   FAIL test=workload: BENCH FAIL 44763.751 ns cycle 35811: seq_ready with 4 micro-ops held and the hold limit set
+   FAIL test=ring: BENCH FAIL 111326.251 ns cycle 89061: seq_ready with 4 micro-ops held and the hold limit set
+   FAIL test=reset_clk: BENCH FAIL 106681.251 ns cycle 85345: seq_ready with 4 micro-ops held and the hold limit set
+
+The checks that release 1.2 passes (bit 2 reading 0 at the other nodes, the
+counters, 64 bytes a cycle once cleared) were seen to fail on scratch
+wrappers at ``vsu``'s ports that kept bit 2 at the slices, ignored a clear,
+kept counting with bit 2, or acted a cycle late; these wrappers are not in the
+repository. The bench keeps one reading of the specification that is open: a
+``CONTROL`` write without bit 1 in a cycle with a counted event loses that
+event, as "the write wins" says, so the case that sets the bit in a running
+stream clears the splitter's counters after it.
+
 Coverage
 --------
 
