@@ -28,6 +28,7 @@ SPLITTER_RESULTS := $(BUILD)/vsu_splitter/orfs/results/asap7/vsu_splitter/base
 .PHONY: eco-source eco-synth eco-splitter eco-top eco-tree eco-signoff
 
 eco-source:
+	@mkdir -p $(ECO_BUILD)
 	$(REDO) $(ECO_BUILD)/source.stamp $(ECO_PATCHES) $(shell git ls-files rtl tb model) -- \
 	  sh -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb model $(ECO_SOURCE)/ && \
 	    for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done'
