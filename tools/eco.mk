@@ -184,10 +184,14 @@ eco-picture:
 	  $(OPENROAD) -gui -no_init eco/picture.tcl > $(ECO_SPLITTER)/picture.log 2>&1
 	magick $(ECO_SPLITTER)/pictures/vsu_splitter.eco.png -resize 600x -strip runs/vsu_splitter/vsu_splitter.eco_1_2_1.png
 
-# the hand-off views of release 1.2.1, from the ECO's tree into $(ECO_BUILD)/handoff
-.PHONY: eco-handoff
-eco-handoff: eco-top
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(SIGNOFF_BUILD_THREADS) -o gds-vsu handoff-views
+# The hand-off views of release 1.2.1, from the ECO's tree into $(ECO_BUILD)/handoff, at make
+# signoff's thread count, since at another the stamps would have release 1.2 built again.
+.PHONY: eco-handoff eco-handoff-views
+eco-handoff:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_BUILD_THREADS) eco-handoff-views
+
+eco-handoff-views: eco-top
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o gds-vsu handoff-views
 
 eco-signoff:
 	@mkdir -p $(ECO_BUILD)/signoff
