@@ -31,6 +31,20 @@ vsu_slice,setup_slack_ns,0.027561
 vsu_slice,synth_cells,22151
 vsu_slice,timed_endpoints,25772
 vsu_slice,wire_length_um,233022
+vsu_slice-eco,bench_cycles,6130
+vsu_slice-eco,cell_area_um2,4348.12
+vsu_slice-eco,core_area_um2,10826.5
+vsu_slice-eco,die_area_um2,11309.8
+vsu_slice-eco,excepted_endpoints,13696
+vsu_slice-eco,exceptions,34
+vsu_slice-eco,hold_slack_ns,0.00556
+vsu_slice-eco,max_delays_ns,6.75
+vsu_slice-eco,period_ns,1.25
+vsu_slice-eco,power_mw,27.1614
+vsu_slice-eco,setup_slack_ns,0.027561
+vsu_slice-eco,synth_cells,22151
+vsu_slice-eco,timed_endpoints,25772
+vsu_slice-eco,wire_length_um,233022
 vsu_splitter,bench_cycles,37555
 vsu_splitter,bench_short_store_bytes_per_cycle,64
 vsu_splitter,bench_short_store_unaligned_bytes_per_cycle,36.0563
@@ -49,3 +63,22 @@ vsu_splitter,setup_slack_ns,0.037237
 vsu_splitter,synth_cells,36206
 vsu_splitter,timed_endpoints,30914
 vsu_splitter,wire_length_um,267282
+vsu_splitter-eco,bench_cycles,40899
+vsu_splitter-eco,bench_short_store_bytes_per_cycle,64
+vsu_splitter-eco,bench_short_store_limited_bytes_per_cycle,13.6898
+vsu_splitter-eco,bench_short_store_unaligned_bytes_per_cycle,36.0563
+vsu_splitter-eco,bench_strided_lines_per_cycle,1
+vsu_splitter-eco,bench_unit_stride_bytes_per_cycle,64
+vsu_splitter-eco,cell_area_um2,6525.95
+vsu_splitter-eco,core_area_um2,9517.82
+vsu_splitter-eco,die_area_um2,9979.2
+vsu_splitter-eco,excepted_endpoints,1544
+vsu_splitter-eco,exceptions,30
+vsu_splitter-eco,hold_slack_ns,0.010191
+vsu_splitter-eco,max_delays_ns,6.75
+vsu_splitter-eco,period_ns,1.25
+vsu_splitter-eco,power_mw,14.1284
+vsu_splitter-eco,setup_slack_ns,0.036956
+vsu_splitter-eco,synth_cells,35922
+vsu_splitter-eco,timed_endpoints,30916
+vsu_splitter-eco,wire_length_um,267444
