@@ -115,6 +115,9 @@ eco-top-gds:
 # the top's wiring is release 1.2's, and the script writes the plan's document.
 ECO_SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_RECORD)
+ECO_SIGNOFF_FLAGS_vsu_slice ?= $(ECO_SIGNOFF_FLAGS)
+ECO_SIGNOFF_FLAGS_vsu_splitter ?= $(ECO_SIGNOFF_FLAGS)
+ECO_SIGNOFF_FLAGS_vsu ?= $(ECO_SIGNOFF_FLAGS)
 ECO_OWN_SCRIPTS := eco-bench eco-bench-release-1-2 eco-unchanged eco-unchanged-bad eco-scan-shift
 ECO_SCRIPTS := power-sources-check flat-timing port-groups clock-tree reset-x project-checks \
   bench-latency-gates latency-gates-fault
@@ -199,8 +202,10 @@ eco-signoff:
 	  ! $(MAKE) --no-print-directory THREADS=$(SIGNOFF_BUILD_THREADS) eco-top; then echo "eco-signoff: FAIL the build"; exit 1; fi; \
 	failed=0; verdicts=""; \
 	for level in $(ECO_SIGNOFF_LEVELS); do \
-	  echo "eco-signoff: signoff run on $$level-eco"; \
-	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/$$level \
+	  case $$level in vsu_slice) flags="$(ECO_SIGNOFF_FLAGS_vsu_slice)";; vsu_splitter) flags="$(ECO_SIGNOFF_FLAGS_vsu_splitter)";; \
+	    *) flags="$(ECO_SIGNOFF_FLAGS_vsu)";; esac; \
+	  echo "eco-signoff: signoff run on $$level-eco $$flags"; \
+	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) $$flags --out $(ECO_BUILD)/signoff/$$level \
 	    > $(ECO_BUILD)/signoff/$$level.log 2>&1; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(ECO_BUILD)/signoff/$$level.log | tail -1); \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=$$((failed + 1));; esac; \
