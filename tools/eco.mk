@@ -185,7 +185,7 @@ eco-picture:
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_SPLITTER)/final.def PICTURE_TAKEN=$(ECO_SPLITTER)/spares_taken.txt \
 	  PICTURE_OUT=$(ECO_SPLITTER)/pictures/vsu_splitter.eco.png \
 	  $(OPENROAD) -gui -no_init eco/picture.tcl > $(ECO_SPLITTER)/picture.log 2>&1
-	magick $(ECO_SPLITTER)/pictures/vsu_splitter.eco.png -resize 600x -strip runs/vsu_splitter/vsu_splitter.eco_1_2_1.png
+	magick $(ECO_SPLITTER)/pictures/vsu_splitter.eco.png -resize 600x -colors 16 -strip runs/vsu_splitter/vsu_splitter.eco_1_2_1.png
 
 # The hand-off views of release 1.2.1, from the ECO's tree into $(ECO_BUILD)/handoff, at make
 # signoff's thread count, since at another the stamps would have release 1.2 built again.
