@@ -482,8 +482,8 @@ Release 1.2 places spare-cell groups in every level (Ussuri-VSU plan,
 Release 1.2: spare cells). Its plan also covers the first use of the
 splitter's spares, bit 2 of the splitter node's ``CONTROL`` in release 1.2.1.
 Rows E1 and E2 are fixed in release 1.2 and end with its run, recorded in
-runs/RECORD.rst, Release 1.2. Rows E3 to E5 are decisions for release 1.2.1,
-which is not yet made.
+runs/RECORD.rst, Release 1.2. Rows E3 to E5 are decisions for release 1.2.1
+and end with its ECO sign-off, recorded in runs/RECORD.rst, Release 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +519,9 @@ which is not yet made.
        ``make signoff`` of a7e0e76 both checks pass with 32, 48 and 16 spare flops
        on the chains of a slice, the splitter and the top, and
        ``make scan-shift-vsu`` shifts every chain of the routed unit with
-       them (runs/RECORD.rst, Release 1.2). A taken flop's shift is left to
-       release 1.2.1's scan runs, not yet made.
+       them (runs/RECORD.rst, Release 1.2). In release 1.2.1 the taken flop
+       ``spare_8_flop_0`` shifts 895th of 897 on the splitter's chain 4 and
+       on the top's chain 10 (``make eco-scan-shift``).
    * - E3
      - Folding "four or more held" into the next value of ``seq_ready``'s
        register put two or three gates on the splitter's worst setup path,
@@ -532,9 +533,13 @@ which is not yet made.
      - serious
      - One gate between ``seq_ready``'s register and all its loads, fed
        from bit 2 and the held count's register.
-     - release 1.2.1, not yet made: the splitter's setup at SS in its
-       sign-off beside release 1.2's, and the bench case that sets the bit
-       with 32 held
+     - release 1.2.1's ECO sign-off of the splitter: setup at SS 37.0 ps
+       against release 1.2's 37.2 ps, on the same path from ``seq_valid``
+       to ``seq_ready``'s register; the ``seq_ready`` output leaves 160.5 ps
+       of its budget, from the bit's flop through the limit. The workload
+       run's case that sets the bit with 32 held passes on the patched RTL
+       and on the routed netlist in sign-off's gate-level runs, and fails on
+       release 1.2's RTL (doc/verification.rst, Release 1.2.1 RTL).
    * - E4
      - A patch to ``vsu_ring_node`` changes the RTL of every level while
        only the splitter is signed off again, so the levels check fails at
@@ -546,15 +551,26 @@ which is not yet made.
        top each get an ECO configuration with a ``[frozen]`` table, and the
        slice too if the patch touches a file that it reads. Each table's
        layers name the metal that the reroute leaves alone.
-     - release 1.2.1's ECO sign-off, not yet made
+     - release 1.2.1's ECO sign-off (doc/eco.rst). The patch needs the ring
+       node, which the slice reads, for the bit's read-back, so all three
+       levels have an ECO configuration. The splitter's ``[frozen]`` table
+       holds its ports, clock tree, base layers, pins, pin order, outline
+       and V4 to M6, with no cell added, removed, moved or resized. Sign-off
+       refuses a ``[frozen]`` table at the slice and the top, whose layouts
+       equal their start ("frozen.start is the final layout itself"), so
+       ``make eco-unchanged`` holds their DEF and netlists to release 1.2's
+       and the top's GDS to release 1.2's in every cell but the splitter's.
    * - E5
      - A ``clk`` reset clears bit 2, since ``CONTROL`` is reset by
        ``rst_n``. ``seq_ready`` rises three edges after ``rst_n`` rises,
        while a ring write reaches the ``clk`` side 24 to 32 cycles later,
        so the sequencer can take up to 32 micro-ops in that window.
      - serious
-     - Bit 2 stays in the ``clk`` domain. The specification and the
-       integration notes are to state that the chip's reset sequence writes it
-       after every ``rst_n``, before the sequencer issues.
-     - release 1.2.1's bench case in which a ``clk`` reset clears the bit
-       and a write restores the limit, not yet made
+     - Bit 2 stays in the ``clk`` domain. The specification (Resets of one
+       domain) and the integration notes (Hold limit in release 1.2.1) state
+       that the chip's reset sequence writes it after every ``rst_n``,
+       before the sequencer issues.
+     - the ``reset_clk`` run's case in which a ``clk`` reset leaves
+       ``CONTROL`` at 0x1 and a write before the first issue restores the
+       limit (four held, not eight); it passes on the patched RTL and the
+       routed netlists, and fails on release 1.2's RTL
