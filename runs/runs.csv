@@ -66,3 +66,6 @@ top-hold-10,vsu,5_route,96.1,0.0,2.6,,0,2922.1,22008,84d2f23
 signoff-release-a7e0e76,vsu_slice,signoff,27.6,0.0,5.6,,0,4348.1,30183,a7e0e76
 signoff-release-a7e0e76,vsu_splitter,signoff,37.2,0.0,10.0,,0,6525.9,47542,a7e0e76
 signoff-release-a7e0e76,vsu,signoff,95.5,0.0,4.3,,0,2922.1,22008,a7e0e76
+eco-1.2.1-daba438,vsu_slice,signoff,27.6,0.0,5.6,,0,4348.1,30183,daba438
+eco-1.2.1-daba438,vsu_splitter,signoff,37.0,0.0,10.2,,0,6525.9,47542,daba438
+eco-1.2.1-daba438,vsu,signoff,95.2,0.0,4.3,,0,2922.1,22008,daba438

@@ -17,6 +17,25 @@ vsu,setup_slack_ns,0.09545
 vsu,synth_cells,12923
 vsu,timed_endpoints,25984
 vsu,wire_length_um,778993
+vsu-eco,bench_cycles,40899
+vsu-eco,bench_short_store_bytes_per_cycle,64
+vsu-eco,bench_short_store_limited_bytes_per_cycle,13.6898
+vsu-eco,bench_short_store_unaligned_bytes_per_cycle,36.0563
+vsu-eco,bench_strided_lines_per_cycle,1
+vsu-eco,bench_unit_stride_bytes_per_cycle,64
+vsu-eco,cell_area_um2,2922.05
+vsu-eco,core_area_um2,68099.9
+vsu-eco,die_area_um2,68361.9
+vsu-eco,excepted_endpoints,1404
+vsu-eco,exceptions,30
+vsu-eco,hold_slack_ns,0.004295
+vsu-eco,max_delays_ns,11.25
+vsu-eco,period_ns,1.25
+vsu-eco,power_mw,133.315
+vsu-eco,setup_slack_ns,0.09524
+vsu-eco,synth_cells,12923
+vsu-eco,timed_endpoints,25984
+vsu-eco,wire_length_um,778993
 vsu_slice,bench_cycles,6130
 vsu_slice,cell_area_um2,4348.12
 vsu_slice,core_area_um2,10826.5
