@@ -25,7 +25,6 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/checks.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 .PHONY: all ci ci-flow check-floorplan-bad pictures $(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level) equiv-$(level))
 
@@ -118,9 +117,7 @@ CI_OUT := $(BUILD)/signoff/ci
 # Sign-off's checks of the design and its bench at the top and of the slice's own bench, the
 # slice's flow, the simulations of the reset, the latency monitors and the register-file read
 # timing, then sign-off's early run on each level, one at a time: the slice and the splitter
-# placed, the top synthesized on their views, and last the patched bench of release 1.2.1 on its
-# RTL and on release 1.2's, with the lock and design checks of its top configuration. Every step
-# runs, and the last line counts them.
+# placed and the top synthesized on their views. Every step runs, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
 	for step in \
@@ -133,9 +130,7 @@ ci:
 	  "$(MAKE) --no-print-directory place-vsu_splitter && \
 	   $(CI_SIGNOFF) signoff/vsu_splitter.toml --early $(BUILD)/vsu_splitter/placed.def --out $(CI_OUT)/vsu_splitter.early" \
 	  "$(MAKE) --no-print-directory synth-vsu && \
-	   $(CI_SIGNOFF) signoff/vsu.toml --early $(BUILD)/vsu/synth.v --out $(CI_OUT)/vsu.early" \
-	  "$(MAKE) --no-print-directory eco-bench eco-bench-release-1-2 && \
-	   $(CI_SIGNOFF) signoff/vsu_eco.toml --only lock,design --out $(CI_OUT)/vsu_eco"; do \
+	   $(CI_SIGNOFF) signoff/vsu.toml --early $(BUILD)/vsu/synth.v --out $(CI_OUT)/vsu.early"; do \
 	  echo "ci: $$step"; \
 	  start=$$(date +%s); \
 	  if sh -c "$$step"; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \

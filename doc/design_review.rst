@@ -539,7 +539,7 @@ and end with its ECO sign-off, recorded in runs/RECORD.rst, Release 1.2.1.
        of its budget, from the bit's flop through the limit. The workload
        run's case that sets the bit with 32 held passes on the patched RTL
        and on the routed netlist in sign-off's gate-level runs, and fails on
-       release 1.2's RTL (doc/verification.rst, Release 1.2.1 RTL).
+       release 1.2's RTL (doc/verification.rst, Hold limit).
    * - E4
      - A patch to ``vsu_ring_node`` changes the RTL of every level while
        only the splitter is signed off again, so the levels check fails at
@@ -551,7 +551,7 @@ and end with its ECO sign-off, recorded in runs/RECORD.rst, Release 1.2.1.
        top each get an ECO configuration with a ``[frozen]`` table, and the
        slice too if the patch touches a file that it reads. Each table's
        layers name the metal that the reroute leaves alone.
-     - release 1.2.1's ECO sign-off (doc/eco.rst). The patch needs the ring
+     - release 1.2.1's ECO sign-off (runs/RECORD.rst, Release 1.2.1). The patch needs the ring
        node, which the slice reads, for the bit's read-back, so all three
        levels have an ECO configuration. The splitter's ``[frozen]`` table
        holds its ports, clock tree, base layers, pins, pin order, outline

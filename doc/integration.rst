@@ -196,8 +196,10 @@ most four micro-ops, as release 1.0 did, and one-beat stores run at release
 1.0's rate (Ussuri-VSU interface, Sequencer issue and Rates). It is meant as a
 fallback should the window of 32 held micro-ops fail in the chip, and is off
 after reset. Release 1.2.1 is a change to release 1.2 in metal and vias alone,
-made on the splitter's spare cells (Ussuri-VSU ECO 1.2.1), so the base
-masks, outlines, pins, clocks and power grids are release 1.2's.
+made on the splitter's spare cells, so the base masks, outlines, pins,
+clocks and power grids are release 1.2's. Release 1.3 carries the same logic
+in its RTL and base masks, so nothing changes for the integrator beyond
+release 1.2.1's.
 
 ``rst_n`` clears the bit with the rest of ``CONTROL``, and ``seq_ready`` rises
 three ``clk`` edges after ``rst_n`` rises, long before a ring write can reach
@@ -207,7 +209,7 @@ running) and wait for the write to come out on ``ring_out_`` before its
 sequencer issues. Bits 0 and 1 keep their meaning at every node, and bit 2
 reads 0 at the slices and the top.
 
-``seq_ready`` leaves its register through one gate in release 1.2.1, and
+``seq_ready`` leaves its register through one gate from release 1.2.1, and
 still meets its budget at the north edge (Ports by edge).
 
 Resets

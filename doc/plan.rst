@@ -1059,7 +1059,9 @@ release 1.1's sign-off, 5.0 ps over the top's share, while the splitter's
 own path from the pin needed about 330 ps. The splitter's constraints and
 sign-off configuration carry the new figure.
 
-Release 1.2.1 makes bit 2 of the splitter node's ``CONTROL``, hold at most
+Release 1.2.1 made bit 2 of the splitter node's ``CONTROL``, hold at most
 four micro-ops, as a metal-only change on the splitter's spares, following
-rows E3 to E5 of the design review. Ussuri-VSU ECO 1.2.1 (doc/eco.rst) gives
-the change, the spares it takes, the stage and its sign-off configurations.
+rows E3 to E5 of the design review. Release 1.3 carries the same logic in
+the RTL: the ring node's ``HOLD_LIMIT`` parameter, set only in the splitter,
+gives the bit, and ``seq_ready`` is its register gated by one NOR2 with the
+limit and four or more held.

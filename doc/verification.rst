@@ -566,12 +566,11 @@ planted.
 The kill-mark change in the cycle of a fault passed every run until the kill
 case offered micro-ops in each cycle around the walk answer.
 
-Release 1.2.1 RTL
------------------
+Hold limit
+----------
 
-The cases of release 1.2.1's hold limit are in eco/bench.patch, which make
-applies with the RTL patch to a copy of the bench (Ussuri-VSU ECO 1.2.1). The
-bench follows bit 2 of node 0's ``CONTROL`` from the ring ports. While the bit
+The cases of the hold limit came with release 1.2.1. The bench follows bit 2
+of node 0's ``CONTROL`` from the ring ports. While the bit
 is set for certain, ``seq_ready`` must be 0 in every cycle that begins with
 four or more held, counted at the ports as taken less reported, from the
 ``clk`` cycle in which the write comes out on ``ring_out_``; the bench cannot
@@ -601,11 +600,11 @@ twelve runs stay twelve.
 
 The 3% bound holds four stores every 19 cycles over the 200-store window
 (13.69 bytes a cycle; 13.5 sustained), and a release one cycle early (14.45)
-or late (13.01) falls outside it. ``make eco-bench`` runs the patched bench
-on the patched RTL, where all twelve runs pass with 13.69 bytes a cycle with
-the bit set, 64.00 with it clear and at most four held. ``make
-eco-bench-release-1-2`` runs it on release 1.2's RTL, where the workload,
-ring and ``reset_clk`` runs fail and the other nine pass:
+or late (13.01) falls outside it. All twelve runs pass on the RTL with the
+hold limit, with 13.69 bytes a cycle with the bit set, 64.00 with it clear
+and at most four held. On release 1.2's RTL, which has no hold limit, the
+workload, ring and ``reset_clk`` runs failed and the other nine passed when
+release 1.2.1 was made:
 
 .. code-block:: text
 

@@ -697,7 +697,8 @@ module vsu (
     .ring_out_addr   (node_addr),
     .ring_out_data   (node_data),
     .ring_out_done   (node_done),
-    .ring_out_error  (node_error)
+    .ring_out_error  (node_error),
+    .hold_limit      ()
   );
 
   // a packet that no node has done is an error, and reads as 0

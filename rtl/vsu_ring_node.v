@@ -1,6 +1,8 @@
 `include "vsu_config.vh"
 
-module vsu_ring_node (
+module vsu_ring_node #(
+  parameter HOLD_LIMIT = 0
+) (
   input  wire        clk,
   input  wire        rst_sync_n,
   input  wire        ring_clk,
@@ -18,7 +20,8 @@ module vsu_ring_node (
   output reg  [7:0]  ring_out_addr,
   output reg  [31:0] ring_out_data,
   output reg         ring_out_done,
-  output reg         ring_out_error
+  output reg         ring_out_error,
+  output wire        hold_limit
 );
 
   localparam [3:0] LANES = `VSU_LANES;
@@ -136,6 +139,24 @@ module vsu_ring_node (
       counters_run <= ring_out_data[0];
   end
 
+  // hold limit, bit 2 of the control register where the parameter gives it
+  generate
+    if (HOLD_LIMIT) begin : g_hold_limit
+      reg limit_set;
+
+      always @(posedge clk) begin
+        if (!rst_sync_n)
+          limit_set <= 1'b0;
+        else if (control_write)
+          limit_set <= ring_out_data[2];
+      end
+
+      assign hold_limit = limit_set;
+    end else begin : g_no_hold_limit
+      assign hold_limit = 1'b0;
+    end
+  endgenerate
+
   // event counters
   always @(posedge clk) begin
     if (!rst_sync_n)
@@ -161,7 +182,7 @@ module vsu_ring_node (
   // read data, held while the acknowledge is high
   always @(*) begin
     case (ring_out_addr[2:0])
-      3'd1: register_value = {31'd0, counters_run};
+      3'd1: register_value = {29'd0, hold_limit, 1'b0, counters_run};
       3'd2: register_value = count[0];
       3'd3: register_value = count[1];
       3'd4: register_value = count[2];

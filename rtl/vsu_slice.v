@@ -298,7 +298,8 @@ module vsu_slice #(
     .ring_out_addr   (ring_out_addr),
     .ring_out_data   (ring_out_data),
     .ring_out_done   (ring_out_done),
-    .ring_out_error  (ring_out_error)
+    .ring_out_error  (ring_out_error),
+    .hold_limit      ()
   );
 
   // latency budget checks

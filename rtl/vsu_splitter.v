@@ -136,7 +136,8 @@ module vsu_splitter #(
   reg         seq_ready_q;
   reg         kill_mode;
 
-  wire        take = seq_valid & seq_ready_q;
+  wire        hold_limit;
+  wire        take = seq_valid & seq_ready;
   wire [5:0]  held_next = held + {5'd0, take} - {5'd0, flt_valid};
 
   reg         fault_load;
@@ -198,7 +199,9 @@ module vsu_splitter #(
     end
   end
 
-  assign seq_ready = seq_ready_q;
+  // The hold limit acts after seq_ready's register, so the take path from
+  // seq_valid keeps its cells, and holds every load of it from four held.
+  assign seq_ready = seq_ready_q & ~(hold_limit & (held >= 6'd4));
 
   // store and index beat registers, two entries each
 
@@ -1512,7 +1515,9 @@ module vsu_splitter #(
 
   wire [3:0] count_event = {fb_valid_q, ptw_req_valid_q, bc_valid_q, take};
 
-  vsu_ring_node u_ring_node (
+  vsu_ring_node #(
+    .HOLD_LIMIT (1)
+  ) u_ring_node (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
     .ring_clk        (ring_clk),
@@ -1530,7 +1535,8 @@ module vsu_splitter #(
     .ring_out_addr   (ring_out_addr),
     .ring_out_data   (ring_out_data),
     .ring_out_done   (ring_out_done),
-    .ring_out_error  (ring_out_error)
+    .ring_out_error  (ring_out_error),
+    .hold_limit      (hold_limit)
   );
 
   // latency budget checks
