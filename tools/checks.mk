@@ -8,8 +8,7 @@ CHECKS_BUILD ?= $(BUILD)/checks
 project-checks: check-slvt check-utilization check-ir check-port-budgets check-spares
 
 check-spares:
-	$(foreach level,vsu_slice vsu_splitter vsu,python3 scripts/check_spares.py $(level) --def $(BUILD)/$(level)/final.def \
-	  $(if $(SPARES_TAKEN_$(level)),--taken $(SPARES_TAKEN_$(level))) &&) true
+	$(foreach level,vsu_slice vsu_splitter vsu,python3 scripts/check_spares.py $(level) --def $(BUILD)/$(level)/final.def &&) true
 
 check-slvt:
 	python3 scripts/check_slvt.py --build $(BUILD)
