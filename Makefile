@@ -4,19 +4,23 @@ include tools/tools.mk
 
 LEVELS := vsu_slice vsu_splitter
 
-vsu_slice_SDC ?= constraints/vsu_slice/func.sdc
+vsu_slice_SDC ?= constraints/vsu_slice/func_900.sdc
 vsu_slice_CONFIG := flow/vsu_slice/config.mk
 vsu_slice_HEIGHT := 140
 vsu_slice_WIDTH := 80.784
 vsu_slice_MACRO_LEFS := $(RAM_LEFS)
 vsu_slice_ROUTE_CONFIG := flow/vsu_slice/route.mk
 
-vsu_splitter_SDC ?= constraints/vsu_splitter/func.sdc
+vsu_splitter_SDC ?= constraints/vsu_splitter/func_900.sdc
 vsu_splitter_CONFIG := flow/vsu_splitter/config.mk
 vsu_splitter_HEIGHT := 140
 vsu_splitter_WIDTH := 71.280
 vsu_splitter_PIN_FOLLOW = $(BUILD)/vsu_slice/pins.txt
 vsu_splitter_ROUTE_CONFIG := flow/vsu_splitter/route.mk
+
+# every level is built at the grade's constraints
+vsu_SDC ?= constraints/vsu/func_900.sdc
+vsu_SYNTH_SDC ?= constraints/vsu/synth_900.sdc
 
 include tools/vsu.mk
 include tools/flat.mk
@@ -42,7 +46,10 @@ place-vsu_splitter: place-vsu_slice
 # the levels with a route configuration go on through routing to GDS
 ROUTED_LEVELS := $(foreach level,$(LEVELS),$(if $($(level)_ROUTE_CONFIG),$(level)))
 
-.PHONY: $(foreach level,$(ROUTED_LEVELS),route-$(level) gds-$(level))
+.PHONY: $(foreach level,$(ROUTED_LEVELS),grt-$(level) route-$(level) gds-$(level))
+
+$(foreach level,$(ROUTED_LEVELS),grt-$(level)): grt-%: place-%
+	$(call grt_stage,$*)
 
 $(foreach level,$(ROUTED_LEVELS),route-$(level)): route-%: place-%
 	$(call route_stage,$*)

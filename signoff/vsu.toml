@@ -108,12 +108,14 @@ model = ["rtl/macro_models/fakeregfile_64x64.v"]
 name = "vsu_splitter"
 lef = "build/vsu/views/vsu_splitter.lef"
 gds = "build/vsu_splitter/final.gds"
+report = "build/signoff/vsu_splitter/report.json"
 lib = { slow = "build/vsu/views/vsu_splitter_slow.lib", typical = "build/vsu/views/vsu_splitter_typical.lib", fast = "build/vsu/views/vsu_splitter_fast.lib" }
 
 [[macro]]
 name = "vsu_slice"
 lef = "build/vsu/views/vsu_slice.lef"
 gds = "build/vsu_slice/final.gds"
+report = "build/signoff/vsu_slice/report.json"
 lib = { slow = "build/vsu/views/vsu_slice_slow.lib", typical = "build/vsu/views/vsu_slice_typical.lib", fast = "build/vsu/views/vsu_slice_fast.lib" }
 
 [[inserted]]

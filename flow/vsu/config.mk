@@ -2,7 +2,7 @@ export DESIGN_NAME = vsu
 export DESIGN_NICKNAME = vsu
 export PLATFORM = asap7
 
-export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu/func.sdc
+export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu/func_900.sdc
 
 # partitions, from their own builds
 export VSU_VIEWS ?= $(WORK_HOME)/../views

@@ -2,7 +2,7 @@ export DESIGN_NAME = vsu_slice
 export DESIGN_NICKNAME = vsu_slice
 export PLATFORM = asap7
 
-export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu_slice/func.sdc
+export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu_slice/func_900.sdc
 
 # floorplan
 export ASAP7_USE_VT = LVT SLVT

@@ -2,7 +2,7 @@ export DESIGN_NAME = vsu_splitter
 export DESIGN_NICKNAME = vsu_splitter
 export PLATFORM = asap7
 
-export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu_splitter/func.sdc
+export SDC_FILE ?= $(DESIGN_DIR)/../../constraints/vsu_splitter/func_900.sdc
 
 # floorplan
 export ASAP7_USE_VT = LVT SLVT
