@@ -33,8 +33,12 @@ FLAT_MACROS := fakeram7_64x256 fakeregfile_64x64
 CLOCK_INSERTION_LIMIT ?= 595
 CLOCK_SKEW_LIMIT ?= 100
 
+# the functional mode's constraints of every level, at the grade by default
+FLAT_FUNC_SDC ?= func_900
+flat_sdc = constraints/$(1)/$(if $(filter func,$(2)),$(FLAT_FUNC_SDC),$(2)).sdc
+
 flat_spefs = u_splitter $(FLAT_SPLITTER_SPEF_$(1)) $(foreach slice,$(FLAT_SLICES),$(slice) $(FLAT_SLICE_SPEF_$(1)))
-flat_sdcs = u_splitter constraints/vsu_splitter/$(1).sdc $(foreach slice,$(FLAT_SLICES),$(slice) constraints/vsu_slice/$(1).sdc)
+flat_sdcs = u_splitter $(call flat_sdc,vsu_splitter,$(1)) $(foreach slice,$(FLAT_SLICES),$(slice) $(call flat_sdc,vsu_slice,$(1)))
 
 # $(call flat_run,SCRIPT,CORNER,MODE,LOG[,VARIABLE=VALUE ...]): one session, the last words
 # replacing the defaults
@@ -43,7 +47,7 @@ env FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_LIBS="$(VSU_LIBS_$(2)) $(VSU_MACRO_LIBS
   FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SPLITTER_NETLIST) $(FLAT_SLICE_NETLIST)" \
   FLAT_BLOCKS="$(FLAT_BLOCKS)" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
   FLAT_BLOCK_SPEFS="$(call flat_spefs,$(2))" \
-  FLAT_SDC=constraints/vsu/$(3).sdc FLAT_BLOCK_SDCS="$(call flat_sdcs,$(3))" FLAT_OUT=$(FLAT_OUT) \
+  FLAT_SDC=$(call flat_sdc,vsu,$(3)) FLAT_BLOCK_SDCS="$(call flat_sdcs,$(3))" FLAT_OUT=$(FLAT_OUT) \
   CLOCK_MACROS="$(FLAT_MACROS)" CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
   $(5) $(LAYPNR) -threads $(FLAT_THREADS) -exit $(1) > $(4) 2>&1
 endef
@@ -103,3 +107,23 @@ port-groups:
 	  echo "port groups: $(corner) $(mode), $(FLAT_OUT)/$(corner)_$(mode)/port_groups.txt"; \
 	  $(call flat_run,scripts/flat_port_groups.tcl,$(corner),$(mode),$(FLAT_OUT)/port_groups_$(corner)_$(mode).log) \
 	  || { grep '^flat: ' $(FLAT_OUT)/port_groups_$(corner)_$(mode).log; tail -3 $(FLAT_OUT)/port_groups_$(corner)_$(mode).log; exit 1; };))
+
+# The same reports from every level's global route, with the wires that it estimates, to judge
+# the levels together before detailed route. Each level's netlist and parasitics are written
+# from its global route database first.
+FLAT_GRT := $(BUILD)/flat_grt
+flat_grt_db = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_1_grt.odb
+FLAT_GRT_DB_vsu := $(VSU_RESULTS)/5_1_grt.odb
+FLAT_GRT_SETTINGS = FLAT_OUT=$(FLAT_GRT) FLAT_TOP_NETLIST=$(FLAT_GRT)/vsu.v \
+  $(foreach corner,$(FLAT_CORNERS),FLAT_TOP_SPEF_$(corner)=$(FLAT_GRT)/vsu.spef \
+    FLAT_SPLITTER_SPEF_$(corner)=$(FLAT_GRT)/vsu_splitter.spef FLAT_SLICE_SPEF_$(corner)=$(FLAT_GRT)/vsu_slice.spef) \
+  FLAT_SPLITTER_NETLIST=$(FLAT_GRT)/vsu_splitter.v FLAT_SLICE_NETLIST=$(FLAT_GRT)/vsu_slice.v
+
+.PHONY: flat-grt
+flat-grt:
+	@mkdir -p $(FLAT_GRT)
+	$(foreach level,vsu_slice vsu_splitter vsu,env GRT_LIBS="$(VSU_LIBS_slow) $(VSU_MACRO_LIBS) $(if $(filter vsu,$(level)),$(vsu_BOX_LIBS))" \
+	  GRT_DB=$(or $(FLAT_GRT_DB_$(level)),$(call flat_grt_db,$(level))) GRT_OUT=$(FLAT_GRT)/$(level) \
+	  $(LAYPNR) -threads $(FLAT_THREADS) -exit scripts/grt_parasitics.tcl > $(FLAT_GRT)/$(level).log 2>&1 \
+	  || { tail -5 $(FLAT_GRT)/$(level).log; exit 1; }; grep '^grt:' $(FLAT_GRT)/$(level).log;)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing port-groups $(FLAT_GRT_SETTINGS)

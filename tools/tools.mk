@@ -4,6 +4,8 @@
 #   $(call synth_stage,LEVEL)     gatesyn into $(BUILD)/LEVEL/synth.v, reports in $(BUILD)/LEVEL/synth/
 #   $(call place_stage,LEVEL)     outline, then laypnr in the ORFS flow through placement
 #   $(call equiv_stage,LEVEL)   eqcheck of the placed netlist against the RTL
+#   $(call grt_stage,LEVEL)       laypnr in the ORFS flow from placement through the clock tree and
+#                                 global route, to judge a change before detailed route
 #   $(call route_stage,LEVEL)     laypnr in the ORFS flow from placement through the clock tree,
 #                                 global and detailed route and filler cells
 #   $(call gds_stage,LEVEL)       the final database, DEF, netlist and SDC, and the GDS merge
@@ -64,6 +66,12 @@ endef
 define equiv_stage
 $(REDO) $(BUILD)/$(1)/eqcheck.stamp $(BUILD)/$(1)/place.stamp $(call rtl_files,$(1)) $(wildcard $(RTL_DIR)/*.vh) \
   $(TOOLS_FILES) -- tools/eqcheck_level $(1) $(RTL_DIR) $(BUILD)/$(1) $(THREADS) $(call rtl_files,$(1))
+endef
+
+define grt_stage
+$(REDO) $(BUILD)/$(1)/grt.stamp $(BUILD)/$(1)/place.stamp $($(1)_SDC) $(wildcard $(dir $($(1)_CONFIG))*) \
+  $(COMMON_FLOW) $(TOOLS_FILES) tools/orfs_route tools/route_options.mk -- \
+  tools/orfs_route grt $(1) $($(1)_ROUTE_CONFIG) $($(1)_SDC) $(BUILD)/$(1) $(THREADS)
 endef
 
 define route_stage

@@ -1,10 +1,10 @@
 # The top level vsu, on the partitions' placed views. Included by the Makefile after
 # tools/tools.mk and the partitions' settings.
 
-vsu_SDC ?= constraints/vsu/func.sdc
+vsu_SDC ?= constraints/vsu/func_900.sdc
 # synthesis sees no wire between the partitions, so its own constraints hold the arbiter to the
 # share of the head and grant loop that the wires leave it
-vsu_SYNTH_SDC ?= $(wildcard constraints/vsu/synth.sdc)
+vsu_SYNTH_SDC ?= constraints/vsu/synth_900.sdc
 vsu_CONFIG := flow/vsu/config.mk
 VSU_PARTITIONS := vsu_slice vsu_splitter
 VSU_CORNERS := slow typical fast
@@ -159,7 +159,12 @@ vsu_report = env STAGE_DB=$(VSU_RESULTS)/$(1).odb STAGE_SDC=$(vsu_SDC) STAGE_PAR
   > $(VSU_STAGE_REPORTS)/$(1).log 2>&1 || { tail -20 $(VSU_STAGE_REPORTS)/$(1).log; exit 1; }; \
   grep -h -E '^(tree|[0-9]_[a-z0-9_]+):' $(VSU_STAGE_REPORTS)/$(1).log
 
-.PHONY: route-vsu gds-vsu vsu-route-stages vsu-gds-stages
+.PHONY: grt-vsu route-vsu gds-vsu vsu-grt-stages vsu-route-stages vsu-gds-stages
+
+# the clock tree and global route alone, to judge a change before detailed route
+grt-vsu: place-vsu
+	$(REDO) $(BUILD)/vsu/grt.stamp $(BUILD)/vsu/place.stamp $(vsu_SDC) $(VSU_ROUTE_FLOW) tools/route_options.mk \
+	  $(wildcard $(VSU_VIEWS)/*.lib) -- make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-grt-stages
 
 route-vsu: place-vsu
 	$(REDO) $(BUILD)/vsu/route.stamp $(BUILD)/vsu/place.stamp $(vsu_SDC) $(VSU_ROUTE_FLOW) tools/route_options.mk \
@@ -169,7 +174,7 @@ gds-vsu: route-vsu
 	$(REDO) $(BUILD)/vsu/gds.stamp $(BUILD)/vsu/route.stamp $(VSU_PARTITION_GDS) -- \
 	  make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-gds-stages
 
-vsu-route-stages:
+vsu-grt-stages:
 	rm -f $(VSU_RESULTS)/4_* $(VSU_RESULTS)/5_* $(VSU_RESULTS)/6_* $(BUILD)/vsu/final.*
 	rm -rf $(addprefix $(VSU_STAGE_REPORTS)/,4_cts 5_1_grt 5_route 6_final)
 	@mkdir -p $(VSU_STAGE_REPORTS)
@@ -181,6 +186,8 @@ vsu-route-stages:
 	$(call vsu_orfs,do-5_1_grt,route)
 	$(call vsu_report,5_1_grt,global_routing)
 	@grep -h -A12 'Final congestion report' $(VSU_LOGS)/5_1_grt.log | tail -3
+
+vsu-route-stages: vsu-grt-stages
 	@congestion=$(VSU_WORK)/reports/asap7/vsu/base/congestion_post_repair_limits.rpt; \
 	  markers=$$(grep -c 'violation type' $$congestion 2>/dev/null || true); \
 	  read -r corner setup rest < $(VSU_STAGE_REPORTS)/5_1_grt/slack.txt; \
