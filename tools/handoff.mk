@@ -36,7 +36,7 @@ handoff-views: gds-vsu handoff-top-views
 # the top's abstract, then each corner's Liberty in a session of its own
 handoff-top-views: gds-vsu
 	@mkdir -p $(HANDOFF)/vsu
-	env VIEW_DB=$(BUILD)/vsu/final.odb VIEW_TOP=vsu VIEW_ROUTED=0 VIEW_CORNERS="$(VSU_CORNERS)" VIEW_OUT=$(HANDOFF)/vsu \
+	env VIEW_DB=$(BUILD)/vsu/final.odb VIEW_TOP=vsu VIEW_PARASITICS=none VIEW_CORNERS="$(VSU_CORNERS)" VIEW_OUT=$(HANDOFF)/vsu \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/vsu/abstract.tcl > $(HANDOFF)/vsu/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/vsu/abstract.log; exit 1; }
 	$(foreach corner,$(VSU_CORNERS),env VIEW_DB=$(BUILD)/vsu/final.odb VIEW_SPEF=$(VSU_STAGE_REPORTS)/6_final/stage.spef \
