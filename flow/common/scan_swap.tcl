@@ -38,6 +38,6 @@ puts "scan: $swapped flops swapped to scan flops, [llength $keep] left as they w
 
 # Every swapped flop is a new instance, which drops the exceptions that name
 # registers (the ring node's held access and read data), so the constraints
-# are read again. At 1250 ps the clocks' own relation equalled those bounds
-# and hid the loss; at 1111 ps it is 1 ps.
-read_sdc $::env(SDC_FILE)
+# that the floorplan read are read again. At 1250 ps the clocks' own
+# relation equalled those bounds and hid the loss; at 1111 ps it is 1 ps.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
