@@ -1,4 +1,12 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# The estimated wires are written in the libraries' units, and without
+# libraries their capacitance comes out 1e9 times too large.
+if {$::env(VIEW_PARASITICS) eq "global_routing"} {
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(VIEW_DB)
 set out $::env(VIEW_OUT)
 set top $::env(VIEW_TOP)
