@@ -42,16 +42,17 @@ VSU_TOP_LIBS := $(VSU_LIBS_slow) $(vsu_BOX_LIBS)
 # LEVEL_VIEW_STAGE = grt takes them from the partition's global route, with its tree and the wires
 # that the global route estimates, to time a first top before the partitions are routed.
 vsu_grt_db = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_1_grt.odb
-vsu_view_db = $(or $($(1)_VIEW_DB),$(if $(filter grt,$($(1)_VIEW_STAGE)),$(call vsu_grt_db,$(1))),\
-  $(wildcard $(BUILD)/$(1)/final.odb),$(BUILD)/$(1)/placed.odb)
-vsu_view_parasitics = $(if $(filter %/final.odb,$(call vsu_view_db,$(1))),extracted,\
-  $(if $(filter %/5_1_grt.odb,$(call vsu_view_db,$(1))),global_routing,none))
+vsu_view_db = $(strip $(or $($(1)_VIEW_DB),$(if $(filter grt,$($(1)_VIEW_STAGE)),$(call vsu_grt_db,$(1))),\
+  $(wildcard $(BUILD)/$(1)/final.odb),$(BUILD)/$(1)/placed.odb))
+vsu_view_parasitics = $(strip $(if $(filter %/final.odb,$(call vsu_view_db,$(1))),extracted,\
+  $(if $(filter %/5_1_grt.odb,$(call vsu_view_db,$(1))),global_routing,none)))
 vsu_spef = $(if $(filter-out none,$(call vsu_view_parasitics,$(1))),$(VSU_VIEWS)/$(1)_$(2).spef)
 
 define vsu_abstract
 $(REDO) $(VSU_VIEWS)/$(1).stamp $(call vsu_view_db,$(1)) flow/vsu/abstract.tcl -- \
   sh -c 'rm -f $(VSU_VIEWS)/$(1).v $(VSU_VIEWS)/$(1)_*.spef && \
     env VIEW_DB=$(call vsu_view_db,$(1)) VIEW_TOP=$(1) VIEW_PARASITICS=$(call vsu_view_parasitics,$(1)) \
+    VIEW_LIBS="$(VSU_LIBS_slow) $(VSU_MACRO_LIBS)" \
     VIEW_CORNERS="$(VSU_CORNERS)" VIEW_OUT=$(VSU_VIEWS) \
     $(LAYPNR) -threads $(THREADS) -exit flow/vsu/abstract.tcl > $(VSU_VIEWS)/$(1).log 2>&1 \
     || { tail -20 $(VSU_VIEWS)/$(1).log; exit 1; }'
