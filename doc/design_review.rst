@@ -574,3 +574,88 @@ and end with its ECO sign-off, recorded in runs/RECORD.rst, Release 1.2.1.
        ``CONTROL`` at 0x1 and a write before the first issue restores the
        limit (four held, not eight); it passes on the patched RTL and the
        routed netlists, and fails on release 1.2's RTL
+
+Review of release 1.3
+---------------------
+
+Release 1.3 closes the unit at a 900 MHz grade, 1111 ps, and signs off one
+set of layouts under the specification's configurations and under the
+grade's (Ussuri-VSU plan, Release 1.3: the 900 MHz grade). Each row's last
+column says what covers it and whether that has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first plan held that release 1.2's flat slack leaves every
+       cross-level path room at 1111 ps and that the budgets need only
+       move shares. Release 1.2's flat tables less 139 ps leave ``seq_``
+       inputs at -53.8 ps, ``ptw_`` inputs at -38.8 ps and ``hd_`` from
+       slice 0 into c2 at -1.1 ps, and each level's worst path about
+       100 ps short. The plan's one named cone also missed ``flt_valid``,
+       a port, in the held count.
+     - serious
+     - A table of every port group and every level's worst paths at
+       1111 ps comes first, each short path with its named cone change in
+       the RTL (the held count with ``flt_valid`` among the selects, the
+       ``ptw_`` response path, the arbiter's compare behind ``hd_``), then
+       SLVT and sizing. Shares move only where flat slack at 1111 ps is
+       positive.
+     - the table at the first global route at 1111 ps (runs/RECORD.rst,
+       Release 1.3), run; flat timing at both clocks at sign-off, not yet
+       run.
+   * - G2
+     - Both sets of configurations sign off one partition GDS under one
+       module name. A top that reads the newer 800 MHz partition run
+       counts 27.2 mW a slice instead of about 12.5% more, reads about
+       1.39% of drop instead of 1.55%, passes a 1.5% limit that it should
+       fail, and takes the 800 MHz verdicts.
+     - serious
+     - Every partition macro of ``vsu.toml`` and ``vsu_900.toml`` names
+       the report of its own set's partition run, and the project's IR
+       check compares the top's partition power with those runs.
+     - the report keys of both top configurations, in place; the grade's
+       top sign-off with its ``levels`` and ``ir`` items and the IR check
+       seen failing on a top that reads the other set, not yet run.
+   * - G3
+     - CI's ECO step applies eco/rtl.patch and eco/bench.patch to copies
+       and expects the hold-limit runs to fail on rtl/. Once rtl/ and tb/
+       hold the change the patches no longer apply, and every landing
+       fails.
+     - serious
+     - The fold-in commit removes the ECO stage, its targets,
+       configurations, designs and CI step. Release 1.2.1 builds from its
+       own commit.
+     - the fold-in commit f96ae80, on which sign-off's design, bench,
+       coverage and mutants checks pass at the top and the slice.
+   * - G4
+     - The first plan scaled the top's drop by 11% and kept a fallback of
+       moving shares between levels, which the locked shares do not allow.
+       The clock rises by 12.5%, so the top's drop goes from 1.38% to about
+       1.55% against its 1.5%, and the sum from 2.19% to about 2.46%
+       against 2.5%, before SLVT leakage.
+     - serious
+     - The top's grid covers the whole rise, with wider M8 and M9 pairs up
+       to the plan's width limit and then added pairs, each sized against
+       the M6 tracks that the bus plan leaves over the slices.
+     - ``ir`` at every level of the grade and the summed figure of the IR
+       check, not yet run.
+   * - G5
+     - Useful skew was held to the 100 ps skew cap alone. The registers
+       that the reports name end port paths, which sign-off holds within
+       5% of the period of their level's mean clock (55.6 ps at 1111 ps),
+       and a delay of D at SS costs about 0.6 D of hold at FF, so 4.3 ps of
+       hold at the top allows about 7 ps.
+     - serious
+     - No useful skew at port registers. Elsewhere each register's delay
+       stays below its FF hold slack divided by 0.6, and the plan lists
+       those registers.
+     - the port-register skew items of sign-off at both clocks and hold at
+       FF at every level, not yet run. The flow adds no useful skew so far
+       (Ussuri-VSU plan, Release 1.3: the 900 MHz grade).

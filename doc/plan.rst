@@ -1065,3 +1065,42 @@ rows E3 to E5 of the design review. Release 1.3 carries the same logic in
 the RTL: the ring node's ``HOLD_LIMIT`` parameter, set only in the splitter,
 gives the bit, and ``seq_ready`` is its register gated by one NOR2 with the
 limit and four or more held.
+
+Release 1.3: the 900 MHz grade
+------------------------------
+
+Release 1.3 is one implementation of the unit, closed at a grade of 900 MHz
+(``clk`` at 1111 ps) for cores faster than the specification's 800 MHz, and
+signed off twice from the same layouts: under ``vsu_slice``,
+``vsu_splitter`` and ``vsu`` at 1250 ps and under ``vsu_slice_900``,
+``vsu_splitter_900`` and ``vsu_900`` at 1111 ps. The grade's locked limits
+are the specification's with the period changed and each macro's assumed
+power scaled with the clock. Every other target holds as specified, the
+top's port delays in picoseconds among them, so the whole cut of 139 ps
+comes out of the unit. The RTL carries release 1.2.1's hold limit.
+
+Every level is built at the grade's constraints (constraints/LEVEL/
+func_900.sdc), which set 1111 ps and keep every exception of the 800 MHz
+constraints, each crossing bound at one period. The first budgets between
+levels are release 1.2's with both sides' shares scaled with the period. At
+the unit's edge the top's share is its port buffers and channel wire, which
+do not shrink with the clock, so the splitter's budgets there stay release
+1.2's and the splitter takes the cut. Shares move from these only where the
+flat slack at 1111 ps is positive.
+
+The short paths of the first table at 1111 ps (runs/RECORD.rst, Release 1.3)
+are fixed at their cause in the RTL, with no stage added and every port's
+cycle behaviour kept, before SLVT cells and sizing take the rest. SLVT cells
+come only from the timing repair, on failing paths, within 25% of the
+cells of each level and of the unit.
+
+The flow uses no useful skew. The tree builder's skew bound is 30 ps, no
+leaf net gets a delay buffer, and the top's delay buffers in front of a
+partition's clock pin balance that partition's mean insertion to the top's,
+which port budgets count from. Should a report call for useful skew, it is
+used only away from port registers, each register's delay stays below its
+FF hold slack divided by 0.6, and the registers are listed here.
+
+Each top configuration names, for every partition macro, the report of its
+own set's partition run, so the grade's top takes the grade's partition
+verdicts and power.

@@ -69,3 +69,6 @@ signoff-release-a7e0e76,vsu,signoff,95.5,0.0,4.3,,0,2922.1,22008,a7e0e76
 eco-1.2.1-daba438,vsu_slice,signoff,27.6,0.0,5.6,,0,4348.1,30183,daba438
 eco-1.2.1-daba438,vsu_splitter,signoff,37.0,0.0,10.2,,0,6525.9,47542,daba438
 eco-1.2.1-daba438,vsu,signoff,95.2,0.0,4.3,,0,2922.1,22008,daba438
+grade-grt-cdb8ed7,vsu_slice,5_1_grt,7.2,0.0,11.1,16,,4330.7,30108,cdb8ed7
+grade-grt-cdb8ed7,vsu_splitter,5_1_grt,-7.1,-11.7,15.0,154,,6614.8,48339,cdb8ed7
+grade-grt-cdb8ed7,vsu,5_1_grt,44.2,0.0,-16.4,825,,3098.7,23473,cdb8ed7
