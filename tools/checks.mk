@@ -2,13 +2,23 @@ CHECKS_BUILD ?= $(BUILD)/checks
 
 .PHONY: project-checks project-checks-bad check-slvt check-utilization check-ir check-spares check-spares-bad \
   check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad \
-  check-port-budgets check-port-budgets-bad port-budgets-doc
+  check-port-budgets check-port-budgets-bad port-budgets-doc check-loadless check-loadless-bad
 
 # the unit's figures that sign-off does not judge, read from what the builds and sign-off left
-project-checks: check-slvt check-utilization check-ir check-port-budgets check-spares
+project-checks: check-slvt check-utilization check-ir check-port-budgets check-spares check-loadless
 
 check-spares:
 	$(foreach level,vsu_slice vsu_splitter vsu,python3 scripts/check_spares.py $(level) --def $(BUILD)/$(level)/final.def &&) true
+
+# every level is checked, whatever the one before gave
+check-loadless:
+	@status=0; \
+	for level in vsu_slice vsu_splitter; do \
+	  python3 scripts/check_loadless.py $$level --def $(BUILD)/$$level/final.def || status=1; \
+	done; \
+	python3 scripts/check_loadless.py vsu --def $(BUILD)/vsu/final.def \
+	  --lef $(VSU_VIEWS)/vsu_slice.lef --lef $(VSU_VIEWS)/vsu_splitter.lef || status=1; \
+	exit $$status
 
 check-slvt:
 	python3 scripts/check_slvt.py --build $(BUILD)
@@ -20,7 +30,8 @@ check-ir:
 	python3 scripts/check_ir.py --signoff $(BUILD)/signoff
 
 # each check must fail on its planted case with the expected message
-project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad check-port-budgets-bad check-spares-bad
+project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad check-port-budgets-bad check-spares-bad \
+  check-loadless-bad
 
 check-slvt-bad:
 	@mkdir -p $(CHECKS_BUILD)
@@ -91,3 +102,20 @@ check-spares-bad:
 	grep -q "taken spare spare_0_nand_0 input A is still on a tie" $(CHECKS_BUILD)/spares_taken_bad.log
 	grep -q "taken spare spare_9_nor_0 is not a spare of the layout" $(CHECKS_BUILD)/spares_taken_bad.log
 	@echo "check_spares: the groups with a missing cell, an unchained flop and a loose input fail as they should, and so do a taken spare left on its ties and one that is not there"
+
+LOADLESS_CASE := tests/cases/loadless
+check-loadless-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	! python3 scripts/check_loadless.py vsu_slice --def $(LOADLESS_CASE)/bad_slice.def > $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "FAIL rebuffer4 (INVx1_ASAP7_75t_L) drives nothing from Y" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "FAIL u_fa_dead (FAx1_ASAP7_75t_L) drives nothing from CON SN" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "FAIL u_nor_open (NOR2x1_ASAP7_75t_L) drives nothing from Y" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "FAIL spare_0_inv_1 (BUFx2_ASAP7_75t_L) drives nothing from Y" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "vsu_slice: FAIL, 4 failed" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "passed as spares without a load: 2" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "passed as ties that hold spares alone: 1" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "passed as cells that drive ports alone: 2" $(CHECKS_BUILD)/loadless_bad.log
+	grep -q "open CON of FAx1_ASAP7_75t_L: 1" $(CHECKS_BUILD)/loadless_bad.log
+	! python3 scripts/check_loadless.py vsu_slice --def $(LOADLESS_CASE)/missing.def > $(CHECKS_BUILD)/loadless_missing.log
+	grep -q "FAIL no file $(LOADLESS_CASE)/missing.def" $(CHECKS_BUILD)/loadless_missing.log
+	@echo "check_loadless: the dead inverter, the adder and the gate without a load and the spare of the wrong cell fail as they should, and so does a missing layout"
