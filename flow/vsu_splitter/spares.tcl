@@ -13,3 +13,4 @@ spares::place $spare_plan
 
 set scan_chains {clk 8 ring_clk 1}
 source $::env(DESIGN_DIR)/../common/scan_stitch.tcl
+source $::env(DESIGN_DIR)/../common/loadless.tcl
