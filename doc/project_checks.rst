@@ -4,11 +4,12 @@ Ussuri-VSU project checks
 Sign-off judges each level on its own. The project's own checks cover the
 targets that it does not measure: the SLVT share and the static IR drop of the
 whole unit, the utilization of each partition against its freeze figure, the
-bus plan as routed, and the scan shift through every chain of the routed
-netlists. Each check is a script with a make target. It reads what the level
-builds and the sign-off runs left in ``build/`` and fails when an input that
-it needs is missing. Only the scan shift targets first bring the level's
-placement up to date, as the other targets of a level do.
+cells left without a load, the bus plan as routed, and the scan shift through
+every chain of the routed netlists. Each check is a script with a make target.
+It reads what the level builds and the sign-off runs left in ``build/`` and
+fails when an input that it needs is missing. Only the scan shift targets
+first bring the level's placement up to date, as the other targets of a level
+do.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +31,10 @@ placement up to date, as the other targets of a level do.
      - ``scripts/check_ir.py``
      - ``build/signoff/LEVEL/report.json`` of the top and both partitions
      - at most 2.5% per rail over both levels
+   * - ``make check-loadless``
+     - ``scripts/check_loadless.py``
+     - ``final.def`` of each level, with the partitions' LEF views at the top
+     - no cell without a load but the spares
    * - ``make bus-plan``
      - ``scripts/bus_plan.py``
      - the routed top's ``final.def``, floorplan, straps and bus slacks
@@ -41,7 +46,9 @@ placement up to date, as the other targets of a level do.
        before the route
      - every chain shifts a pattern from its ``scan_in`` to its ``scan_out``
 
-``make -k project-checks`` runs the first three, whatever each gives.
+``make -k project-checks`` runs the first four, with the port budget and
+spare checks (Ussuri-VSU port budgets, Ussuri-VSU top floorplan: Spare cells),
+whatever each gives.
 
 SLVT share
 ----------
@@ -78,6 +85,61 @@ report, as a share of the supply, adds the top's drop to the worse of the two
 partitions' on each rail, and fails when the sum is over the bar. It also
 fails when a report, its ``ir`` check or the figure of a rail is missing,
 which is the case for a level whose power run did not finish.
+
+Cells without a load
+--------------------
+
+Every cell serves the function, so each output of a cell drives the input of
+another cell or an output port. The partitions' flow removes the buffers and
+inverters that timing-driven global placement and the second scan stitch
+leave without a load, right after that stitch and pass by pass, since a
+removed buffer can leave its driver without a load. It keeps the spares, the
+buffers of ports and the cells on clock nets, and its log gives each cell it
+removes and their number (``loadless:`` lines in the global placement log).
+
+The check reads each level's final DEF and LEF with the readers of the
+floorplan and spare checks, and the partitions' abstracts at the top, where
+they are the blocks. It fails on every cell none of whose outputs has a load,
+one line each, and ends on a summary line. A spare passes, since the plan
+leaves its outputs open until a metal-only change takes it (Ussuri-VSU top
+floorplan, Spare cells), but only when its name and its cell are those of a
+group. The
+check counts the cells that pass without feeding the logic, by class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Why it passes
+   * - taps, fill and decap
+     - they have no output
+   * - spares without a load
+     - open on purpose for a later fix
+   * - ties that hold spares alone
+     - a spare's input is a load, and the group's ties hold it
+   * - cells that drive ports alone
+     - a port is a load, as for the buffers of output ports
+   * - cells with an open output beside a loaded one
+     - the cell serves through its other output, as a full adder whose sum
+       alone is used (the open outputs are counted by cell and pin)
+
+The check also fails when the DEF or a LEF is missing, when a cell has a
+master that no LEF gives, or when a net names a cell, a pin or a port that the
+layout or its LEF lacks, since such a cell would be read without its loads. A
+set of cells that feed only one another passes, as each has a load.
+
+On 961f4fb with this change, ``make gds-vsu_slice gds-vsu_splitter`` at 4
+threads removed 17 inverters from the slice in one pass and none from the
+splitter. Of the slice's, 13 are ``rebuffer`` cells of global placement and 4
+are inverters of synthesis whose loads the placement's timing repair had moved
+to inverters of its own. The check then passes on both levels' placed and
+final layouts. The same build without the removal fails it at the slice, on
+those 17 cells in the final layout and on 10 of them in the placed one.
+``make gds-vsu`` on those partitions then gave a top that passes it too, its
+partitions read from their abstracts, with 72 spares, 16 ties that hold them
+and 8 full adders with an open carry. The top's flow has no removal, and
+release 1.2's top had no such cells (Ussuri-VSU flat timing, Timing
+results).
 
 Bus plan as routed
 ------------------
@@ -116,8 +178,8 @@ Planted cases
 
 Each check has a planted case and a target that passes only when the check
 fails on it with the expected message. ``make project-checks-bad`` runs the
-first four, which need no build. The scan faults need the slice's placement,
-and the top's for the second.
+first five, which need no build, with the port budget and spare cases. The
+scan faults need the slice's placement, and the top's for the second.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +203,13 @@ and the top's for the second.
        with a broadcast wire across slice 1 on M6 in a via band
      - no register of u_cp_station, and M6 wires cross slice 1 on 1 track in
        the via bands
+   * - ``check-loadless-bad``
+     - tests/cases/loadless/, a slice with a dead inverter behind a loaded
+       one, a full adder and a gate without a load, a spare's name on a
+       buffer, and a missing DEF
+     - each of the four cells drives nothing, and no file for the missing
+       DEF, while the spare, its tie, the port drivers and the adder's open
+       carry beside its sum pass
    * - ``scan-shift-fault``
      - tests/scan_shift/fault_scan_enable.edit, a slice flop whose scan enable
        is tied low
