@@ -116,35 +116,55 @@ ci-flow: place-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-# sign-off runs alone in CI, so it takes most of the machine
-CI_SIGNOFF_THREADS ?= 12
-CI_SIGNOFF := signoff run -j $(CI_SIGNOFF_THREADS)
 CI_OUT := $(BUILD)/signoff/ci
 
-# Sign-off's checks of the design and its bench at the top and of the slice's own bench, the
-# slice's flow, the simulations of the reset, the latency monitors and the register-file read
-# timing, then sign-off's early run on each level, one at a time: the slice and the splitter
-# placed and the top synthesized on their views. Every step runs, and the last line counts them.
-ci:
-	@passed=0; failed=0; \
-	for step in \
-	  "$(CI_SIGNOFF) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu" \
-	  "$(MAKE) --no-print-directory ci-flow" \
-	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --only design,bench,coverage,mutants --out $(CI_OUT)/vsu_slice" \
-	  "$(MAKE) --no-print-directory reset-x reset-x-fault bench-latency latency-fault bench-read-x" \
-	  "$(MAKE) --no-print-directory project-checks-bad" \
-	  "$(CI_SIGNOFF) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
-	  "$(MAKE) --no-print-directory place-vsu_splitter && \
-	   $(CI_SIGNOFF) signoff/vsu_splitter.toml --early $(BUILD)/vsu_splitter/placed.def --out $(CI_OUT)/vsu_splitter.early" \
-	  "$(MAKE) --no-print-directory synth-vsu && \
-	   $(CI_SIGNOFF) signoff/vsu.toml --early $(BUILD)/vsu/synth.v --out $(CI_OUT)/vsu.early"; do \
-	  echo "ci: $$step"; \
+# CI runs three lanes side by side, each step in turn within its lane, at pinned thread counts
+# that add up to the machine's fifteen cores: sign-off's checks of the design and its bench at
+# the top (the longest, most of it the bench's build); the slice's flow, its proof and
+# floorplan check, then sign-off's early run on each level, the slice and the splitter placed
+# and the top synthesized on their views; and the slice's own bench, the simulations of the
+# reset, the latency monitors and the register-file read timing, and the project checks on
+# their planted cases. Every step runs, each prints its verdict and time, and the last line
+# counts them.
+CI_THREADS_top := 8
+CI_THREADS_flow := 4
+CI_THREADS_checks := 3
+
+CI_STEPS_top := \
+  "signoff run -j $(CI_THREADS_top) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu"
+CI_STEPS_flow := \
+  "$(MAKE) --no-print-directory THREADS=$(CI_THREADS_flow) ci-flow" \
+  "signoff run -j $(CI_THREADS_flow) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
+  "$(MAKE) --no-print-directory THREADS=$(CI_THREADS_flow) place-vsu_splitter && \
+   signoff run -j $(CI_THREADS_flow) signoff/vsu_splitter.toml --early $(BUILD)/vsu_splitter/placed.def --out $(CI_OUT)/vsu_splitter.early" \
+  "$(MAKE) --no-print-directory THREADS=$(CI_THREADS_flow) synth-vsu && \
+   signoff run -j $(CI_THREADS_flow) signoff/vsu.toml --early $(BUILD)/vsu/synth.v --out $(CI_OUT)/vsu.early"
+CI_STEPS_checks := \
+  "signoff run -j $(CI_THREADS_checks) signoff/vsu_slice.toml --only design,bench,coverage,mutants --out $(CI_OUT)/vsu_slice" \
+  "$(MAKE) --no-print-directory reset-x reset-x-fault bench-latency latency-fault bench-read-x" \
+  "$(MAKE) --no-print-directory project-checks-bad"
+
+CI_LANES := top flow checks
+
+.PHONY: $(addprefix ci-lane-,$(CI_LANES))
+
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@: > $(CI_OUT)/lanes/$*.result; \
+	for step in $(CI_STEPS_$*); do \
 	  start=$$(date +%s); \
-	  if sh -c "$$step"; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \
-	  echo "ci: $$result in $$(( $$(date +%s) - start )) s: $$step"; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	  if sh -c "$$step" > $(CI_OUT)/lanes/$*.log.tmp 2>&1; then result=pass; else result=FAIL; fi; \
+	  cat $(CI_OUT)/lanes/$*.log.tmp >> $(CI_OUT)/lanes/$*.log; \
+	  if [ $$result = FAIL ]; then tail -40 $(CI_OUT)/lanes/$*.log.tmp; fi; \
+	  echo "ci: $$result in $$(( $$(date +%s) - start )) s ($*): $$step" | tee -a $(CI_OUT)/lanes/$*.result; \
+	done
+
+ci:
+	@rm -rf $(CI_OUT)/lanes; mkdir -p $(CI_OUT)/lanes; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)); \
+	passed=$$(cat $(CI_OUT)/lanes/*.result | grep -c '^ci: pass'); \
+	failed=$$(cat $(CI_OUT)/lanes/*.result | grep -c '^ci: FAIL'); \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 && test $$passed -eq 8
 
 # Sign-off of the whole unit: both partitions and the top to GDS with their views, the whole
 # sign-off of each level in turn, then the project's own scripts. Every step runs, one line per
