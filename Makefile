@@ -173,10 +173,12 @@ ci:
 SIGNOFF_BUILD_THREADS ?= 8
 SIGNOFF_THREADS ?= 12
 SIGNOFF_RECORD ?= --record
-SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu
+# one set of layouts, signed off under the specification's configurations and the grade's,
+# each top after its own set's partitions
+SIGNOFF_LEVELS := vsu_slice vsu_splitter vsu vsu_slice_900 vsu_splitter_900 vsu_900
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_SCRIPTS := power-sources-check flat-timing port-groups clock-tree scan-shift-vsu reset-x project-checks bus-plan \
-  bench-latency-gates latency-gates-fault
+SIGNOFF_SCRIPTS := power-sources-check flat-timing flat-timing-800 port-groups port-groups-800 clock-tree clock-tree-800 \
+  scan-shift-vsu reset-x project-checks bus-plan bench-latency-gates latency-gates-fault
 
 .PHONY: signoff signoff-build release power-sources power-sources-check
 
