@@ -26,8 +26,10 @@ check-slvt:
 check-utilization:
 	python3 scripts/check_utilization.py --build $(BUILD)
 
+# both sets of runs, each top against its own set's partitions
 check-ir:
 	python3 scripts/check_ir.py --signoff $(BUILD)/signoff
+	python3 scripts/check_ir.py --signoff $(BUILD)/signoff --set _900
 
 # each check must fail on its planted case with the expected message
 project-checks-bad: check-slvt-bad check-utilization-bad check-ir-bad bus-plan-bad check-port-budgets-bad check-spares-bad \
@@ -57,7 +59,12 @@ check-ir-bad:
 	  > $(CHECKS_BUILD)/ir_bad.log
 	grep -q "VDD drops 2.600% over both levels, over 2.5%" $(CHECKS_BUILD)/ir_bad.log
 	grep -q "vsu_splitter has no figure for VSS" $(CHECKS_BUILD)/ir_bad.log
-	@echo "check_ir: the reports over the bar and without a figure fail as they should"
+	! python3 scripts/check_ir.py --signoff tests/cases/ir_set --set _900 > $(CHECKS_BUILD)/ir_set_bad.log
+	grep -q "the top read tests/cases/ir_set/vsu_slice/report.json for vsu_slice, not its own set's" \
+	  $(CHECKS_BUILD)/ir_set_bad.log
+	grep -q "the top counts 122.85 mW for its partitions, -11.0% off the 138.10 mW of its set's runs" \
+	  $(CHECKS_BUILD)/ir_set_bad.log
+	@echo "check_ir: the reports over the bar and without a figure, and a grade top that read the 800 MHz partition runs, fail as they should"
 
 BUS_PLAN_CASE := tests/cases/bus_plan
 bus-plan-bad:

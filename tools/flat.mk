@@ -108,6 +108,13 @@ port-groups:
 	  $(call flat_run,scripts/flat_port_groups.tcl,$(corner),$(mode),$(FLAT_OUT)/port_groups_$(corner)_$(mode).log) \
 	  || { grep '^flat: ' $(FLAT_OUT)/port_groups_$(corner)_$(mode).log; tail -3 $(FLAT_OUT)/port_groups_$(corner)_$(mode).log; exit 1; };))
 
+# flat timing, port groups and the clock measure at the specification's 800 MHz, on the same
+# layouts and parasitics
+FLAT_800 := $(BUILD)/flat_800
+.PHONY: flat-timing-800 port-groups-800 clock-tree-800
+flat-timing-800 port-groups-800 clock-tree-800: %-800:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* FLAT_FUNC_SDC=func FLAT_OUT=$(FLAT_800)
+
 # The same reports from every level's global route, with the wires that it estimates, to judge
 # the levels together before detailed route. Each level's netlist and parasitics are written
 # from its global route database first.

@@ -1,12 +1,12 @@
 # Hand-off views of every level, built from the final databases into $(BUILD)/handoff, not
 # committed: the GDS of each level; the LEF and each corner's Liberty of both partitions and of
-# the top; and each level's final netlist, SPEF per corner and SDC per mode. The top's views are
-# written like the partitions', a session per corner from an SDC without set_driving_cell, with
-# the partitions' own views of that corner inside it.
+# the top; and each level's final netlist, SPEF per corner and SDC per mode, the functional one at
+# both clocks. The top's views are written like the partitions', a session per corner from an SDC
+# without set_driving_cell, with the partitions' own views of that corner inside it.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := vsu_slice vsu_splitter vsu
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_900 shift
 
 .PHONY: handoff handoff-views handoff-top-views
 
