@@ -158,9 +158,11 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 	  echo "ci: $$result in $$(( $$(date +%s) - start )) s ($*): $$step" | tee -a $(CI_OUT)/lanes/$*.result; \
 	done
 
+# The lanes start as separate makes, not under make -j, whose job server the flow's own make
+# would inherit.
 ci:
 	@rm -rf $(CI_OUT)/lanes; mkdir -p $(CI_OUT)/lanes; start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)); \
+	for lane in $(CI_LANES); do $(MAKE) --no-print-directory ci-lane-$$lane & done; wait; \
 	passed=$$(cat $(CI_OUT)/lanes/*.result | grep -c '^ci: pass'); \
 	failed=$$(cat $(CI_OUT)/lanes/*.result | grep -c '^ci: FAIL'); \
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
