@@ -72,3 +72,6 @@ eco-1.2.1-daba438,vsu,signoff,95.2,0.0,4.3,,0,2922.1,22008,daba438
 grade-grt-cdb8ed7,vsu_slice,5_1_grt,7.2,0.0,11.1,16,,4330.7,30108,cdb8ed7
 grade-grt-cdb8ed7,vsu_splitter,5_1_grt,-7.1,-11.7,15.0,154,,6614.8,48339,cdb8ed7
 grade-grt-cdb8ed7,vsu,5_1_grt,44.2,0.0,-16.4,825,,3098.7,23473,cdb8ed7
+grade-route-cdb8ed7,vsu_slice,6_final,9.6,0.0,3.8,,0,4330.7,30108,cdb8ed7
+grade-route-cdb8ed7,vsu_splitter,6_final,16.6,0.0,11.6,,0,6614.8,48339,cdb8ed7
+grade-route-cdb8ed7,vsu,6_final,67.7,0.0,7.5,,0,2988.5,22436,cdb8ed7
