@@ -166,6 +166,8 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 # centred on the M9 straps of their net, with points along the strap under
 # each footprint. They follow the die size and the grid script.
 [power]
+# the workload runs at the grade's clock, so that its activity gives the grade's power
+workload = "test=workload +period_ns=1.111"
 sources.VDD = [
   ["M9", 19.054, 17], ["M9", 23.054, 17], ["M9", 27.054, 17], ["M9", 31.054, 17], ["M9", 69.054, 17], ["M9", 73.054, 17], ["M9", 77.054, 17], ["M9", 81.054, 17], ["M9", 119.054, 17], ["M9", 123.054, 17], ["M9", 127.054, 17], ["M9", 131.054, 17], ["M9", 169.054, 17], ["M9", 173.054, 17], ["M9", 177.054, 17], ["M9", 181.054, 17], ["M9", 219.054, 17], ["M9", 223.054, 17], ["M9", 227.054, 17], ["M9", 231.054, 17], ["M9", 269.054, 17], ["M9", 273.054, 17], ["M9", 277.054, 17], ["M9", 281.054, 17], ["M9", 319.054, 17], ["M9", 323.054, 17], ["M9", 327.054, 17], ["M9", 331.054, 17], ["M9", 369.054, 17], ["M9", 373.054, 17], ["M9", 377.054, 17], ["M9", 381.054, 17], ["M9", 419.054, 17], ["M9", 423.054, 17], ["M9", 427.054, 17], ["M9", 431.054, 17],
   ["M9", 19.054, 21], ["M9", 23.054, 21], ["M9", 27.054, 21], ["M9", 31.054, 21], ["M9", 69.054, 21], ["M9", 73.054, 21], ["M9", 77.054, 21], ["M9", 81.054, 21], ["M9", 119.054, 21], ["M9", 123.054, 21], ["M9", 127.054, 21], ["M9", 131.054, 21], ["M9", 169.054, 21], ["M9", 173.054, 21], ["M9", 177.054, 21], ["M9", 181.054, 21], ["M9", 219.054, 21], ["M9", 223.054, 21], ["M9", 227.054, 21], ["M9", 231.054, 21], ["M9", 269.054, 21], ["M9", 273.054, 21], ["M9", 277.054, 21], ["M9", 281.054, 21], ["M9", 319.054, 21], ["M9", 323.054, 21], ["M9", 327.054, 21], ["M9", 331.054, 21], ["M9", 369.054, 21], ["M9", 373.054, 21], ["M9", 377.054, 21], ["M9", 381.054, 21], ["M9", 419.054, 21], ["M9", 423.054, 21], ["M9", 427.054, 21], ["M9", 431.054, 21],

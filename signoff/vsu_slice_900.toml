@@ -127,6 +127,8 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 # M5 straps, 10.8 um apart, and the straps over its register files, by
 # stacked vias, and nothing else feeds the slice. They follow the grid scripts of both levels.
 [power]
+# the workload runs at the grade's clock, so that its activity gives the grade's power
+workload = "test=workload +period_ns=1.111"
 sources.VDD = [
   ["M5", 5.244, 8.698], ["M5", 10.668, 8.698], ["M5", 16.044, 8.698], ["M5", 21.468, 8.698], ["M5", 26.844, 8.698], ["M5", 32.268, 8.698], ["M5", 37.644, 8.698], ["M5", 43.068, 8.698], ["M5", 48.444, 8.698], ["M5", 53.868, 8.698], ["M5", 59.244, 8.698], ["M5", 64.668, 8.698], ["M5", 70.044, 8.698], ["M5", 72.78, 8.698], ["M5", 75.468, 8.698], ["M5", 78.156, 8.698],
   ["M5", 5.244, 28.698], ["M5", 10.668, 28.698], ["M5", 16.044, 28.698], ["M5", 21.468, 28.698], ["M5", 26.844, 28.698], ["M5", 32.268, 28.698], ["M5", 37.644, 28.698], ["M5", 43.068, 28.698], ["M5", 48.444, 28.698], ["M5", 53.868, 28.698], ["M5", 59.244, 28.698], ["M5", 64.668, 28.698], ["M5", 70.044, 28.698], ["M5", 72.78, 28.698], ["M5", 75.468, 28.698], ["M5", 78.156, 28.698],

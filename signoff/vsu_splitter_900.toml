@@ -148,6 +148,8 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 # splitter, carry its M8 pairs down to the splitter's M6 straps, and each
 # point is the M6 strap nearest an M8 pair. They follow the grid scripts of both levels.
 [power]
+# the workload runs at the grade's clock, so that its activity gives the grade's power
+workload = "test=workload +period_ns=1.111"
 sources.VDD = [
   ["M6", 3.088, 7.376], ["M6", 13.888, 7.376], ["M6", 24.688, 7.376], ["M6", 35.488, 7.376], ["M6", 46.288, 7.376], ["M6", 57.088, 7.376], ["M6", 67.888, 7.376],
   ["M6", 3.088, 29.008], ["M6", 13.888, 29.008], ["M6", 24.688, 29.008], ["M6", 35.488, 29.008], ["M6", 46.288, 29.008], ["M6", 57.088, 29.008], ["M6", 67.888, 29.008],
