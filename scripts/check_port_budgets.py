@@ -5,12 +5,17 @@ import argparse
 import fnmatch
 import re
 import sys
+import textwrap
 import tomllib
 from pathlib import Path
 
 SESSIONS = ("slow_func", "slow_shift", "fast_func", "fast_shift")
 LEVELS = ("vsu_splitter", "vsu_slice")
 NAMES = {"vsu_splitter": "splitter", "vsu_slice": "slice"}
+MODES = ("func", "shift")
+
+# clock grades beside the specification's, each with its own func constraints and sign-off configurations
+GRADES = ("900",)
 
 # Levels that time their own part of the cycle on the far side of a group
 # whose budget was derived from the wire: the top, and the other partition
@@ -193,11 +198,15 @@ class Constraints:
                 budget[key] = value
 
 
-def toml_budgets(path, ports, mode):
+def toml_budgets(path, ports, mode, sdc_path):
     try:
         config = tomllib.loads(Path(path).read_text())
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise Failure(f"cannot read {path}: {error}")
+    named = [files for entry in config.get("mode", []) if entry.get("name") == mode for files in entry.get("sdc", [])]
+    if [Path(name).parts[-2:] for name in named] != [Path(sdc_path).parts[-2:]]:
+        raise Failure(f"{path}: the {mode} mode reads {', '.join(named) or 'no constraints'}, "
+                      f"not {sdc_path}, whose budgets are judged")
     found = {}
     for entry in config.get("timing", {}).get("port", []):
         if "modes" in entry and mode not in entry["modes"]:
@@ -278,17 +287,24 @@ def read_report(path, session):
 
 
 class Judge:
-    def __init__(self, arguments):
+    def __init__(self, arguments, grade, flat):
         self.arguments = arguments
+        self.suffix = f"_{grade}" if grade else ""
+        self.flat = flat
+        self.periods = {}
         self.failures = []
         self.notes = []
         self.rows = {}
         self.used = set()
         self.noted = set()
 
+    def sdc_path(self, module, mode):
+        suffix = self.suffix if mode == "func" else ""
+        return f"{self.arguments.constraints}/{module}/{mode}{suffix}.sdc"
+
     def budgets(self, module, mode, ports):
-        sdc = Constraints(f"{self.arguments.constraints}/{module}/{mode}.sdc", ports)
-        toml, static = toml_budgets(f"{self.arguments.signoff}/{module}.toml", ports, mode)
+        sdc = Constraints(self.sdc_path(module, mode), ports)
+        toml, static = toml_budgets(f"{self.arguments.signoff}/{module}{self.suffix}.toml", ports, mode, sdc.path)
         groups = {}
         for name, (group, way) in ports.items():
             budget = sdc.budget[name]
@@ -312,7 +328,7 @@ class Judge:
     def run(self):
         reports = {}
         for session in self.arguments.sessions:
-            path = Path(self.arguments.report.get(session, f"{self.arguments.flat}/{session}/port_groups.txt"))
+            path = Path(self.arguments.report.get(session, f"{self.flat}/{session}/port_groups.txt"))
             reports[session] = read_report(path, session)
         self.read = sorted({line for report in reports.values() for line in report["read"]})
         first = reports[self.arguments.sessions[0]]
@@ -335,7 +351,9 @@ class Judge:
         if not ports:
             raise Failure(f"{session} lists no ports of {module}")
         sdc, groups, static = self.budgets(module, mode, ports)
-        top = top_bounds(f"{self.arguments.constraints}/vsu/{mode}.sdc")
+        if mode == "func":
+            self.periods[module] = sdc.periods["clk"]
+        top = top_bounds(self.sdc_path("vsu", mode))
         for (group, way), budget in sorted(groups.items()):
             kind, clock, high, low, hold_false = budget
             tightest = {}
@@ -387,8 +405,9 @@ class Judge:
                                 f"its own budget by {-own:.1f} ps at {line['pin']}")
                     elif extreme < 0 and judged:
                         allowed = sdc.uncertainty[side]
-                        note = (f"{NAMES[module]} {group} {way} at {copy}, {corner} {side}: {-extreme:.1f} ps over "
-                                f"the budget at {line['extreme_pin']}, held by {line['slack']:.1f} ps of flat slack")
+                        note = (f"{NAMES[module]} {group} {way} at {copy}, {corner} {mode} {side}: "
+                                f"{-extreme:.1f} ps over the budget at {line['extreme_pin']}, held by "
+                                f"{line['slack']:.1f} ps of flat slack")
                         seen = (module, group, way, copy, corner, side, round(extreme, 1))
                         if -extreme > allowed and kind != "bound":
                             self.failures.append(f"{note}, over the margin of {allowed:g} ps")
@@ -421,68 +440,108 @@ def copy_name(copy):
 
 def cell(module, values):
     shown = []
-    for mode, value in values:
+    for label, value in values:
         if value is None:
             text = "no check"
         elif module == "vsu_slice":
             text = f"{value[0]:.1f} ({copy_name(value[1])})"
         else:
             text = f"{value[0]:.1f}"
-        shown.append((mode, text))
-    if len({text for mode, text in shown}) == 1:
+        shown.append((label, text))
+    if len({text for label, text in shown}) == 1:
         return shown[0][1]
-    return ", ".join(f"{text} in {mode}" for mode, text in shown)
+    return ", ".join(f"{text} {label}" for label, text in shown)
 
 
-def write_table(judge, path, reports_read):
-    text = Path(path).read_text()
-    for module in judge.arguments.levels:
-        begin = f".. flat slack of {module}, generated by make port-budgets-doc"
-        end = f".. end of the flat slack of {module}"
-        if begin not in text or end not in text:
-            raise Failure(f"{path} lacks the markers of the flat slack of {module}")
-        lines = [begin, "", f".. list-table:: Flat timing of the {NAMES[module]}'s port groups", "   :header-rows: 1",
-                 "", "   * - Ports", "     - Setup slack at SS in func (ps)", "     - Setup slack at SS in shift (ps)",
-                 "     - Left of the setup budget (ps)", "     - Hold slack at FF (ps)",
-                 "     - Left of the hold budget (ps)"]
-        groups = sorted({(group, way) for level, group, way, mode in judge.rows if level == module})
-        for group, way in groups:
-            rows = {mode: judge.rows.get((module, group, way, mode), {}) for mode in ("func", "shift")}
-            if not any(rows.values()):
-                lines += [f"   * - ``{group}`` {way}", "     - tied in the top", "     -", "     -", "     -", "     -"]
-                continue
-            cells = [cell(module, [("func", rows["func"].get("setup"))]),
-                     cell(module, [("shift", rows["shift"].get("setup"))])]
-            for key in ("setup left", "hold", "hold left"):
-                cells.append(cell(module, [(mode, rows[mode].get(key)) for mode in ("func", "shift")]))
-            lines += [f"   * - ``{group}`` {way}"] + [f"     - {entry}" for entry in cells]
-        lines += ["", end]
-        start = text.index(begin)
-        text = text[:start] + "\n".join(lines) + text[text.index(end) + len(end):]
-    begin = ".. flat run, generated by make port-budgets-doc"
-    end = ".. end of the flat run"
+def replace_block(text, path, begin, end, lines):
     if begin not in text or end not in text:
-        raise Failure(f"{path} lacks the markers of the flat run")
-    lines = [begin, "", "The generated tables of this document come from ``make port-groups`` and",
-             f"``make port-budgets-doc`` with the reports in {judge.arguments.flat}, on these",
-             "netlists and parasitics, at both corners and in both modes.", ""]
-    lines += [f"- ``{item.split(' of ')[0]}`` of {item.split(' of ')[1]}" for item in reports_read]
-    lines += ["", end]
+        raise Failure(f"{path} lacks the markers {begin!r} and {end!r}")
     start = text.index(begin)
-    text = text[:start] + "\n".join(lines) + text[text.index(end) + len(end):]
+    return text[:start] + "\n".join([begin, ""] + lines + ["", end]) + text[text.index(end) + len(end):]
+
+
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines += [f"   * - {row[0]}"] + [f"     - {entry}".rstrip() for entry in row[1:]]
+    return lines
+
+
+def write_tables(judges, path):
+    text = Path(path).read_text()
+    for module in judges[0].arguments.levels:
+        for judge in judges:
+            if module not in judge.periods:
+                raise Failure(f"the tables need the func sessions of {module} in {judge.flat}")
+        clocks = [(judge, f"{judge.periods[module]:g} ps") for judge in judges]
+        groups = sorted({(group, way) for judge in judges for level, group, way, mode in judge.rows if level == module})
+        setup, hold = [], []
+        for group, way in groups:
+            rows = {(clock, mode): judge.rows.get((module, group, way, mode), {})
+                    for judge, clock in clocks for mode in MODES}
+            name = f"``{group}`` {way}"
+            if not any(rows.values()):
+                setup.append([name, "tied in the top"] + [""] * (2 * len(clocks)))
+                hold.append([name, "tied in the top", ""])
+                continue
+            first = clocks[0][1]
+            left = [cell(module, [("in func", rows[first, "func"].get("setup left")),
+                                  ("in shift", rows[first, "shift"].get("setup left"))])]
+            for judge, clock in clocks[1:]:
+                shift = rows[clock, "shift"].get("setup left")
+                left.append(cell(module, [("in func", rows[clock, "func"].get("setup left"))]
+                                 + ([("in shift", shift)] if shift != rows[first, "shift"].get("setup left") else [])))
+            shift_slack = [(f"at {clock}", rows[clock, "shift"].get("setup")) for judge, clock in clocks]
+            setup.append([name] + [cell(module, [("", rows[clock, "func"].get("setup"))]) for judge, clock in clocks]
+                         + [cell(module, shift_slack)] + left)
+            pairs = [(clock, mode) for judge, clock in clocks for mode in MODES]
+            if all(rows[clock, mode].get(key) == rows[first, mode].get(key)
+                   for clock, mode in pairs for key in ("hold", "hold left")):
+                labelled = [(f"in {mode}", rows[first, mode]) for mode in MODES]
+            else:
+                labelled = [(f"in {mode} at {clock}", rows[clock, mode]) for clock, mode in pairs]
+            hold.append([name] + [cell(module, [(label, row.get(key)) for label, row in labelled])
+                                  for key in ("hold", "hold left")])
+        label = NAMES[module]
+        header = ["Ports"] + [f"Slack in func at {clock}" for judge, clock in clocks] + ["Slack in shift"] \
+            + [f"Left at {clock}" for judge, clock in clocks]
+        lines = list_table(f"Flat setup slack at SS of the {label}'s port groups, and what is left of their "
+                           f"budgets (ps)", header, setup)
+        lines += [""] + list_table(f"Flat hold slack at FF of the {label}'s port groups, and what is left of their "
+                                   f"budgets (ps)", ["Ports", "Hold slack", "Left of the hold budget"], hold)
+        text = replace_block(text, path, f".. flat slack of {module}, generated by make port-budgets-doc",
+                             f".. end of the flat slack of {module}", lines)
+    reads = [sorted(judge.read) for judge in judges]
+    folders = " and ".join(f"{judge.flat} at {judge.periods[judges[0].arguments.levels[0]]:g} ps" for judge in judges)
+    same = all(read == reads[0] for read in reads)
+    lines = textwrap.wrap(f"The generated tables of this document come from ``make port-groups`` and ``make "
+                          f"port-budgets-doc``, at both corners and in both modes, with the reports in {folders}, "
+                          + ("which read the same netlists and parasitics." if same else
+                             "on these netlists and parasitics."), 78) + [""]
+    for judge, read in zip(judges, reads[:1] if same else reads):
+        if not same:
+            lines += [f"{judge.flat}:", ""]
+        lines += [f"- ``{item.split(' of ')[0]}`` of {item.split(' of ')[1]}" for item in read] + [""]
+    lines.pop()
+    text = replace_block(text, path, ".. flat run, generated by make port-budgets-doc", ".. end of the flat run", lines)
     Path(path).write_text(text)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--flat", default="build/flat", help="folder of make port-groups")
+    parser.add_argument("--grade", choices=GRADES,
+                        help="judge this clock grade's configuration (constraints/LEVEL/func_GRADE.sdc, "
+                             "signoff/LEVEL_GRADE.toml) in place of the specification's")
+    parser.add_argument("--flat", help="folder of make port-groups, build/flat at a grade and build/flat_800 without")
+    parser.add_argument("--grade-flat", default="build/flat", help="with --doc, the folder of the grade's reports")
     parser.add_argument("--report", action="append", default=[], metavar="SESSION=FILE",
                         help="read this report for one session in place of the flat folder's")
     parser.add_argument("--sessions", default=",".join(SESSIONS), help="comma-separated sessions to judge")
     parser.add_argument("--levels", default=",".join(LEVELS), help="comma-separated partitions to judge")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--signoff", default="signoff")
-    parser.add_argument("--doc", help="write the flat slack tables into this document, and judge nothing")
+    parser.add_argument("--doc", help="write the flat slack tables of the specification's clock (from --flat) and of "
+                                      "every grade (from --grade-flat) into this document, and judge nothing")
     arguments = parser.parse_args()
     arguments.sessions = arguments.sessions.split(",")
     arguments.levels = arguments.levels.split(",")
@@ -490,28 +549,42 @@ def main():
     for session in arguments.sessions:
         if session not in SESSIONS:
             parser.error(f"unknown session {session}")
-    judge = Judge(arguments)
+    if arguments.doc and (arguments.grade or arguments.report):
+        parser.error("--doc writes every clock's tables from the flat folders, without --grade or --report")
+    if arguments.doc:
+        judges = [Judge(arguments, None, arguments.flat or "build/flat_800")]
+        judges += [Judge(arguments, grade, arguments.grade_flat) for grade in GRADES]
+    else:
+        judges = [Judge(arguments, arguments.grade, arguments.flat or ("build/flat" if arguments.grade else
+                                                                       "build/flat_800"))]
     try:
-        judge.run()
+        for judge in judges:
+            judge.run()
         if arguments.doc:
-            write_table(judge, arguments.doc, judge.read)
+            write_tables(judges, arguments.doc)
     except Failure as failure:
         print(f"check_port_budgets: error: {failure}")
         return 1
     if arguments.doc:
-        print(f"check_port_budgets: flat slack of {len({key[:3] for key in judge.rows})} port groups written "
-              f"into {arguments.doc}, {len(judge.failures)} disagreements left to make check-port-budgets")
+        for judge in judges:
+            print(f"check_port_budgets: flat slack of {len({key[:3] for key in judge.rows})} port groups from "
+                  f"{judge.flat} written into {arguments.doc}, {len(judge.failures)} "
+                  f"{'failure' if len(judge.failures) == 1 else 'failures'} left to make check-port-budgets")
         return 0
+    judge = judges[0]
     for note in judge.notes:
         print(f"check_port_budgets: note: {note}")
     for failure in judge.failures:
         print(f"check_port_budgets: FAIL {failure}")
     groups = len({key[:3] for key in judge.rows})
+    clock = ", ".join(sorted({f"{period:g} ps" for period in judge.periods.values()}))
     if judge.failures:
         count = len(judge.failures)
-        print(f"check_port_budgets: {count} {'failure' if count == 1 else 'failures'} over {groups} port groups")
+        print(f"check_port_budgets: {count} {'failure' if count == 1 else 'failures'} over {groups} port groups "
+              f"at {clock or 'no func session'}")
         return 1
-    print(f"check_port_budgets: {groups} port groups agree with their budgets in {len(arguments.sessions)} sessions")
+    print(f"check_port_budgets: {groups} port groups agree with their budgets in {len(arguments.sessions)} sessions "
+          f"at {clock or 'no func session'}")
     return 0
 
 
