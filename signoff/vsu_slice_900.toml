@@ -14,7 +14,8 @@ sdc = ["constraints/vsu_slice/func_900.sdc"]
 name = "shift"
 sdc = ["constraints/vsu_slice/shift.sdc"]
 
-# port budgets at the grade, as its constraints set them
+# port budgets at the grade, as its constraints set them, with the shared
+# shift constraints' budgets in shift
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -22,27 +23,63 @@ load_ff = 3
 
 [[timing.port]]
 name = "bc_*"
+modes = ["func"]
+input_ns = [0.030, 0.800]
+
+[[timing.port]]
+name = "bc_*"
+modes = ["shift"]
+input_ns = [0.030, 0.900]
+
+[[timing.port]]
+name = "fb_*"
+modes = ["func"]
 input_ns = [0.030, 0.800]
 
 [[timing.port]]
 name = "fb_*"
-input_ns = [0.030, 0.800]
+modes = ["shift"]
+input_ns = [0.030, 0.900]
 
 [[timing.port]]
 name = "hd_*"
+modes = ["func"]
 output_ns = [-0.020, 0.935]
 
 [[timing.port]]
+name = "hd_*"
+modes = ["shift"]
+output_ns = [-0.020, 1.050]
+
+[[timing.port]]
 name = "gnt_*"
+modes = ["func"]
 input_ns = [0.030, 0.925]
 
 [[timing.port]]
+name = "gnt_*"
+modes = ["shift"]
+input_ns = [0.030, 1.040]
+
+[[timing.port]]
 name = "dr_*"
+modes = ["func"]
 output_ns = [-0.020, 0.800]
 
 [[timing.port]]
+name = "dr_*"
+modes = ["shift"]
+output_ns = [-0.020, 0.900]
+
+[[timing.port]]
 name = "cr_*"
+modes = ["func"]
 output_ns = [-0.020, 0.890]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+output_ns = [-0.020, 1.000]
 
 [[timing.port]]
 name = "ring_in_*"

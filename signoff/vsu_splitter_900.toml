@@ -14,7 +14,8 @@ sdc = ["constraints/vsu_splitter/func_900.sdc"]
 name = "shift"
 sdc = ["constraints/vsu_splitter/shift.sdc"]
 
-# port budgets at the grade, as its constraints set them
+# port budgets at the grade, as its constraints set them, with the shared
+# shift constraints' budgets in shift
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -37,19 +38,43 @@ output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = "bc_*"
+modes = ["func"]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]
+name = "bc_*"
+modes = ["shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "fb_*"
+modes = ["func"]
 output_ns = [0.0, 0.890]
 
 [[timing.port]]
 name = "fb_*"
+modes = ["shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "cp_*"
+modes = ["func"]
 output_ns = [0.0, 0.890]
 
 [[timing.port]]
 name = "cp_*"
-output_ns = [0.0, 0.890]
+modes = ["shift"]
+output_ns = [0.0, 1.000]
 
 [[timing.port]]
 name = "cr_*"
+modes = ["func"]
 input_ns = [-0.020, 0.445]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+input_ns = [-0.020, 0.500]
 
 [[timing.port]]
 name = "flt_*"

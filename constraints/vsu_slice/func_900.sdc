@@ -69,9 +69,9 @@ set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min -20 [get_ports ring_out_*]
 
 # scan chain of ring_clk, as those of clk
-set_input_delay {*}$ring -max 625 [get_ports {scan_in[6]}]
+set_input_delay {*}$ring -max 555 [get_ports {scan_in[6]}]
 set_input_delay {*}$ring -min -20 [get_ports {scan_in[6]}]
-set_output_delay {*}$ring -max 625 [get_ports {scan_out[6]}]
+set_output_delay {*}$ring -max 555 [get_ports {scan_out[6]}]
 set_output_delay {*}$ring -min -20 [get_ports {scan_out[6]}]
 
 # crossings between clk and ring_clk

@@ -79,9 +79,9 @@ set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # scan chain of ring_clk, as those of clk
-set_input_delay {*}$ring -max 625 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -max 555 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min -20 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring -max 625 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -max 555 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # crossings between clk and ring_clk
