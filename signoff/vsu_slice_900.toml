@@ -44,7 +44,7 @@ input_ns = [0.030, 0.900]
 [[timing.port]]
 name = "hd_*"
 modes = ["func"]
-output_ns = [-0.020, 0.935]
+output_ns = [-0.020, 0.860]
 
 [[timing.port]]
 name = "hd_*"
@@ -74,7 +74,7 @@ output_ns = [-0.020, 0.900]
 [[timing.port]]
 name = "cr_*"
 modes = ["func"]
-output_ns = [-0.020, 0.890]
+output_ns = [-0.020, 0.860]
 
 [[timing.port]]
 name = "cr_*"

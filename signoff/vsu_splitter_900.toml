@@ -49,7 +49,7 @@ output_ns = [0.0, 1.000]
 [[timing.port]]
 name = "fb_*"
 modes = ["func"]
-output_ns = [0.0, 0.890]
+output_ns = [0.0, 0.810]
 
 [[timing.port]]
 name = "fb_*"
@@ -59,7 +59,7 @@ output_ns = [0.0, 1.000]
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-output_ns = [0.0, 0.890]
+output_ns = [0.0, 0.840]
 
 [[timing.port]]
 name = "cp_*"
@@ -69,7 +69,7 @@ output_ns = [0.0, 1.000]
 [[timing.port]]
 name = "cr_*"
 modes = ["func"]
-input_ns = [-0.020, 0.445]
+input_ns = [-0.020, 0.650]
 
 [[timing.port]]
 name = "cr_*"

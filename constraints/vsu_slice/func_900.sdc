@@ -24,7 +24,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers. Each budget
-# between levels is release 1.2's with both sides' shares scaled by 1111/1250.
+# between levels is release 1.2's with both sides' shares scaled by 1111/1250,
+# except the two that flat timing of the first routed layouts at 1111 ps
+# moved, as noted below.
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 
@@ -38,9 +40,11 @@ set broadcast [get_ports {bc_* fb_*}]
 set_input_delay {*}$main -max 800 $broadcast
 set_input_delay {*}$main -min 30 $broadcast
 
-# head status out, grant back in the same cycle through the arbiter in
-# c2; the grant leaves no earlier than a head register's clock-to-output
-set_output_delay {*}$main -max 935 [get_ports hd_*]
+# Head status out, grant back in the same cycle through the arbiter in c2.
+# The grant leaves no earlier than a head register's clock-to-output. The
+# slice reached hd_first 37 ps after its scaled share while the top and the
+# grant side left 116 ps of theirs, so the top gives the slice 75 ps.
+set_output_delay {*}$main -max 860 [get_ports hd_*]
 set_output_delay {*}$main -min -20 [get_ports hd_*]
 set_input_delay {*}$main -max 925 [get_ports gnt_*]
 set_input_delay {*}$main -min 30 [get_ports gnt_*]
@@ -49,8 +53,10 @@ set_input_delay {*}$main -min 30 [get_ports gnt_*]
 set_output_delay {*}$main -max 800 [get_ports dr_*]
 set_output_delay {*}$main -min -20 [get_ports dr_*]
 
-# credits to the station in c0
-set_output_delay {*}$main -max 890 [get_ports cr_*]
+# Credits to the station in c0. The slice's path to cr_slot had 18 ps to
+# spare while the top and the splitter left 174 ps, so the splitter gives it
+# 30 ps.
+set_output_delay {*}$main -max 860 [get_ports cr_*]
 set_output_delay {*}$main -min -20 [get_ports cr_*]
 
 # scan chains of clk, whose ends sit where stitching puts them

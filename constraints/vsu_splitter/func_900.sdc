@@ -20,9 +20,11 @@ set_load 3 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers. Each budget
 # toward a slice or the top's stations is release 1.2's with both sides'
-# shares scaled by 1111/1250. At the unit's edge the top's share is its port
-# buffers and channel wire, which do not shrink with the clock, so those
-# budgets stay release 1.2's and the splitter takes the whole cut.
+# shares scaled by 1111/1250, except the three that flat timing of the first
+# routed layouts at 1111 ps moved, as noted below. At the unit's edge the
+# top's share is its port buffers and channel wire, which do not shrink with
+# the clock, so those budgets stay release 1.2's and the splitter takes the
+# whole cut.
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 
@@ -45,16 +47,26 @@ set_input_delay {*}$main -min -20 [get_ports ptw_rsp_*]
 set_output_delay {*}$main -max 660 [get_ports ptw_req_*]
 set_output_delay {*}$main -min 0 [get_ports ptw_req_*]
 
-# broadcast and fault broadcast, east edge to every slice's input station
-set_output_delay {*}$main -max 890 [get_ports {bc_* fb_*}]
-set_output_delay {*}$main -min 0 [get_ports {bc_* fb_*}]
+# broadcast, east edge to every slice's input station
+set_output_delay {*}$main -max 890 [get_ports bc_*]
+set_output_delay {*}$main -min 0 [get_ports bc_*]
 
-# progress to the station in c1
-set_output_delay {*}$main -max 890 [get_ports cp_*]
+# Fault broadcast, as the broadcast, but its register reached fb_hi 26 ps
+# after the scaled share allowed, while the top and slice 3 left 413 ps of
+# theirs. The top gives the splitter 80 ps.
+set_output_delay {*}$main -max 810 [get_ports fb_*]
+set_output_delay {*}$main -min 0 [get_ports fb_*]
+
+# Progress to the station in c1. The splitter's path to cp_passed had 3 ps to
+# spare where the top left 633 ps of its share, so the top gives it 50 ps.
+set_output_delay {*}$main -max 840 [get_ports cp_*]
 set_output_delay {*}$main -min 0 [get_ports cp_*]
 
-# credits from the station in c0
-set_input_delay {*}$main -max 445 [get_ports cr_*]
+# Credits from the station in c0. Slice 3's credit reached cr_park 115 ps
+# after the scaled budget, most of it on the top's wire, while the splitter's
+# counters left 326 ps. The splitter gives up 205 ps, 175 to the top and 30 to
+# the slice's credit register.
+set_input_delay {*}$main -max 650 [get_ports cr_*]
 set_input_delay {*}$main -min -20 [get_ports cr_*]
 
 # Completions come from the report block in the top's north margin, whose path to this pin
