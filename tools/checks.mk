@@ -77,14 +77,22 @@ bus-plan-bad:
 	test ! -e $(CHECKS_BUILD)/bus_plan_bad.rst
 	@echo "bus_plan: the routed top without a station and with a wire in a via band fails as it should"
 
-# the port groups of make port-groups against the partitions' budgets
+# the port groups of make port-groups against the partitions' budgets, at the grade's 1111 ps
+# and at the specification's 1250 ps, each judged whatever the other gave
 PORT_BUDGETS_FLAT ?= $(FLAT_OUT)
+PORT_BUDGETS_FLAT_800 ?= $(BUILD)/flat_800
 check-port-budgets:
-	python3 scripts/check_port_budgets.py --flat $(PORT_BUDGETS_FLAT)
+	@status=0; \
+	echo "check_port_budgets: the grade in $(PORT_BUDGETS_FLAT)"; \
+	python3 scripts/check_port_budgets.py --grade 900 --flat $(PORT_BUDGETS_FLAT) || status=1; \
+	echo "check_port_budgets: the specification's clock in $(PORT_BUDGETS_FLAT_800)"; \
+	python3 scripts/check_port_budgets.py --flat $(PORT_BUDGETS_FLAT_800) || status=1; \
+	exit $$status
 
-# the flat slack tables of doc/port_budgets.rst, written whatever the verdict
+# the flat slack tables of doc/port_budgets.rst at both clocks, written whatever the verdict
 port-budgets-doc:
-	python3 scripts/check_port_budgets.py --flat $(PORT_BUDGETS_FLAT) --doc doc/port_budgets.rst
+	python3 scripts/check_port_budgets.py --flat $(PORT_BUDGETS_FLAT_800) --grade-flat $(PORT_BUDGETS_FLAT) \
+	  --doc doc/port_budgets.rst
 
 PORT_BUDGETS_CASE := tests/cases/port_budgets
 check-port-budgets-bad:
@@ -93,7 +101,17 @@ check-port-budgets-bad:
 	  --report slow_func=$(PORT_BUDGETS_CASE)/port_groups.txt > $(CHECKS_BUILD)/port_budgets_bad.log
 	grep -q "slice gnt_ in at u_slice_2, slow func setup: flat slack -25.0 ps fails while the slice meets its budget by 35.0 ps" \
 	  $(CHECKS_BUILD)/port_budgets_bad.log
-	@echo "check_port_budgets: the grant failing flat within its budget fails as it should"
+	! python3 scripts/check_port_budgets.py --grade 900 --sessions slow_func --levels vsu_slice \
+	  --report slow_func=$(PORT_BUDGETS_CASE)/port_groups.txt > $(CHECKS_BUILD)/port_budgets_grade_bad.log
+	grep -q "flat slack -25.0 ps fails while the slice meets its budget by 150.0 ps at u_slice_2/gnt_valid, 1100.0 ps of the budget's 925 ps" \
+	  $(CHECKS_BUILD)/port_budgets_grade_bad.log
+	grep -q "1 failure over 15 port groups at 1111 ps" $(CHECKS_BUILD)/port_budgets_grade_bad.log
+	! python3 scripts/check_port_budgets.py --grade 900 --sessions slow_func --levels vsu_slice \
+	  --report slow_func=$(PORT_BUDGETS_CASE)/port_groups.txt --signoff $(PORT_BUDGETS_CASE)/grade \
+	  > $(CHECKS_BUILD)/port_budgets_grade_sdc_bad.log
+	grep -q "grade/vsu_slice_900.toml: the func mode reads constraints/vsu_slice/func.sdc, not constraints/vsu_slice/func_900.sdc" \
+	  $(CHECKS_BUILD)/port_budgets_grade_sdc_bad.log
+	@echo "check_port_budgets: the grant failing flat within its budget fails as it should at both clocks, and so does a grade configuration on the 800 MHz constraints"
 
 SPARES_CASE := tests/cases/spares
 check-spares-bad:
