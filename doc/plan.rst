@@ -1086,7 +1086,8 @@ levels are release 1.2's with both sides' shares scaled with the period. At
 the unit's edge the top's share is its port buffers and channel wire, which
 do not shrink with the clock, so the splitter's budgets there stay release
 1.2's and the splitter takes the cut. Shares move from these only where the
-flat slack at 1111 ps is positive.
+flat slack at 1111 ps is positive. Those that flat timing of the first routed
+layouts moved, and why, are in Ussuri-VSU port budgets, Shares at 1,111 ps.
 
 The short paths of the first table at 1111 ps (runs/RECORD.rst, Release 1.3)
 are fixed at their cause in the RTL, with no stage added and every port's

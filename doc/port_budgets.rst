@@ -10,23 +10,37 @@ neighbours and the partitions are built to one insertion delay. The
 constraints read that arrival from the clock tree once it is built and use
 the ideal clock before.
 
-The budgets of the partitions are set in their constraints
-(constraints/vsu_splitter and constraints/vsu_slice, ``func.sdc`` and
-``shift.sdc``) and repeated as ``[[timing.port]]`` entries in their sign-off
-configurations (signoff/vsu_splitter.toml and signoff/vsu_slice.toml), which
-sign-off reads. The resets and ``slice_id`` are bounds rather than budgets
-and stand in the constraints alone. ``make check-port-budgets`` fails when the
-two sources disagree on any port.
+Release 1.3 signs one set of layouts off at two clocks, the specification's
+800 MHz with ``clk`` at 1,250 ps and the 900 MHz grade at 1,111 ps
+(Ussuri-VSU plan, Release 1.3: the 900 MHz grade). The budgets of the
+partitions are set in their constraints (constraints/vsu_splitter and
+constraints/vsu_slice), ``func.sdc`` at 1,250 ps, ``func_900.sdc`` at
+1,111 ps and ``shift.sdc``, which both clocks share. They are repeated as
+``[[timing.port]]`` entries in the sign-off configurations, vsu_splitter and
+vsu_slice at 1,250 ps and vsu_splitter_900 and vsu_slice_900 at 1,111 ps,
+which sign-off reads. The grade's configurations give the budgets between
+levels for func alone and the shared shift constraints' figures for shift.
+The resets and ``slice_id`` are bounds rather than budgets and stand in the
+constraints alone. ``make check-port-budgets`` fails when the two sources of
+either clock disagree on any port.
 
 Sharing the cycle
 -----------------
 
 A path between two partitions is shared out so that the sender's share, the
-top's wire and the receiver's share add up to the 1,250 ps cycle. Each level
+top's wire and the receiver's share add up to the cycle. Each level
 takes the 40 ps setup uncertainty off its own share, so a flat path has 40
 to 80 ps more than its three parts need, which covers the setup side of the
 skew between levels. Cells and nets are derated by 5% early and late inside
 every share, and the SRAM macros, which have a typical view only, by 10%.
+
+The tables below derive the shares at 1,250 ps. At 1,111 ps every share
+between levels first took its figure at 1,250 ps scaled by 1111/1250. At the
+unit's edge the top's share is its port buffers and channel wire, which do
+not shrink with the clock, so those budgets stayed and the splitter took the
+whole cut. Flat timing of the first routed layouts at the grade then moved
+five of these budgets (Shares at 1,111 ps, below). Hold budgets are the same
+at both clocks.
 
 Wire figures in the derivations are estimates of 80 ps per 100 um of
 repeated M6 at SS, the upper end of the 60 to 80 ps expected. The distances
@@ -61,7 +75,8 @@ Each neighbour is given the same share of the cycle in both directions. The
 specification states one direction of each interface, and the budgets that
 it leaves open take the figure of the same interface. Every output here
 leaves a register, and every input comes from a register in the
-neighbour. The budgets are set in constraints/vsu.
+neighbour. The budgets are set in constraints/vsu and are the same at both
+clocks, but for the ``rst_n`` bound of one period.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +138,8 @@ neighbour. The budgets are set in constraints/vsu.
        period. In shift the tester has a quarter of the period each way
    * - ``rst_n``
      - in
-     - bound of 1,250 (func), 10,000 (shift)
+     - bound of 1,250 (func), 10,000 (shift), and 1,111 in func at
+       1,111 ps
      - asynchronous, and reaches a reset synchronizer in the top and in
        every partition within one ``clk`` period
    * - ``ring_rst_n``
@@ -134,8 +150,9 @@ neighbour. The budgets are set in constraints/vsu.
 Splitter
 --------
 
-A budget holds in both modes unless the table gives one for each. The top's
-share is the part of the budget that the top's own port buffers, wires,
+A budget holds in both modes and at both clocks unless the table gives one
+for each, and the top's shares and derivations are those at 1,250 ps. The
+top's share is the part of the budget that the top's own port buffers, wires,
 repeaters and stations take, and for an output the receiver's part lies
 beside it. The top's port buffers and the wire of at most 20 um between a
 die edge and the splitter's west or north edge are given 100 ps.
@@ -176,7 +193,7 @@ die edge and the splitter's west or north edge are given 100 ps.
      - the page walker's budget at the top and the north margin
    * - ``bc_``, ``fb_``
      - out
-     - 1,000
+     - 1,000, and in func at 1,111 ps 890 for ``bc_`` and 810 for ``fb_``
      - 0
      - 650
      - The broadcast register at the east edge keeps 250 for its
@@ -185,14 +202,14 @@ die edge and the splitter's west or north edge are given 100 ps.
        to c2, and slice 3 keeps 350 for its input station
    * - ``cp_``
      - out
-     - 1,000
+     - 1,000, and 840 in func at 1,111 ps
      - 0
      - 1,000
      - 250 in the splitter. The station in c1 stands about 95 um from the
        east edge, about 75 ps of wire
    * - ``cr_``
      - in
-     - 500
+     - 500, and 650 in func at 1,111 ps
      - -20
      - 250
      - Each slice's credit register keeps 250, and the top's wire from
@@ -217,7 +234,7 @@ die edge and the splitter's west or north edge are given 100 ps.
        lies in the half that neither node uses
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 625 (func), 5,000 (shift)
+     - 625 (func), and 555 in func at 1,111 ps, 5,000 (shift)
      - -20, 0
      - 325 (func), 2,500 (shift)
      - half the period each way, since stitching by location decides where
@@ -241,129 +258,193 @@ have no budget.
 
 .. flat slack of vsu_splitter, generated by make port-budgets-doc
 
-.. list-table:: Flat timing of the splitter's port groups
+.. list-table:: Flat setup slack at SS of the splitter's port groups, and what is left of their budgets (ps)
    :header-rows: 1
 
    * - Ports
-     - Setup slack at SS in func (ps)
-     - Setup slack at SS in shift (ps)
-     - Left of the setup budget (ps)
-     - Hold slack at FF (ps)
-     - Left of the hold budget (ps)
+     - Slack in func at 1,250 ps
+     - Slack in func at 1,111 ps
+     - Slack in shift
+     - Left at 1,250 ps
+     - Left at 1,111 ps
    * - ``bc_`` out
-     - 426.3
-     - 9176.3
-     - 364.8
-     - 33.2
-     - 3.5
+     - 400.3
+     - 261.3
+     - 9150.3
+     - 332.1
+     - 222.1
    * - ``cp_`` out
-     - 796.4
-     - 9546.4
-     - 792.7
-     - 61.2
-     - 27.8
+     - 774.7
+     - 635.7
+     - 9524.6
+     - 742.5
+     - 582.5
    * - ``cr_`` in
-     - 445.0
-     - 9195.0
-     - 74.5
-     - 119.3
-     - 75.0
+     - 350.6
+     - 211.6
+     - 9100.6
+     - -59.8
+     - 90.2
    * - ``fb_`` out
-     - 632.0
-     - 9382.0
-     - 578.7
-     - 51.0
-     - 11.9
+     - 586.5
+     - 447.5
+     - 9336.5
+     - 522.6
+     - 332.6
    * - ``flt_`` in
-     - 280.4
-     - 9030.4
-     - 155.8
-     - 231.5
-     - 201.8
+     - 450.6
+     - 311.6
+     - 9200.6
+     - 162.2
+     - 162.2
    * - ``ptw_`` in
-     - 100.2
-     - 8849.6
-     - 37.0
-     - 43.3
-     - 16.0
+     - 240.8
+     - 101.8
+     - 8990.8
+     - 35.8
+     - 35.8
    * - ``ptw_`` out
-     - 325.2
-     - 9075.2
-     - 18.9
-     - 69.5
-     - 16.4
+     - 252.4
+     - 113.4
+     - 9002.4
+     - -2.0
+     - -2.0
    * - ``rf_`` in
-     - 168.8
-     - 8918.8
-     - -24.5
-     - 38.4
-     - 17.0
+     - 292.7
+     - 153.7
+     - 9042.7
+     - 3.0
+     - 3.0
    * - ``rf_`` out
-     - 464.9
-     - 9214.9
-     - 46.0
-     - 62.5
-     - 16.9
+     - 461.6
+     - 322.6
+     - 9211.6
+     - 50.1
+     - 50.1
    * - ``ring_in_`` in
-     - 5105.8
-     - 5105.8
-     - 653.3
-     - 32.0
-     - 21.4
+     - 5097.9
+     - 5097.9
+     - 5097.9
+     - 612.4
+     - 612.4
    * - ``ring_out_`` out
-     - 9359.6
-     - 9359.6
-     - 4552.9
-     - 98.1
-     - 55.9
+     - 9270.2
+     - 9270.2
+     - 9270.2
+     - 4460.2
+     - 4460.2
    * - ``ring_rst_n`` in
-     - 9526.9
-     - 9015.7
-     - 4571.8
+     - 9507.0
+     - 9507.0
+     - 9048.2
+     - 4553.0
+     - 4553.0
+   * - ``rst_n`` in
+     - 950.4
+     - 811.4
+     - 9039.3
+     - 499.0 in func, 4749.0 in shift
+     - 360.0
+   * - ``scan_in[7:0]`` in
+     - 626.2
+     - 487.2
+     - 7176.2
+     - 230.4 in func, 2405.4 in shift
+     - 160.4
+   * - ``scan_in[8]`` in
+     - 9466.5
+     - 9466.5
+     - 7266.5
+     - 274.3 in func, 2449.3 in shift
+     - 204.3
+   * - ``scan_out[7:0]`` out
+     - 578.8
+     - 439.8
+     - 7128.8
+     - 237.4 in func, 2412.4 in shift
+     - 167.4
+   * - ``scan_out[8]`` out
+     - 9506.7
+     - 9506.7
+     - 7306.7
+     - 286.0 in func, 2461.0 in shift
+     - 216.0
+   * - ``seq_`` in
+     - 222.9
+     - 83.9
+     - 8972.9
+     - -24.9
+     - -24.9
+   * - ``seq_`` out
+     - 244.5
+     - 105.5
+     - 8994.5
+     - 38.5
+     - 38.5
+
+.. list-table:: Flat hold slack at FF of the splitter's port groups, and what is left of their budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Hold slack
+     - Left of the hold budget
+   * - ``bc_`` out
+     - 31.4
+     - 4.9
+   * - ``cp_`` out
+     - 51.2
+     - 26.1
+   * - ``cr_`` in
+     - 103.3
+     - 71.5
+   * - ``fb_`` out
+     - 91.8
+     - 36.8
+   * - ``flt_`` in
+     - 225.7
+     - 205.6
+   * - ``ptw_`` in
+     - 39.2
+     - 15.7
+   * - ``ptw_`` out
+     - 85.0
+     - 18.7
+   * - ``rf_`` in
+     - 38.5
+     - 16.0
+   * - ``rf_`` out
+     - 69.4
+     - 18.4
+   * - ``ring_in_`` in
+     - 35.3
+     - 24.0
+   * - ``ring_out_`` out
+     - 97.8
+     - 53.9
+   * - ``ring_rst_n`` in
      - no check
      - no check
    * - ``rst_n`` in
-     - 928.1
-     - 9158.4
-     - 480.9 in func, 4730.9 in shift
      - no check
      - no check
    * - ``scan_in[7:0]`` in
-     - 619.9
-     - 7169.9
-     - 243.1 in func, 2418.1 in shift
-     - 45.0
-     - 17.9
-   * - ``scan_in[8]`` in
-     - 9456.1
-     - 7256.1
-     - 262.2 in func, 2437.2 in shift
-     - 41.1
-     - 32.4
-   * - ``scan_out[7:0]`` out
-     - 638.5
-     - 7188.5
-     - 266.3 in func, 2441.3 in shift
-     - 47.3
-     - 18.7
-   * - ``scan_out[8]`` out
-     - 9496.4
-     - 7296.4
-     - 283.2 in func, 2458.2 in shift
-     - 56.9
-     - 27.3
-   * - ``seq_`` in
-     - 85.2
-     - 8835.2
-     - -16.2
-     - 31.1
+     - 39.0
      - 16.1
+   * - ``scan_in[8]`` in
+     - 36.4
+     - 27.8
+   * - ``scan_out[7:0]`` out
+     - 53.0
+     - 19.7
+   * - ``scan_out[8]`` out
+     - 39.6
+     - 13.0
+   * - ``seq_`` in
+     - 36.5
+     - 16.0
    * - ``seq_`` out
-     - 323.3
-     - 9073.3
-     - 24.2
-     - 70.5
-     - 30.4
+     - 89.4
+     - 25.2
 
 .. end of the flat slack of vsu_splitter
 
@@ -371,7 +452,8 @@ Slice
 -----
 
 One view of the slice serves all four copies, so each budget covers the copy
-that is farthest from its neighbour for setup and the nearest for hold.
+that is farthest from its neighbour for setup and the nearest for hold. As
+for the splitter, the top's shares and derivations are those at 1,250 ps.
 
 .. list-table:: Budgets of the slice
    :header-rows: 1
@@ -384,7 +466,7 @@ that is farthest from its neighbour for setup and the nearest for hold.
      - Derivation
    * - ``bc_``, ``fb_``
      - in
-     - 900
+     - 900, and 800 in func at 1,111 ps
      - 30
      - 650
      - the splitter's 250 and the top's wire to slice 3, which leaves 350
@@ -392,13 +474,13 @@ that is farthest from its neighbour for setup and the nearest for hold.
        top's placement had 521 ps to spare on this path at 1,000
    * - ``hd_``
      - out
-     - 1,050
+     - 1,050, and 860 in func at 1,111 ps
      - 0
      - 840, shared with ``gnt_``
      - the head register at the west edge keeps 200
    * - ``gnt_``
      - in
-     - 1,040
+     - 1,040, and 925 in func at 1,111 ps
      - 30
      - 840, shared with ``hd_``
      - 210 are left for the 2:1 select into the ``hd_`` registers and the
@@ -409,7 +491,7 @@ that is farthest from its neighbour for setup and the nearest for hold.
        the slice
    * - ``dr_``
      - out
-     - 900
+     - 900, and 800 in func at 1,111 ps
      - 0
      - 900
      - The drain register stands near the data macros, about 50 um inside,
@@ -417,14 +499,14 @@ that is farthest from its neighbour for setup and the nearest for hold.
        most 10 um from the pins
    * - ``cr_``
      - out
-     - 1,000
+     - 1,000, and 860 in func at 1,111 ps
      - 0
      - 250
      - 250 in the slice, then the top's wire to the splitter and the
        splitter's credit counters
    * - ``slice_id``
      - in
-     - bound of 1,250
+     - bound of 1,250, and 1,111 in func at 1,111 ps
      -
      - none, tied
      - tied in the top and read by both clocks, so it is bounded like a
@@ -437,7 +519,7 @@ that is farthest from its neighbour for setup and the nearest for hold.
      - half the ring cycle to each side of a hop
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 625 (func), 5,000 (shift)
+     - 625 (func), and 555 in func at 1,111 ps, 5,000 (shift)
      - -20, 0
      - 325 (func), 2,500 (shift)
      - as in the splitter
@@ -456,104 +538,156 @@ that is farthest from its neighbour for setup and the nearest for hold.
 
 .. flat slack of vsu_slice, generated by make port-budgets-doc
 
-.. list-table:: Flat timing of the slice's port groups
+.. list-table:: Flat setup slack at SS of the slice's port groups, and what is left of their budgets (ps)
    :header-rows: 1
 
    * - Ports
-     - Setup slack at SS in func (ps)
-     - Setup slack at SS in shift (ps)
-     - Left of the setup budget (ps)
-     - Hold slack at FF (ps)
-     - Left of the hold budget (ps)
+     - Slack in func at 1,250 ps
+     - Slack in func at 1,111 ps
+     - Slack in shift
+     - Left at 1,250 ps
+     - Left at 1,111 ps
    * - ``bc_`` in
-     - 426.3 (slice 3)
-     - 9176.3 (slice 3)
-     - 232.5 (slice 3)
-     - 33.2 (slice 0)
-     - -2.8 (slice 0)
+     - 400.3 (slice 3)
+     - 261.3 (slice 3)
+     - 9150.3 (slice 3)
+     - 195.2 (slice 3)
+     - 95.2 (slice 3)
    * - ``cr_`` out
-     - 445.0 (slice 2)
-     - 9195.0 (slice 2)
-     - 400.7 (slice 3)
-     - 119.3 (slice 0)
-     - 104.2 (slice 0)
+     - 350.6 (slice 3)
+     - 211.6 (slice 3)
+     - 9100.6 (slice 3)
+     - 283.7 (slice 3)
+     - 143.7 (slice 3)
    * - ``dr_`` out
-     - 418.9 (slice 3)
-     - 9168.9 (slice 3)
-     - 272.9 (slice 3)
-     - 19.9 (slice 2)
-     - 3.0 (slice 2)
+     - 367.6 (slice 2)
+     - 228.6 (slice 2)
+     - 9117.6 (slice 2)
+     - 233.7 (slice 2)
+     - 133.7 (slice 2)
    * - ``fb_`` in
-     - 632.0 (slice 3)
-     - 9382.0 (slice 3)
-     - 480.2 (slice 3)
-     - 51.0 (slice 0)
-     - 7.9 (slice 0)
+     - 586.5 (slice 3)
+     - 447.5 (slice 3)
+     - 9336.5 (slice 3)
+     - 435.4 (slice 3)
+     - 335.4 (slice 3)
    * - ``gnt_`` in
-     - 243.7 (slice 0)
-     - 8993.7 (slice 0)
-     - 158.9 (slice 0)
-     - 125.9 (slice 2)
-     - 76.5 (slice 2)
+     - 242.8 (slice 3)
+     - 103.8 (slice 3)
+     - 8992.8 (slice 3)
+     - 172.3 (slice 3)
+     - 57.3 (slice 3)
    * - ``hd_`` out
-     - 137.9 (slice 0)
-     - 8887.9 (slice 0)
-     - 111.2 (slice 0)
-     - 63.2 (slice 2)
-     - 57.6 (slice 2)
+     - 237.6 (slice 0)
+     - 98.6 (slice 0)
+     - 8987.6 (slice 0)
+     - 230.5 (slice 1)
+     - 40.5 (slice 1)
    * - ``ring_in_`` in
-     - 9271.3 (slice 1)
-     - 9271.3 (slice 1)
-     - 4676.0 (slice 1)
-     - 98.1 (slice 0)
-     - 72.3 (slice 0)
+     - 9243.9 (slice 2)
+     - 9243.9 (slice 2)
+     - 9243.9 (slice 2)
+     - 4669.1 (slice 1)
+     - 4669.1 (slice 1)
    * - ``ring_out_`` out
-     - 9271.3 (slice 0)
-     - 9271.3 (slice 0)
-     - 4502.3 (slice 0)
-     - 42.7 (slice 3)
-     - 26.0 (slice 3)
+     - 9206.0 (slice 3)
+     - 9206.0 (slice 3)
+     - 9206.0 (slice 3)
+     - 4398.7 (slice 3)
+     - 4398.7 (slice 3)
    * - ``ring_rst_n`` in
-     - 9584.6 (slice 0)
-     - 9163.3 (slice 0)
-     - 4632.7 (slice 0)
-     - no check
-     - no check
+     - 9565.6 (slice 0)
+     - 9565.6 (slice 0)
+     - 9095.0 (slice 0)
+     - 4619.8 (slice 0)
+     - 4619.8 (slice 0)
    * - ``rst_n`` in
-     - 922.0 (slice 0)
-     - 9122.0 (slice 0)
-     - 485.8 (slice 0) in func, 4735.8 (slice 0) in shift
-     - no check
-     - no check
+     - 938.1 (slice 0)
+     - 799.1 (slice 0)
+     - 9106.3 (slice 0)
+     - 504.0 (slice 0) in func, 4754.0 (slice 0) in shift
+     - 365.0 (slice 0)
    * - ``scan_in[5:0]`` in
-     - 615.5 (slice 3)
-     - 7165.5 (slice 3)
-     - 269.0 (slice 3) in func, 2444.0 (slice 3) in shift
-     - 33.9 (slice 0)
-     - 8.7 (slice 0)
+     - 630.5 (slice 2)
+     - 491.5 (slice 2)
+     - 7180.5 (slice 2)
+     - 271.2 (slice 2) in func, 2446.2 (slice 2) in shift
+     - 201.2 (slice 2)
    * - ``scan_in[6]`` in
-     - 9482.6 (slice 1)
-     - 7282.6 (slice 1)
-     - 281.2 (slice 1) in func, 2456.2 (slice 1) in shift
-     - 25.8 (slice 3)
-     - 20.0 (slice 3)
+     - 9481.1 (slice 1)
+     - 9481.1 (slice 1)
+     - 7281.1 (slice 1)
+     - 281.6 (slice 1) in func, 2456.6 (slice 1) in shift
+     - 211.6 (slice 1)
    * - ``scan_out[5:0]`` out
-     - 619.1 (slice 0)
-     - 7169.1 (slice 0)
-     - 254.2 (slice 0) in func, 2429.2 (slice 0) in shift
-     - 31.3 (slice 2)
-     - 17.3 (slice 2)
+     - 632.1 (slice 3)
+     - 493.1 (slice 3)
+     - 7182.1 (slice 3)
+     - 260.4 (slice 3) in func, 2435.4 (slice 3) in shift
+     - 190.4 (slice 3)
    * - ``scan_out[6]`` out
-     - 9475.9 (slice 0)
-     - 7275.9 (slice 0)
-     - 285.8 (slice 0) in func, 2460.8 (slice 0) in shift
-     - 54.1 (slice 2)
-     - 33.2 (slice 2)
+     - 9478.8 (slice 0)
+     - 9478.8 (slice 0)
+     - 7278.8 (slice 0)
+     - 282.4 (slice 0) in func, 2457.4 (slice 0) in shift
+     - 212.4 (slice 0)
    * - ``slice_id`` in
      - tied in the top
      -
      -
      -
+     -
+
+.. list-table:: Flat hold slack at FF of the slice's port groups, and what is left of their budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Hold slack
+     - Left of the hold budget
+   * - ``bc_`` in
+     - 31.4 (slice 0)
+     - 2.4 (slice 0)
+   * - ``cr_`` out
+     - 103.3 (slice 0)
+     - 86.6 (slice 0)
+   * - ``dr_`` out
+     - 21.0 (slice 2)
+     - 5.7 (slice 2)
+   * - ``fb_`` in
+     - 91.8 (slice 0)
+     - 38.5 (slice 0)
+   * - ``gnt_`` in
+     - 105.1 (slice 2)
+     - 66.6 (slice 2)
+   * - ``hd_`` out
+     - 89.8 (slice 2)
+     - 81.6 (slice 2)
+   * - ``ring_in_`` in
+     - 97.8 (slice 0)
+     - 76.3 (slice 0)
+   * - ``ring_out_`` out
+     - 43.6 (slice 3)
+     - 22.8 (slice 3)
+   * - ``ring_rst_n`` in
+     - no check
+     - no check
+   * - ``rst_n`` in
+     - no check
+     - no check
+   * - ``scan_in[5:0]`` in
+     - 38.9 (slice 3)
+     - 12.2 (slice 3)
+   * - ``scan_in[6]`` in
+     - 28.6 (slice 3)
+     - 21.5 (slice 3)
+   * - ``scan_out[5:0]`` out
+     - 32.5 (slice 2)
+     - 22.0 (slice 2)
+   * - ``scan_out[6]`` out
+     - 53.0 (slice 1)
+     - 35.2 (slice 1)
+   * - ``slice_id`` in
+     - tied in the top
      -
 
 .. end of the flat slack of vsu_slice
@@ -593,9 +727,11 @@ Budgets against flat timing
 Flat timing (Ussuri-VSU flat timing, doc/flat_timing.rst) links both levels and so sees each
 budget's real use. ``make port-groups`` runs scripts/flat_port_groups.tcl in
 the flat sessions of ``make flat-timing``, one for each corner and mode, and
-writes ``build/flat/CORNER_MODE/port_groups.txt``. The pins of each partition
-copy are grouped by the prefix of their port name and their direction, with
-each level's last scan bit a group of its own on ``ring_clk``. For every
+writes ``CORNER_MODE/port_groups.txt`` in build/flat at the grade's
+constraints, or in build/flat_800 with ``FLAT_FUNC_SDC=func`` and
+``FLAT_OUT=build/flat_800``. The pins of each partition copy are grouped by
+the prefix of their port name and their direction, with each level's last
+scan bit a group of its own on ``ring_clk``. For every
 group and every copy the report gives the worst setup and hold slack of the
 paths through its pins and the time at the pins that reaches furthest into
 the budget. The time is taken at the cells inside the copy on each pin's
@@ -637,8 +773,12 @@ less the minimum budget) and the flat one. The flat slack less what is left
 is the slack that the partition's own timing gives the same pin, since the
 cells inside the copy and their parasitics are the same at both levels.
 
-``make check-port-budgets`` runs scripts/check_port_budgets.py on the four
-reports. It fails on any of these.
+``make check-port-budgets`` runs scripts/check_port_budgets.py twice, with
+``--grade 900`` on the four reports in ``PORT_BUDGETS_FLAT`` (build/flat)
+against the grade's constraints and configurations, and without it on those
+in ``PORT_BUDGETS_FLAT_800`` (build/flat_800) against the 800 MHz ones. Each
+run is made whatever the other gave, and the target fails if either fails.
+Each fails on any of these.
 
 - A flat path fails setup at SS, or hold at SS or FF. The message says
   whether the partition meets its budget there, so that the top's share is
@@ -648,7 +788,9 @@ reports. It fails on any of these.
   flat path passes. The partition was then built against a budget that the
   top does not keep, and its own margin, not the budget, holds the path.
 - The constraints and the sign-off configuration give a port different
-  budgets, a group mixes budgets, or a port has none.
+  budgets, a group mixes budgets, or a port has none. A mode of the
+  configuration reads other constraints than those judged, such as a grade
+  configuration left on ``func.sdc``.
 - A report is missing, holds another session, or has a line that it cannot
   read. A group lacks its setup or hold line in a copy, a group line names
   no port, or the constraints or configuration name a port that the report
@@ -667,42 +809,58 @@ partition. The note covers the groups whose budget was derived from a wire:
 ``hd_``, ``gnt_`` and ``dr_``. The ring, scan, reset and strap budgets split
 a long period by convention and predict nothing.
 
-``make port-budgets-doc`` writes the two generated tables above from the
-same reports, for setup at SS and hold at FF, with the worst copy of each
-slice group, and judges nothing. ``PORT_BUDGETS_FLAT`` points both targets at
-another folder. ``make check-port-budgets-bad`` passes only if the check
-fails on tests/cases/port_budgets/port_groups.txt, in which slice 2's
-``gnt_`` fails flat while the slice meets its budget.
+``make port-budgets-doc`` writes the generated tables above from both
+folders, with the worst copy of each slice group, and judges nothing. They
+give the setup slack at SS in func at each clock and in shift, what is left
+of the setup budgets at each clock, and the hold slack at FF. Shift and hold
+read the same constraints at both clocks, so their figures stand once, and a
+cell gives a figure for each clock only where the two differ.
+``PORT_BUDGETS_FLAT`` and ``PORT_BUDGETS_FLAT_800`` point the targets at
+other folders. ``make check-port-budgets-bad`` passes only if the check fails
+on tests/cases/port_budgets/port_groups.txt, in which slice 2's ``gnt_``
+fails flat while the slice meets its budget, both at 1,250 ps and against the
+grade's ``gnt_`` budget at 1,111 ps, and on the grade configuration in
+tests/cases/port_budgets/grade, whose func mode reads ``func.sdc``.
 
 .. flat run, generated by make port-budgets-doc
 
 The generated tables of this document come from ``make port-groups`` and
-``make port-budgets-doc`` with the reports in build/flat, on these
-netlists and parasitics, at both corners and in both modes.
+``make port-budgets-doc``, at both corners and in both modes, with the reports
+in build/flat_800 at 1,250 ps and build/flat at 1,111 ps, which read the same
+netlists and parasitics.
 
-- ``build/vsu/final.v`` of 2026-12-24 17:10
-- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-24 17:10
-- ``build/vsu/views/vsu_slice.v`` of 2026-12-24 17:06
-- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-24 17:06
-- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-24 17:06
-- ``build/vsu/views/vsu_splitter.v`` of 2026-12-24 17:06
-- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-24 17:06
-- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-24 17:06
+- ``build/vsu/final.v`` of 2026-12-25 05:59
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-25 05:59
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-25 05:54
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-25 05:54
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-25 05:54
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-25 05:54
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-25 05:54
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-25 05:54
 
 .. end of the flat run
 
-At that run, the release 1.2 ``make signoff`` of commit a7e0e76, no flat
-path fails and ``make check-port-budgets`` passes. Its notes name the budgets
-that are generous: the splitter's ``bc_``, ``cp_``, ``fb_`` and ``flt_``
-and the slice's ``bc_``, ``cr_``, ``dr_``, ``fb_`` and ``gnt_``, whose flat
-paths leave more than the levels' uncertainty and skew explain. The
-``flt_valid`` budget, re-split in release 1.2, leaves the top 155.8 ps, where
-release 1.1's left it 5.0 ps short. The top's share is over the budget
-within the uncertainty on the splitter's ``rf_`` inputs (24.5 ps, at
-``rf_st_mask[45]``) and ``seq_`` inputs (16.2 ps, at ``seq_vl[7]``), for
-hold on the splitter's ``ptw_`` outputs (0.1 ps) and on the slice's ``bc_``
-inputs (2.8 ps), each held by flat slack of 33 ps or more. The slice's
-outputs hold 20 ps for their receivers' later clock (Hold, above).
+These reports are flat timing of the first routed implementation at the
+grade, on the layouts of commit cdb8ed7 with every level routed at 1,111 ps,
+timed with the grade's constraints and again with the 800 MHz ones. No flat
+path fails setup or hold at either clock. ``make check-port-budgets`` fails
+at both, on one group. Slice 3's credit reaches the splitter's
+``cr_park[3]`` later than release 1.2's ``cr_`` budget allows, by more than
+the 40 ps margin, in func at 1,250 ps and in shift at both clocks (Left at
+1,250 ps in the splitter's generated table). Most of the arrival is the
+top's wire from slice 3 (Shares at 1,111 ps, below). At 1,111 ps in func the
+budget moved and the failure went with it. The shift constraints and the
+800 MHz set stay as released, so the failure stands in func at 1,250 ps and
+in both shift runs.
+
+At 1,250 ps the notes name the budgets that are generous, the splitter's
+``bc_``, ``cp_``, ``fb_`` and ``flt_`` and the slice's ``bc_``, ``cr_``,
+``dr_``, ``fb_``, ``gnt_`` and ``hd_``. At 1,111 ps with the moved budgets
+they name the splitter's ``bc_``, ``cp_``, ``fb_`` and ``flt_`` and the
+slice's ``cr_``, ``dr_`` and ``fb_``. At both clocks the top's share is over
+the budget by less than the uncertainty on the splitter's ``seq_`` inputs, at
+``seq_stride[21]``, and on its ``ptw_`` outputs, at ``ptw_req_valid``. No
+hold figure is over its budget.
 
 Not covered
 ~~~~~~~~~~~
@@ -711,4 +869,146 @@ The partitions' own sign-off reports are not read. The slack that a
 partition's timing gives a pin is inferred from the flat path, as above. The
 model driver that the partition's timing puts on an input and the stub of
 wire inside it are counted in the flat arrival, a few picoseconds against
-the budget. Setup at FF is reported and not judged.
+the budget, and so is the top's real load on a partition output, where the
+partition's own timing puts 3 fF. Setup at FF is reported and not judged.
+
+A report does not name the constraints that timed it, so a folder timed at
+the other clock is judged without complaint, and its slacks and what is left
+on every output are then off by the difference of the periods.
+
+Shares at 1,111 ps
+------------------
+
+The grade's first budgets were judged against flat timing of the first
+routed layouts at 1,111 ps, the run above. A share moves only where the flat
+path has positive slack at 1,111 ps, and only for a reason given in the
+table. A level whose own slack at a group is under 20 ps takes time from a
+far side that leaves more than it gives, and a far side that goes over its
+share by more than the check's margin takes time from a level that has it
+to spare. A level that takes time gets about 50 ps of its own where the far
+side can give that and keep as much. The rest of a generous budget stays
+where it is until the layouts are routed and signed off at the grade, and
+the notes name it.
+
+A level's own slack at a group is the flat slack less what is left of the
+budget at the same pin (Budgets against flat timing), at the scaled budgets
+and the worst copy. What is left is also at the scaled budgets in the table,
+and at the moved ones in the generated tables. The table gives each level's
+share of the cycle at 1,111 ps with its uncertainty, for paths between the
+levels and to the top's stations and neighbours. At the unit's edge the
+neighbour's share is its budget at the top (Top level).
+
+.. list-table:: Shares of the cycle at 1,111 ps
+   :header-rows: 1
+
+   * - Group
+     - Splitter (ps)
+     - Top (ps)
+     - Slice (ps)
+     - Derivation
+   * - ``rf_`` in and out
+     - 511
+     - 100
+     -
+     - Kept at the unit's edge. The splitter's own slack is 110.1 ps on
+       the inputs and 272.2 ps on the outputs, and the top's part leaves
+       little of its share, so nothing moves.
+   * - ``seq_`` in, ``seq_ready`` out
+     - 386
+     - 100
+     -
+     - Kept at the unit's edge. The top's part is over its share on the
+       inputs within the uncertainty, and the splitter's own slack is
+       39.3 ps in and 67.0 ps out, so neither has time to give.
+   * - ``ptw_`` in and out
+     - 451
+     - 100
+     -
+     - Kept at the unit's edge. The splitter's own slack is 63.2 ps in and
+       64.0 ps out, and the top's part uses about its share.
+   * - ``flt_valid`` in
+     - 511
+     - the rest, from the report block's register
+     -
+     - Kept, the report block and its wire to the pin. The splitter's own
+       slack is 149.4 ps, so it needs none of what the top leaves.
+   * - ``bc_``
+     - 221
+     - 579
+     - 311
+     - Scaled. The splitter's own slack is 39.2 ps and the slice's
+       61.8 ps, so nothing needs to move, although the top leaves more
+       than the levels' uncertainty explains.
+   * - ``fb_``
+     - 301
+     - 499
+     - 311
+     - The splitter's path to ``fb_hi[1]`` had -26.5 ps of its own at its
+       scaled share, while the top and slice 3 left 412.6 ps. The top
+       gives the splitter 80 ps, which leaves it 53.5 ps. The slice's own
+       slack is 112.1 ps, and its budget stays.
+   * - ``cp_``
+     - 271
+     - the rest, to the station's register
+     -
+     - The splitter's path to ``cp_passed[11]`` had 3.2 ps of its own at
+       its scaled share, while the station in c1 left 632.5 ps. The top
+       gives the splitter 50 ps, which leaves it 53.2 ps.
+   * - ``cr_``
+     - 461
+     - 399
+     - 251
+     - Slice 3's credit reached ``cr_park[3]`` 114.8 ps after the scaled
+       budget, over the check's margin, while the flat path passed. The
+       top's wire from slice 3 takes about 410 ps of it, the arrival at
+       the splitter's pin less slice 3's at its own, nearly twice the
+       estimate of the derivation at 1,250 ps. The splitter's own slack was
+       326.4 ps and the slice's 17.8 ps, at ``cr_slot``. The splitter
+       gives the top 175 ps and the slice 30 ps, which leaves it 121.4 ps
+       and the slice 47.8 ps.
+   * - ``hd_`` and ``gnt_``
+     -
+     - 674
+     - 251 before ``hd_``, 186 behind ``gnt_``
+     - The slice's path to ``hd_first[10]`` had -37.2 ps of its own at its
+       scaled share, while the top's arbiter and the grant side left
+       115.5 ps. The top gives the slice 75 ps, which leaves it 37.8 ps,
+       and the far side what the generated table gives. The slice's own
+       slack behind ``gnt_`` is 25.1 ps, so that share stays.
+   * - ``dr_``
+     -
+     - the rest, to the drain station's register
+     - 311
+     - Scaled. The slice's own slack is 94.9 ps.
+   * - ``ring_``
+     - half the ring cycle
+     - none between nodes
+     - half the ring cycle
+     - as at 1,250 ps
+   * - ``scan_in``, ``scan_out`` in func
+     - 556
+     - 255, after the top's scan budget
+     - 556
+     - Half the period each way. The first grade constraints kept the
+       ``ring_clk`` chain's bit at its figure of 1,250 ps, while the
+       grade's configurations gave every scan port the ``clk`` chains'
+       figure. The bit now takes the ``clk`` chains' figure, as it does at
+       1,250 ps (Scan chains).
+   * - ``rst_n`` in func
+     - the bound
+     - 611
+     - the bound
+     - the rest of the top's bound of one period
+   * - ``ring_rst_n``, ``slice_id``
+     - the bound
+     - the rest of the top's bound
+     - the bound
+     - as at 1,250 ps, ``slice_id`` bounded to one period
+
+Five budgets moved, the splitter's ``fb_``, ``cp_`` and ``cr_`` and the
+slice's ``hd_`` and ``cr_``. Each stands in the level's ``func_900.sdc``
+with its reason and in its grade configuration. The budgets at 1,250 ps and
+those of shift mode, which the shared shift constraints set at both clocks,
+did not change. The partitions' own sign-off at 1,111 ps has not been run
+on the moved budgets, and the layouts were built to the scaled ones, so the
+own slacks above are inferred from flat timing alone.
