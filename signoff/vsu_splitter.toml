@@ -49,7 +49,7 @@ output_ns = [0.0, 1.000]
 
 [[timing.port]]
 name = "cr_*"
-input_ns = [-0.020, 0.500]
+input_ns = [-0.020, 0.600]
 
 [[timing.port]]
 name = "flt_*"

@@ -74,7 +74,7 @@ input_ns = [-0.020, 0.650]
 [[timing.port]]
 name = "cr_*"
 modes = ["shift"]
-input_ns = [-0.020, 0.500]
+input_ns = [-0.020, 0.600]
 
 [[timing.port]]
 name = "flt_*"

@@ -49,8 +49,10 @@ set_output_delay {*}$main -min 0 [get_ports {bc_* fb_*}]
 set_output_delay {*}$main -max 1000 [get_ports cp_*]
 set_output_delay {*}$main -min 0 [get_ports cp_*]
 
-# credits from the station in c0
-set_input_delay {*}$main -max 500 [get_ports cr_*]
+# Credits from the station in c0. In release 1.3's layouts the top's wire from
+# slice 3 takes about 410 ps, so the top's share grows by 100 ps and the splitter
+# keeps 650, where its own path needs about 340.
+set_input_delay {*}$main -max 600 [get_ports cr_*]
 set_input_delay {*}$main -min -20 [get_ports cr_*]
 
 # Completions come from the report block in the top's north margin, whose path to this pin

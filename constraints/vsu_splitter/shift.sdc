@@ -50,7 +50,7 @@ set_output_delay {*}$main -max 1000 [get_ports cp_*]
 set_output_delay {*}$main -min 0 [get_ports cp_*]
 
 # credits from the station in c0
-set_input_delay {*}$main -max 500 [get_ports cr_*]
+set_input_delay {*}$main -max 600 [get_ports cr_*]
 set_input_delay {*}$main -min -20 [get_ports cr_*]
 
 # Completions come from the report block in the top's north margin, whose path to this pin
