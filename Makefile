@@ -115,23 +115,25 @@ ci-flow: place-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-vsu_slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/signoff/ci
 
-# CI runs three lanes side by side, each step in turn within its lane, at pinned thread counts
-# that add up to the machine's fifteen cores: sign-off's checks of the design and its bench at
-# the top (the longest, most of it the bench's build); the slice's flow, its proof and
-# floorplan check, then sign-off's early run on each level, the slice and the splitter placed
-# and the top synthesized on their views; and the slice's own bench, the simulations of the
-# reset, the latency monitors and the register-file read timing, and the project checks on
-# their planted cases. Every step runs, each prints its verdict and time, and the last line
-# counts them.
-CI_THREADS_top := 8
-CI_THREADS_flow := 4
-CI_THREADS_checks := 3
+# CI runs four lanes side by side, each step in turn within its lane, at pinned thread counts
+# that add up to the machine's fifteen cores: sign-off's checks of the design, bench and
+# coverage at the top, most of it the bench's build; its mutants, which build the bench again;
+# the slice's flow, its proof and floorplan check, then sign-off's early run on each level, the
+# slice and the splitter placed and the top synthesized on their views; and the slice's own
+# bench, the simulations of the reset, the latency monitors and the register-file read timing,
+# and the project checks on their planted cases. Every step runs, each prints its verdict and
+# time, and the last line counts them.
+CI_THREADS_bench := 3
+CI_THREADS_mutants := 7
+CI_THREADS_flow := 3
+CI_THREADS_checks := 2
 
-CI_STEPS_top := \
-  "signoff run -j $(CI_THREADS_top) signoff/vsu.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/vsu"
+CI_STEPS_bench := \
+  "signoff run -j $(CI_THREADS_bench) signoff/vsu.toml --only lock,design,bench,coverage --out $(CI_OUT)/vsu"
+CI_STEPS_mutants := \
+  "signoff run -j $(CI_THREADS_mutants) signoff/vsu.toml --only mutants --out $(CI_OUT)/vsu.mutants"
 CI_STEPS_flow := \
   "$(MAKE) --no-print-directory THREADS=$(CI_THREADS_flow) ci-flow" \
   "signoff run -j $(CI_THREADS_flow) signoff/vsu_slice.toml --early $(BUILD)/vsu_slice/placed.def --out $(CI_OUT)/vsu_slice.early" \
@@ -144,7 +146,7 @@ CI_STEPS_checks := \
   "$(MAKE) --no-print-directory reset-x reset-x-fault bench-latency latency-fault bench-read-x" \
   "$(MAKE) --no-print-directory project-checks-bad"
 
-CI_LANES := top flow checks
+CI_LANES := bench mutants flow checks
 
 .PHONY: $(addprefix ci-lane-,$(CI_LANES))
 
@@ -166,7 +168,7 @@ ci:
 	passed=$$(cat $(CI_OUT)/lanes/*.result | grep -c '^ci: pass'); \
 	failed=$$(cat $(CI_OUT)/lanes/*.result | grep -c '^ci: FAIL'); \
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0 && test $$passed -eq 8
+	test $$failed -eq 0 && test $$passed -eq 9
 
 # Sign-off of the whole unit: both partitions and the top to GDS with their views, the whole
 # sign-off of each level in turn, then the project's own scripts. Every step runs, one line per
