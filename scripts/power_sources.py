@@ -150,7 +150,7 @@ def splitter_points(shapes, pins, origin, width, die_width):
 
 
 def power_block(points):
-    lines = ["[power]"]
+    lines = []
     for net in ("VDD", "VSS"):
         if not points[net]:
             raise Failure(f"no feed point for {net}")
@@ -166,9 +166,9 @@ def power_block(points):
 
 def replace_block(path, block, check):
     text = Path(path).read_text()
-    found = re.search(r"\[power\]\nsources\.VDD = \[\n.*?\n\]\nsources\.VSS = \[\n.*?\n\]\n", text, re.S)
-    if not found:
-        raise Failure(f"{path} has no [power] block of sources.VDD and sources.VSS")
+    found = re.search(r"(?<=\n)sources\.VDD = \[\n.*?\n\]\nsources\.VSS = \[\n.*?\n\]\n", text, re.S)
+    if not found or text.rfind("\n[", 0, found.start()) != text.rfind("\n[power]\n", 0, found.start()):
+        raise Failure(f"{path} has no [power] table with sources.VDD and sources.VSS")
     if found.group(0) == block:
         return True
     if not check:
@@ -182,9 +182,9 @@ def main():
     parser.add_argument("--pads", required=True, help="the top's pad footprints")
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--splitter-lef", required=True)
-    parser.add_argument("--top", default="signoff/vsu.toml")
-    parser.add_argument("--slice", default="signoff/vsu_slice.toml")
-    parser.add_argument("--splitter", default="signoff/vsu_splitter.toml")
+    parser.add_argument("--top", action="append", help="default: signoff/vsu.toml and signoff/vsu_900.toml")
+    parser.add_argument("--slice", action="append", help="default: the slice's configurations of both sets")
+    parser.add_argument("--splitter", action="append", help="default: the splitter's configurations of both sets")
     parser.add_argument("--check", action="store_true", help="compare only, and fail on a difference")
     arguments = parser.parse_args()
     try:
@@ -197,12 +197,15 @@ def main():
         splitter_pins = lef_pins(arguments.splitter_lef, "vsu_splitter")
         splitter_size = re.search(r"SIZE ([\d.]+) BY", re.search(r"MACRO vsu_splitter\b(.*?)END vsu_splitter\b",
                                                                    Path(arguments.splitter_lef).read_text(), re.S).group(1))
-        blocks = {
-            arguments.top: power_block(top_points(shapes, pads(arguments.pads))),
-            arguments.slice: power_block(slice_points(shapes, slice_pins, placement(text, scale, "u_slice_0"), die_width)),
-            arguments.splitter: power_block(splitter_points(shapes, splitter_pins, placement(text, scale, "u_splitter"),
-                                                            float(splitter_size.group(1)), die_width)),
-        }
+        top_block = power_block(top_points(shapes, pads(arguments.pads)))
+        slice_block = power_block(slice_points(shapes, slice_pins, placement(text, scale, "u_slice_0"), die_width))
+        splitter_block = power_block(splitter_points(shapes, splitter_pins, placement(text, scale, "u_splitter"),
+                                                     float(splitter_size.group(1)), die_width))
+        blocks = {}
+        for paths, block, level in ((arguments.top, top_block, "vsu"), (arguments.slice, slice_block, "vsu_slice"),
+                                    (arguments.splitter, splitter_block, "vsu_splitter")):
+            for path in paths or [f"signoff/{level}.toml", f"signoff/{level}_900.toml"]:
+                blocks[path] = block
         stale = [path for path, block in blocks.items() if not replace_block(path, block, arguments.check)]
     except (Failure, OSError) as error:
         print(f"power_sources: FAIL {error}")
