@@ -133,12 +133,12 @@ module vsu_splitter #(
   reg  [1:0]  issue_slot;
   reg  [2:0]  queued;
   reg  [5:0]  held;
+  reg         held_four;
   reg         seq_ready_q;
   reg         kill_mode;
 
   wire        hold_limit;
   wire        take = seq_valid & seq_ready;
-  wire [5:0]  held_next = held + {5'd0, take} - {5'd0, flt_valid};
 
   reg         fault_load;
   reg  [4:0]  walk_tag;
@@ -150,7 +150,43 @@ module vsu_splitter #(
   reg  [1:0]  b_slot;
   wire        window_release;
   wire        drain_release;
-  wire [2:0]  queued_next = queued + {2'd0, take} - {2'd0, window_release} - {2'd0, drain_release};
+
+  // The held count, the queue count, four held and seq_ready's next value
+  // come from registers for a take and without one, each with and without a
+  // completion, so that seq_valid and flt_valid select last. The inputs of
+  // the last select are kept nets, so that synthesis neither folds seq_valid
+  // back into the take ahead of them nor makes the mux an enable.
+  wire [5:0]  held_up = held + 6'd1;
+  wire [5:0]  held_down = held - 6'd1;
+  (* keep *) wire [2:0] queued_idle = queued - {2'd0, window_release} - {2'd0, drain_release};
+  wire [2:0]  queued_taken = queued_idle + 3'd1;
+  wire        queue_open_taken = queued_idle != 3'd3;
+  wire        queue_open_idle = queued_idle != 3'd4;
+
+  (* keep *) wire [5:0] held_offered = flt_valid ? (seq_ready ? held : held_down) : (seq_ready ? held_up : held);
+  (* keep *) wire [5:0] held_idle = flt_valid ? held_down : held;
+  (* keep *) wire [2:0] queued_offered = seq_ready ? queued_taken : queued_idle;
+
+  wire        four_up = held_up >= 6'd4;
+  wire        four_same = held >= 6'd4;
+  wire        four_down = held_down >= 6'd4;
+  (* keep *) wire four_offered = flt_valid ? (seq_ready ? four_same : four_down) : (seq_ready ? four_up : four_same);
+  (* keep *) wire four_idle = flt_valid ? four_down : four_same;
+
+  wire        ready_up = (held_up != 6'd32) & queue_open_taken;
+  wire        ready_swap = (held != 6'd32) & queue_open_taken;
+  wire        ready_same = (held != 6'd32) & queue_open_idle;
+  wire        ready_down = (held_down != 6'd32) & queue_open_idle;
+  (* keep *) wire ready_offered = flt_valid ? (seq_ready ? ready_swap : ready_down) : (seq_ready ? ready_up : ready_same);
+  (* keep *) wire ready_idle = flt_valid ? ready_down : ready_same;
+
+  // issue queue entry that a take writes, and the entries without a take
+  (* keep *) wire [3:0] issue_open = {4{seq_ready}} & (4'd1 << issue_slot);
+  (* keep *) wire [1:0] issue_offered = seq_ready ? issue_slot + 2'd1 : issue_slot;
+  (* keep *) wire [3:0] op_valid_kept = op_valid & ~({3'd0, window_release} << b_slot) & ~({3'd0, drain_release} << gen_slot);
+  (* keep *) wire [3:0] op_killed_kept = fault_load ? (op_killed | younger) : op_killed;
+  wire [3:0]  issue_write = {4{seq_valid}} & issue_open;
+  wire        killed_new = (kill_mode | fault_load) & ~seq_restart;
 
   // queued micro-ops behind the faulting one, whose window waits in the
   // window register
@@ -167,41 +203,37 @@ module vsu_splitter #(
       issue_slot <= 2'd0;
       queued <= 3'd0;
       held <= 6'd0;
+      held_four <= 1'b0;
       seq_ready_q <= 1'b0;
       kill_mode <= 1'b0;
     end else begin
-      queued <= queued_next;
-      held <= held_next;
-      seq_ready_q <= (held_next != 6'd32) & (queued_next != 3'd4);
+      queued <= seq_valid ? queued_offered : queued_idle;
+      held <= seq_valid ? held_offered : held_idle;
+      held_four <= seq_valid ? four_offered : four_idle;
+      seq_ready_q <= seq_valid ? ready_offered : ready_idle;
       kill_mode <= (kill_mode | fault_load) & ~(take & seq_restart);
-      if (fault_load) begin
-        op_killed <= op_killed | younger;
-      end
-      if (window_release)
-        op_valid[b_slot] <= 1'b0;
-      if (drain_release)
-        op_valid[gen_slot] <= 1'b0;
-      if (take) begin
-        op_valid[issue_slot] <= 1'b1;
-        op_killed[issue_slot] <= (kill_mode | fault_load) & ~seq_restart;
-        issue_slot <= issue_slot + 2'd1;
-      end
+      op_valid <= op_valid_kept | issue_write;
+      op_killed <= (issue_write & {4{killed_new}}) | (~issue_write & op_killed_kept);
+      issue_slot <= seq_valid ? issue_offered : issue_slot;
     end
   end
 
   always @(posedge clk) begin
-    if (take) begin
-      op_kind[issue_slot] <= seq_kind;
-      op_eew[issue_slot] <= seq_eew;
-      op_vl[issue_slot] <= seq_vl;
-      op_base[issue_slot] <= seq_base;
-      op_stride[issue_slot] <= seq_stride;
+    for (i = 0; i < 4; i = i + 1) begin
+      if (issue_write[i]) begin
+        op_kind[i] <= seq_kind;
+        op_eew[i] <= seq_eew;
+        op_vl[i] <= seq_vl;
+        op_base[i] <= seq_base;
+        op_stride[i] <= seq_stride;
+      end
     end
   end
 
   // The hold limit acts after seq_ready's register, so the take path from
   // seq_valid keeps its cells, and holds every load of it from four held.
-  assign seq_ready = seq_ready_q & ~(hold_limit & (held >= 6'd4));
+  // held_four equals held >= 4 in every cycle.
+  assign seq_ready = seq_ready_q & ~(hold_limit & held_four);
 
   // store and index beat registers, two entries each
 
@@ -561,6 +593,12 @@ module vsu_splitter #(
   assign gen_finish = gen_skip | (gen_advance & (cand_end_only | window_last));
   assign drain_release = gen_skip;
 
+  // generator count for a take and without one, seq_valid selecting last
+  wire [2:0]  gen_count_up = gen_count + 3'd1;
+  wire [2:0]  gen_count_down = gen_count - 3'd1;
+  (* keep *) wire [2:0] gen_count_idle = gen_finish ? gen_count_down : gen_count;
+  (* keep *) wire [2:0] gen_count_offered = seq_ready ? (gen_finish ? gen_count : gen_count_up) : gen_count_idle;
+
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       gen_count <= 3'd0;
@@ -572,7 +610,7 @@ module vsu_splitter #(
       gen_index_beats <= 9'd0;
       gen_draining <= 1'b0;
     end else begin
-      gen_count <= gen_count + {2'd0, take} - {2'd0, gen_finish};
+      gen_count <= seq_valid ? gen_count_offered : gen_count_idle;
       if (gen_finish)
         gen_draining <= 1'b0;
       else if (fault_load & gen_has & (gen_tag == walk_tag))
