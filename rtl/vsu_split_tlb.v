@@ -10,6 +10,7 @@ module vsu_split_tlb #(
   output wire [PORTS*4-1:0]    lookup_entry,
   input  wire                  remove,
   input  wire [15:0]           remove_match,
+  input  wire                  install_armed,
   input  wire                  install,
   input  wire [35:0]           install_vpn,
   input  wire [35:0]           install_ppn,
@@ -25,35 +26,42 @@ module vsu_split_tlb #(
   reg [15:0] entry_writable;
   reg [35:0] entry_vpn [0:15];
   reg [35:0] entry_ppn [0:15];
-  reg [3:0]  replace_pointer;
+  reg [15:0] replace_slot;
 
   integer e;
+  integer w;
   genvar p;
   genvar s;
 
-  // entry state
+  // The install comes from the walker's ports late in the cycle, so the
+  // entry that it writes and the valid bits without it come from registers
+  // as kept nets, and the install only gates them. It writes only while
+  // install_armed is set.
+  (* keep *) wire [15:0] install_slot = {16{install_armed}} & replace_slot;
+  (* keep *) wire [15:0] valid_target = {16{~flush}} & install_slot;
+  (* keep *) wire [15:0] valid_rest = flush ? 16'd0 : (remove ? entry_valid & ~remove_match : entry_valid);
+  (* keep *) wire        replace_armed = install_armed & ~flush;
+
+  // entry state, with the replace pointer one-hot
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       entry_valid <= 16'd0;
-      replace_pointer <= 4'd0;
-    end else if (flush) begin
-      entry_valid <= 16'd0;
+      replace_slot <= 16'd1;
     end else begin
-      if (remove)
-        entry_valid <= entry_valid & ~remove_match;
-      if (install) begin
-        entry_valid[replace_pointer] <= 1'b1;
-        replace_pointer <= replace_pointer + 4'd1;
-      end
+      entry_valid <= ({16{install}} & valid_target) | valid_rest;
+      if (install & replace_armed)
+        replace_slot <= {replace_slot[14:0], replace_slot[15]};
     end
   end
 
   always @(posedge clk) begin
-    if (install) begin
-      entry_vpn[replace_pointer] <= install_vpn;
-      entry_ppn[replace_pointer] <= install_ppn;
-      entry_huge[replace_pointer] <= install_huge;
-      entry_writable[replace_pointer] <= install_writable;
+    for (w = 0; w < 16; w = w + 1) begin
+      if (install & install_slot[w]) begin
+        entry_vpn[w] <= install_vpn;
+        entry_ppn[w] <= install_ppn;
+        entry_huge[w] <= install_huge;
+        entry_writable[w] <= install_writable;
+      end
     end
   end
 

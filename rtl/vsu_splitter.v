@@ -684,6 +684,7 @@ module vsu_splitter #(
     .lookup_entry     (lookup_entry),
     .remove           (tlb_remove),
     .remove_match     (tlb_remove_match),
+    .install_armed    (walk_pending),
     .install          (tlb_install),
     .install_vpn      (ptw_req_vpn),
     .install_ppn      (ptw_rsp_ppn),
@@ -1230,9 +1231,11 @@ module vsu_splitter #(
   reg         fb_trim_q;
   reg  [5:0]  fb_lo_q;
 
+  // the pending walk arms the translation buffer's install apart from the
+  // ports, so that they gate a registered entry choice last
   wire walk_answer = walk_pending & ptw_rsp_valid;
 
-  assign tlb_install = walk_answer & ptw_rsp_present;
+  assign tlb_install = ptw_rsp_valid & ptw_rsp_present;
 
   always @(*) begin
     fault_load = walk_answer & ~(ptw_rsp_present & ptw_rsp_writable);
