@@ -544,16 +544,16 @@ Power grid
      - Slice
      - Splitter
    * - M9
-     - four 1.8 um straps 4 um apart under each pad, a bundle every 25 um
+     - four 2 um straps 4.2 um apart under each pad, a bundle every 25 um
      - none
      - none
    * - M8
-     - pairs 1.6 um wide, 1 um apart, every 20 um, one pair astride the
+     - pairs 1.98 um wide, 1 um apart, every 20 um, one pair astride the
        partitions' centre line
      - none
      - none
    * - M7
-     - 0.544 um straps over the splitter, 10.8 um apart
+     - 0.544 um straps over the splitter, 5.4 um apart
      - none
      - none
    * - M6
@@ -571,7 +571,11 @@ Power grid
      - rails
 
 M8 may be at most 2 um wide and M9 too, so the pads land on bundles rather
-than one wide strap. The stacks from M5 to M8 keep to seven rows of cuts,
+than one wide strap. Release 1.3 takes M9 to that limit and M8 to 1.98 um,
+from 1.8 and 1.6 um, and halves the pitch of the M7 straps over the splitter from 10.8 um,
+for the grade's power: at 1111 ps the first implementation's splitter drew
+16.64 mW and dropped 0.98% against its 1.0%, and the top's 1.38% of release
+1.2 scales to about 1.55% against its 1.5%. The stacks from M5 to M8 keep to seven rows of cuts,
 since an M6 pad as tall as the 1.6 um strap breaks M6's limit of 640 nm across
 its direction. Their M6 pads, 0.52 um tall, take 14 bands of M6 over each
 slice, 8.7 um of its 140 um height with a track's spacing either side, against

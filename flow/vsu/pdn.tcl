@@ -75,11 +75,12 @@ if {[dict exists $by_layer M5]} {
   add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $via_rows
 }
 
-# M6 straps of the splitter run parallel to M8, so M7 straps over it join them
+# M6 straps of the splitter run parallel to M8, so M7 straps over it join them. At 5.4 um they
+# feed the splitter at twice the points of release 1.2, whose drop at the grade's power was 0.98%.
 if {[dict exists $by_layer M6]} {
   define_pdn_grid -name splitter -voltage_domains {CORE} -macro \
     -instances [dict get $by_layer M6] -halo {0 0 0 0}
-  add_pdn_stripe -grid splitter -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid splitter -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
   add_pdn_connect -grid splitter -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid splitter -layers {M7 M8} -cut_pitch 0.078
 }
