@@ -169,36 +169,36 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 # the workload runs at the grade's clock, so that its activity gives the grade's power
 workload = "test=workload +period_ns=1.111"
 sources.VDD = [
-  ["M9", 19.054, 17], ["M9", 23.054, 17], ["M9", 27.054, 17], ["M9", 31.054, 17], ["M9", 69.054, 17], ["M9", 73.054, 17], ["M9", 77.054, 17], ["M9", 81.054, 17], ["M9", 119.054, 17], ["M9", 123.054, 17], ["M9", 127.054, 17], ["M9", 131.054, 17], ["M9", 169.054, 17], ["M9", 173.054, 17], ["M9", 177.054, 17], ["M9", 181.054, 17], ["M9", 219.054, 17], ["M9", 223.054, 17], ["M9", 227.054, 17], ["M9", 231.054, 17], ["M9", 269.054, 17], ["M9", 273.054, 17], ["M9", 277.054, 17], ["M9", 281.054, 17], ["M9", 319.054, 17], ["M9", 323.054, 17], ["M9", 327.054, 17], ["M9", 331.054, 17], ["M9", 369.054, 17], ["M9", 373.054, 17], ["M9", 377.054, 17], ["M9", 381.054, 17], ["M9", 419.054, 17], ["M9", 423.054, 17], ["M9", 427.054, 17], ["M9", 431.054, 17],
-  ["M9", 19.054, 21], ["M9", 23.054, 21], ["M9", 27.054, 21], ["M9", 31.054, 21], ["M9", 69.054, 21], ["M9", 73.054, 21], ["M9", 77.054, 21], ["M9", 81.054, 21], ["M9", 119.054, 21], ["M9", 123.054, 21], ["M9", 127.054, 21], ["M9", 131.054, 21], ["M9", 169.054, 21], ["M9", 173.054, 21], ["M9", 177.054, 21], ["M9", 181.054, 21], ["M9", 219.054, 21], ["M9", 223.054, 21], ["M9", 227.054, 21], ["M9", 231.054, 21], ["M9", 269.054, 21], ["M9", 273.054, 21], ["M9", 277.054, 21], ["M9", 281.054, 21], ["M9", 319.054, 21], ["M9", 323.054, 21], ["M9", 327.054, 21], ["M9", 331.054, 21], ["M9", 369.054, 21], ["M9", 373.054, 21], ["M9", 377.054, 21], ["M9", 381.054, 21], ["M9", 419.054, 21], ["M9", 423.054, 21], ["M9", 427.054, 21], ["M9", 431.054, 21],
-  ["M9", 19.054, 25], ["M9", 23.054, 25], ["M9", 27.054, 25], ["M9", 31.054, 25], ["M9", 69.054, 25], ["M9", 73.054, 25], ["M9", 77.054, 25], ["M9", 81.054, 25], ["M9", 119.054, 25], ["M9", 123.054, 25], ["M9", 127.054, 25], ["M9", 131.054, 25], ["M9", 169.054, 25], ["M9", 173.054, 25], ["M9", 177.054, 25], ["M9", 181.054, 25], ["M9", 219.054, 25], ["M9", 223.054, 25], ["M9", 227.054, 25], ["M9", 231.054, 25], ["M9", 269.054, 25], ["M9", 273.054, 25], ["M9", 277.054, 25], ["M9", 281.054, 25], ["M9", 319.054, 25], ["M9", 323.054, 25], ["M9", 327.054, 25], ["M9", 331.054, 25], ["M9", 369.054, 25], ["M9", 373.054, 25], ["M9", 377.054, 25], ["M9", 381.054, 25], ["M9", 419.054, 25], ["M9", 423.054, 25], ["M9", 427.054, 25], ["M9", 431.054, 25],
-  ["M9", 19.054, 29], ["M9", 23.054, 29], ["M9", 27.054, 29], ["M9", 31.054, 29], ["M9", 69.054, 29], ["M9", 73.054, 29], ["M9", 77.054, 29], ["M9", 81.054, 29], ["M9", 119.054, 29], ["M9", 123.054, 29], ["M9", 127.054, 29], ["M9", 131.054, 29], ["M9", 169.054, 29], ["M9", 173.054, 29], ["M9", 177.054, 29], ["M9", 181.054, 29], ["M9", 219.054, 29], ["M9", 223.054, 29], ["M9", 227.054, 29], ["M9", 231.054, 29], ["M9", 269.054, 29], ["M9", 273.054, 29], ["M9", 277.054, 29], ["M9", 281.054, 29], ["M9", 319.054, 29], ["M9", 323.054, 29], ["M9", 327.054, 29], ["M9", 331.054, 29], ["M9", 369.054, 29], ["M9", 373.054, 29], ["M9", 377.054, 29], ["M9", 381.054, 29], ["M9", 419.054, 29], ["M9", 423.054, 29], ["M9", 427.054, 29], ["M9", 431.054, 29],
-  ["M9", 19.054, 33], ["M9", 23.054, 33], ["M9", 27.054, 33], ["M9", 31.054, 33], ["M9", 69.054, 33], ["M9", 73.054, 33], ["M9", 77.054, 33], ["M9", 81.054, 33], ["M9", 119.054, 33], ["M9", 123.054, 33], ["M9", 127.054, 33], ["M9", 131.054, 33], ["M9", 169.054, 33], ["M9", 173.054, 33], ["M9", 177.054, 33], ["M9", 181.054, 33], ["M9", 219.054, 33], ["M9", 223.054, 33], ["M9", 227.054, 33], ["M9", 231.054, 33], ["M9", 269.054, 33], ["M9", 273.054, 33], ["M9", 277.054, 33], ["M9", 281.054, 33], ["M9", 319.054, 33], ["M9", 323.054, 33], ["M9", 327.054, 33], ["M9", 331.054, 33], ["M9", 369.054, 33], ["M9", 373.054, 33], ["M9", 377.054, 33], ["M9", 381.054, 33], ["M9", 419.054, 33], ["M9", 423.054, 33], ["M9", 427.054, 33], ["M9", 431.054, 33],
-  ["M9", 19.054, 67], ["M9", 23.054, 67], ["M9", 27.054, 67], ["M9", 31.054, 67], ["M9", 69.054, 67], ["M9", 73.054, 67], ["M9", 77.054, 67], ["M9", 81.054, 67], ["M9", 119.054, 67], ["M9", 123.054, 67], ["M9", 127.054, 67], ["M9", 131.054, 67], ["M9", 169.054, 67], ["M9", 173.054, 67], ["M9", 177.054, 67], ["M9", 181.054, 67], ["M9", 219.054, 67], ["M9", 223.054, 67], ["M9", 227.054, 67], ["M9", 231.054, 67], ["M9", 269.054, 67], ["M9", 273.054, 67], ["M9", 277.054, 67], ["M9", 281.054, 67], ["M9", 319.054, 67], ["M9", 323.054, 67], ["M9", 327.054, 67], ["M9", 331.054, 67], ["M9", 369.054, 67], ["M9", 373.054, 67], ["M9", 377.054, 67], ["M9", 381.054, 67], ["M9", 419.054, 67], ["M9", 423.054, 67], ["M9", 427.054, 67], ["M9", 431.054, 67],
-  ["M9", 19.054, 71], ["M9", 23.054, 71], ["M9", 27.054, 71], ["M9", 31.054, 71], ["M9", 69.054, 71], ["M9", 73.054, 71], ["M9", 77.054, 71], ["M9", 81.054, 71], ["M9", 119.054, 71], ["M9", 123.054, 71], ["M9", 127.054, 71], ["M9", 131.054, 71], ["M9", 169.054, 71], ["M9", 173.054, 71], ["M9", 177.054, 71], ["M9", 181.054, 71], ["M9", 219.054, 71], ["M9", 223.054, 71], ["M9", 227.054, 71], ["M9", 231.054, 71], ["M9", 269.054, 71], ["M9", 273.054, 71], ["M9", 277.054, 71], ["M9", 281.054, 71], ["M9", 319.054, 71], ["M9", 323.054, 71], ["M9", 327.054, 71], ["M9", 331.054, 71], ["M9", 369.054, 71], ["M9", 373.054, 71], ["M9", 377.054, 71], ["M9", 381.054, 71], ["M9", 419.054, 71], ["M9", 423.054, 71], ["M9", 427.054, 71], ["M9", 431.054, 71],
-  ["M9", 19.054, 75], ["M9", 23.054, 75], ["M9", 27.054, 75], ["M9", 31.054, 75], ["M9", 69.054, 75], ["M9", 73.054, 75], ["M9", 77.054, 75], ["M9", 81.054, 75], ["M9", 119.054, 75], ["M9", 123.054, 75], ["M9", 127.054, 75], ["M9", 131.054, 75], ["M9", 169.054, 75], ["M9", 173.054, 75], ["M9", 177.054, 75], ["M9", 181.054, 75], ["M9", 219.054, 75], ["M9", 223.054, 75], ["M9", 227.054, 75], ["M9", 231.054, 75], ["M9", 269.054, 75], ["M9", 273.054, 75], ["M9", 277.054, 75], ["M9", 281.054, 75], ["M9", 319.054, 75], ["M9", 323.054, 75], ["M9", 327.054, 75], ["M9", 331.054, 75], ["M9", 369.054, 75], ["M9", 373.054, 75], ["M9", 377.054, 75], ["M9", 381.054, 75], ["M9", 419.054, 75], ["M9", 423.054, 75], ["M9", 427.054, 75], ["M9", 431.054, 75],
-  ["M9", 19.054, 79], ["M9", 23.054, 79], ["M9", 27.054, 79], ["M9", 31.054, 79], ["M9", 69.054, 79], ["M9", 73.054, 79], ["M9", 77.054, 79], ["M9", 81.054, 79], ["M9", 119.054, 79], ["M9", 123.054, 79], ["M9", 127.054, 79], ["M9", 131.054, 79], ["M9", 169.054, 79], ["M9", 173.054, 79], ["M9", 177.054, 79], ["M9", 181.054, 79], ["M9", 219.054, 79], ["M9", 223.054, 79], ["M9", 227.054, 79], ["M9", 231.054, 79], ["M9", 269.054, 79], ["M9", 273.054, 79], ["M9", 277.054, 79], ["M9", 281.054, 79], ["M9", 319.054, 79], ["M9", 323.054, 79], ["M9", 327.054, 79], ["M9", 331.054, 79], ["M9", 369.054, 79], ["M9", 373.054, 79], ["M9", 377.054, 79], ["M9", 381.054, 79], ["M9", 419.054, 79], ["M9", 423.054, 79], ["M9", 427.054, 79], ["M9", 431.054, 79],
-  ["M9", 19.054, 83], ["M9", 23.054, 83], ["M9", 27.054, 83], ["M9", 31.054, 83], ["M9", 69.054, 83], ["M9", 73.054, 83], ["M9", 77.054, 83], ["M9", 81.054, 83], ["M9", 119.054, 83], ["M9", 123.054, 83], ["M9", 127.054, 83], ["M9", 131.054, 83], ["M9", 169.054, 83], ["M9", 173.054, 83], ["M9", 177.054, 83], ["M9", 181.054, 83], ["M9", 219.054, 83], ["M9", 223.054, 83], ["M9", 227.054, 83], ["M9", 231.054, 83], ["M9", 269.054, 83], ["M9", 273.054, 83], ["M9", 277.054, 83], ["M9", 281.054, 83], ["M9", 319.054, 83], ["M9", 323.054, 83], ["M9", 327.054, 83], ["M9", 331.054, 83], ["M9", 369.054, 83], ["M9", 373.054, 83], ["M9", 377.054, 83], ["M9", 381.054, 83], ["M9", 419.054, 83], ["M9", 423.054, 83], ["M9", 427.054, 83], ["M9", 431.054, 83],
-  ["M9", 19.054, 117], ["M9", 23.054, 117], ["M9", 27.054, 117], ["M9", 31.054, 117], ["M9", 69.054, 117], ["M9", 73.054, 117], ["M9", 77.054, 117], ["M9", 81.054, 117], ["M9", 119.054, 117], ["M9", 123.054, 117], ["M9", 127.054, 117], ["M9", 131.054, 117], ["M9", 169.054, 117], ["M9", 173.054, 117], ["M9", 177.054, 117], ["M9", 181.054, 117], ["M9", 219.054, 117], ["M9", 223.054, 117], ["M9", 227.054, 117], ["M9", 231.054, 117], ["M9", 269.054, 117], ["M9", 273.054, 117], ["M9", 277.054, 117], ["M9", 281.054, 117], ["M9", 319.054, 117], ["M9", 323.054, 117], ["M9", 327.054, 117], ["M9", 331.054, 117], ["M9", 369.054, 117], ["M9", 373.054, 117], ["M9", 377.054, 117], ["M9", 381.054, 117], ["M9", 419.054, 117], ["M9", 423.054, 117], ["M9", 427.054, 117], ["M9", 431.054, 117],
-  ["M9", 19.054, 121], ["M9", 23.054, 121], ["M9", 27.054, 121], ["M9", 31.054, 121], ["M9", 69.054, 121], ["M9", 73.054, 121], ["M9", 77.054, 121], ["M9", 81.054, 121], ["M9", 119.054, 121], ["M9", 123.054, 121], ["M9", 127.054, 121], ["M9", 131.054, 121], ["M9", 169.054, 121], ["M9", 173.054, 121], ["M9", 177.054, 121], ["M9", 181.054, 121], ["M9", 219.054, 121], ["M9", 223.054, 121], ["M9", 227.054, 121], ["M9", 231.054, 121], ["M9", 269.054, 121], ["M9", 273.054, 121], ["M9", 277.054, 121], ["M9", 281.054, 121], ["M9", 319.054, 121], ["M9", 323.054, 121], ["M9", 327.054, 121], ["M9", 331.054, 121], ["M9", 369.054, 121], ["M9", 373.054, 121], ["M9", 377.054, 121], ["M9", 381.054, 121], ["M9", 419.054, 121], ["M9", 423.054, 121], ["M9", 427.054, 121], ["M9", 431.054, 121],
-  ["M9", 19.054, 125], ["M9", 23.054, 125], ["M9", 27.054, 125], ["M9", 31.054, 125], ["M9", 69.054, 125], ["M9", 73.054, 125], ["M9", 77.054, 125], ["M9", 81.054, 125], ["M9", 119.054, 125], ["M9", 123.054, 125], ["M9", 127.054, 125], ["M9", 131.054, 125], ["M9", 169.054, 125], ["M9", 173.054, 125], ["M9", 177.054, 125], ["M9", 181.054, 125], ["M9", 219.054, 125], ["M9", 223.054, 125], ["M9", 227.054, 125], ["M9", 231.054, 125], ["M9", 269.054, 125], ["M9", 273.054, 125], ["M9", 277.054, 125], ["M9", 281.054, 125], ["M9", 319.054, 125], ["M9", 323.054, 125], ["M9", 327.054, 125], ["M9", 331.054, 125], ["M9", 369.054, 125], ["M9", 373.054, 125], ["M9", 377.054, 125], ["M9", 381.054, 125], ["M9", 419.054, 125], ["M9", 423.054, 125], ["M9", 427.054, 125], ["M9", 431.054, 125],
-  ["M9", 19.054, 129], ["M9", 23.054, 129], ["M9", 27.054, 129], ["M9", 31.054, 129], ["M9", 69.054, 129], ["M9", 73.054, 129], ["M9", 77.054, 129], ["M9", 81.054, 129], ["M9", 119.054, 129], ["M9", 123.054, 129], ["M9", 127.054, 129], ["M9", 131.054, 129], ["M9", 169.054, 129], ["M9", 173.054, 129], ["M9", 177.054, 129], ["M9", 181.054, 129], ["M9", 219.054, 129], ["M9", 223.054, 129], ["M9", 227.054, 129], ["M9", 231.054, 129], ["M9", 269.054, 129], ["M9", 273.054, 129], ["M9", 277.054, 129], ["M9", 281.054, 129], ["M9", 319.054, 129], ["M9", 323.054, 129], ["M9", 327.054, 129], ["M9", 331.054, 129], ["M9", 369.054, 129], ["M9", 373.054, 129], ["M9", 377.054, 129], ["M9", 381.054, 129], ["M9", 419.054, 129], ["M9", 423.054, 129], ["M9", 427.054, 129], ["M9", 431.054, 129],
-  ["M9", 19.054, 133], ["M9", 23.054, 133], ["M9", 27.054, 133], ["M9", 31.054, 133], ["M9", 69.054, 133], ["M9", 73.054, 133], ["M9", 77.054, 133], ["M9", 81.054, 133], ["M9", 119.054, 133], ["M9", 123.054, 133], ["M9", 127.054, 133], ["M9", 131.054, 133], ["M9", 169.054, 133], ["M9", 173.054, 133], ["M9", 177.054, 133], ["M9", 181.054, 133], ["M9", 219.054, 133], ["M9", 223.054, 133], ["M9", 227.054, 133], ["M9", 231.054, 133], ["M9", 269.054, 133], ["M9", 273.054, 133], ["M9", 277.054, 133], ["M9", 281.054, 133], ["M9", 319.054, 133], ["M9", 323.054, 133], ["M9", 327.054, 133], ["M9", 331.054, 133], ["M9", 369.054, 133], ["M9", 373.054, 133], ["M9", 377.054, 133], ["M9", 381.054, 133], ["M9", 419.054, 133], ["M9", 423.054, 133], ["M9", 427.054, 133], ["M9", 431.054, 133],
+  ["M9", 18.754, 17], ["M9", 22.954, 17], ["M9", 27.154, 17], ["M9", 31.354, 17], ["M9", 68.754, 17], ["M9", 72.954, 17], ["M9", 77.154, 17], ["M9", 81.354, 17], ["M9", 118.754, 17], ["M9", 122.954, 17], ["M9", 127.154, 17], ["M9", 131.354, 17], ["M9", 168.754, 17], ["M9", 172.954, 17], ["M9", 177.154, 17], ["M9", 181.354, 17], ["M9", 218.754, 17], ["M9", 222.954, 17], ["M9", 227.154, 17], ["M9", 231.354, 17], ["M9", 268.754, 17], ["M9", 272.954, 17], ["M9", 277.154, 17], ["M9", 281.354, 17], ["M9", 318.754, 17], ["M9", 322.954, 17], ["M9", 327.154, 17], ["M9", 331.354, 17], ["M9", 368.754, 17], ["M9", 372.954, 17], ["M9", 377.154, 17], ["M9", 381.354, 17], ["M9", 418.754, 17], ["M9", 422.954, 17], ["M9", 427.154, 17], ["M9", 431.354, 17],
+  ["M9", 18.754, 21], ["M9", 22.954, 21], ["M9", 27.154, 21], ["M9", 31.354, 21], ["M9", 68.754, 21], ["M9", 72.954, 21], ["M9", 77.154, 21], ["M9", 81.354, 21], ["M9", 118.754, 21], ["M9", 122.954, 21], ["M9", 127.154, 21], ["M9", 131.354, 21], ["M9", 168.754, 21], ["M9", 172.954, 21], ["M9", 177.154, 21], ["M9", 181.354, 21], ["M9", 218.754, 21], ["M9", 222.954, 21], ["M9", 227.154, 21], ["M9", 231.354, 21], ["M9", 268.754, 21], ["M9", 272.954, 21], ["M9", 277.154, 21], ["M9", 281.354, 21], ["M9", 318.754, 21], ["M9", 322.954, 21], ["M9", 327.154, 21], ["M9", 331.354, 21], ["M9", 368.754, 21], ["M9", 372.954, 21], ["M9", 377.154, 21], ["M9", 381.354, 21], ["M9", 418.754, 21], ["M9", 422.954, 21], ["M9", 427.154, 21], ["M9", 431.354, 21],
+  ["M9", 18.754, 25], ["M9", 22.954, 25], ["M9", 27.154, 25], ["M9", 31.354, 25], ["M9", 68.754, 25], ["M9", 72.954, 25], ["M9", 77.154, 25], ["M9", 81.354, 25], ["M9", 118.754, 25], ["M9", 122.954, 25], ["M9", 127.154, 25], ["M9", 131.354, 25], ["M9", 168.754, 25], ["M9", 172.954, 25], ["M9", 177.154, 25], ["M9", 181.354, 25], ["M9", 218.754, 25], ["M9", 222.954, 25], ["M9", 227.154, 25], ["M9", 231.354, 25], ["M9", 268.754, 25], ["M9", 272.954, 25], ["M9", 277.154, 25], ["M9", 281.354, 25], ["M9", 318.754, 25], ["M9", 322.954, 25], ["M9", 327.154, 25], ["M9", 331.354, 25], ["M9", 368.754, 25], ["M9", 372.954, 25], ["M9", 377.154, 25], ["M9", 381.354, 25], ["M9", 418.754, 25], ["M9", 422.954, 25], ["M9", 427.154, 25], ["M9", 431.354, 25],
+  ["M9", 18.754, 29], ["M9", 22.954, 29], ["M9", 27.154, 29], ["M9", 31.354, 29], ["M9", 68.754, 29], ["M9", 72.954, 29], ["M9", 77.154, 29], ["M9", 81.354, 29], ["M9", 118.754, 29], ["M9", 122.954, 29], ["M9", 127.154, 29], ["M9", 131.354, 29], ["M9", 168.754, 29], ["M9", 172.954, 29], ["M9", 177.154, 29], ["M9", 181.354, 29], ["M9", 218.754, 29], ["M9", 222.954, 29], ["M9", 227.154, 29], ["M9", 231.354, 29], ["M9", 268.754, 29], ["M9", 272.954, 29], ["M9", 277.154, 29], ["M9", 281.354, 29], ["M9", 318.754, 29], ["M9", 322.954, 29], ["M9", 327.154, 29], ["M9", 331.354, 29], ["M9", 368.754, 29], ["M9", 372.954, 29], ["M9", 377.154, 29], ["M9", 381.354, 29], ["M9", 418.754, 29], ["M9", 422.954, 29], ["M9", 427.154, 29], ["M9", 431.354, 29],
+  ["M9", 18.754, 33], ["M9", 22.954, 33], ["M9", 27.154, 33], ["M9", 31.354, 33], ["M9", 68.754, 33], ["M9", 72.954, 33], ["M9", 77.154, 33], ["M9", 81.354, 33], ["M9", 118.754, 33], ["M9", 122.954, 33], ["M9", 127.154, 33], ["M9", 131.354, 33], ["M9", 168.754, 33], ["M9", 172.954, 33], ["M9", 177.154, 33], ["M9", 181.354, 33], ["M9", 218.754, 33], ["M9", 222.954, 33], ["M9", 227.154, 33], ["M9", 231.354, 33], ["M9", 268.754, 33], ["M9", 272.954, 33], ["M9", 277.154, 33], ["M9", 281.354, 33], ["M9", 318.754, 33], ["M9", 322.954, 33], ["M9", 327.154, 33], ["M9", 331.354, 33], ["M9", 368.754, 33], ["M9", 372.954, 33], ["M9", 377.154, 33], ["M9", 381.354, 33], ["M9", 418.754, 33], ["M9", 422.954, 33], ["M9", 427.154, 33], ["M9", 431.354, 33],
+  ["M9", 18.754, 67], ["M9", 22.954, 67], ["M9", 27.154, 67], ["M9", 31.354, 67], ["M9", 68.754, 67], ["M9", 72.954, 67], ["M9", 77.154, 67], ["M9", 81.354, 67], ["M9", 118.754, 67], ["M9", 122.954, 67], ["M9", 127.154, 67], ["M9", 131.354, 67], ["M9", 168.754, 67], ["M9", 172.954, 67], ["M9", 177.154, 67], ["M9", 181.354, 67], ["M9", 218.754, 67], ["M9", 222.954, 67], ["M9", 227.154, 67], ["M9", 231.354, 67], ["M9", 268.754, 67], ["M9", 272.954, 67], ["M9", 277.154, 67], ["M9", 281.354, 67], ["M9", 318.754, 67], ["M9", 322.954, 67], ["M9", 327.154, 67], ["M9", 331.354, 67], ["M9", 368.754, 67], ["M9", 372.954, 67], ["M9", 377.154, 67], ["M9", 381.354, 67], ["M9", 418.754, 67], ["M9", 422.954, 67], ["M9", 427.154, 67], ["M9", 431.354, 67],
+  ["M9", 18.754, 71], ["M9", 22.954, 71], ["M9", 27.154, 71], ["M9", 31.354, 71], ["M9", 68.754, 71], ["M9", 72.954, 71], ["M9", 77.154, 71], ["M9", 81.354, 71], ["M9", 118.754, 71], ["M9", 122.954, 71], ["M9", 127.154, 71], ["M9", 131.354, 71], ["M9", 168.754, 71], ["M9", 172.954, 71], ["M9", 177.154, 71], ["M9", 181.354, 71], ["M9", 218.754, 71], ["M9", 222.954, 71], ["M9", 227.154, 71], ["M9", 231.354, 71], ["M9", 268.754, 71], ["M9", 272.954, 71], ["M9", 277.154, 71], ["M9", 281.354, 71], ["M9", 318.754, 71], ["M9", 322.954, 71], ["M9", 327.154, 71], ["M9", 331.354, 71], ["M9", 368.754, 71], ["M9", 372.954, 71], ["M9", 377.154, 71], ["M9", 381.354, 71], ["M9", 418.754, 71], ["M9", 422.954, 71], ["M9", 427.154, 71], ["M9", 431.354, 71],
+  ["M9", 18.754, 75], ["M9", 22.954, 75], ["M9", 27.154, 75], ["M9", 31.354, 75], ["M9", 68.754, 75], ["M9", 72.954, 75], ["M9", 77.154, 75], ["M9", 81.354, 75], ["M9", 118.754, 75], ["M9", 122.954, 75], ["M9", 127.154, 75], ["M9", 131.354, 75], ["M9", 168.754, 75], ["M9", 172.954, 75], ["M9", 177.154, 75], ["M9", 181.354, 75], ["M9", 218.754, 75], ["M9", 222.954, 75], ["M9", 227.154, 75], ["M9", 231.354, 75], ["M9", 268.754, 75], ["M9", 272.954, 75], ["M9", 277.154, 75], ["M9", 281.354, 75], ["M9", 318.754, 75], ["M9", 322.954, 75], ["M9", 327.154, 75], ["M9", 331.354, 75], ["M9", 368.754, 75], ["M9", 372.954, 75], ["M9", 377.154, 75], ["M9", 381.354, 75], ["M9", 418.754, 75], ["M9", 422.954, 75], ["M9", 427.154, 75], ["M9", 431.354, 75],
+  ["M9", 18.754, 79], ["M9", 22.954, 79], ["M9", 27.154, 79], ["M9", 31.354, 79], ["M9", 68.754, 79], ["M9", 72.954, 79], ["M9", 77.154, 79], ["M9", 81.354, 79], ["M9", 118.754, 79], ["M9", 122.954, 79], ["M9", 127.154, 79], ["M9", 131.354, 79], ["M9", 168.754, 79], ["M9", 172.954, 79], ["M9", 177.154, 79], ["M9", 181.354, 79], ["M9", 218.754, 79], ["M9", 222.954, 79], ["M9", 227.154, 79], ["M9", 231.354, 79], ["M9", 268.754, 79], ["M9", 272.954, 79], ["M9", 277.154, 79], ["M9", 281.354, 79], ["M9", 318.754, 79], ["M9", 322.954, 79], ["M9", 327.154, 79], ["M9", 331.354, 79], ["M9", 368.754, 79], ["M9", 372.954, 79], ["M9", 377.154, 79], ["M9", 381.354, 79], ["M9", 418.754, 79], ["M9", 422.954, 79], ["M9", 427.154, 79], ["M9", 431.354, 79],
+  ["M9", 18.754, 83], ["M9", 22.954, 83], ["M9", 27.154, 83], ["M9", 31.354, 83], ["M9", 68.754, 83], ["M9", 72.954, 83], ["M9", 77.154, 83], ["M9", 81.354, 83], ["M9", 118.754, 83], ["M9", 122.954, 83], ["M9", 127.154, 83], ["M9", 131.354, 83], ["M9", 168.754, 83], ["M9", 172.954, 83], ["M9", 177.154, 83], ["M9", 181.354, 83], ["M9", 218.754, 83], ["M9", 222.954, 83], ["M9", 227.154, 83], ["M9", 231.354, 83], ["M9", 268.754, 83], ["M9", 272.954, 83], ["M9", 277.154, 83], ["M9", 281.354, 83], ["M9", 318.754, 83], ["M9", 322.954, 83], ["M9", 327.154, 83], ["M9", 331.354, 83], ["M9", 368.754, 83], ["M9", 372.954, 83], ["M9", 377.154, 83], ["M9", 381.354, 83], ["M9", 418.754, 83], ["M9", 422.954, 83], ["M9", 427.154, 83], ["M9", 431.354, 83],
+  ["M9", 18.754, 117], ["M9", 22.954, 117], ["M9", 27.154, 117], ["M9", 31.354, 117], ["M9", 68.754, 117], ["M9", 72.954, 117], ["M9", 77.154, 117], ["M9", 81.354, 117], ["M9", 118.754, 117], ["M9", 122.954, 117], ["M9", 127.154, 117], ["M9", 131.354, 117], ["M9", 168.754, 117], ["M9", 172.954, 117], ["M9", 177.154, 117], ["M9", 181.354, 117], ["M9", 218.754, 117], ["M9", 222.954, 117], ["M9", 227.154, 117], ["M9", 231.354, 117], ["M9", 268.754, 117], ["M9", 272.954, 117], ["M9", 277.154, 117], ["M9", 281.354, 117], ["M9", 318.754, 117], ["M9", 322.954, 117], ["M9", 327.154, 117], ["M9", 331.354, 117], ["M9", 368.754, 117], ["M9", 372.954, 117], ["M9", 377.154, 117], ["M9", 381.354, 117], ["M9", 418.754, 117], ["M9", 422.954, 117], ["M9", 427.154, 117], ["M9", 431.354, 117],
+  ["M9", 18.754, 121], ["M9", 22.954, 121], ["M9", 27.154, 121], ["M9", 31.354, 121], ["M9", 68.754, 121], ["M9", 72.954, 121], ["M9", 77.154, 121], ["M9", 81.354, 121], ["M9", 118.754, 121], ["M9", 122.954, 121], ["M9", 127.154, 121], ["M9", 131.354, 121], ["M9", 168.754, 121], ["M9", 172.954, 121], ["M9", 177.154, 121], ["M9", 181.354, 121], ["M9", 218.754, 121], ["M9", 222.954, 121], ["M9", 227.154, 121], ["M9", 231.354, 121], ["M9", 268.754, 121], ["M9", 272.954, 121], ["M9", 277.154, 121], ["M9", 281.354, 121], ["M9", 318.754, 121], ["M9", 322.954, 121], ["M9", 327.154, 121], ["M9", 331.354, 121], ["M9", 368.754, 121], ["M9", 372.954, 121], ["M9", 377.154, 121], ["M9", 381.354, 121], ["M9", 418.754, 121], ["M9", 422.954, 121], ["M9", 427.154, 121], ["M9", 431.354, 121],
+  ["M9", 18.754, 125], ["M9", 22.954, 125], ["M9", 27.154, 125], ["M9", 31.354, 125], ["M9", 68.754, 125], ["M9", 72.954, 125], ["M9", 77.154, 125], ["M9", 81.354, 125], ["M9", 118.754, 125], ["M9", 122.954, 125], ["M9", 127.154, 125], ["M9", 131.354, 125], ["M9", 168.754, 125], ["M9", 172.954, 125], ["M9", 177.154, 125], ["M9", 181.354, 125], ["M9", 218.754, 125], ["M9", 222.954, 125], ["M9", 227.154, 125], ["M9", 231.354, 125], ["M9", 268.754, 125], ["M9", 272.954, 125], ["M9", 277.154, 125], ["M9", 281.354, 125], ["M9", 318.754, 125], ["M9", 322.954, 125], ["M9", 327.154, 125], ["M9", 331.354, 125], ["M9", 368.754, 125], ["M9", 372.954, 125], ["M9", 377.154, 125], ["M9", 381.354, 125], ["M9", 418.754, 125], ["M9", 422.954, 125], ["M9", 427.154, 125], ["M9", 431.354, 125],
+  ["M9", 18.754, 129], ["M9", 22.954, 129], ["M9", 27.154, 129], ["M9", 31.354, 129], ["M9", 68.754, 129], ["M9", 72.954, 129], ["M9", 77.154, 129], ["M9", 81.354, 129], ["M9", 118.754, 129], ["M9", 122.954, 129], ["M9", 127.154, 129], ["M9", 131.354, 129], ["M9", 168.754, 129], ["M9", 172.954, 129], ["M9", 177.154, 129], ["M9", 181.354, 129], ["M9", 218.754, 129], ["M9", 222.954, 129], ["M9", 227.154, 129], ["M9", 231.354, 129], ["M9", 268.754, 129], ["M9", 272.954, 129], ["M9", 277.154, 129], ["M9", 281.354, 129], ["M9", 318.754, 129], ["M9", 322.954, 129], ["M9", 327.154, 129], ["M9", 331.354, 129], ["M9", 368.754, 129], ["M9", 372.954, 129], ["M9", 377.154, 129], ["M9", 381.354, 129], ["M9", 418.754, 129], ["M9", 422.954, 129], ["M9", 427.154, 129], ["M9", 431.354, 129],
+  ["M9", 18.754, 133], ["M9", 22.954, 133], ["M9", 27.154, 133], ["M9", 31.354, 133], ["M9", 68.754, 133], ["M9", 72.954, 133], ["M9", 77.154, 133], ["M9", 81.354, 133], ["M9", 118.754, 133], ["M9", 122.954, 133], ["M9", 127.154, 133], ["M9", 131.354, 133], ["M9", 168.754, 133], ["M9", 172.954, 133], ["M9", 177.154, 133], ["M9", 181.354, 133], ["M9", 218.754, 133], ["M9", 222.954, 133], ["M9", 227.154, 133], ["M9", 231.354, 133], ["M9", 268.754, 133], ["M9", 272.954, 133], ["M9", 277.154, 133], ["M9", 281.354, 133], ["M9", 318.754, 133], ["M9", 322.954, 133], ["M9", 327.154, 133], ["M9", 331.354, 133], ["M9", 368.754, 133], ["M9", 372.954, 133], ["M9", 377.154, 133], ["M9", 381.354, 133], ["M9", 418.754, 133], ["M9", 422.954, 133], ["M9", 427.154, 133], ["M9", 431.354, 133],
 ]
 sources.VSS = [
-  ["M9", 44.054, 17], ["M9", 48.054, 17], ["M9", 52.054, 17], ["M9", 56.054, 17], ["M9", 94.054, 17], ["M9", 98.054, 17], ["M9", 102.054, 17], ["M9", 106.054, 17], ["M9", 144.054, 17], ["M9", 148.054, 17], ["M9", 152.054, 17], ["M9", 156.054, 17], ["M9", 194.054, 17], ["M9", 198.054, 17], ["M9", 202.054, 17], ["M9", 206.054, 17], ["M9", 244.054, 17], ["M9", 248.054, 17], ["M9", 252.054, 17], ["M9", 256.054, 17], ["M9", 294.054, 17], ["M9", 298.054, 17], ["M9", 302.054, 17], ["M9", 306.054, 17], ["M9", 344.054, 17], ["M9", 348.054, 17], ["M9", 352.054, 17], ["M9", 356.054, 17], ["M9", 394.054, 17], ["M9", 398.054, 17], ["M9", 402.054, 17], ["M9", 406.054, 17], ["M9", 444.054, 17], ["M9", 448.054, 17], ["M9", 452.054, 17],
-  ["M9", 44.054, 21], ["M9", 48.054, 21], ["M9", 52.054, 21], ["M9", 56.054, 21], ["M9", 94.054, 21], ["M9", 98.054, 21], ["M9", 102.054, 21], ["M9", 106.054, 21], ["M9", 144.054, 21], ["M9", 148.054, 21], ["M9", 152.054, 21], ["M9", 156.054, 21], ["M9", 194.054, 21], ["M9", 198.054, 21], ["M9", 202.054, 21], ["M9", 206.054, 21], ["M9", 244.054, 21], ["M9", 248.054, 21], ["M9", 252.054, 21], ["M9", 256.054, 21], ["M9", 294.054, 21], ["M9", 298.054, 21], ["M9", 302.054, 21], ["M9", 306.054, 21], ["M9", 344.054, 21], ["M9", 348.054, 21], ["M9", 352.054, 21], ["M9", 356.054, 21], ["M9", 394.054, 21], ["M9", 398.054, 21], ["M9", 402.054, 21], ["M9", 406.054, 21], ["M9", 444.054, 21], ["M9", 448.054, 21], ["M9", 452.054, 21],
-  ["M9", 44.054, 25], ["M9", 48.054, 25], ["M9", 52.054, 25], ["M9", 56.054, 25], ["M9", 94.054, 25], ["M9", 98.054, 25], ["M9", 102.054, 25], ["M9", 106.054, 25], ["M9", 144.054, 25], ["M9", 148.054, 25], ["M9", 152.054, 25], ["M9", 156.054, 25], ["M9", 194.054, 25], ["M9", 198.054, 25], ["M9", 202.054, 25], ["M9", 206.054, 25], ["M9", 244.054, 25], ["M9", 248.054, 25], ["M9", 252.054, 25], ["M9", 256.054, 25], ["M9", 294.054, 25], ["M9", 298.054, 25], ["M9", 302.054, 25], ["M9", 306.054, 25], ["M9", 344.054, 25], ["M9", 348.054, 25], ["M9", 352.054, 25], ["M9", 356.054, 25], ["M9", 394.054, 25], ["M9", 398.054, 25], ["M9", 402.054, 25], ["M9", 406.054, 25], ["M9", 444.054, 25], ["M9", 448.054, 25], ["M9", 452.054, 25],
-  ["M9", 44.054, 29], ["M9", 48.054, 29], ["M9", 52.054, 29], ["M9", 56.054, 29], ["M9", 94.054, 29], ["M9", 98.054, 29], ["M9", 102.054, 29], ["M9", 106.054, 29], ["M9", 144.054, 29], ["M9", 148.054, 29], ["M9", 152.054, 29], ["M9", 156.054, 29], ["M9", 194.054, 29], ["M9", 198.054, 29], ["M9", 202.054, 29], ["M9", 206.054, 29], ["M9", 244.054, 29], ["M9", 248.054, 29], ["M9", 252.054, 29], ["M9", 256.054, 29], ["M9", 294.054, 29], ["M9", 298.054, 29], ["M9", 302.054, 29], ["M9", 306.054, 29], ["M9", 344.054, 29], ["M9", 348.054, 29], ["M9", 352.054, 29], ["M9", 356.054, 29], ["M9", 394.054, 29], ["M9", 398.054, 29], ["M9", 402.054, 29], ["M9", 406.054, 29], ["M9", 444.054, 29], ["M9", 448.054, 29], ["M9", 452.054, 29],
-  ["M9", 44.054, 33], ["M9", 48.054, 33], ["M9", 52.054, 33], ["M9", 56.054, 33], ["M9", 94.054, 33], ["M9", 98.054, 33], ["M9", 102.054, 33], ["M9", 106.054, 33], ["M9", 144.054, 33], ["M9", 148.054, 33], ["M9", 152.054, 33], ["M9", 156.054, 33], ["M9", 194.054, 33], ["M9", 198.054, 33], ["M9", 202.054, 33], ["M9", 206.054, 33], ["M9", 244.054, 33], ["M9", 248.054, 33], ["M9", 252.054, 33], ["M9", 256.054, 33], ["M9", 294.054, 33], ["M9", 298.054, 33], ["M9", 302.054, 33], ["M9", 306.054, 33], ["M9", 344.054, 33], ["M9", 348.054, 33], ["M9", 352.054, 33], ["M9", 356.054, 33], ["M9", 394.054, 33], ["M9", 398.054, 33], ["M9", 402.054, 33], ["M9", 406.054, 33], ["M9", 444.054, 33], ["M9", 448.054, 33], ["M9", 452.054, 33],
-  ["M9", 44.054, 67], ["M9", 48.054, 67], ["M9", 52.054, 67], ["M9", 56.054, 67], ["M9", 94.054, 67], ["M9", 98.054, 67], ["M9", 102.054, 67], ["M9", 106.054, 67], ["M9", 144.054, 67], ["M9", 148.054, 67], ["M9", 152.054, 67], ["M9", 156.054, 67], ["M9", 194.054, 67], ["M9", 198.054, 67], ["M9", 202.054, 67], ["M9", 206.054, 67], ["M9", 244.054, 67], ["M9", 248.054, 67], ["M9", 252.054, 67], ["M9", 256.054, 67], ["M9", 294.054, 67], ["M9", 298.054, 67], ["M9", 302.054, 67], ["M9", 306.054, 67], ["M9", 344.054, 67], ["M9", 348.054, 67], ["M9", 352.054, 67], ["M9", 356.054, 67], ["M9", 394.054, 67], ["M9", 398.054, 67], ["M9", 402.054, 67], ["M9", 406.054, 67], ["M9", 444.054, 67], ["M9", 448.054, 67], ["M9", 452.054, 67],
-  ["M9", 44.054, 71], ["M9", 48.054, 71], ["M9", 52.054, 71], ["M9", 56.054, 71], ["M9", 94.054, 71], ["M9", 98.054, 71], ["M9", 102.054, 71], ["M9", 106.054, 71], ["M9", 144.054, 71], ["M9", 148.054, 71], ["M9", 152.054, 71], ["M9", 156.054, 71], ["M9", 194.054, 71], ["M9", 198.054, 71], ["M9", 202.054, 71], ["M9", 206.054, 71], ["M9", 244.054, 71], ["M9", 248.054, 71], ["M9", 252.054, 71], ["M9", 256.054, 71], ["M9", 294.054, 71], ["M9", 298.054, 71], ["M9", 302.054, 71], ["M9", 306.054, 71], ["M9", 344.054, 71], ["M9", 348.054, 71], ["M9", 352.054, 71], ["M9", 356.054, 71], ["M9", 394.054, 71], ["M9", 398.054, 71], ["M9", 402.054, 71], ["M9", 406.054, 71], ["M9", 444.054, 71], ["M9", 448.054, 71], ["M9", 452.054, 71],
-  ["M9", 44.054, 75], ["M9", 48.054, 75], ["M9", 52.054, 75], ["M9", 56.054, 75], ["M9", 94.054, 75], ["M9", 98.054, 75], ["M9", 102.054, 75], ["M9", 106.054, 75], ["M9", 144.054, 75], ["M9", 148.054, 75], ["M9", 152.054, 75], ["M9", 156.054, 75], ["M9", 194.054, 75], ["M9", 198.054, 75], ["M9", 202.054, 75], ["M9", 206.054, 75], ["M9", 244.054, 75], ["M9", 248.054, 75], ["M9", 252.054, 75], ["M9", 256.054, 75], ["M9", 294.054, 75], ["M9", 298.054, 75], ["M9", 302.054, 75], ["M9", 306.054, 75], ["M9", 344.054, 75], ["M9", 348.054, 75], ["M9", 352.054, 75], ["M9", 356.054, 75], ["M9", 394.054, 75], ["M9", 398.054, 75], ["M9", 402.054, 75], ["M9", 406.054, 75], ["M9", 444.054, 75], ["M9", 448.054, 75], ["M9", 452.054, 75],
-  ["M9", 44.054, 79], ["M9", 48.054, 79], ["M9", 52.054, 79], ["M9", 56.054, 79], ["M9", 94.054, 79], ["M9", 98.054, 79], ["M9", 102.054, 79], ["M9", 106.054, 79], ["M9", 144.054, 79], ["M9", 148.054, 79], ["M9", 152.054, 79], ["M9", 156.054, 79], ["M9", 194.054, 79], ["M9", 198.054, 79], ["M9", 202.054, 79], ["M9", 206.054, 79], ["M9", 244.054, 79], ["M9", 248.054, 79], ["M9", 252.054, 79], ["M9", 256.054, 79], ["M9", 294.054, 79], ["M9", 298.054, 79], ["M9", 302.054, 79], ["M9", 306.054, 79], ["M9", 344.054, 79], ["M9", 348.054, 79], ["M9", 352.054, 79], ["M9", 356.054, 79], ["M9", 394.054, 79], ["M9", 398.054, 79], ["M9", 402.054, 79], ["M9", 406.054, 79], ["M9", 444.054, 79], ["M9", 448.054, 79], ["M9", 452.054, 79],
-  ["M9", 44.054, 83], ["M9", 48.054, 83], ["M9", 52.054, 83], ["M9", 56.054, 83], ["M9", 94.054, 83], ["M9", 98.054, 83], ["M9", 102.054, 83], ["M9", 106.054, 83], ["M9", 144.054, 83], ["M9", 148.054, 83], ["M9", 152.054, 83], ["M9", 156.054, 83], ["M9", 194.054, 83], ["M9", 198.054, 83], ["M9", 202.054, 83], ["M9", 206.054, 83], ["M9", 244.054, 83], ["M9", 248.054, 83], ["M9", 252.054, 83], ["M9", 256.054, 83], ["M9", 294.054, 83], ["M9", 298.054, 83], ["M9", 302.054, 83], ["M9", 306.054, 83], ["M9", 344.054, 83], ["M9", 348.054, 83], ["M9", 352.054, 83], ["M9", 356.054, 83], ["M9", 394.054, 83], ["M9", 398.054, 83], ["M9", 402.054, 83], ["M9", 406.054, 83], ["M9", 444.054, 83], ["M9", 448.054, 83], ["M9", 452.054, 83],
-  ["M9", 44.054, 117], ["M9", 48.054, 117], ["M9", 52.054, 117], ["M9", 56.054, 117], ["M9", 94.054, 117], ["M9", 98.054, 117], ["M9", 102.054, 117], ["M9", 106.054, 117], ["M9", 144.054, 117], ["M9", 148.054, 117], ["M9", 152.054, 117], ["M9", 156.054, 117], ["M9", 194.054, 117], ["M9", 198.054, 117], ["M9", 202.054, 117], ["M9", 206.054, 117], ["M9", 244.054, 117], ["M9", 248.054, 117], ["M9", 252.054, 117], ["M9", 256.054, 117], ["M9", 294.054, 117], ["M9", 298.054, 117], ["M9", 302.054, 117], ["M9", 306.054, 117], ["M9", 344.054, 117], ["M9", 348.054, 117], ["M9", 352.054, 117], ["M9", 356.054, 117], ["M9", 394.054, 117], ["M9", 398.054, 117], ["M9", 402.054, 117], ["M9", 406.054, 117], ["M9", 444.054, 117], ["M9", 448.054, 117], ["M9", 452.054, 117],
-  ["M9", 44.054, 121], ["M9", 48.054, 121], ["M9", 52.054, 121], ["M9", 56.054, 121], ["M9", 94.054, 121], ["M9", 98.054, 121], ["M9", 102.054, 121], ["M9", 106.054, 121], ["M9", 144.054, 121], ["M9", 148.054, 121], ["M9", 152.054, 121], ["M9", 156.054, 121], ["M9", 194.054, 121], ["M9", 198.054, 121], ["M9", 202.054, 121], ["M9", 206.054, 121], ["M9", 244.054, 121], ["M9", 248.054, 121], ["M9", 252.054, 121], ["M9", 256.054, 121], ["M9", 294.054, 121], ["M9", 298.054, 121], ["M9", 302.054, 121], ["M9", 306.054, 121], ["M9", 344.054, 121], ["M9", 348.054, 121], ["M9", 352.054, 121], ["M9", 356.054, 121], ["M9", 394.054, 121], ["M9", 398.054, 121], ["M9", 402.054, 121], ["M9", 406.054, 121], ["M9", 444.054, 121], ["M9", 448.054, 121], ["M9", 452.054, 121],
-  ["M9", 44.054, 125], ["M9", 48.054, 125], ["M9", 52.054, 125], ["M9", 56.054, 125], ["M9", 94.054, 125], ["M9", 98.054, 125], ["M9", 102.054, 125], ["M9", 106.054, 125], ["M9", 144.054, 125], ["M9", 148.054, 125], ["M9", 152.054, 125], ["M9", 156.054, 125], ["M9", 194.054, 125], ["M9", 198.054, 125], ["M9", 202.054, 125], ["M9", 206.054, 125], ["M9", 244.054, 125], ["M9", 248.054, 125], ["M9", 252.054, 125], ["M9", 256.054, 125], ["M9", 294.054, 125], ["M9", 298.054, 125], ["M9", 302.054, 125], ["M9", 306.054, 125], ["M9", 344.054, 125], ["M9", 348.054, 125], ["M9", 352.054, 125], ["M9", 356.054, 125], ["M9", 394.054, 125], ["M9", 398.054, 125], ["M9", 402.054, 125], ["M9", 406.054, 125], ["M9", 444.054, 125], ["M9", 448.054, 125], ["M9", 452.054, 125],
-  ["M9", 44.054, 129], ["M9", 48.054, 129], ["M9", 52.054, 129], ["M9", 56.054, 129], ["M9", 94.054, 129], ["M9", 98.054, 129], ["M9", 102.054, 129], ["M9", 106.054, 129], ["M9", 144.054, 129], ["M9", 148.054, 129], ["M9", 152.054, 129], ["M9", 156.054, 129], ["M9", 194.054, 129], ["M9", 198.054, 129], ["M9", 202.054, 129], ["M9", 206.054, 129], ["M9", 244.054, 129], ["M9", 248.054, 129], ["M9", 252.054, 129], ["M9", 256.054, 129], ["M9", 294.054, 129], ["M9", 298.054, 129], ["M9", 302.054, 129], ["M9", 306.054, 129], ["M9", 344.054, 129], ["M9", 348.054, 129], ["M9", 352.054, 129], ["M9", 356.054, 129], ["M9", 394.054, 129], ["M9", 398.054, 129], ["M9", 402.054, 129], ["M9", 406.054, 129], ["M9", 444.054, 129], ["M9", 448.054, 129], ["M9", 452.054, 129],
-  ["M9", 44.054, 133], ["M9", 48.054, 133], ["M9", 52.054, 133], ["M9", 56.054, 133], ["M9", 94.054, 133], ["M9", 98.054, 133], ["M9", 102.054, 133], ["M9", 106.054, 133], ["M9", 144.054, 133], ["M9", 148.054, 133], ["M9", 152.054, 133], ["M9", 156.054, 133], ["M9", 194.054, 133], ["M9", 198.054, 133], ["M9", 202.054, 133], ["M9", 206.054, 133], ["M9", 244.054, 133], ["M9", 248.054, 133], ["M9", 252.054, 133], ["M9", 256.054, 133], ["M9", 294.054, 133], ["M9", 298.054, 133], ["M9", 302.054, 133], ["M9", 306.054, 133], ["M9", 344.054, 133], ["M9", 348.054, 133], ["M9", 352.054, 133], ["M9", 356.054, 133], ["M9", 394.054, 133], ["M9", 398.054, 133], ["M9", 402.054, 133], ["M9", 406.054, 133], ["M9", 444.054, 133], ["M9", 448.054, 133], ["M9", 452.054, 133],
+  ["M9", 43.754, 17], ["M9", 47.954, 17], ["M9", 52.154, 17], ["M9", 56.354, 17], ["M9", 93.754, 17], ["M9", 97.954, 17], ["M9", 102.154, 17], ["M9", 106.354, 17], ["M9", 143.754, 17], ["M9", 147.954, 17], ["M9", 152.154, 17], ["M9", 156.354, 17], ["M9", 193.754, 17], ["M9", 197.954, 17], ["M9", 202.154, 17], ["M9", 206.354, 17], ["M9", 243.754, 17], ["M9", 247.954, 17], ["M9", 252.154, 17], ["M9", 256.354, 17], ["M9", 293.754, 17], ["M9", 297.954, 17], ["M9", 302.154, 17], ["M9", 306.354, 17], ["M9", 343.754, 17], ["M9", 347.954, 17], ["M9", 352.154, 17], ["M9", 356.354, 17], ["M9", 393.754, 17], ["M9", 397.954, 17], ["M9", 402.154, 17], ["M9", 406.354, 17], ["M9", 443.754, 17], ["M9", 447.954, 17], ["M9", 452.154, 17],
+  ["M9", 43.754, 21], ["M9", 47.954, 21], ["M9", 52.154, 21], ["M9", 56.354, 21], ["M9", 93.754, 21], ["M9", 97.954, 21], ["M9", 102.154, 21], ["M9", 106.354, 21], ["M9", 143.754, 21], ["M9", 147.954, 21], ["M9", 152.154, 21], ["M9", 156.354, 21], ["M9", 193.754, 21], ["M9", 197.954, 21], ["M9", 202.154, 21], ["M9", 206.354, 21], ["M9", 243.754, 21], ["M9", 247.954, 21], ["M9", 252.154, 21], ["M9", 256.354, 21], ["M9", 293.754, 21], ["M9", 297.954, 21], ["M9", 302.154, 21], ["M9", 306.354, 21], ["M9", 343.754, 21], ["M9", 347.954, 21], ["M9", 352.154, 21], ["M9", 356.354, 21], ["M9", 393.754, 21], ["M9", 397.954, 21], ["M9", 402.154, 21], ["M9", 406.354, 21], ["M9", 443.754, 21], ["M9", 447.954, 21], ["M9", 452.154, 21],
+  ["M9", 43.754, 25], ["M9", 47.954, 25], ["M9", 52.154, 25], ["M9", 56.354, 25], ["M9", 93.754, 25], ["M9", 97.954, 25], ["M9", 102.154, 25], ["M9", 106.354, 25], ["M9", 143.754, 25], ["M9", 147.954, 25], ["M9", 152.154, 25], ["M9", 156.354, 25], ["M9", 193.754, 25], ["M9", 197.954, 25], ["M9", 202.154, 25], ["M9", 206.354, 25], ["M9", 243.754, 25], ["M9", 247.954, 25], ["M9", 252.154, 25], ["M9", 256.354, 25], ["M9", 293.754, 25], ["M9", 297.954, 25], ["M9", 302.154, 25], ["M9", 306.354, 25], ["M9", 343.754, 25], ["M9", 347.954, 25], ["M9", 352.154, 25], ["M9", 356.354, 25], ["M9", 393.754, 25], ["M9", 397.954, 25], ["M9", 402.154, 25], ["M9", 406.354, 25], ["M9", 443.754, 25], ["M9", 447.954, 25], ["M9", 452.154, 25],
+  ["M9", 43.754, 29], ["M9", 47.954, 29], ["M9", 52.154, 29], ["M9", 56.354, 29], ["M9", 93.754, 29], ["M9", 97.954, 29], ["M9", 102.154, 29], ["M9", 106.354, 29], ["M9", 143.754, 29], ["M9", 147.954, 29], ["M9", 152.154, 29], ["M9", 156.354, 29], ["M9", 193.754, 29], ["M9", 197.954, 29], ["M9", 202.154, 29], ["M9", 206.354, 29], ["M9", 243.754, 29], ["M9", 247.954, 29], ["M9", 252.154, 29], ["M9", 256.354, 29], ["M9", 293.754, 29], ["M9", 297.954, 29], ["M9", 302.154, 29], ["M9", 306.354, 29], ["M9", 343.754, 29], ["M9", 347.954, 29], ["M9", 352.154, 29], ["M9", 356.354, 29], ["M9", 393.754, 29], ["M9", 397.954, 29], ["M9", 402.154, 29], ["M9", 406.354, 29], ["M9", 443.754, 29], ["M9", 447.954, 29], ["M9", 452.154, 29],
+  ["M9", 43.754, 33], ["M9", 47.954, 33], ["M9", 52.154, 33], ["M9", 56.354, 33], ["M9", 93.754, 33], ["M9", 97.954, 33], ["M9", 102.154, 33], ["M9", 106.354, 33], ["M9", 143.754, 33], ["M9", 147.954, 33], ["M9", 152.154, 33], ["M9", 156.354, 33], ["M9", 193.754, 33], ["M9", 197.954, 33], ["M9", 202.154, 33], ["M9", 206.354, 33], ["M9", 243.754, 33], ["M9", 247.954, 33], ["M9", 252.154, 33], ["M9", 256.354, 33], ["M9", 293.754, 33], ["M9", 297.954, 33], ["M9", 302.154, 33], ["M9", 306.354, 33], ["M9", 343.754, 33], ["M9", 347.954, 33], ["M9", 352.154, 33], ["M9", 356.354, 33], ["M9", 393.754, 33], ["M9", 397.954, 33], ["M9", 402.154, 33], ["M9", 406.354, 33], ["M9", 443.754, 33], ["M9", 447.954, 33], ["M9", 452.154, 33],
+  ["M9", 43.754, 67], ["M9", 47.954, 67], ["M9", 52.154, 67], ["M9", 56.354, 67], ["M9", 93.754, 67], ["M9", 97.954, 67], ["M9", 102.154, 67], ["M9", 106.354, 67], ["M9", 143.754, 67], ["M9", 147.954, 67], ["M9", 152.154, 67], ["M9", 156.354, 67], ["M9", 193.754, 67], ["M9", 197.954, 67], ["M9", 202.154, 67], ["M9", 206.354, 67], ["M9", 243.754, 67], ["M9", 247.954, 67], ["M9", 252.154, 67], ["M9", 256.354, 67], ["M9", 293.754, 67], ["M9", 297.954, 67], ["M9", 302.154, 67], ["M9", 306.354, 67], ["M9", 343.754, 67], ["M9", 347.954, 67], ["M9", 352.154, 67], ["M9", 356.354, 67], ["M9", 393.754, 67], ["M9", 397.954, 67], ["M9", 402.154, 67], ["M9", 406.354, 67], ["M9", 443.754, 67], ["M9", 447.954, 67], ["M9", 452.154, 67],
+  ["M9", 43.754, 71], ["M9", 47.954, 71], ["M9", 52.154, 71], ["M9", 56.354, 71], ["M9", 93.754, 71], ["M9", 97.954, 71], ["M9", 102.154, 71], ["M9", 106.354, 71], ["M9", 143.754, 71], ["M9", 147.954, 71], ["M9", 152.154, 71], ["M9", 156.354, 71], ["M9", 193.754, 71], ["M9", 197.954, 71], ["M9", 202.154, 71], ["M9", 206.354, 71], ["M9", 243.754, 71], ["M9", 247.954, 71], ["M9", 252.154, 71], ["M9", 256.354, 71], ["M9", 293.754, 71], ["M9", 297.954, 71], ["M9", 302.154, 71], ["M9", 306.354, 71], ["M9", 343.754, 71], ["M9", 347.954, 71], ["M9", 352.154, 71], ["M9", 356.354, 71], ["M9", 393.754, 71], ["M9", 397.954, 71], ["M9", 402.154, 71], ["M9", 406.354, 71], ["M9", 443.754, 71], ["M9", 447.954, 71], ["M9", 452.154, 71],
+  ["M9", 43.754, 75], ["M9", 47.954, 75], ["M9", 52.154, 75], ["M9", 56.354, 75], ["M9", 93.754, 75], ["M9", 97.954, 75], ["M9", 102.154, 75], ["M9", 106.354, 75], ["M9", 143.754, 75], ["M9", 147.954, 75], ["M9", 152.154, 75], ["M9", 156.354, 75], ["M9", 193.754, 75], ["M9", 197.954, 75], ["M9", 202.154, 75], ["M9", 206.354, 75], ["M9", 243.754, 75], ["M9", 247.954, 75], ["M9", 252.154, 75], ["M9", 256.354, 75], ["M9", 293.754, 75], ["M9", 297.954, 75], ["M9", 302.154, 75], ["M9", 306.354, 75], ["M9", 343.754, 75], ["M9", 347.954, 75], ["M9", 352.154, 75], ["M9", 356.354, 75], ["M9", 393.754, 75], ["M9", 397.954, 75], ["M9", 402.154, 75], ["M9", 406.354, 75], ["M9", 443.754, 75], ["M9", 447.954, 75], ["M9", 452.154, 75],
+  ["M9", 43.754, 79], ["M9", 47.954, 79], ["M9", 52.154, 79], ["M9", 56.354, 79], ["M9", 93.754, 79], ["M9", 97.954, 79], ["M9", 102.154, 79], ["M9", 106.354, 79], ["M9", 143.754, 79], ["M9", 147.954, 79], ["M9", 152.154, 79], ["M9", 156.354, 79], ["M9", 193.754, 79], ["M9", 197.954, 79], ["M9", 202.154, 79], ["M9", 206.354, 79], ["M9", 243.754, 79], ["M9", 247.954, 79], ["M9", 252.154, 79], ["M9", 256.354, 79], ["M9", 293.754, 79], ["M9", 297.954, 79], ["M9", 302.154, 79], ["M9", 306.354, 79], ["M9", 343.754, 79], ["M9", 347.954, 79], ["M9", 352.154, 79], ["M9", 356.354, 79], ["M9", 393.754, 79], ["M9", 397.954, 79], ["M9", 402.154, 79], ["M9", 406.354, 79], ["M9", 443.754, 79], ["M9", 447.954, 79], ["M9", 452.154, 79],
+  ["M9", 43.754, 83], ["M9", 47.954, 83], ["M9", 52.154, 83], ["M9", 56.354, 83], ["M9", 93.754, 83], ["M9", 97.954, 83], ["M9", 102.154, 83], ["M9", 106.354, 83], ["M9", 143.754, 83], ["M9", 147.954, 83], ["M9", 152.154, 83], ["M9", 156.354, 83], ["M9", 193.754, 83], ["M9", 197.954, 83], ["M9", 202.154, 83], ["M9", 206.354, 83], ["M9", 243.754, 83], ["M9", 247.954, 83], ["M9", 252.154, 83], ["M9", 256.354, 83], ["M9", 293.754, 83], ["M9", 297.954, 83], ["M9", 302.154, 83], ["M9", 306.354, 83], ["M9", 343.754, 83], ["M9", 347.954, 83], ["M9", 352.154, 83], ["M9", 356.354, 83], ["M9", 393.754, 83], ["M9", 397.954, 83], ["M9", 402.154, 83], ["M9", 406.354, 83], ["M9", 443.754, 83], ["M9", 447.954, 83], ["M9", 452.154, 83],
+  ["M9", 43.754, 117], ["M9", 47.954, 117], ["M9", 52.154, 117], ["M9", 56.354, 117], ["M9", 93.754, 117], ["M9", 97.954, 117], ["M9", 102.154, 117], ["M9", 106.354, 117], ["M9", 143.754, 117], ["M9", 147.954, 117], ["M9", 152.154, 117], ["M9", 156.354, 117], ["M9", 193.754, 117], ["M9", 197.954, 117], ["M9", 202.154, 117], ["M9", 206.354, 117], ["M9", 243.754, 117], ["M9", 247.954, 117], ["M9", 252.154, 117], ["M9", 256.354, 117], ["M9", 293.754, 117], ["M9", 297.954, 117], ["M9", 302.154, 117], ["M9", 306.354, 117], ["M9", 343.754, 117], ["M9", 347.954, 117], ["M9", 352.154, 117], ["M9", 356.354, 117], ["M9", 393.754, 117], ["M9", 397.954, 117], ["M9", 402.154, 117], ["M9", 406.354, 117], ["M9", 443.754, 117], ["M9", 447.954, 117], ["M9", 452.154, 117],
+  ["M9", 43.754, 121], ["M9", 47.954, 121], ["M9", 52.154, 121], ["M9", 56.354, 121], ["M9", 93.754, 121], ["M9", 97.954, 121], ["M9", 102.154, 121], ["M9", 106.354, 121], ["M9", 143.754, 121], ["M9", 147.954, 121], ["M9", 152.154, 121], ["M9", 156.354, 121], ["M9", 193.754, 121], ["M9", 197.954, 121], ["M9", 202.154, 121], ["M9", 206.354, 121], ["M9", 243.754, 121], ["M9", 247.954, 121], ["M9", 252.154, 121], ["M9", 256.354, 121], ["M9", 293.754, 121], ["M9", 297.954, 121], ["M9", 302.154, 121], ["M9", 306.354, 121], ["M9", 343.754, 121], ["M9", 347.954, 121], ["M9", 352.154, 121], ["M9", 356.354, 121], ["M9", 393.754, 121], ["M9", 397.954, 121], ["M9", 402.154, 121], ["M9", 406.354, 121], ["M9", 443.754, 121], ["M9", 447.954, 121], ["M9", 452.154, 121],
+  ["M9", 43.754, 125], ["M9", 47.954, 125], ["M9", 52.154, 125], ["M9", 56.354, 125], ["M9", 93.754, 125], ["M9", 97.954, 125], ["M9", 102.154, 125], ["M9", 106.354, 125], ["M9", 143.754, 125], ["M9", 147.954, 125], ["M9", 152.154, 125], ["M9", 156.354, 125], ["M9", 193.754, 125], ["M9", 197.954, 125], ["M9", 202.154, 125], ["M9", 206.354, 125], ["M9", 243.754, 125], ["M9", 247.954, 125], ["M9", 252.154, 125], ["M9", 256.354, 125], ["M9", 293.754, 125], ["M9", 297.954, 125], ["M9", 302.154, 125], ["M9", 306.354, 125], ["M9", 343.754, 125], ["M9", 347.954, 125], ["M9", 352.154, 125], ["M9", 356.354, 125], ["M9", 393.754, 125], ["M9", 397.954, 125], ["M9", 402.154, 125], ["M9", 406.354, 125], ["M9", 443.754, 125], ["M9", 447.954, 125], ["M9", 452.154, 125],
+  ["M9", 43.754, 129], ["M9", 47.954, 129], ["M9", 52.154, 129], ["M9", 56.354, 129], ["M9", 93.754, 129], ["M9", 97.954, 129], ["M9", 102.154, 129], ["M9", 106.354, 129], ["M9", 143.754, 129], ["M9", 147.954, 129], ["M9", 152.154, 129], ["M9", 156.354, 129], ["M9", 193.754, 129], ["M9", 197.954, 129], ["M9", 202.154, 129], ["M9", 206.354, 129], ["M9", 243.754, 129], ["M9", 247.954, 129], ["M9", 252.154, 129], ["M9", 256.354, 129], ["M9", 293.754, 129], ["M9", 297.954, 129], ["M9", 302.154, 129], ["M9", 306.354, 129], ["M9", 343.754, 129], ["M9", 347.954, 129], ["M9", 352.154, 129], ["M9", 356.354, 129], ["M9", 393.754, 129], ["M9", 397.954, 129], ["M9", 402.154, 129], ["M9", 406.354, 129], ["M9", 443.754, 129], ["M9", 447.954, 129], ["M9", 452.154, 129],
+  ["M9", 43.754, 133], ["M9", 47.954, 133], ["M9", 52.154, 133], ["M9", 56.354, 133], ["M9", 93.754, 133], ["M9", 97.954, 133], ["M9", 102.154, 133], ["M9", 106.354, 133], ["M9", 143.754, 133], ["M9", 147.954, 133], ["M9", 152.154, 133], ["M9", 156.354, 133], ["M9", 193.754, 133], ["M9", 197.954, 133], ["M9", 202.154, 133], ["M9", 206.354, 133], ["M9", 243.754, 133], ["M9", 247.954, 133], ["M9", 252.154, 133], ["M9", 256.354, 133], ["M9", 293.754, 133], ["M9", 297.954, 133], ["M9", 302.154, 133], ["M9", 306.354, 133], ["M9", 343.754, 133], ["M9", 347.954, 133], ["M9", 352.154, 133], ["M9", 356.354, 133], ["M9", 393.754, 133], ["M9", 397.954, 133], ["M9", 402.154, 133], ["M9", 406.354, 133], ["M9", 443.754, 133], ["M9", 447.954, 133], ["M9", 452.154, 133],
 ]

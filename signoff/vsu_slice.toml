@@ -123,18 +123,18 @@ scheme = "qualified"
 from = ["u_ring_node.read_data*"]
 reason = "loaded before the acknowledge rises and held until the request falls, and taken on the ring side only behind the acknowledge synchronizer"
 
-# planned feed points: the top's M8 pairs, 25 um apart, cross the slice's
-# M5 straps, 10.8 um apart, and the straps over its register files, by
+# planned feed points: the top's M8 pairs, 20 um apart, cross the slice's
+# M5 straps, 5.4 um apart, and the straps over its register files, by
 # stacked vias, and nothing else feeds the slice. They follow the grid scripts of both levels.
 [power]
 sources.VDD = [
-  ["M5", 5.244, 8.698], ["M5", 10.668, 8.698], ["M5", 16.044, 8.698], ["M5", 21.468, 8.698], ["M5", 26.844, 8.698], ["M5", 32.268, 8.698], ["M5", 37.644, 8.698], ["M5", 43.068, 8.698], ["M5", 48.444, 8.698], ["M5", 53.868, 8.698], ["M5", 59.244, 8.698], ["M5", 64.668, 8.698], ["M5", 70.044, 8.698], ["M5", 72.78, 8.698], ["M5", 75.468, 8.698], ["M5", 78.156, 8.698],
-  ["M5", 5.244, 28.698], ["M5", 10.668, 28.698], ["M5", 16.044, 28.698], ["M5", 21.468, 28.698], ["M5", 26.844, 28.698], ["M5", 32.268, 28.698], ["M5", 37.644, 28.698], ["M5", 43.068, 28.698], ["M5", 48.444, 28.698], ["M5", 53.868, 28.698], ["M5", 59.244, 28.698], ["M5", 64.668, 28.698], ["M5", 70.044, 28.698], ["M5", 72.78, 28.698], ["M5", 75.468, 28.698], ["M5", 78.156, 28.698],
-  ["M5", 5.244, 48.698], ["M5", 10.668, 48.698], ["M5", 16.044, 48.698], ["M5", 21.468, 48.698], ["M5", 26.844, 48.698], ["M5", 32.268, 48.698], ["M5", 37.644, 48.698], ["M5", 43.068, 48.698], ["M5", 48.444, 48.698], ["M5", 53.868, 48.698], ["M5", 59.244, 48.698], ["M5", 64.668, 48.698], ["M5", 70.044, 48.698], ["M5", 75.468, 48.698],
-  ["M5", 5.244, 68.698], ["M5", 10.668, 68.698], ["M5", 16.044, 68.698], ["M5", 21.468, 68.698], ["M5", 26.844, 68.698], ["M5", 32.268, 68.698], ["M5", 37.644, 68.698], ["M5", 43.068, 68.698], ["M5", 48.444, 68.698], ["M5", 53.868, 68.698], ["M5", 59.244, 68.698], ["M5", 64.668, 68.698], ["M5", 70.044, 68.698], ["M5", 75.468, 68.698],
-  ["M5", 5.244, 88.698], ["M5", 10.668, 88.698], ["M5", 16.044, 88.698], ["M5", 21.468, 88.698], ["M5", 26.844, 88.698], ["M5", 32.268, 88.698], ["M5", 37.644, 88.698], ["M5", 43.068, 88.698], ["M5", 48.444, 88.698], ["M5", 53.868, 88.698], ["M5", 59.244, 88.698], ["M5", 64.668, 88.698], ["M5", 70.044, 88.698], ["M5", 75.468, 88.698],
-  ["M5", 5.244, 108.698], ["M5", 10.668, 108.698], ["M5", 16.044, 108.698], ["M5", 21.468, 108.698], ["M5", 26.844, 108.698], ["M5", 29.58, 108.698], ["M5", 32.268, 108.698], ["M5", 34.956, 108.698], ["M5", 37.644, 108.698], ["M5", 43.068, 108.698], ["M5", 48.444, 108.698], ["M5", 53.868, 108.698], ["M5", 59.244, 108.698], ["M5", 64.668, 108.698], ["M5", 70.044, 108.698], ["M5", 75.468, 108.698],
-  ["M5", 5.244, 128.698], ["M5", 10.668, 128.698], ["M5", 16.044, 128.698], ["M5", 21.468, 128.698], ["M5", 26.844, 128.698], ["M5", 29.58, 128.698], ["M5", 32.268, 128.698], ["M5", 34.956, 128.698], ["M5", 37.644, 128.698], ["M5", 43.068, 128.698], ["M5", 48.444, 128.698], ["M5", 53.868, 128.698], ["M5", 59.244, 128.698], ["M5", 64.668, 128.698], ["M5", 70.044, 128.698], ["M5", 75.468, 128.698],
+  ["M5", 5.244, 8.318], ["M5", 10.668, 8.318], ["M5", 16.044, 8.318], ["M5", 21.468, 8.318], ["M5", 26.844, 8.318], ["M5", 32.268, 8.318], ["M5", 37.644, 8.318], ["M5", 43.068, 8.318], ["M5", 48.444, 8.318], ["M5", 53.868, 8.318], ["M5", 59.244, 8.318], ["M5", 64.668, 8.318], ["M5", 70.044, 8.318], ["M5", 72.78, 8.318], ["M5", 75.468, 8.318], ["M5", 78.156, 8.318],
+  ["M5", 5.244, 28.318], ["M5", 10.668, 28.318], ["M5", 16.044, 28.318], ["M5", 21.468, 28.318], ["M5", 26.844, 28.318], ["M5", 32.268, 28.318], ["M5", 37.644, 28.318], ["M5", 43.068, 28.318], ["M5", 48.444, 28.318], ["M5", 53.868, 28.318], ["M5", 59.244, 28.318], ["M5", 64.668, 28.318], ["M5", 70.044, 28.318], ["M5", 72.78, 28.318], ["M5", 75.468, 28.318], ["M5", 78.156, 28.318],
+  ["M5", 5.244, 48.318], ["M5", 10.668, 48.318], ["M5", 16.044, 48.318], ["M5", 21.468, 48.318], ["M5", 26.844, 48.318], ["M5", 32.268, 48.318], ["M5", 37.644, 48.318], ["M5", 43.068, 48.318], ["M5", 48.444, 48.318], ["M5", 53.868, 48.318], ["M5", 59.244, 48.318], ["M5", 64.668, 48.318], ["M5", 70.044, 48.318], ["M5", 75.468, 48.318],
+  ["M5", 5.244, 68.318], ["M5", 10.668, 68.318], ["M5", 16.044, 68.318], ["M5", 21.468, 68.318], ["M5", 26.844, 68.318], ["M5", 32.268, 68.318], ["M5", 37.644, 68.318], ["M5", 43.068, 68.318], ["M5", 48.444, 68.318], ["M5", 53.868, 68.318], ["M5", 59.244, 68.318], ["M5", 64.668, 68.318], ["M5", 70.044, 68.318], ["M5", 75.468, 68.318],
+  ["M5", 5.244, 88.318], ["M5", 10.668, 88.318], ["M5", 16.044, 88.318], ["M5", 21.468, 88.318], ["M5", 26.844, 88.318], ["M5", 32.268, 88.318], ["M5", 37.644, 88.318], ["M5", 43.068, 88.318], ["M5", 48.444, 88.318], ["M5", 53.868, 88.318], ["M5", 59.244, 88.318], ["M5", 64.668, 88.318], ["M5", 70.044, 88.318], ["M5", 75.468, 88.318],
+  ["M5", 5.244, 108.318], ["M5", 10.668, 108.318], ["M5", 16.044, 108.318], ["M5", 21.468, 108.318], ["M5", 26.844, 108.318], ["M5", 29.58, 108.318], ["M5", 32.268, 108.318], ["M5", 34.956, 108.318], ["M5", 37.644, 108.318], ["M5", 43.068, 108.318], ["M5", 48.444, 108.318], ["M5", 53.868, 108.318], ["M5", 59.244, 108.318], ["M5", 64.668, 108.318], ["M5", 70.044, 108.318], ["M5", 75.468, 108.318],
+  ["M5", 5.244, 128.318], ["M5", 10.668, 128.318], ["M5", 16.044, 128.318], ["M5", 21.468, 128.318], ["M5", 26.844, 128.318], ["M5", 29.58, 128.318], ["M5", 32.268, 128.318], ["M5", 34.956, 128.318], ["M5", 37.644, 128.318], ["M5", 43.068, 128.318], ["M5", 48.444, 128.318], ["M5", 53.868, 128.318], ["M5", 59.244, 128.318], ["M5", 64.668, 128.318], ["M5", 70.044, 128.318], ["M5", 75.468, 128.318],
 ]
 sources.VSS = [
   ["M5", 3.756, 11.298], ["M5", 9.18, 11.298], ["M5", 14.556, 11.298], ["M5", 19.98, 11.298], ["M5", 25.356, 11.298], ["M5", 30.78, 11.298], ["M5", 36.156, 11.298], ["M5", 41.58, 11.298], ["M5", 46.956, 11.298], ["M5", 52.38, 11.298], ["M5", 57.756, 11.298], ["M5", 63.18, 11.298], ["M5", 68.556, 11.298], ["M5", 71.292, 11.298], ["M5", 73.98, 11.298], ["M5", 76.668, 11.298], ["M5", 79.356, 11.298],

@@ -144,25 +144,25 @@ scheme = "qualified"
 from = ["u_ring_node.read_data*"]
 reason = "loaded before the acknowledge rises and held until the request falls, and taken on the ring side only behind the acknowledge synchronizer"
 
-# planned feed points: the top's M7 straps, 10.8 um apart across the whole
+# planned feed points: the top's M7 straps, 5.4 um apart across the whole
 # splitter, carry its M8 pairs down to the splitter's M6 straps, and each
 # point is the M6 strap nearest an M8 pair. They follow the grid scripts of both levels.
 [power]
 sources.VDD = [
-  ["M6", 3.088, 7.376], ["M6", 13.888, 7.376], ["M6", 24.688, 7.376], ["M6", 35.488, 7.376], ["M6", 46.288, 7.376], ["M6", 57.088, 7.376], ["M6", 67.888, 7.376],
-  ["M6", 3.088, 29.008], ["M6", 13.888, 29.008], ["M6", 24.688, 29.008], ["M6", 35.488, 29.008], ["M6", 46.288, 29.008], ["M6", 57.088, 29.008], ["M6", 67.888, 29.008],
-  ["M6", 3.088, 50.576], ["M6", 13.888, 50.576], ["M6", 24.688, 50.576], ["M6", 35.488, 50.576], ["M6", 46.288, 50.576], ["M6", 57.088, 50.576], ["M6", 67.888, 50.576],
-  ["M6", 3.088, 66.768], ["M6", 13.888, 66.768], ["M6", 24.688, 66.768], ["M6", 35.488, 66.768], ["M6", 46.288, 66.768], ["M6", 57.088, 66.768], ["M6", 67.888, 66.768],
-  ["M6", 3.088, 88.4], ["M6", 13.888, 88.4], ["M6", 24.688, 88.4], ["M6", 35.488, 88.4], ["M6", 46.288, 88.4], ["M6", 57.088, 88.4], ["M6", 67.888, 88.4],
-  ["M6", 3.088, 109.968], ["M6", 13.888, 109.968], ["M6", 24.688, 109.968], ["M6", 35.488, 109.968], ["M6", 46.288, 109.968], ["M6", 57.088, 109.968], ["M6", 67.888, 109.968],
-  ["M6", 3.088, 126.16], ["M6", 13.888, 126.16], ["M6", 24.688, 126.16], ["M6", 35.488, 126.16], ["M6", 46.288, 126.16], ["M6", 57.088, 126.16], ["M6", 67.888, 126.16],
+  ["M6", 3.088, 7.376], ["M6", 8.488, 7.376], ["M6", 13.888, 7.376], ["M6", 19.288, 7.376], ["M6", 24.688, 7.376], ["M6", 30.088, 7.376], ["M6", 35.488, 7.376], ["M6", 40.888, 7.376], ["M6", 46.288, 7.376], ["M6", 51.688, 7.376], ["M6", 57.088, 7.376], ["M6", 62.488, 7.376], ["M6", 67.888, 7.376],
+  ["M6", 3.088, 29.008], ["M6", 8.488, 29.008], ["M6", 13.888, 29.008], ["M6", 19.288, 29.008], ["M6", 24.688, 29.008], ["M6", 30.088, 29.008], ["M6", 35.488, 29.008], ["M6", 40.888, 29.008], ["M6", 46.288, 29.008], ["M6", 51.688, 29.008], ["M6", 57.088, 29.008], ["M6", 62.488, 29.008], ["M6", 67.888, 29.008],
+  ["M6", 3.088, 50.576], ["M6", 8.488, 50.576], ["M6", 13.888, 50.576], ["M6", 19.288, 50.576], ["M6", 24.688, 50.576], ["M6", 30.088, 50.576], ["M6", 35.488, 50.576], ["M6", 40.888, 50.576], ["M6", 46.288, 50.576], ["M6", 51.688, 50.576], ["M6", 57.088, 50.576], ["M6", 62.488, 50.576], ["M6", 67.888, 50.576],
+  ["M6", 3.088, 66.768], ["M6", 8.488, 66.768], ["M6", 13.888, 66.768], ["M6", 19.288, 66.768], ["M6", 24.688, 66.768], ["M6", 30.088, 66.768], ["M6", 35.488, 66.768], ["M6", 40.888, 66.768], ["M6", 46.288, 66.768], ["M6", 51.688, 66.768], ["M6", 57.088, 66.768], ["M6", 62.488, 66.768], ["M6", 67.888, 66.768],
+  ["M6", 3.088, 88.4], ["M6", 8.488, 88.4], ["M6", 13.888, 88.4], ["M6", 19.288, 88.4], ["M6", 24.688, 88.4], ["M6", 30.088, 88.4], ["M6", 35.488, 88.4], ["M6", 40.888, 88.4], ["M6", 46.288, 88.4], ["M6", 51.688, 88.4], ["M6", 57.088, 88.4], ["M6", 62.488, 88.4], ["M6", 67.888, 88.4],
+  ["M6", 3.088, 109.968], ["M6", 8.488, 109.968], ["M6", 13.888, 109.968], ["M6", 19.288, 109.968], ["M6", 24.688, 109.968], ["M6", 30.088, 109.968], ["M6", 35.488, 109.968], ["M6", 40.888, 109.968], ["M6", 46.288, 109.968], ["M6", 51.688, 109.968], ["M6", 57.088, 109.968], ["M6", 62.488, 109.968], ["M6", 67.888, 109.968],
+  ["M6", 3.088, 126.16], ["M6", 8.488, 126.16], ["M6", 13.888, 126.16], ["M6", 19.288, 126.16], ["M6", 24.688, 126.16], ["M6", 30.088, 126.16], ["M6", 35.488, 126.16], ["M6", 40.888, 126.16], ["M6", 46.288, 126.16], ["M6", 51.688, 126.16], ["M6", 57.088, 126.16], ["M6", 62.488, 126.16], ["M6", 67.888, 126.16],
 ]
 sources.VSS = [
-  ["M6", 2, 12.368], ["M6", 12.8, 12.368], ["M6", 23.6, 12.368], ["M6", 34.4, 12.368], ["M6", 45.2, 12.368], ["M6", 56, 12.368], ["M6", 66.8, 12.368],
-  ["M6", 2, 28.624], ["M6", 12.8, 28.624], ["M6", 23.6, 28.624], ["M6", 34.4, 28.624], ["M6", 45.2, 28.624], ["M6", 56, 28.624], ["M6", 66.8, 28.624],
-  ["M6", 2, 50.192], ["M6", 12.8, 50.192], ["M6", 23.6, 50.192], ["M6", 34.4, 50.192], ["M6", 45.2, 50.192], ["M6", 56, 50.192], ["M6", 66.8, 50.192],
-  ["M6", 2, 71.824], ["M6", 12.8, 71.824], ["M6", 23.6, 71.824], ["M6", 34.4, 71.824], ["M6", 45.2, 71.824], ["M6", 56, 71.824], ["M6", 66.8, 71.824],
-  ["M6", 2, 93.392], ["M6", 12.8, 93.392], ["M6", 23.6, 93.392], ["M6", 34.4, 93.392], ["M6", 45.2, 93.392], ["M6", 56, 93.392], ["M6", 66.8, 93.392],
-  ["M6", 2, 109.584], ["M6", 12.8, 109.584], ["M6", 23.6, 109.584], ["M6", 34.4, 109.584], ["M6", 45.2, 109.584], ["M6", 56, 109.584], ["M6", 66.8, 109.584],
-  ["M6", 2, 131.216], ["M6", 12.8, 131.216], ["M6", 23.6, 131.216], ["M6", 34.4, 131.216], ["M6", 45.2, 131.216], ["M6", 56, 131.216], ["M6", 66.8, 131.216],
+  ["M6", 2, 12.368], ["M6", 7.4, 12.368], ["M6", 12.8, 12.368], ["M6", 18.2, 12.368], ["M6", 23.6, 12.368], ["M6", 29, 12.368], ["M6", 34.4, 12.368], ["M6", 39.8, 12.368], ["M6", 45.2, 12.368], ["M6", 50.6, 12.368], ["M6", 56, 12.368], ["M6", 61.4, 12.368], ["M6", 66.8, 12.368],
+  ["M6", 2, 28.624], ["M6", 7.4, 28.624], ["M6", 12.8, 28.624], ["M6", 18.2, 28.624], ["M6", 23.6, 28.624], ["M6", 29, 28.624], ["M6", 34.4, 28.624], ["M6", 39.8, 28.624], ["M6", 45.2, 28.624], ["M6", 50.6, 28.624], ["M6", 56, 28.624], ["M6", 61.4, 28.624], ["M6", 66.8, 28.624],
+  ["M6", 2, 50.192], ["M6", 7.4, 50.192], ["M6", 12.8, 50.192], ["M6", 18.2, 50.192], ["M6", 23.6, 50.192], ["M6", 29, 50.192], ["M6", 34.4, 50.192], ["M6", 39.8, 50.192], ["M6", 45.2, 50.192], ["M6", 50.6, 50.192], ["M6", 56, 50.192], ["M6", 61.4, 50.192], ["M6", 66.8, 50.192],
+  ["M6", 2, 71.824], ["M6", 7.4, 71.824], ["M6", 12.8, 71.824], ["M6", 18.2, 71.824], ["M6", 23.6, 71.824], ["M6", 29, 71.824], ["M6", 34.4, 71.824], ["M6", 39.8, 71.824], ["M6", 45.2, 71.824], ["M6", 50.6, 71.824], ["M6", 56, 71.824], ["M6", 61.4, 71.824], ["M6", 66.8, 71.824],
+  ["M6", 2, 93.392], ["M6", 7.4, 93.392], ["M6", 12.8, 93.392], ["M6", 18.2, 93.392], ["M6", 23.6, 93.392], ["M6", 29, 93.392], ["M6", 34.4, 93.392], ["M6", 39.8, 93.392], ["M6", 45.2, 93.392], ["M6", 50.6, 93.392], ["M6", 56, 93.392], ["M6", 61.4, 93.392], ["M6", 66.8, 93.392],
+  ["M6", 2, 109.584], ["M6", 7.4, 109.584], ["M6", 12.8, 109.584], ["M6", 18.2, 109.584], ["M6", 23.6, 109.584], ["M6", 29, 109.584], ["M6", 34.4, 109.584], ["M6", 39.8, 109.584], ["M6", 45.2, 109.584], ["M6", 50.6, 109.584], ["M6", 56, 109.584], ["M6", 61.4, 109.584], ["M6", 66.8, 109.584],
+  ["M6", 2, 131.216], ["M6", 7.4, 131.216], ["M6", 12.8, 131.216], ["M6", 18.2, 131.216], ["M6", 23.6, 131.216], ["M6", 29, 131.216], ["M6", 34.4, 131.216], ["M6", 39.8, 131.216], ["M6", 45.2, 131.216], ["M6", 50.6, 131.216], ["M6", 56, 131.216], ["M6", 61.4, 131.216], ["M6", 66.8, 131.216],
 ]
