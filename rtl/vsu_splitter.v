@@ -153,11 +153,12 @@ module vsu_splitter #(
 
   // The held count, the queue count, four held and seq_ready's next value
   // come from registers for a take and without one, each with and without a
-  // completion, so that seq_valid and flt_valid select last. The inputs of
-  // the last select are kept nets, so that synthesis neither folds seq_valid
-  // back into the take ahead of them nor makes the mux an enable.
-  wire [5:0]  held_up = held + 6'd1;
-  wire [5:0]  held_down = held - 6'd1;
+  // completion, so that seq_valid and flt_valid select last. The values for
+  // each case and the inputs of the last select are kept nets, so that
+  // synthesis neither folds the ports back into the take and the count ahead
+  // of them nor makes the mux an enable.
+  (* keep *) wire [5:0] held_up = held + 6'd1;
+  (* keep *) wire [5:0] held_down = held - 6'd1;
   (* keep *) wire [2:0] queued_idle = queued - {2'd0, window_release} - {2'd0, drain_release};
   wire [2:0]  queued_taken = queued_idle + 3'd1;
   wire        queue_open_taken = queued_idle != 3'd3;
@@ -167,16 +168,16 @@ module vsu_splitter #(
   (* keep *) wire [5:0] held_idle = flt_valid ? held_down : held;
   (* keep *) wire [2:0] queued_offered = seq_ready ? queued_taken : queued_idle;
 
-  wire        four_up = held_up >= 6'd4;
-  wire        four_same = held >= 6'd4;
-  wire        four_down = held_down >= 6'd4;
+  (* keep *) wire four_up = held_up >= 6'd4;
+  (* keep *) wire four_same = held >= 6'd4;
+  (* keep *) wire four_down = held_down >= 6'd4;
   (* keep *) wire four_offered = flt_valid ? (seq_ready ? four_same : four_down) : (seq_ready ? four_up : four_same);
   (* keep *) wire four_idle = flt_valid ? four_down : four_same;
 
-  wire        ready_up = (held_up != 6'd32) & queue_open_taken;
-  wire        ready_swap = (held != 6'd32) & queue_open_taken;
-  wire        ready_same = (held != 6'd32) & queue_open_idle;
-  wire        ready_down = (held_down != 6'd32) & queue_open_idle;
+  (* keep *) wire ready_up = (held_up != 6'd32) & queue_open_taken;
+  (* keep *) wire ready_swap = (held != 6'd32) & queue_open_taken;
+  (* keep *) wire ready_same = (held != 6'd32) & queue_open_idle;
+  (* keep *) wire ready_down = (held_down != 6'd32) & queue_open_idle;
   (* keep *) wire ready_offered = flt_valid ? (seq_ready ? ready_swap : ready_down) : (seq_ready ? ready_up : ready_same);
   (* keep *) wire ready_idle = flt_valid ? ready_down : ready_same;
 
