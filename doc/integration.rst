@@ -187,6 +187,19 @@ must be built to the same insertion delay at their registers that face the
 unit, or their difference from the mean be taken off the budgets above.
 ``ring_clk`` has no insertion limit and its figures are not measured.
 
+Speed grade in release 1.3
+--------------------------
+
+Release 1.3 is built for ``clk`` at up to 900 MHz (1111 ps) and is signed
+off both at that grade and at the specification's 800 MHz. The port delays at
+the unit's edge are the same picoseconds at both clocks (Ports by edge), so a
+neighbour that meets them at 800 MHz meets them at the grade if its own logic
+closes there. The hand-off holds each level's functional constraints at both
+clocks (``LEVEL_func.sdc`` and ``LEVEL_func_900.sdc``) and the shift
+constraints once. The Liberty views are timing models of the layout and serve
+both clocks. The table of insertion delay above is release 1.2's, and release
+1.3 gives its own once it is signed off.
+
 Hold limit in release 1.2.1
 ---------------------------
 
