@@ -75,3 +75,8 @@ grade-grt-cdb8ed7,vsu,5_1_grt,44.2,0.0,-16.4,825,,3098.7,23473,cdb8ed7
 grade-route-cdb8ed7,vsu_slice,6_final,9.6,0.0,3.8,,0,4330.7,30108,cdb8ed7
 grade-route-cdb8ed7,vsu_splitter,6_final,16.6,0.0,11.6,,0,6614.8,48339,cdb8ed7
 grade-route-cdb8ed7,vsu,6_final,67.7,0.0,7.5,,0,2988.5,22436,cdb8ed7
+grade-build-ee505ae,vsu_slice,6_final,9.8,0.0,2.9,,0,4408.1,30815,ee505ae
+grade-build-ee505ae,vsu_splitter,6_final,14.0,0.0,9.0,,0,6622.2,48032,ee505ae
+grade-build-ee505ae,vsu,6_final,90.6,0.0,-9.0,,0,3107.3,23467,ee505ae
+grade-build-hold25,vsu,6_final,90.0,0.0,4.2,,0,3384.8,26918,
+grade-signoff-ee505ae,vsu_slice_900,signoff,10.8,0.0,2.9,,0,4408.1,30815,ee505ae

@@ -64,6 +64,20 @@ vsu_slice-eco,setup_slack_ns,0.027561
 vsu_slice-eco,synth_cells,22151
 vsu_slice-eco,timed_endpoints,25772
 vsu_slice-eco,wire_length_um,233022
+vsu_slice_900,bench_cycles,6130
+vsu_slice_900,cell_area_um2,4408.1
+vsu_slice_900,core_area_um2,10826.5
+vsu_slice_900,die_area_um2,11309.8
+vsu_slice_900,excepted_endpoints,13696
+vsu_slice_900,exceptions,34
+vsu_slice_900,hold_slack_ns,0.002933
+vsu_slice_900,max_delays_ns,7.861
+vsu_slice_900,period_ns,1.111
+vsu_slice_900,power_mw,30.6619
+vsu_slice_900,setup_slack_ns,0.010836
+vsu_slice_900,synth_cells,22058
+vsu_slice_900,timed_endpoints,25772
+vsu_slice_900,wire_length_um,224289
 vsu_splitter,bench_cycles,37555
 vsu_splitter,bench_short_store_bytes_per_cycle,64
 vsu_splitter,bench_short_store_unaligned_bytes_per_cycle,36.0563
