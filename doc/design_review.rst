@@ -608,8 +608,10 @@ column says what covers it and whether that has been run.
        SLVT and sizing. Shares move only where flat slack at 1111 ps is
        positive.
      - the table at the first global route at 1111 ps (runs/RECORD.rst,
-       Release 1.3), run; flat timing at both clocks at sign-off, not yet
-       run.
+       Release 1.3), run: every port group met setup there. Flat timing at
+       both clocks on the second build, run (34.3 ps at 1111 ps and 173.3 ps
+       at 1250 ps). The cone changes, made and measured at placement. Flat
+       timing at sign-off of the release, not yet run.
    * - G2
      - Both sets of configurations sign off one partition GDS under one
        module name. A top that reads the newer 800 MHz partition run
@@ -620,9 +622,11 @@ column says what covers it and whether that has been run.
      - Every partition macro of ``vsu.toml`` and ``vsu_900.toml`` names
        the report of its own set's partition run, and the project's IR
        check compares the top's partition power with those runs.
-     - the report keys of both top configurations, in place; the grade's
-       top sign-off with its ``levels`` and ``ir`` items and the IR check
-       seen failing on a top that reads the other set, not yet run.
+     - the report keys of both top configurations, in place. ``make
+       check-ir-bad`` fails the planted grade top that read the 800 MHz
+       partition runs, on the reports its levels check names and on an 11%
+       gap in partition power, and ``check_ir.py`` passes release 1.2.1's own
+       reports. The grade's whole top sign-off, not yet run.
    * - G3
      - CI's ECO step applies eco/rtl.patch and eco/bench.patch to copies
        and expects the hold-limit runs to fail on rtl/. Once rtl/ and tb/
@@ -633,7 +637,8 @@ column says what covers it and whether that has been run.
        configurations, designs and CI step. Release 1.2.1 builds from its
        own commit.
      - the fold-in commit f96ae80, on which sign-off's design, bench,
-       coverage and mutants checks pass at the top and the slice.
+       coverage and mutants checks pass at the top and the slice, and ``make
+       ci`` from a clean clone of 2992634, which passed 8 of 8 steps.
    * - G4
      - The first plan scaled the top's drop by 11% and kept a fallback of
        moving shares between levels, which the locked shares do not allow.
@@ -644,8 +649,11 @@ column says what covers it and whether that has been run.
      - The top's grid covers the whole rise, with wider M8 and M9 pairs up
        to the plan's width limit and then added pairs, each sized against
        the M6 tracks that the bus plan leaves over the slices.
-     - ``ir`` at every level of the grade and the summed figure of the IR
-       check, not yet run.
+     - the top's M8 at 1.98 um and M9 at 2 um, and the M7 straps over the
+       splitter at 5.4 um (ef0e9b0). ``ir`` at the grade, run at the slice
+       (0.82%) and the splitter (0.92%, from 0.98%) with ``--only
+       power,ir``. The top's ``ir`` at the grade, which needs a whole run,
+       and the summed figure, not yet run.
    * - G5
      - Useful skew was held to the 100 ps skew cap alone. The registers
        that the reports name end port paths, which sign-off holds within
@@ -656,6 +664,7 @@ column says what covers it and whether that has been run.
      - No useful skew at port registers. Elsewhere each register's delay
        stays below its FF hold slack divided by 0.6, and the plan lists
        those registers.
-     - the port-register skew items of sign-off at both clocks and hold at
-       FF at every level, not yet run. The flow adds no useful skew so far
-       (Ussuri-VSU plan, Release 1.3: the 900 MHz grade).
+     - the flow adds no useful skew (Ussuri-VSU plan, Release 1.3: the
+       900 MHz grade). The slice's whole sign-off under ``vsu_slice_900``
+       passed its clock items, port-register skew among them, with hold at
+       FF of 2.9 ps. The other levels and the 800 MHz set, not yet run.
