@@ -80,3 +80,4 @@ grade-build-ee505ae,vsu_splitter,6_final,14.0,0.0,9.0,,0,6622.2,48032,ee505ae
 grade-build-ee505ae,vsu,6_final,90.6,0.0,-9.0,,0,3107.3,23467,ee505ae
 grade-build-hold25,vsu,6_final,90.0,0.0,4.2,,0,3384.8,26918,
 grade-signoff-ee505ae,vsu_slice_900,signoff,10.8,0.0,2.9,,0,4408.1,30815,ee505ae
+grade-signoff-ee505ae,vsu_slice,signoff,7.4,0.0,2.9,,0,4408.1,30815,ee505ae

@@ -37,19 +37,19 @@ vsu-eco,synth_cells,12923
 vsu-eco,timed_endpoints,25984
 vsu-eco,wire_length_um,778993
 vsu_slice,bench_cycles,6130
-vsu_slice,cell_area_um2,4348.12
+vsu_slice,cell_area_um2,4408.1
 vsu_slice,core_area_um2,10826.5
 vsu_slice,die_area_um2,11309.8
 vsu_slice,excepted_endpoints,13696
 vsu_slice,exceptions,34
-vsu_slice,hold_slack_ns,0.00556
+vsu_slice,hold_slack_ns,0.002933
 vsu_slice,max_delays_ns,6.75
 vsu_slice,period_ns,1.25
-vsu_slice,power_mw,27.1614
-vsu_slice,setup_slack_ns,0.027561
-vsu_slice,synth_cells,22151
+vsu_slice,power_mw,27.2472
+vsu_slice,setup_slack_ns,0.007393
+vsu_slice,synth_cells,22058
 vsu_slice,timed_endpoints,25772
-vsu_slice,wire_length_um,233022
+vsu_slice,wire_length_um,224289
 vsu_slice-eco,bench_cycles,6130
 vsu_slice-eco,cell_area_um2,4348.12
 vsu_slice-eco,core_area_um2,10826.5
