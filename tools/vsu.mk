@@ -165,7 +165,7 @@ vsu_report = env STAGE_DB=$(VSU_RESULTS)/$(1).odb STAGE_SDC=$(vsu_SDC) STAGE_PAR
   > $(VSU_STAGE_REPORTS)/$(1).log 2>&1 || { tail -20 $(VSU_STAGE_REPORTS)/$(1).log; exit 1; }; \
   grep -h -E '^(tree|[0-9]_[a-z0-9_]+):' $(VSU_STAGE_REPORTS)/$(1).log
 
-.PHONY: grt-vsu route-vsu gds-vsu vsu-grt-stages vsu-route-stages vsu-gds-stages
+.PHONY: grt-vsu route-vsu eco-vsu gds-vsu vsu-grt-stages vsu-route-stages vsu-eco-stage vsu-gds-stages
 
 # the clock tree and global route alone, to judge a change before detailed route
 grt-vsu: place-vsu
@@ -176,8 +176,15 @@ route-vsu: place-vsu
 	$(REDO) $(BUILD)/vsu/route.stamp $(BUILD)/vsu/place.stamp $(vsu_SDC) $(VSU_ROUTE_FLOW) tools/route_options.mk \
 	  $(wildcard $(VSU_VIEWS)/*.lib) -- make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-route-stages
 
-gds-vsu: route-vsu
-	$(REDO) $(BUILD)/vsu/gds.stamp $(BUILD)/vsu/route.stamp $(VSU_PARTITION_GDS) -- \
+# Hold repair on the routed top with its extracted wires (flow/vsu/hold_eco.tcl), from the router's
+# 5_3_fillcell.odb, so that it can run again on the same route; the GDS stage takes its result as
+# 5_route.odb. laypnr's run target gives the script the flow's settings.
+eco-vsu: route-vsu
+	$(REDO) $(BUILD)/vsu/eco.stamp $(BUILD)/vsu/route.stamp flow/vsu/hold_eco.tcl -- \
+	  make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-eco-stage
+
+gds-vsu: eco-vsu
+	$(REDO) $(BUILD)/vsu/gds.stamp $(BUILD)/vsu/eco.stamp $(VSU_PARTITION_GDS) -- \
 	  make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-gds-stages
 
 vsu-grt-stages:
@@ -211,6 +218,17 @@ vsu-route-stages: vsu-grt-stages
 	    echo "route-vsu: FAIL detailed route leaves $$left violations (5_route_drc.rpt)"; exit 1; fi; \
 	  echo "route-vsu: detailed route is clean"
 	$(call vsu_report,5_route,extracted)
+
+vsu-eco-stage:
+	rm -f $(VSU_RESULTS)/5_4_* $(VSU_LOGS)/5_4_hold_eco.log
+	rm -rf $(VSU_STAGE_REPORTS)/5_4_hold_eco
+	: > $(BUILD)/vsu/eco.log
+	$(call vsu_orfs,run RUN_SCRIPT=$(abspath flow/vsu/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_hold_eco,eco)
+	@grep -q '^eco: done' $(VSU_LOGS)/5_4_hold_eco.log \
+	  || { tail -20 $(VSU_LOGS)/5_4_hold_eco.log; echo "eco-vsu: FAIL no repaired database"; exit 1; }
+	@grep '^eco:' $(VSU_LOGS)/5_4_hold_eco.log
+	cp $(VSU_RESULTS)/5_4_hold_eco.odb $(VSU_RESULTS)/5_route.odb
+	$(call vsu_report,5_4_hold_eco,extracted)
 
 vsu-gds-stages:
 	rm -f $(VSU_RESULTS)/6_* $(BUILD)/vsu/final.*
