@@ -6,8 +6,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(SET_RC_TCL)
 
-# The constraints are read from their source with the tree built, as sign-off reads them. The
-# flow's written copy turns each derate on cell and net delays into one on timing checks too.
+# The constraints are read from their source with the tree built, as sign-off and the stage
+# reports read them. The copy that the flow writes holds the port delays of an earlier stage, with
+# which 181 more ends, most of them L2 outputs, missed hold.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(DESIGN_DIR)/../common/dont_use.tcl
