@@ -52,13 +52,11 @@ foreach inst [$block getInsts] {
 }
 set before [llength [$block getInsts]]
 
-# Only the ends that miss the margin get buffers, since by default the repair also pads the ends
-# that meet it narrowly (3,012 buffers in a first try, against 100). The margin covers the 2 ps by
-# which sign-off read hold below the flow in release 1.1, and the setup margin keeps the buffers
-# off the paths that the slow corner needs. Routed cells are not moved.
+# The margin covers the 2 ps by which sign-off read hold below the flow in release 1.1, and the
+# setup margin keeps the buffers off the paths that the slow corner needs. The router's own
+# options (tools/vsu.mk) leave routed cells in place and buffer only the ends that miss.
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -setup_margin 5 -hold_missed_only -skip_cell_moves -skip_placing_again \
-  -max_buffer_percent 2
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 2 {*}$::env(VSU_ECO_REPAIR_OPTIONS)
 
 # new and resized cells are placed, the rest stay locked
 set added {}
