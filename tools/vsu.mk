@@ -14,7 +14,8 @@ VSU_RESULTS := $(VSU_WORK)/results/asap7/vsu/base
 VSU_VIEW_FLOW := flow/vsu/views.tcl flow/vsu/abstract.tcl
 VSU_ROUTE_FLOW := $(addprefix flow/vsu/,route.mk cts_pre.tcl cts_post.tcl balance.tcl insertion.tcl global_route_pre.tcl global_route_post.tcl \
   tree_report.tcl stage_report.tcl)
-VSU_FLOW := $(filter-out $(VSU_VIEW_FLOW) $(VSU_ROUTE_FLOW),$(wildcard flow/vsu/*.tcl)) flow/vsu/config.mk \
+VSU_ECO_FLOW := flow/vsu/hold_eco.tcl
+VSU_FLOW := $(filter-out $(VSU_VIEW_FLOW) $(VSU_ROUTE_FLOW) $(VSU_ECO_FLOW),$(wildcard flow/vsu/*.tcl)) flow/vsu/config.mk \
   $(COMMON_FLOW)
 
 # synthesis takes the partitions as black boxes, from their slow views
@@ -178,10 +179,15 @@ route-vsu: place-vsu
 
 # Hold repair on the routed top with its extracted wires (flow/vsu/hold_eco.tcl), from the router's
 # 5_3_fillcell.odb, so that it can run again on the same route; the GDS stage takes its result as
-# 5_route.odb. laypnr's run target gives the script the flow's settings.
+# 5_route.odb. The flow's run target gives the script the flow's settings. laypnr's hold repair
+# also pads the ends that meet the margin narrowly unless told -hold_missed_only (3,012 buffers
+# in a first try, against 100), and moves cells for shorter wires unless told -skip_cell_moves.
+VSU_ECO_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
+
 eco-vsu: route-vsu
-	$(REDO) $(BUILD)/vsu/eco.stamp $(BUILD)/vsu/route.stamp flow/vsu/hold_eco.tcl -- \
-	  make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-eco-stage
+	$(REDO) $(BUILD)/vsu/eco.stamp $(BUILD)/vsu/route.stamp $(VSU_ECO_FLOW) -- \
+	  make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-eco-stage \
+	    VSU_ECO_REPAIR_OPTIONS="$(VSU_ECO_REPAIR_OPTIONS)"
 
 gds-vsu: eco-vsu
 	$(REDO) $(BUILD)/vsu/gds.stamp $(BUILD)/vsu/eco.stamp $(VSU_PARTITION_GDS) -- \
@@ -223,7 +229,8 @@ vsu-eco-stage:
 	rm -f $(VSU_RESULTS)/5_4_* $(VSU_LOGS)/5_4_hold_eco.log
 	rm -rf $(VSU_STAGE_REPORTS)/5_4_hold_eco
 	: > $(BUILD)/vsu/eco.log
-	$(call vsu_orfs,run RUN_SCRIPT=$(abspath flow/vsu/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_hold_eco,eco)
+	$(call vsu_orfs,run RUN_SCRIPT=$(abspath flow/vsu/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_hold_eco \
+	  VSU_ECO_REPAIR_OPTIONS="$(VSU_ECO_REPAIR_OPTIONS)",eco)
 	@grep -q '^eco: done' $(VSU_LOGS)/5_4_hold_eco.log \
 	  || { tail -20 $(VSU_LOGS)/5_4_hold_eco.log; echo "eco-vsu: FAIL no repaired database"; exit 1; }
 	@grep '^eco:' $(VSU_LOGS)/5_4_hold_eco.log
