@@ -115,3 +115,22 @@ vsu_splitter-eco,setup_slack_ns,0.036956
 vsu_splitter-eco,synth_cells,35922
 vsu_splitter-eco,timed_endpoints,30916
 vsu_splitter-eco,wire_length_um,267444
+vsu_splitter_900,bench_cycles,40899
+vsu_splitter_900,bench_short_store_bytes_per_cycle,64
+vsu_splitter_900,bench_short_store_limited_bytes_per_cycle,13.6898
+vsu_splitter_900,bench_short_store_unaligned_bytes_per_cycle,36.0563
+vsu_splitter_900,bench_strided_lines_per_cycle,1
+vsu_splitter_900,bench_unit_stride_bytes_per_cycle,64
+vsu_splitter_900,cell_area_um2,6622.16
+vsu_splitter_900,core_area_um2,9517.82
+vsu_splitter_900,die_area_um2,9979.2
+vsu_splitter_900,excepted_endpoints,1570
+vsu_splitter_900,exceptions,30
+vsu_splitter_900,hold_slack_ns,0.009768
+vsu_splitter_900,max_delays_ns,7.861
+vsu_splitter_900,period_ns,1.111
+vsu_splitter_900,power_mw,16.7148
+vsu_splitter_900,setup_slack_ns,0.025092
+vsu_splitter_900,synth_cells,36412
+vsu_splitter_900,timed_endpoints,30970
+vsu_splitter_900,wire_length_um,338671
