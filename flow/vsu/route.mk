@@ -1,5 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))../../tools/route_options.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))vsu_route_options.mk
 
 # clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
