@@ -170,11 +170,11 @@ vsu_report = env STAGE_DB=$(VSU_RESULTS)/$(1).odb STAGE_SDC=$(vsu_SDC) STAGE_PAR
 
 # the clock tree and global route alone, to judge a change before detailed route
 grt-vsu: place-vsu
-	$(REDO) $(BUILD)/vsu/grt.stamp $(BUILD)/vsu/place.stamp $(vsu_SDC) $(VSU_ROUTE_FLOW) tools/route_options.mk \
+	$(REDO) $(BUILD)/vsu/grt.stamp $(BUILD)/vsu/place.stamp $(vsu_SDC) $(VSU_ROUTE_FLOW) tools/route_options.mk tools/vsu_route_options.mk \
 	  $(wildcard $(VSU_VIEWS)/*.lib) -- make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-grt-stages
 
 route-vsu: place-vsu
-	$(REDO) $(BUILD)/vsu/route.stamp $(BUILD)/vsu/place.stamp $(vsu_SDC) $(VSU_ROUTE_FLOW) tools/route_options.mk \
+	$(REDO) $(BUILD)/vsu/route.stamp $(BUILD)/vsu/place.stamp $(vsu_SDC) $(VSU_ROUTE_FLOW) tools/route_options.mk tools/vsu_route_options.mk \
 	  $(wildcard $(VSU_VIEWS)/*.lib) -- make --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vsu-route-stages
 
 # Hold repair on the routed top with its extracted wires (flow/vsu/hold_eco.tcl), from the router's
