@@ -150,19 +150,33 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 [power]
 sources.VDD = [
   ["M6", 3.088, 7.376], ["M6", 8.488, 7.376], ["M6", 13.888, 7.376], ["M6", 19.288, 7.376], ["M6", 24.688, 7.376], ["M6", 30.088, 7.376], ["M6", 35.488, 7.376], ["M6", 40.888, 7.376], ["M6", 46.288, 7.376], ["M6", 51.688, 7.376], ["M6", 57.088, 7.376], ["M6", 62.488, 7.376], ["M6", 67.888, 7.376],
+  ["M6", 3.088, 18.192], ["M6", 8.488, 18.192], ["M6", 13.888, 18.192], ["M6", 19.288, 18.192], ["M6", 24.688, 18.192], ["M6", 30.088, 18.192], ["M6", 35.488, 18.192], ["M6", 40.888, 18.192], ["M6", 46.288, 18.192], ["M6", 51.688, 18.192], ["M6", 57.088, 18.192], ["M6", 62.488, 18.192], ["M6", 67.888, 18.192],
   ["M6", 3.088, 29.008], ["M6", 8.488, 29.008], ["M6", 13.888, 29.008], ["M6", 19.288, 29.008], ["M6", 24.688, 29.008], ["M6", 30.088, 29.008], ["M6", 35.488, 29.008], ["M6", 40.888, 29.008], ["M6", 46.288, 29.008], ["M6", 51.688, 29.008], ["M6", 57.088, 29.008], ["M6", 62.488, 29.008], ["M6", 67.888, 29.008],
+  ["M6", 3.088, 39.76], ["M6", 8.488, 39.76], ["M6", 13.888, 39.76], ["M6", 19.288, 39.76], ["M6", 24.688, 39.76], ["M6", 30.088, 39.76], ["M6", 35.488, 39.76], ["M6", 40.888, 39.76], ["M6", 46.288, 39.76], ["M6", 51.688, 39.76], ["M6", 57.088, 39.76], ["M6", 62.488, 39.76], ["M6", 67.888, 39.76],
   ["M6", 3.088, 50.576], ["M6", 8.488, 50.576], ["M6", 13.888, 50.576], ["M6", 19.288, 50.576], ["M6", 24.688, 50.576], ["M6", 30.088, 50.576], ["M6", 35.488, 50.576], ["M6", 40.888, 50.576], ["M6", 46.288, 50.576], ["M6", 51.688, 50.576], ["M6", 57.088, 50.576], ["M6", 62.488, 50.576], ["M6", 67.888, 50.576],
+  ["M6", 3.088, 55.952], ["M6", 8.488, 55.952], ["M6", 13.888, 55.952], ["M6", 19.288, 55.952], ["M6", 24.688, 55.952], ["M6", 30.088, 55.952], ["M6", 35.488, 55.952], ["M6", 40.888, 55.952], ["M6", 46.288, 55.952], ["M6", 51.688, 55.952], ["M6", 57.088, 55.952], ["M6", 62.488, 55.952], ["M6", 67.888, 55.952],
   ["M6", 3.088, 66.768], ["M6", 8.488, 66.768], ["M6", 13.888, 66.768], ["M6", 19.288, 66.768], ["M6", 24.688, 66.768], ["M6", 30.088, 66.768], ["M6", 35.488, 66.768], ["M6", 40.888, 66.768], ["M6", 46.288, 66.768], ["M6", 51.688, 66.768], ["M6", 57.088, 66.768], ["M6", 62.488, 66.768], ["M6", 67.888, 66.768],
+  ["M6", 3.088, 77.584], ["M6", 8.488, 77.584], ["M6", 13.888, 77.584], ["M6", 19.288, 77.584], ["M6", 24.688, 77.584], ["M6", 30.088, 77.584], ["M6", 35.488, 77.584], ["M6", 40.888, 77.584], ["M6", 46.288, 77.584], ["M6", 51.688, 77.584], ["M6", 57.088, 77.584], ["M6", 62.488, 77.584], ["M6", 67.888, 77.584],
   ["M6", 3.088, 88.4], ["M6", 8.488, 88.4], ["M6", 13.888, 88.4], ["M6", 19.288, 88.4], ["M6", 24.688, 88.4], ["M6", 30.088, 88.4], ["M6", 35.488, 88.4], ["M6", 40.888, 88.4], ["M6", 46.288, 88.4], ["M6", 51.688, 88.4], ["M6", 57.088, 88.4], ["M6", 62.488, 88.4], ["M6", 67.888, 88.4],
+  ["M6", 3.088, 99.152], ["M6", 8.488, 99.152], ["M6", 13.888, 99.152], ["M6", 19.288, 99.152], ["M6", 24.688, 99.152], ["M6", 30.088, 99.152], ["M6", 35.488, 99.152], ["M6", 40.888, 99.152], ["M6", 46.288, 99.152], ["M6", 51.688, 99.152], ["M6", 57.088, 99.152], ["M6", 62.488, 99.152], ["M6", 67.888, 99.152],
   ["M6", 3.088, 109.968], ["M6", 8.488, 109.968], ["M6", 13.888, 109.968], ["M6", 19.288, 109.968], ["M6", 24.688, 109.968], ["M6", 30.088, 109.968], ["M6", 35.488, 109.968], ["M6", 40.888, 109.968], ["M6", 46.288, 109.968], ["M6", 51.688, 109.968], ["M6", 57.088, 109.968], ["M6", 62.488, 109.968], ["M6", 67.888, 109.968],
+  ["M6", 3.088, 120.784], ["M6", 8.488, 120.784], ["M6", 13.888, 120.784], ["M6", 19.288, 120.784], ["M6", 24.688, 120.784], ["M6", 30.088, 120.784], ["M6", 35.488, 120.784], ["M6", 40.888, 120.784], ["M6", 46.288, 120.784], ["M6", 51.688, 120.784], ["M6", 57.088, 120.784], ["M6", 62.488, 120.784], ["M6", 67.888, 120.784],
   ["M6", 3.088, 126.16], ["M6", 8.488, 126.16], ["M6", 13.888, 126.16], ["M6", 19.288, 126.16], ["M6", 24.688, 126.16], ["M6", 30.088, 126.16], ["M6", 35.488, 126.16], ["M6", 40.888, 126.16], ["M6", 46.288, 126.16], ["M6", 51.688, 126.16], ["M6", 57.088, 126.16], ["M6", 62.488, 126.16], ["M6", 67.888, 126.16],
+  ["M6", 3.088, 136.976], ["M6", 8.488, 136.976], ["M6", 13.888, 136.976], ["M6", 19.288, 136.976], ["M6", 24.688, 136.976], ["M6", 30.088, 136.976], ["M6", 35.488, 136.976], ["M6", 40.888, 136.976], ["M6", 46.288, 136.976], ["M6", 51.688, 136.976], ["M6", 57.088, 136.976], ["M6", 62.488, 136.976], ["M6", 67.888, 136.976],
 ]
 sources.VSS = [
   ["M6", 2, 12.368], ["M6", 7.4, 12.368], ["M6", 12.8, 12.368], ["M6", 18.2, 12.368], ["M6", 23.6, 12.368], ["M6", 29, 12.368], ["M6", 34.4, 12.368], ["M6", 39.8, 12.368], ["M6", 45.2, 12.368], ["M6", 50.6, 12.368], ["M6", 56, 12.368], ["M6", 61.4, 12.368], ["M6", 66.8, 12.368],
+  ["M6", 2, 23.184], ["M6", 7.4, 23.184], ["M6", 12.8, 23.184], ["M6", 18.2, 23.184], ["M6", 23.6, 23.184], ["M6", 29, 23.184], ["M6", 34.4, 23.184], ["M6", 39.8, 23.184], ["M6", 45.2, 23.184], ["M6", 50.6, 23.184], ["M6", 56, 23.184], ["M6", 61.4, 23.184], ["M6", 66.8, 23.184],
   ["M6", 2, 28.624], ["M6", 7.4, 28.624], ["M6", 12.8, 28.624], ["M6", 18.2, 28.624], ["M6", 23.6, 28.624], ["M6", 29, 28.624], ["M6", 34.4, 28.624], ["M6", 39.8, 28.624], ["M6", 45.2, 28.624], ["M6", 50.6, 28.624], ["M6", 56, 28.624], ["M6", 61.4, 28.624], ["M6", 66.8, 28.624],
+  ["M6", 2, 39.376], ["M6", 7.4, 39.376], ["M6", 12.8, 39.376], ["M6", 18.2, 39.376], ["M6", 23.6, 39.376], ["M6", 29, 39.376], ["M6", 34.4, 39.376], ["M6", 39.8, 39.376], ["M6", 45.2, 39.376], ["M6", 50.6, 39.376], ["M6", 56, 39.376], ["M6", 61.4, 39.376], ["M6", 66.8, 39.376],
   ["M6", 2, 50.192], ["M6", 7.4, 50.192], ["M6", 12.8, 50.192], ["M6", 18.2, 50.192], ["M6", 23.6, 50.192], ["M6", 29, 50.192], ["M6", 34.4, 50.192], ["M6", 39.8, 50.192], ["M6", 45.2, 50.192], ["M6", 50.6, 50.192], ["M6", 56, 50.192], ["M6", 61.4, 50.192], ["M6", 66.8, 50.192],
+  ["M6", 2, 61.008], ["M6", 7.4, 61.008], ["M6", 12.8, 61.008], ["M6", 18.2, 61.008], ["M6", 23.6, 61.008], ["M6", 29, 61.008], ["M6", 34.4, 61.008], ["M6", 39.8, 61.008], ["M6", 45.2, 61.008], ["M6", 50.6, 61.008], ["M6", 56, 61.008], ["M6", 61.4, 61.008], ["M6", 66.8, 61.008],
   ["M6", 2, 71.824], ["M6", 7.4, 71.824], ["M6", 12.8, 71.824], ["M6", 18.2, 71.824], ["M6", 23.6, 71.824], ["M6", 29, 71.824], ["M6", 34.4, 71.824], ["M6", 39.8, 71.824], ["M6", 45.2, 71.824], ["M6", 50.6, 71.824], ["M6", 56, 71.824], ["M6", 61.4, 71.824], ["M6", 66.8, 71.824],
+  ["M6", 2, 82.576], ["M6", 7.4, 82.576], ["M6", 12.8, 82.576], ["M6", 18.2, 82.576], ["M6", 23.6, 82.576], ["M6", 29, 82.576], ["M6", 34.4, 82.576], ["M6", 39.8, 82.576], ["M6", 45.2, 82.576], ["M6", 50.6, 82.576], ["M6", 56, 82.576], ["M6", 61.4, 82.576], ["M6", 66.8, 82.576],
   ["M6", 2, 93.392], ["M6", 7.4, 93.392], ["M6", 12.8, 93.392], ["M6", 18.2, 93.392], ["M6", 23.6, 93.392], ["M6", 29, 93.392], ["M6", 34.4, 93.392], ["M6", 39.8, 93.392], ["M6", 45.2, 93.392], ["M6", 50.6, 93.392], ["M6", 56, 93.392], ["M6", 61.4, 93.392], ["M6", 66.8, 93.392],
+  ["M6", 2, 98.768], ["M6", 7.4, 98.768], ["M6", 12.8, 98.768], ["M6", 18.2, 98.768], ["M6", 23.6, 98.768], ["M6", 29, 98.768], ["M6", 34.4, 98.768], ["M6", 39.8, 98.768], ["M6", 45.2, 98.768], ["M6", 50.6, 98.768], ["M6", 56, 98.768], ["M6", 61.4, 98.768], ["M6", 66.8, 98.768],
   ["M6", 2, 109.584], ["M6", 7.4, 109.584], ["M6", 12.8, 109.584], ["M6", 18.2, 109.584], ["M6", 23.6, 109.584], ["M6", 29, 109.584], ["M6", 34.4, 109.584], ["M6", 39.8, 109.584], ["M6", 45.2, 109.584], ["M6", 50.6, 109.584], ["M6", 56, 109.584], ["M6", 61.4, 109.584], ["M6", 66.8, 109.584],
+  ["M6", 2, 120.4], ["M6", 7.4, 120.4], ["M6", 12.8, 120.4], ["M6", 18.2, 120.4], ["M6", 23.6, 120.4], ["M6", 29, 120.4], ["M6", 34.4, 120.4], ["M6", 39.8, 120.4], ["M6", 45.2, 120.4], ["M6", 50.6, 120.4], ["M6", 56, 120.4], ["M6", 61.4, 120.4], ["M6", 66.8, 120.4],
   ["M6", 2, 131.216], ["M6", 7.4, 131.216], ["M6", 12.8, 131.216], ["M6", 18.2, 131.216], ["M6", 23.6, 131.216], ["M6", 29, 131.216], ["M6", 34.4, 131.216], ["M6", 39.8, 131.216], ["M6", 45.2, 131.216], ["M6", 50.6, 131.216], ["M6", 56, 131.216], ["M6", 61.4, 131.216], ["M6", 66.8, 131.216],
+  ["M6", 2, 136.592], ["M6", 7.4, 136.592], ["M6", 12.8, 136.592], ["M6", 18.2, 136.592], ["M6", 23.6, 136.592], ["M6", 29, 136.592], ["M6", 34.4, 136.592], ["M6", 39.8, 136.592], ["M6", 45.2, 136.592], ["M6", 50.6, 136.592], ["M6", 56, 136.592], ["M6", 61.4, 136.592], ["M6", 66.8, 136.592],
 ]

@@ -37,13 +37,13 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Power grid. The top's drop analysis loads each partition at the node of its pin straps nearest
-# its centre, so a pair of M8 straps 1 um apart straddles the partitions' centre line. Pairs 20 um
-# apart leave no cell in a channel more than 10 um of thin M5 strap from one. M8 and M9 are near
-# their 2 um width limit for the grade's power, and the gap of each pair stays where it was. The
+# its centre, so a pair of M8 straps 1 um apart straddles the partitions' centre line. M8 and M9
+# are near their 2 um width limit for the grade's power, so the grade adds pairs: at 10 um apart,
+# twice release 1.2's, each slice's pin straps reach the top through twice the via stacks. The
 # grid builder draws the pairs at the die's north and south edges at half width, 0.52 um apart,
 # which needs that half to stay under the 1 um above which M8 wants 1 um of spacing, so M8 is
 # 1.98 um wide.
-export VSU_M8_PITCH = 20
+export VSU_M8_PITCH = 10
 export VSU_M8_WIDTH = 1.98
 export VSU_M8_SPACING = 1.0
 export VSU_M8_OFFSET = 13.04
