@@ -652,8 +652,12 @@ column says what covers it and whether that has been run.
      - the top's M8 at 1.98 um and M9 at 2 um, and the M7 straps over the
        splitter at 5.4 um (ef0e9b0). ``ir`` at the grade, run at the slice
        (0.82%) and the splitter (0.92%, from 0.98%) with ``--only
-       power,ir``. The top's ``ir`` at the grade, which needs a whole run,
-       and the summed figure, not yet run.
+       power,ir``, and in the splitter's whole grade run (0.94%). The top's
+       ``ir`` at the grade in a whole run on that grid read 1.56% and
+       failed; the M8 pairs then went from 20 to 10 um apart, 1.09% in an
+       estimate on the sign-off's solver (runs/RECORD.rst, Release 1.3, The
+       top's drop at the grade). The top's whole run on the new grid and the
+       summed figure, not yet run.
    * - G5
      - Useful skew was held to the 100 ps skew cap alone. The registers
        that the reports name end port paths, which sign-off holds within

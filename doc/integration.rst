@@ -259,9 +259,9 @@ Power
 -----
 
 The unit has one supply, VDD and VSS. Its top grid runs VDD and VSS pairs on
-M8 east and west across the whole die, a pair every 20 um, and bundles of
-four M9 straps north and south, each rail every 50 um with VDD and VSS 25 um
-apart. The chip grid connects to M9 at pad footprints of 16 um, one centred
+M8 east and west across the whole die, a pair every 10 um (every 20 um before
+release 1.3), and bundles of four M9 straps north and south, each rail every
+50 um with VDD and VSS 25 um apart. The chip grid connects to M9 at pad footprints of 16 um, one centred
 on each bundle at each crossing of the pad grid. The flow lists these
 footprints in ``vsu_pads.txt`` among its results, and they are the pad model
 of the unit's IR analysis (Ussuri-VSU top floorplan, Power grid).

@@ -548,7 +548,7 @@ Power grid
      - none
      - none
    * - M8
-     - pairs 1.98 um wide, 1 um apart, every 20 um, one pair astride the
+     - pairs 1.98 um wide, 1 um apart, every 10 um, one pair astride the
        partitions' centre line
      - none
      - none
@@ -572,15 +572,20 @@ Power grid
 
 M8 may be at most 2 um wide and M9 too, so the pads land on bundles rather
 than one wide strap. Release 1.3 takes M9 to that limit and M8 to 1.98 um,
-from 1.8 and 1.6 um, and halves the pitch of the M7 straps over the splitter from 10.8 um,
-for the grade's power: at 1111 ps the first implementation's splitter drew
+from 1.8 and 1.6 um, halves the pitch of the M8 pairs from 20 um and that of
+the M7 straps over the splitter from 10.8 um, for the grade's power: at 1111 ps the first implementation's splitter drew
 16.64 mW and dropped 0.98% against its 1.0%, and the top's 1.38% of release
-1.2 scales to about 1.55% against its 1.5%. The stacks from M5 to M8 keep to seven rows of cuts,
-since an M6 pad as tall as the 1.6 um strap breaks M6's limit of 640 nm across
-its direction. Their M6 pads, 0.52 um tall, take 14 bands of M6 over each
-slice, 8.7 um of its 140 um height with a track's spacing either side, against
-20.4 um under the earlier grid of 12 straps whose pads filled the M8 strap
-(Ussuri-VSU bus plan gives the tracks).
+1.2 scales to about 1.55% against its 1.5%. With the wider straps alone the
+routed top at the grade dropped 1.56%, since the analysis loads each slice at
+one node of its M5 pin straps, whose current leaves through the stacks at the
+M8 crossings; the pairs at 10 um give those straps twice the stacks
+(runs/RECORD.rst, Release 1.3, The top's drop at the grade). The stacks from
+M5 to M8 keep to seven rows of cuts, since an M6 pad as tall as the 1.6 um
+strap breaks M6's limit of 640 nm across its direction. Their M6 pads, 0.52 um
+tall, take 28 bands of M6 over each slice at 10 um, 17.4 um of its 140 um
+height with a track's spacing either side, against 20.4 um under the earlier
+grid of 12 straps whose pads filled the M8 strap (Ussuri-VSU bus plan gives
+the tracks).
 
 Register files of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
