@@ -582,10 +582,9 @@ M8 crossings; the pairs at 10 um give those straps twice the stacks
 (runs/RECORD.rst, Release 1.3, The top's drop at the grade). The stacks from
 M5 to M8 keep to seven rows of cuts, since an M6 pad as tall as the 1.6 um
 strap breaks M6's limit of 640 nm across its direction. Their M6 pads, 0.52 um
-tall, take 28 bands of M6 over each slice at 10 um, 17.4 um of its 140 um
-height with a track's spacing either side, against 20.4 um under the earlier
-grid of 12 straps whose pads filled the M8 strap (Ussuri-VSU bus plan gives
-the tracks).
+tall, take 27 bands of M6 over each slice at 10 um, 267 of its 2188 tracks
+with a track's spacing either side, and slice 0's buses use 81% of the 1921
+left (Ussuri-VSU bus plan, M6 tracks).
 
 Register files of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
