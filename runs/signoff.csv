@@ -36,6 +36,25 @@ vsu-eco,setup_slack_ns,0.09524
 vsu-eco,synth_cells,12923
 vsu-eco,timed_endpoints,25984
 vsu-eco,wire_length_um,778993
+vsu_900,bench_cycles,40899
+vsu_900,bench_short_store_bytes_per_cycle,64
+vsu_900,bench_short_store_limited_bytes_per_cycle,13.6898
+vsu_900,bench_short_store_unaligned_bytes_per_cycle,36.0563
+vsu_900,bench_strided_lines_per_cycle,1
+vsu_900,bench_unit_stride_bytes_per_cycle,64
+vsu_900,cell_area_um2,3046.99
+vsu_900,core_area_um2,68099.9
+vsu_900,die_area_um2,68361.9
+vsu_900,excepted_endpoints,1404
+vsu_900,exceptions,30
+vsu_900,hold_slack_ns,0.006395
+vsu_900,max_delays_ns,12.361
+vsu_900,period_ns,1.111
+vsu_900,power_mw,151.959
+vsu_900,setup_slack_ns,0.066559
+vsu_900,synth_cells,13044
+vsu_900,timed_endpoints,25984
+vsu_900,wire_length_um,832986
 vsu_slice,bench_cycles,6130
 vsu_slice,cell_area_um2,4408.1
 vsu_slice,core_area_um2,10826.5
