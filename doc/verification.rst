@@ -1011,6 +1011,14 @@ and counts them as survivors.
        second piece of a unit-stride beat
      - The term is the flag AND ``half_ok``, and ``half_ok`` holds the flag
        as a factor, so the term is unchanged.
+   * - the unit-stride flag taken as 0 in the splitter's half-sent test of
+       a lane's progress
+     - The test then holds for a unit-stride window with the half-sent flag
+       set, and sets the progress of the window's next lane. A unit-stride
+       window's next lane is 0 or 1, and it is 1 only once lane 0 is done,
+       which a set half-sent flag with the second piece still to go rules
+       out, so the lane is lane 0, whose progress the unit-stride terms that
+       follow set again.
    * - bit 39 of lane 1's element data inverted unless the lane takes the
        one-byte element at beat byte 57
      - The inverted bit survives the selection only where no later case
@@ -1077,6 +1085,15 @@ unchanged, with the case in the bench, catches survivor 100 in the faults
 run. It passes with 26 of 30 caught, one more proved equivalent, and 17 of 20
 in control logic, and the seven survivors left are the seven entries named
 above.
+
+At release 1.3's grade sign-off of the top (``signoff run
+signoff/vsu_900.toml``, on the RTL of ee505ae, whose cone changes move the
+mutants drawn) 27 of 30 are caught, one more proved equivalent, and 17 of 20
+in control logic. The six survivors are entries above: the ring reset
+synchronizer's test-mode term, ``fault_hi``, the lane placement's line byte,
+the fault tag, the drain valid's reset, and one new to this RTL, the
+unit-stride flag in the half-sent test (survivor 108, control), argued above
+and not shown by a test.
 
 Rules the bench applies beyond the specification
 ------------------------------------------------
