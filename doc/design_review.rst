@@ -626,7 +626,11 @@ column says what covers it and whether that has been run.
        check-ir-bad`` fails the planted grade top that read the 800 MHz
        partition runs, on the reports its levels check names and on an 11%
        gap in partition power, and ``check_ir.py`` passes release 1.2.1's own
-       reports. The grade's whole top sign-off, not yet run.
+       reports. The grade's whole top sign-off, run: ``vsu_900`` passed
+       with levels 2 of 2 on the grade's partition runs (30.66 mW a slice,
+       16.71 mW the splitter), and ``check_ir.py --set _900`` passed on them
+       (139.36 mW of partitions at the top and in their runs). The 800 MHz
+       top, not yet run.
    * - G3
      - CI's ECO step applies eco/rtl.patch and eco/bench.patch to copies
        and expects the hold-limit runs to fail on rtl/. Once rtl/ and tb/
@@ -656,8 +660,10 @@ column says what covers it and whether that has been run.
        ``ir`` at the grade in a whole run on that grid read 1.56% and
        failed; the M8 pairs then went from 20 to 10 um apart, 1.09% in an
        estimate on the sign-off's solver (runs/RECORD.rst, Release 1.3, The
-       top's drop at the grade). The top's whole run on the new grid and the
-       summed figure, not yet run.
+       top's drop at the grade). The top's whole grade run on the new grid,
+       run: 1.10% on VDD and 0.90% on VSS, 2.04% and 1.74% summed with the
+       splitter. The partitions' runs on the new grid's feed points and the
+       800 MHz top, not yet run.
    * - G5
      - Useful skew was held to the 100 ps skew cap alone. The registers
        that the reports name end port paths, which sign-off holds within
