@@ -81,3 +81,8 @@ grade-build-ee505ae,vsu,6_final,90.6,0.0,-9.0,,0,3107.3,23467,ee505ae
 grade-build-hold25,vsu,6_final,90.0,0.0,4.2,,0,3384.8,26918,
 grade-signoff-ee505ae,vsu_slice_900,signoff,10.8,0.0,2.9,,0,4408.1,30815,ee505ae
 grade-signoff-ee505ae,vsu_slice,signoff,7.4,0.0,2.9,,0,4408.1,30815,ee505ae
+grade-top-eco,vsu,6_final,90.6,0.0,5.2,,0,3115.5,23568,3520a6e
+grade-top-tree,vsu,6_final,78.0,0.0,6.0,,0,3060.0,22892,289ceb5
+grade-top-m8-10,vsu,6_final,53.7,0.0,7.8,,0,3047.0,22802,de71f47
+grade-signoff-ee505ae,vsu_splitter_900,signoff,25.1,0.0,9.8,,0,6622.2,48032,ee505ae
+grade-signoff-m8-10,vsu_900,signoff,66.6,0.0,6.4,,0,3047.0,22802,de71f47
