@@ -97,24 +97,25 @@ vsu_slice_900,setup_slack_ns,0.010836
 vsu_slice_900,synth_cells,22058
 vsu_slice_900,timed_endpoints,25772
 vsu_slice_900,wire_length_um,224289
-vsu_splitter,bench_cycles,37555
+vsu_splitter,bench_cycles,40899
 vsu_splitter,bench_short_store_bytes_per_cycle,64
+vsu_splitter,bench_short_store_limited_bytes_per_cycle,13.6898
 vsu_splitter,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu_splitter,bench_strided_lines_per_cycle,1
 vsu_splitter,bench_unit_stride_bytes_per_cycle,64
-vsu_splitter,cell_area_um2,6525.95
+vsu_splitter,cell_area_um2,6622.16
 vsu_splitter,core_area_um2,9517.82
 vsu_splitter,die_area_um2,9979.2
-vsu_splitter,excepted_endpoints,1538
+vsu_splitter,excepted_endpoints,1570
 vsu_splitter,exceptions,30
-vsu_splitter,hold_slack_ns,0.009993
+vsu_splitter,hold_slack_ns,0.009768
 vsu_splitter,max_delays_ns,6.75
 vsu_splitter,period_ns,1.25
-vsu_splitter,power_mw,14.1505
-vsu_splitter,setup_slack_ns,0.037237
-vsu_splitter,synth_cells,36206
-vsu_splitter,timed_endpoints,30914
-vsu_splitter,wire_length_um,267282
+vsu_splitter,power_mw,14.9379
+vsu_splitter,setup_slack_ns,0.033647
+vsu_splitter,synth_cells,36412
+vsu_splitter,timed_endpoints,30970
+vsu_splitter,wire_length_um,338671
 vsu_splitter-eco,bench_cycles,40899
 vsu_splitter-eco,bench_short_store_bytes_per_cycle,64
 vsu_splitter-eco,bench_short_store_limited_bytes_per_cycle,13.6898
