@@ -33,5 +33,7 @@ export PLACE_DENSITY = 0.70
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/edge_buffers.tcl
+export EDGE_OUTPUTS = seq_ready ptw_req_* rf_st_ready rf_ix_ready
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
