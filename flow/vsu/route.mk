@@ -4,7 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))vsu_route_options.mk
 
 # clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
-export GATE_SINKS = 40
+# With gates split to 40 registers, drain station 2's groups clocked up to 29 ps after slice 2's
+# mean once routed, 20 ps over the top's share of the dr_ hold budget. Split to 20, every drain
+# group clocked within 15 ps of the top's mean on the same placement (runs/RECORD.rst).
+export GATE_SINKS = 20
 # a BUFx4 moved a partition by about 25 ps, more than the tolerance
 export BALANCE_TOLERANCE = 10
 export BALANCE_DELAY_CELL = BUFx2_ASAP7_75t_L
