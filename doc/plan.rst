@@ -1097,6 +1097,13 @@ do not shrink with the clock, so the splitter's budgets there stay release
 flat slack at 1111 ps is positive. Those that flat timing of the first routed
 layouts moved, and why, are in Ussuri-VSU port budgets, Shares at 1,111 ps.
 
+The splitter's outputs at the unit's edge, ``seq_ready``, ``ptw_req_`` and
+the ``rf_`` ready outputs, have their port buffers at their pins, so that
+the top's share at those ports starts from a sharp edge. The top splits its
+clock gates into copies of at most 20 registers, on which the drain
+stations' groups clock within the 20 ps after the slices' mean that the
+slices' ``dr_`` hold budget allows.
+
 The short paths of the first table at 1111 ps (runs/RECORD.rst, Release 1.3)
 are fixed at their cause in the RTL, with no stage added and every port's
 cycle behaviour kept, before SLVT cells and sizing take the rest. SLVT cells

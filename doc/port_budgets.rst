@@ -269,119 +269,119 @@ have no budget.
      - Left at 1,250 ps
      - Left at 1,111 ps
    * - ``bc_`` out
-     - 400.3
-     - 261.3
-     - 9150.3
-     - 332.1
-     - 222.1
+     - 410.5
+     - 271.5
+     - 9160.5
+     - 348.4
+     - 238.4
    * - ``cp_`` out
-     - 774.7
-     - 635.7
-     - 9524.6
-     - 742.5
-     - 582.5
+     - 772.9
+     - 633.9
+     - 9522.9
+     - 773.7
+     - 613.7
    * - ``cr_`` in
-     - 350.6
-     - 211.6
-     - 9100.6
-     - 40.2
-     - 90.2
+     - 313.8
+     - 174.8
+     - 9063.8
+     - 42.4
+     - 92.4
    * - ``fb_`` out
-     - 586.5
-     - 447.5
-     - 9336.5
-     - 522.6
-     - 332.6
+     - 531.6
+     - 392.6
+     - 9281.6
+     - 500.3
+     - 310.3
    * - ``flt_`` in
-     - 450.6
-     - 311.6
-     - 9200.6
-     - 162.2
-     - 162.2
+     - 430.5
+     - 291.5
+     - 9180.5
+     - 217.6
+     - 217.6
    * - ``ptw_`` in
-     - 240.8
-     - 101.8
-     - 8990.8
-     - 35.8
-     - 35.8
+     - 223.8
+     - 84.8
+     - 8973.8
+     - -14.5
+     - -14.5
    * - ``ptw_`` out
-     - 252.4
-     - 113.4
-     - 9002.4
-     - -2.0
-     - -2.0
+     - 233.2
+     - 94.2
+     - 8983.2
+     - 45.3
+     - 45.3
    * - ``rf_`` in
-     - 292.7
-     - 153.7
-     - 9042.7
-     - 3.0
-     - 3.0
+     - 244.1
+     - 105.1
+     - 8994.1
+     - 3.8
+     - 3.8
    * - ``rf_`` out
-     - 461.6
-     - 322.6
-     - 9211.6
-     - 50.1
-     - 50.1
+     - 401.1
+     - 262.1
+     - 9151.1
+     - 46.7
+     - 46.7
    * - ``ring_in_`` in
-     - 5097.9
-     - 5097.9
-     - 5097.9
-     - 612.4
-     - 612.4
+     - 5079.7
+     - 5079.7
+     - 5079.7
+     - 644.3
+     - 644.3
    * - ``ring_out_`` out
-     - 9270.2
-     - 9270.2
-     - 9270.2
-     - 4460.2
-     - 4460.2
+     - 9310.7
+     - 9310.7
+     - 9310.7
+     - 4533.1
+     - 4533.1
    * - ``ring_rst_n`` in
-     - 9507.0
-     - 9507.0
-     - 9048.2
-     - 4553.0
-     - 4553.0
+     - 9504.5
+     - 9504.5
+     - 9015.6
+     - 4554.5
+     - 4554.5
    * - ``rst_n`` in
-     - 950.4
-     - 811.4
-     - 9039.3
-     - 499.0 in func, 4749.0 in shift
-     - 360.0
+     - 962.2
+     - 823.2
+     - 9151.3
+     - 513.9 in func, 4763.9 in shift
+     - 374.9
    * - ``scan_in[7:0]`` in
-     - 626.2
-     - 487.2
-     - 7176.2
-     - 230.4 in func, 2405.4 in shift
-     - 160.4
+     - 580.5
+     - 441.5
+     - 7130.5
+     - 195.1 in func, 2370.1 in shift
+     - 125.1
    * - ``scan_in[8]`` in
-     - 9466.5
-     - 9466.5
-     - 7266.5
-     - 274.3 in func, 2449.3 in shift
-     - 204.3
+     - 9466.8
+     - 9466.8
+     - 7266.8
+     - 277.2 in func, 2452.2 in shift
+     - 207.2
    * - ``scan_out[7:0]`` out
-     - 578.8
-     - 439.8
-     - 7128.8
-     - 237.4 in func, 2412.4 in shift
-     - 167.4
+     - 374.9
+     - 235.9
+     - 6924.9
+     - 110.4 in func, 2285.4 in shift
+     - 40.4
    * - ``scan_out[8]`` out
-     - 9506.7
-     - 9506.7
-     - 7306.7
-     - 286.0 in func, 2461.0 in shift
-     - 216.0
+     - 9503.9
+     - 9503.9
+     - 7303.9
+     - 282.7 in func, 2457.7 in shift
+     - 212.7
    * - ``seq_`` in
-     - 222.9
-     - 83.9
-     - 8972.9
-     - -24.9
-     - -24.9
+     - 219.0
+     - 80.0
+     - 8969.0
+     - -31.4
+     - -31.4
    * - ``seq_`` out
-     - 244.5
-     - 105.5
-     - 8994.5
-     - 38.5
-     - 38.5
+     - 246.9
+     - 107.9
+     - 8996.9
+     - 43.3
+     - 43.3
 
 .. list-table:: Flat hold slack at FF of the splitter's port groups, and what is left of their budgets (ps)
    :header-rows: 1
@@ -390,38 +390,38 @@ have no budget.
      - Hold slack
      - Left of the hold budget
    * - ``bc_`` out
-     - 31.4
-     - 4.9
+     - 34.3
+     - 8.4
    * - ``cp_`` out
-     - 51.2
-     - 26.1
+     - 33.4
+     - 6.7
    * - ``cr_`` in
-     - 103.3
-     - 71.5
+     - 119.6
+     - 83.4
    * - ``fb_`` out
-     - 91.8
-     - 36.8
+     - 92.5
+     - 55.0
    * - ``flt_`` in
-     - 225.7
-     - 205.6
+     - 253.8
+     - 194.9
    * - ``ptw_`` in
-     - 39.2
-     - 15.7
-   * - ``ptw_`` out
-     - 85.0
+     - 47.6
      - 18.7
+   * - ``ptw_`` out
+     - 80.5
+     - 12.8
    * - ``rf_`` in
-     - 38.5
-     - 16.0
+     - 42.2
+     - 18.9
    * - ``rf_`` out
-     - 69.4
-     - 18.4
+     - 85.7
+     - 14.4
    * - ``ring_in_`` in
-     - 35.3
-     - 24.0
+     - 31.2
+     - 20.1
    * - ``ring_out_`` out
-     - 97.8
-     - 53.9
+     - 100.5
+     - 55.3
    * - ``ring_rst_n`` in
      - no check
      - no check
@@ -429,23 +429,23 @@ have no budget.
      - no check
      - no check
    * - ``scan_in[7:0]`` in
-     - 39.0
-     - 16.1
+     - 45.5
+     - 19.5
    * - ``scan_in[8]`` in
-     - 36.4
-     - 27.8
+     - 31.9
+     - 22.7
    * - ``scan_out[7:0]`` out
-     - 53.0
-     - 19.7
+     - 39.1
+     - 14.7
    * - ``scan_out[8]`` out
-     - 39.6
-     - 13.0
+     - 44.0
+     - 18.8
    * - ``seq_`` in
-     - 36.5
-     - 16.0
+     - 41.7
+     - 18.1
    * - ``seq_`` out
-     - 89.4
-     - 25.2
+     - 111.9
+     - 16.3
 
 .. end of the flat slack of vsu_splitter
 
@@ -549,89 +549,89 @@ for the splitter, the top's shares and derivations are those at 1,250 ps.
      - Left at 1,250 ps
      - Left at 1,111 ps
    * - ``bc_`` in
-     - 400.3 (slice 3)
-     - 261.3 (slice 3)
-     - 9150.3 (slice 3)
-     - 195.2 (slice 3)
-     - 95.2 (slice 3)
+     - 410.5 (slice 3)
+     - 271.5 (slice 3)
+     - 9160.5 (slice 3)
+     - 204.3 (slice 3)
+     - 104.3 (slice 3)
    * - ``cr_`` out
-     - 350.6 (slice 3)
-     - 211.6 (slice 3)
-     - 9100.6 (slice 3)
-     - 283.7 (slice 3)
-     - 143.7 (slice 3)
+     - 313.8 (slice 3)
+     - 174.8 (slice 3)
+     - 9063.8 (slice 3)
+     - 279.9 (slice 3)
+     - 139.9 (slice 3)
    * - ``dr_`` out
-     - 367.6 (slice 2)
-     - 228.6 (slice 2)
-     - 9117.6 (slice 2)
-     - 233.7 (slice 2)
-     - 133.7 (slice 2)
+     - 287.1 (slice 1)
+     - 148.1 (slice 1)
+     - 9037.1 (slice 1)
+     - 162.8 (slice 1)
+     - 62.8 (slice 1)
    * - ``fb_`` in
-     - 586.5 (slice 3)
-     - 447.5 (slice 3)
-     - 9336.5 (slice 3)
-     - 435.4 (slice 3)
-     - 335.4 (slice 3)
+     - 531.6 (slice 3)
+     - 392.6 (slice 3)
+     - 9281.6 (slice 3)
+     - 374.0 (slice 3)
+     - 274.0 (slice 3)
    * - ``gnt_`` in
-     - 242.8 (slice 3)
-     - 103.8 (slice 3)
-     - 8992.8 (slice 3)
-     - 172.3 (slice 3)
-     - 57.3 (slice 3)
+     - 291.7 (slice 0)
+     - 152.7 (slice 0)
+     - 9041.7 (slice 0)
+     - 225.9 (slice 0)
+     - 110.9 (slice 0)
    * - ``hd_`` out
-     - 237.6 (slice 0)
-     - 98.6 (slice 0)
-     - 8987.6 (slice 0)
-     - 230.5 (slice 1)
-     - 40.5 (slice 1)
+     - 249.4 (slice 1)
+     - 110.4 (slice 1)
+     - 8999.3 (slice 1)
+     - 288.9 (slice 3)
+     - 98.9 (slice 3)
    * - ``ring_in_`` in
-     - 9243.9 (slice 2)
-     - 9243.9 (slice 2)
-     - 9243.9 (slice 2)
-     - 4669.1 (slice 1)
-     - 4669.1 (slice 1)
+     - 9192.4 (slice 2)
+     - 9192.4 (slice 2)
+     - 9192.4 (slice 2)
+     - 4657.5 (slice 2)
+     - 4657.5 (slice 2)
    * - ``ring_out_`` out
-     - 9206.0 (slice 3)
-     - 9206.0 (slice 3)
-     - 9206.0 (slice 3)
-     - 4398.7 (slice 3)
-     - 4398.7 (slice 3)
+     - 9192.4 (slice 1)
+     - 9192.4 (slice 1)
+     - 9192.4 (slice 1)
+     - 4447.1 (slice 1)
+     - 4447.1 (slice 1)
    * - ``ring_rst_n`` in
-     - 9565.6 (slice 0)
-     - 9565.6 (slice 0)
-     - 9095.0 (slice 0)
-     - 4619.8 (slice 0)
-     - 4619.8 (slice 0)
+     - 9509.2 (slice 0)
+     - 9509.2 (slice 0)
+     - 9046.1 (slice 0)
+     - 4561.9 (slice 0)
+     - 4561.9 (slice 0)
    * - ``rst_n`` in
-     - 938.1 (slice 0)
-     - 799.1 (slice 0)
-     - 9106.3 (slice 0)
-     - 504.0 (slice 0) in func, 4754.0 (slice 0) in shift
-     - 365.0 (slice 0)
+     - 947.6 (slice 0)
+     - 808.6 (slice 0)
+     - 9103.1 (slice 0)
+     - 518.6 (slice 0) in func, 4768.6 (slice 0) in shift
+     - 379.6 (slice 0)
    * - ``scan_in[5:0]`` in
-     - 630.5 (slice 2)
-     - 491.5 (slice 2)
-     - 7180.5 (slice 2)
-     - 271.2 (slice 2) in func, 2446.2 (slice 2) in shift
-     - 201.2 (slice 2)
+     - 637.7 (slice 0)
+     - 498.7 (slice 0)
+     - 7187.7 (slice 0)
+     - 264.0 (slice 0) in func, 2439.0 (slice 0) in shift
+     - 194.0 (slice 0)
    * - ``scan_in[6]`` in
-     - 9481.1 (slice 1)
-     - 9481.1 (slice 1)
-     - 7281.1 (slice 1)
-     - 281.6 (slice 1) in func, 2456.6 (slice 1) in shift
-     - 211.6 (slice 1)
+     - 9480.1 (slice 0)
+     - 9480.1 (slice 0)
+     - 7280.1 (slice 0)
+     - 280.6 (slice 0) in func, 2455.6 (slice 0) in shift
+     - 210.6 (slice 0)
    * - ``scan_out[5:0]`` out
-     - 632.1 (slice 3)
-     - 493.1 (slice 3)
-     - 7182.1 (slice 3)
-     - 260.4 (slice 3) in func, 2435.4 (slice 3) in shift
-     - 190.4 (slice 3)
+     - 657.0 (slice 1)
+     - 518.0 (slice 1)
+     - 7207.0 (slice 1)
+     - 254.9 (slice 1) in func, 2429.9 (slice 1) in shift
+     - 184.9 (slice 1)
    * - ``scan_out[6]`` out
-     - 9478.8 (slice 0)
-     - 9478.8 (slice 0)
-     - 7278.8 (slice 0)
-     - 282.4 (slice 0) in func, 2457.4 (slice 0) in shift
-     - 212.4 (slice 0)
+     - 9469.4 (slice 0)
+     - 9469.4 (slice 0)
+     - 7269.4 (slice 0)
+     - 279.2 (slice 0) in func, 2454.2 (slice 0) in shift
+     - 209.2 (slice 0)
    * - ``slice_id`` in
      - tied in the top
      -
@@ -646,29 +646,29 @@ for the splitter, the top's shares and derivations are those at 1,250 ps.
      - Hold slack
      - Left of the hold budget
    * - ``bc_`` in
-     - 31.4 (slice 0)
-     - 2.4 (slice 0)
+     - 34.3 (slice 0)
+     - 2.6 (slice 0)
    * - ``cr_`` out
-     - 103.3 (slice 0)
-     - 86.6 (slice 0)
+     - 119.6 (slice 0)
+     - 93.7 (slice 0)
    * - ``dr_`` out
-     - 21.0 (slice 2)
-     - 5.7 (slice 2)
+     - 20.4 (slice 2)
+     - -0.2 (slice 2)
    * - ``fb_`` in
-     - 91.8 (slice 0)
-     - 38.5 (slice 0)
+     - 92.5 (slice 0)
+     - 33.9 (slice 0)
    * - ``gnt_`` in
-     - 105.1 (slice 2)
-     - 66.6 (slice 2)
+     - 121.4 (slice 2)
+     - 88.4 (slice 2)
    * - ``hd_`` out
-     - 89.8 (slice 2)
-     - 81.6 (slice 2)
+     - 75.5 (slice 2)
+     - 66.3 (slice 2)
    * - ``ring_in_`` in
-     - 97.8 (slice 0)
-     - 76.3 (slice 0)
+     - 100.5 (slice 0)
+     - 79.3 (slice 0)
    * - ``ring_out_`` out
-     - 43.6 (slice 3)
-     - 22.8 (slice 3)
+     - 47.5 (slice 3)
+     - 26.0 (slice 3)
    * - ``ring_rst_n`` in
      - no check
      - no check
@@ -676,17 +676,17 @@ for the splitter, the top's shares and derivations are those at 1,250 ps.
      - no check
      - no check
    * - ``scan_in[5:0]`` in
-     - 38.9 (slice 3)
-     - 12.2 (slice 3)
+     - 34.6 (slice 1)
+     - 9.7 (slice 1)
    * - ``scan_in[6]`` in
-     - 28.6 (slice 3)
-     - 21.5 (slice 3)
+     - 26.6 (slice 0)
+     - 20.8 (slice 0)
    * - ``scan_out[5:0]`` out
-     - 32.5 (slice 2)
-     - 22.0 (slice 2)
+     - 31.1 (slice 2)
+     - 20.6 (slice 2)
    * - ``scan_out[6]`` out
-     - 53.0 (slice 1)
-     - 35.2 (slice 1)
+     - 54.8 (slice 2)
+     - 35.3 (slice 2)
    * - ``slice_id`` in
      - tied in the top
      -
@@ -830,37 +830,40 @@ The generated tables of this document come from ``make port-groups`` and
 in build/flat_800 at 1,250 ps and build/flat at 1,111 ps, which read the same
 netlists and parasitics.
 
-- ``build/vsu/final.v`` of 2026-12-25 05:59
-- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-25 05:59
-- ``build/vsu/views/vsu_slice.v`` of 2026-12-25 05:54
-- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-25 05:54
-- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-25 05:54
-- ``build/vsu/views/vsu_splitter.v`` of 2026-12-25 05:54
-- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-25 05:54
-- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-25 05:54
+- ``build/vsu/final.v`` of 2026-12-25 17:54
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-25 17:54
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-25 17:34
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-25 17:34
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-25 17:34
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-25 17:34
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-25 17:34
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-25 17:34
 
 .. end of the flat run
 
-These reports are flat timing of the first routed implementation at the
-grade, on the layouts of commit cdb8ed7 with every level routed at 1,111 ps,
-timed with the grade's constraints and again with the 800 MHz ones. No flat
-path fails setup or hold at either clock. ``make check-port-budgets`` fails
-at both, on one group. Slice 3's credit reaches the splitter's
-``cr_park[3]`` later than release 1.2's ``cr_`` budget of 500 allows, by
-59.8 ps, more than the 40 ps margin, in func at 1,250 ps and in shift at both
-clocks (Left at 1,250 ps in the splitter's generated table). Most of the
-arrival is the top's wire from slice 3 (Shares at 1,111 ps, below). The
-budget moved to 650 in func at 1,111 ps and to 600 at 1,250 ps and in shift,
-and the check then passes at both clocks on the same reports.
+These reports are flat timing of the layouts built from commit 6be9f52,
+every level routed at 1,111 ps, timed with the grade's constraints and again
+with the 800 MHz ones. No flat path fails setup or hold at either clock, and
+``make check-port-budgets`` passes at both.
 
-At 1,250 ps the notes name the budgets that are generous, the splitter's
-``bc_``, ``cp_``, ``fb_`` and ``flt_`` and the slice's ``bc_``, ``cr_``,
-``dr_``, ``fb_``, ``gnt_`` and ``hd_``. At 1,111 ps with the moved budgets
-they name the splitter's ``bc_``, ``cp_``, ``fb_`` and ``flt_`` and the
-slice's ``cr_``, ``dr_`` and ``fb_``. At both clocks the top's share is over
-the budget by less than the uncertainty on the splitter's ``seq_`` inputs, at
-``seq_stride[21]``, and on its ``ptw_`` outputs, at ``ptw_req_valid``. No
-hold figure is over its budget.
+The budgets were first judged on the first routed implementation at the
+grade (commit cdb8ed7). There slice 3's credit reached the splitter's
+``cr_park[3]`` 59.8 ps later than release 1.2's ``cr_`` budget of 500
+allowed, more than the 40 ps margin, in func at 1,250 ps and in shift at
+both clocks. Most of that arrival is the top's wire from slice 3 (Shares at
+1,111 ps, below), so the budget moved to 650 in func at 1,111 ps and to 600
+at 1,250 ps and in shift. Two later failures were mended in the layouts and
+not in the budgets, the splitter's ``ptw_req_valid`` buffer 121 um from its
+pin and the top's drain station 2 clocked late against slice 2's ``dr_``
+hold budget (runs/RECORD.rst, Release 1.3).
+
+At both clocks the notes name the generous budgets, the splitter's ``bc_``,
+``cp_``, ``fb_`` and ``flt_`` and the slice's ``bc_``, ``cr_``, ``dr_``,
+``fb_`` and ``gnt_``, and at 1,250 ps the slice's ``hd_`` too. The top's
+share is over the budget by less than the uncertainty on the splitter's
+``seq_`` inputs, by 31.4 ps at ``seq_base[0]``, and on its ``ptw_`` inputs,
+by 14.5 ps at ``ptw_rsp_ppn[24]``. In hold it is over by under a picosecond
+on the splitter's ``ptw_`` outputs and slice 2's ``dr_`` outputs.
 
 Not covered
 ~~~~~~~~~~~
