@@ -86,3 +86,6 @@ grade-top-tree,vsu,6_final,78.0,0.0,6.0,,0,3060.0,22892,289ceb5
 grade-top-m8-10,vsu,6_final,53.7,0.0,7.8,,0,3047.0,22802,de71f47
 grade-signoff-ee505ae,vsu_splitter_900,signoff,25.1,0.0,9.8,,0,6622.2,48032,ee505ae
 grade-signoff-m8-10,vsu_900,signoff,66.6,0.0,6.4,,0,3047.0,22802,de71f47
+grade-edge-buffers,vsu_splitter,5_route,2.5,0.0,9.0,,0,6621.3,48477,5306897
+grade-edge-buffers,vsu,6_final,62.2,0.0,5.2,,0,3073.4,23080,5306897
+grade-gates-20,vsu,6_final,58.8,0.0,7.8,,0,3113.9,23247,6be9f52
