@@ -429,6 +429,8 @@ class Routed:
         self.net_of = {}
         self.lengths = {}
         self.m6 = []
+        self.via_pads = {}
+        self.pads = []
         self.scale = 1000.0
         section, statement = None, []
         with open(path) as handle:
@@ -439,7 +441,7 @@ class Routed:
                 if section is None:
                     if words[0] == "UNITS":
                         self.scale = float(words[3])
-                    elif words[0] in ("COMPONENTS", "NETS"):
+                    elif words[0] in ("VIAS", "COMPONENTS", "NETS", "SPECIALNETS"):
                         section = words[0]
                     continue
                 if words[0] == "END" and words[1:2] == [section]:
@@ -448,11 +450,46 @@ class Routed:
                 statement += words
                 if words[-1] != ";":
                     continue
-                if section == "COMPONENTS":
+                if section == "VIAS":
+                    self.via(statement)
+                elif section == "COMPONENTS":
                     self.component(statement)
+                elif section == "SPECIALNETS":
+                    self.supply(statement)
                 else:
                     self.net(statement)
                 statement = []
+
+    def via(self, words):
+        """The M6 box of each via that joins M5 to M6, in um from its origin."""
+        layers = {}
+        for index, word in enumerate(words):
+            if word == "RECT" and index + 9 < len(words):
+                layers.setdefault(words[index + 1], (float(words[index + 4]) / self.scale,
+                                                     float(words[index + 8]) / self.scale))
+        if "LAYERS" in words:
+            at = words.index("LAYERS")
+            if words[at + 1] == "M5" and words[at + 3] == "M6":
+                if any(key in words for key in ("ORIGIN", "OFFSET", "PATTERN")):
+                    raise SystemExit(f"bus plan: via {words[1]} has an origin, offset or pattern that is not read")
+                rows = int(words[words.index("ROWCOL") + 1])
+                cut = float(words[words.index("CUTSIZE") + 2])
+                spacing = float(words[words.index("CUTSPACING") + 2])
+                enclosure = float(words[words.index("ENCLOSURE") + 4])
+                half = (rows * cut + (rows - 1) * spacing) / 2 + enclosure
+                layers["M5"], layers["M6"] = None, (-half / self.scale, half / self.scale)
+        if "M5" in layers and "M6" in layers:
+            self.via_pads[words[1]] = layers["M6"]
+
+    def supply(self, words):
+        """The M6 pads of the stacked vias from M5 on the supply nets, as (x, low y, high y)."""
+        if words[1] not in ("VDD", "VSS"):
+            return
+        for index, word in enumerate(words):
+            if word in self.via_pads and index >= 4 and words[index - 1] == ")":
+                x, y = float(words[index - 3]) / self.scale, float(words[index - 2]) / self.scale
+                low, high = self.via_pads[word]
+                self.pads.append((x, round(y + low, 4), round(y + high, 4)))
 
     def component(self, words):
         for index, word in enumerate(words):
@@ -611,13 +648,22 @@ def routed_stations(plan, routed, slacks):
 
 
 def routed_tracks(plan, routed, buses):
-    """M6 tracks with wire over each slice, those crossing it end to end, and those in via bands."""
+    """M6 tracks with wire over each slice, those crossing it end to end, and those in via bands.
+
+    A band over a slice is the span of the M6 pads of the stacked vias from M5 that stand over
+    it, so a strap whose stacks reach further over the channels than over the slices closes
+    only the tracks of the slices' own stacks there."""
     _, free, _ = capacity(plan)
     reach = M6_SPACING + M6_WIDTH / 2
     rows, failures = [], []
     for index in range(SLICES):
         x, _, size, _ = plan.slices[index]
         low, high = x, x + size
+        pads = [(bottom, top) for pad_x, bottom, top in routed.pads if low <= pad_x <= high]
+        if not pads:
+            failures.append(f"no stacked via from M5 to M6 of the supply stands over slice {index} "
+                            f"in {routed.path}")
+            continue
         spans = {}
         for net, y, start, end in routed.m6:
             if end > low and start < high and plan.bottom <= y <= plan.top:
@@ -632,7 +678,7 @@ def routed_tracks(plan, routed, buses):
                 reach_x = max(reach_x, end)
             if min(start for start, _ in pieces) <= low + M6_PITCH and reach_x >= high - M6_PITCH:
                 crossing.add(y)
-        banded = sorted(y for y in crossing if any(a - reach < y < b + reach for a, b in plan.straps))
+        banded = sorted(y for y in crossing if any(a - reach < y < b + reach for a, b in pads))
         if banded:
             tracks = f"{len(banded)} track" + ("s" if len(banded) > 1 else "")
             failures.append(f"M6 wires cross slice {index} on {tracks} in the via bands, "
@@ -811,8 +857,9 @@ def document(plan, buses, slice_macro, splitter_macro, slacks, route, routed=Non
         lines += textwrap.wrap(
             "As routed, a track is used over a slice where a signal wire on M6 lies over any part "
             "of it, and crosses it where one net's wires on that track span the slice from edge to "
-            "edge. A via band holds only short wires between the stacked vias, and no track in a "
-            "band may cross a slice. The share is that of the crossing tracks.", 78)
+            "edge. Over a slice a via band is the span of the M6 pads of the stacked vias that stand "
+            "over it, as routed. It holds only short wires between the stacks, and no track in it "
+            "may cross the slice. The share is that of the crossing tracks.", 78)
         lines += [""]
         lines += table(routed["tracks"], ["Over", "Tracks planned", "Tracks used as routed",
                                           "Crossing end to end", f"Share of {len(free)}"])

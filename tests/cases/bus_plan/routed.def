@@ -4,6 +4,9 @@ BUSBITCHARS "[]" ;
 DESIGN vsu ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 453222 150120 ) ;
+VIAS 1 ;
+    - VIA56_stack + RECT M5 ( -108 -261 ) ( 108 261 ) + RECT M6 ( -101 -261 ) ( 101 261 ) + RECT V5 ( -12 -16 ) ( 12 16 ) ;
+END VIAS
 COMPONENTS 14 ;
     - u_splitter vsu_splitter + FIXED ( 5184 4992 ) N ;
     - u_slice_0 vsu_slice + FIXED ( 85968 4992 ) N ;
@@ -20,6 +23,13 @@ COMPONENTS 14 ;
     - repeater1 BUFx4_ASAP7_75t_L + PLACED ( 170000 112050 ) N ;
     - repeater2 BUFx4_ASAP7_75t_L + PLACED ( 80000 50220 ) N ;
 END COMPONENTS
+SPECIALNETS 1 ;
+    - VDD + USE POWER
+      + ROUTED M5 0 + SHAPE STRIPE ( 120000 112270 ) VIA56_stack
+      NEW M5 0 + SHAPE STRIPE ( 210000 112270 ) VIA56_stack
+      NEW M5 0 + SHAPE STRIPE ( 300000 112270 ) VIA56_stack
+      NEW M5 0 + SHAPE STRIPE ( 400000 112270 ) VIA56_stack ;
+END SPECIALNETS
 NETS 3 ;
     - bc_data_0 ( u_splitter bc_data[0] ) ( repeater2 A ) + USE SIGNAL
       + ROUTED M6 ( 76100 50016 ) ( 80100 * ) ;
