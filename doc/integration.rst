@@ -156,12 +156,12 @@ The ``ring_clk`` chains keep 50 flops in each partition and 52 in the top.
 Clock
 -----
 
-``clk`` runs at 1.25 ns in func and 10 ns in shift, and ``ring_clk`` at
-10 ns, asynchronous to ``clk``. The unit's tree limits are 595 ps of
+``clk`` runs at 1.25 ns in func, or 1.111 ns at release 1.3's grade, and
+10 ns in shift, and ``ring_clk`` at 10 ns, asynchronous to ``clk``. The unit's tree limits are 595 ps of
 insertion delay from the ``clk`` port to every flop and SRAM clock pin, and
 100 ps of skew, over both levels (Ussuri-VSU plan, Clock latency).
 
-.. list-table:: Insertion delay from the ``clk`` port, over 31,910 flops and 24 SRAM clock pins
+.. list-table:: Insertion delay from the ``clk`` port, over 33,627 flops and 24 SRAM clock pins
    :header-rows: 1
 
    * - Corner
@@ -170,18 +170,19 @@ insertion delay from the ``clk`` port to every flop and SRAM clock pin, and
      - Mean (ps)
      - Skew (ps)
    * - SS
-     - 412.0
-     - 461.8
-     - 438.0
-     - 49.8
+     - 390.7
+     - 434.8
+     - 408.4
+     - 44.1
    * - FF
-     - 246.5
-     - 276.8
-     - 262.2
-     - 30.3
+     - 231.7
+     - 257.1
+     - 241.8
+     - 25.4
 
-The figures are those of ``make clock-tree`` on the routed unit
-(build/flat/clock_tree.txt, as in the README's Status). The port budgets
+The figures are those of ``make clock-tree`` on release 1.3's routed unit,
+the layouts of commit 6be9f52 (build/flat/clock_tree.txt, as in the README's
+Status). The layout is the same at both clocks, and so are they. The port budgets
 count from the mean, so the register file, sequencer, page walker and L2
 must be built to the same insertion delay at their registers that face the
 unit, or their difference from the mean be taken off the budgets above.
@@ -197,8 +198,7 @@ neighbour that meets them at 800 MHz meets them at the grade if its own logic
 closes there. The hand-off holds each level's functional constraints at both
 clocks (``LEVEL_func.sdc`` and ``LEVEL_func_900.sdc``) and the shift
 constraints once. The Liberty views are timing models of the layout and serve
-both clocks. The table of insertion delay above is release 1.2's, and release
-1.3 gives its own once it is signed off.
+both clocks.
 
 Hold limit in release 1.2.1
 ---------------------------
