@@ -89,3 +89,9 @@ grade-signoff-m8-10,vsu_900,signoff,66.6,0.0,6.4,,0,3047.0,22802,de71f47
 grade-edge-buffers,vsu_splitter,5_route,2.5,0.0,9.0,,0,6621.3,48477,5306897
 grade-edge-buffers,vsu,6_final,62.2,0.0,5.2,,0,3073.4,23080,5306897
 grade-gates-20,vsu,6_final,58.8,0.0,7.8,,0,3113.9,23247,6be9f52
+clean-59f50b5,vsu_slice,signoff,7.4,0.0,2.9,,0,4408.1,30815,59f50b5
+clean-59f50b5,vsu_splitter,signoff,33.4,0.0,9.5,,0,6621.3,48477,59f50b5
+clean-59f50b5,vsu,signoff,207.5,0.0,4.2,,0,3113.9,23247,59f50b5
+clean-59f50b5,vsu_slice_900,signoff,10.8,0.0,2.9,,0,4408.1,30815,59f50b5
+clean-59f50b5,vsu_splitter_900,signoff,23.5,0.0,9.5,,0,6621.3,48477,59f50b5
+clean-59f50b5,vsu_900,signoff,68.5,0.0,4.2,,0,3113.9,23247,59f50b5

@@ -1,22 +1,23 @@
 name,figure,value
-vsu,bench_cycles,37555
+vsu,bench_cycles,40899
 vsu,bench_short_store_bytes_per_cycle,64
+vsu,bench_short_store_limited_bytes_per_cycle,13.6898
 vsu,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu,bench_strided_lines_per_cycle,1
 vsu,bench_unit_stride_bytes_per_cycle,64
-vsu,cell_area_um2,2922.05
+vsu,cell_area_um2,3113.94
 vsu,core_area_um2,68099.9
 vsu,die_area_um2,68361.9
 vsu,excepted_endpoints,1404
 vsu,exceptions,30
-vsu,hold_slack_ns,0.004295
+vsu,hold_slack_ns,0.00419
 vsu,max_delays_ns,11.25
 vsu,period_ns,1.25
-vsu,power_mw,133.715
-vsu,setup_slack_ns,0.09545
-vsu,synth_cells,12923
-vsu,timed_endpoints,25984
-vsu,wire_length_um,778993
+vsu,power_mw,135.475
+vsu,setup_slack_ns,0.207472
+vsu,synth_cells,13020
+vsu,timed_endpoints,26184
+vsu,wire_length_um,844034
 vsu-eco,bench_cycles,40899
 vsu-eco,bench_short_store_bytes_per_cycle,64
 vsu-eco,bench_short_store_limited_bytes_per_cycle,13.6898
@@ -42,19 +43,19 @@ vsu_900,bench_short_store_limited_bytes_per_cycle,13.6898
 vsu_900,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu_900,bench_strided_lines_per_cycle,1
 vsu_900,bench_unit_stride_bytes_per_cycle,64
-vsu_900,cell_area_um2,3046.99
+vsu_900,cell_area_um2,3113.94
 vsu_900,core_area_um2,68099.9
 vsu_900,die_area_um2,68361.9
 vsu_900,excepted_endpoints,1404
 vsu_900,exceptions,30
-vsu_900,hold_slack_ns,0.006395
+vsu_900,hold_slack_ns,0.00419
 vsu_900,max_delays_ns,12.361
 vsu_900,period_ns,1.111
-vsu_900,power_mw,151.959
-vsu_900,setup_slack_ns,0.066559
-vsu_900,synth_cells,13044
-vsu_900,timed_endpoints,25984
-vsu_900,wire_length_um,832986
+vsu_900,power_mw,152.431
+vsu_900,setup_slack_ns,0.068472
+vsu_900,synth_cells,13020
+vsu_900,timed_endpoints,26184
+vsu_900,wire_length_um,844034
 vsu_slice,bench_cycles,6130
 vsu_slice,cell_area_um2,4408.1
 vsu_slice,core_area_um2,10826.5
@@ -103,19 +104,19 @@ vsu_splitter,bench_short_store_limited_bytes_per_cycle,13.6898
 vsu_splitter,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu_splitter,bench_strided_lines_per_cycle,1
 vsu_splitter,bench_unit_stride_bytes_per_cycle,64
-vsu_splitter,cell_area_um2,6622.16
+vsu_splitter,cell_area_um2,6621.35
 vsu_splitter,core_area_um2,9517.82
 vsu_splitter,die_area_um2,9979.2
 vsu_splitter,excepted_endpoints,1570
 vsu_splitter,exceptions,30
-vsu_splitter,hold_slack_ns,0.009768
+vsu_splitter,hold_slack_ns,0.009471
 vsu_splitter,max_delays_ns,6.75
 vsu_splitter,period_ns,1.25
-vsu_splitter,power_mw,14.9379
-vsu_splitter,setup_slack_ns,0.033647
+vsu_splitter,power_mw,14.891
+vsu_splitter,setup_slack_ns,0.033398
 vsu_splitter,synth_cells,36412
 vsu_splitter,timed_endpoints,30970
-vsu_splitter,wire_length_um,338671
+vsu_splitter,wire_length_um,337902
 vsu_splitter-eco,bench_cycles,40899
 vsu_splitter-eco,bench_short_store_bytes_per_cycle,64
 vsu_splitter-eco,bench_short_store_limited_bytes_per_cycle,13.6898
@@ -141,16 +142,16 @@ vsu_splitter_900,bench_short_store_limited_bytes_per_cycle,13.6898
 vsu_splitter_900,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu_splitter_900,bench_strided_lines_per_cycle,1
 vsu_splitter_900,bench_unit_stride_bytes_per_cycle,64
-vsu_splitter_900,cell_area_um2,6622.16
+vsu_splitter_900,cell_area_um2,6621.35
 vsu_splitter_900,core_area_um2,9517.82
 vsu_splitter_900,die_area_um2,9979.2
 vsu_splitter_900,excepted_endpoints,1570
 vsu_splitter_900,exceptions,30
-vsu_splitter_900,hold_slack_ns,0.009768
+vsu_splitter_900,hold_slack_ns,0.009471
 vsu_splitter_900,max_delays_ns,7.861
 vsu_splitter_900,period_ns,1.111
-vsu_splitter_900,power_mw,16.7148
-vsu_splitter_900,setup_slack_ns,0.025092
+vsu_splitter_900,power_mw,16.6501
+vsu_splitter_900,setup_slack_ns,0.023535
 vsu_splitter_900,synth_cells,36412
 vsu_splitter_900,timed_endpoints,30970
-vsu_splitter_900,wire_length_um,338671
+vsu_splitter_900,wire_length_um,337902
