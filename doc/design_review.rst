@@ -611,7 +611,9 @@ column says what covers it and whether that has been run.
        Release 1.3), run: every port group met setup there. Flat timing at
        both clocks on the second build, run (34.3 ps at 1111 ps and 173.3 ps
        at 1250 ps). The cone changes, made and measured at placement. Flat
-       timing at sign-off of the release, not yet run.
+       timing in the clean sign-off run of 59f50b5, run: 25.1 ps at 1111 ps
+       and 164.1 ps at 1250 ps, hold 2.9 ps at FF, and every port group
+       within its budget at both clocks.
    * - G2
      - Both sets of configurations sign off one partition GDS under one
        module name. A top that reads the newer 800 MHz partition run
@@ -629,8 +631,11 @@ column says what covers it and whether that has been run.
        reports. The grade's whole top sign-off, run: ``vsu_900`` passed
        with levels 2 of 2 on the grade's partition runs (30.66 mW a slice,
        16.71 mW the splitter), and ``check_ir.py --set _900`` passed on them
-       (139.36 mW of partitions at the top and in their runs). The 800 MHz
-       top, not yet run.
+       (139.36 mW of partitions at the top and in their runs). Both tops in
+       the clean sign-off run of 59f50b5, run: each read its own set's
+       partition runs (levels 2 of 2), and ``make check-ir`` found 123.88 mW
+       at 1250 ps and 139.30 mW at 1111 ps in both the top and its
+       partition runs.
    * - G3
      - CI's ECO step applies eco/rtl.patch and eco/bench.patch to copies
        and expects the hold-limit runs to fail on rtl/. Once rtl/ and tb/
@@ -662,8 +667,10 @@ column says what covers it and whether that has been run.
        estimate on the sign-off's solver (runs/RECORD.rst, Release 1.3, The
        top's drop at the grade). The top's whole grade run on the new grid,
        run: 1.10% on VDD and 0.90% on VSS, 2.04% and 1.74% summed with the
-       splitter. The partitions' runs on the new grid's feed points and the
-       800 MHz top, not yet run.
+       splitter. The clean sign-off run of 59f50b5 with every level's feed
+       points from that grid, run: the top 1.10% and 0.90% at 1111 ps and
+       0.98% and 0.80% at 1250 ps, summed with the splitter 1.61% and 1.47%,
+       and 1.43% and 1.31%.
    * - G5
      - Useful skew was held to the 100 ps skew cap alone. The registers
        that the reports name end port paths, which sign-off holds within
@@ -677,4 +684,6 @@ column says what covers it and whether that has been run.
      - the flow adds no useful skew (Ussuri-VSU plan, Release 1.3: the
        900 MHz grade). The slice's whole sign-off under ``vsu_slice_900``
        passed its clock items, port-register skew among them, with hold at
-       FF of 2.9 ps. The other levels and the 800 MHz set, not yet run.
+       FF of 2.9 ps. All six configurations in the clean sign-off run of
+       59f50b5, run: every ``clocks`` check passed, with hold at FF of 2.9,
+       9.5 and 4.2 ps in the slice, splitter and top.
