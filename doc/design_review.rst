@@ -445,10 +445,12 @@ recorded in runs/RECORD.rst, Release 1.1.
      - bench ``workload``, its four short-store rate checks
        (``FIGURE short_store_bytes_per_cycle`` and
        ``short_store_unaligned_bytes_per_cycle``). The workload run measures
-       64.0, 36.1, 33.0 and 33.3 bytes per cycle against 64, 32, 32 and 16.
-       The last stream cannot stay in one slice, since a line-crossing
-       store's two lines are adjacent and the hash puts adjacent lines in
-       different slices, so its stated 16 is a floor.
+       64.0, 36.1, 33.0 and 33.3 bytes per cycle against 64, 32, 32 and
+       32, from the first to the last data beat while the slices fill. The
+       last stream cannot stay in one slice, since a line-crossing store's
+       two lines are adjacent and the hash puts adjacent lines in different
+       slices, so it runs at the drain's 32, and the bench's floor for it
+       stays at 90% of the plan's 16.
    * - V4
      - 192 more slot-tag flops and their enables add about 110 um2 to the
        slice, which its released outline holds at about 49.2%, not 48%.

@@ -218,8 +218,8 @@ release 1.2.1's.
 three ``clk`` edges after ``rst_n`` rises, long before a ring write can reach
 the ``clk`` side. A chip that uses the limit must therefore, after every
 ``rst_n``, write ``CONTROL`` of node 0 with bit 2 set (0x5 keeps the counters
-running) and wait for the write to come out on ``ring_out_`` before its
-sequencer issues. Bits 0 and 1 keep their meaning at every node, and bit 2
+running) and wait until it comes out on ``ring_out_`` without
+``ring_out_error``, writing it again otherwise, before its sequencer issues. Bits 0 and 1 keep their meaning at every node, and bit 2
 reads 0 at the slices and the top.
 
 ``seq_ready`` leaves its register through one gate from release 1.2.1, and
@@ -242,7 +242,7 @@ meets its minimum (Ussuri-VSU interface, Clocks and resets).
      - Minimum assertion
      - Bound from the port to every synchronizer
    * - ``rst_n``
-     - 64 cycles of ``clk`` (80 ns)
+     - 64 cycles of ``clk`` (80 ns at 1.25 ns, 71 ns at 1.111 ns)
      - 1,250 ps in func, 10,000 ps in shift
    * - ``ring_rst_n``
      - 6 cycles of ``ring_clk`` (60 ns)
@@ -312,8 +312,8 @@ the address select the node and bits 4:0 the register. Every node has
 that no node has comes out with ``ring_out_error`` set (Ussuri-VSU
 interface, Register ring). The chip joins the unit into its ring by these
 ports alone. ``ring_in_ready`` is low from the cycle after an access is
-taken until the cycle after it comes out, so the chip's ring needs no other
-flow control towards the unit.
+taken through the cycle in which it comes out on ``ring_out_``, and 1 in the
+next, so the chip's ring needs no other flow control towards the unit.
 
 SRAM and register file replacements
 -----------------------------------

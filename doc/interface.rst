@@ -61,7 +61,7 @@ run while either reset is asserted.
      - Minimum assertion
      - What it must cover
    * - ``rst_n``
-     - 64 cycles of ``clk`` (80 ns)
+     - 64 cycles of ``clk`` (80 ns at 1.25 ns, 71 ns at 1.111 ns)
      - the synchronizer, the register ring seeing the reset through its own
        two-flop synchronizer and dropping a pending request (five
        ``ring_clk`` cycles), and that request's fall reaching the ``clk``
@@ -118,6 +118,10 @@ Sequencer issue
      - in
      - Set by the sequencer on its first issue after it has seen a
        ``flt_`` report with status faulted. See Faults and kills.
+
+An offer on ``seq_valid``, ``rf_st_valid``, ``rf_ix_valid`` or
+``ring_in_valid`` stays, unchanged, until it is taken. Only ``seq_restart``
+may rise while a micro-op is offered.
 
 A micro-op is held from the cycle it is taken until its report on ``flt_``.
 At most 32 are held. Each gets a 5-bit tag at issue, counting up from 0
@@ -176,7 +180,8 @@ A store micro-op of ``vl`` elements has ``ceil(vl * 2**eew / 64)`` data beats.
 Element ``i`` is in beat ``(i * 2**eew) / 64`` at byte ``(i * 2**eew) % 64``,
 little-endian, whatever the kind. The register file sets every byte of an
 element to the element's mask bit, and the bytes past the last element of the
-last beat to 0. Flushes and stores with vl of 0 have no beats.
+last beat to 0. A store with vl of 0 has no beats. A flush has no beats, and
+every field but ``seq_kind`` and ``seq_restart`` is ignored.
 
 The register file sends the beats of every taken micro-op in issue order and
 never leaves one out, even for a micro-op that faults or is killed. A beat may
@@ -306,9 +311,10 @@ The unit starts with 16 L2 credits after reset and spends one for each line
 that it writes. The L2 returns one credit, with a pulse on ``l2_credit``, for
 each line that it has taken out of its queue. ``l2_valid`` is never 1 without
 a credit, and a credit returned in one cycle may be spent from the next. A
-trimmed line whose remaining bytes are all masked off is still written, with
-every enable 0. Credits returned during a reset of the ``clk`` domain are ignored, so
-the L2 side must be reset or drained together with ``rst_n``.
+line holds only active elements, so a line with no active element below the
+fault index is dropped, and no line is written with every enable 0. Credits
+returned during a reset of the ``clk`` domain are ignored, so the L2 side
+must be reset or drained together with ``rst_n``.
 
 A line of bytes that is written by two micro-ops is written twice, the older
 micro-op's line first, so the younger one's bytes win. The same holds for two
@@ -378,11 +384,13 @@ Rates
    * - unit-stride store of any alignment, L2 credit returned each cycle
      - one 64-byte data beat per cycle
    * - strided or indexed store, lines spread over the slices
-     - four elements per cycle entering, one line per cycle leaving
+     - four elements per cycle entering, or one line per cycle leaving where
+       the elements make more lines than that
    * - strided or indexed store whose lines all fall in one slice
      - one line every two cycles
    * - strided store with a 64-byte stride
-     - four elements per cycle entering
+     - one line per cycle leaving, and at least two elements per cycle
+       entering while the slices have room
    * - one-beat unit-stride stores back to back, each to the line after the
        previous one's, line-aligned, L2 credit returned each cycle
      - 64 bytes per cycle, one store a cycle
@@ -393,7 +401,8 @@ Rates
        slice (the same line again, or a 16 KB pitch)
      - 32 bytes per cycle, one line every two cycles
    * - the same, not line-aligned
-     - 16 bytes per cycle
+     - 32 bytes per cycle, since each store's two lines are adjacent and so
+       fall in two slices, and the drain takes one line a cycle
    * - one-beat line-aligned stores back to back with the hold limit of
        release 1.2.1 set
      - four stores every 19 cycles, release 1.0's rate of 13.5 bytes per
@@ -422,8 +431,8 @@ The ring carries one register access at a time on ``ring_clk``.
    * - ``ring_in_ready``
      - out
      - Taken when valid and ready are both 1. Low while the ring domain is in
-       reset, and from the cycle after an access is taken until the cycle
-       after it comes out on ``ring_out_``.
+       reset, and from the cycle after an access is taken through the cycle
+       in which it comes out on ``ring_out_``, and 1 in the next.
    * - ``ring_in_write``
      - in
      - 1 for a write, 0 for a read.
@@ -447,7 +456,8 @@ The ring carries one register access at a time on ``ring_clk``.
      - out
      - The access was not performed: no node or register has its address,
        or the register is in the ``clk`` domain while that domain is in
-       reset.
+       reset. An access to a ``clk`` register taken in the first three
+       ``ring_clk`` cycles after ``rst_n`` rises may still be refused.
 
 .. list-table:: Registers of every node
    :header-rows: 1
@@ -471,7 +481,7 @@ The ring carries one register access at a time on ``ring_clk``.
        it reads as 0. Bit 2, at the splitter node from release 1.2.1, is the
        hold limit (Sequencer issue) and resets to 0. Bit 2 reads 0 and
        ignores writes at the slice and top nodes, and at every node before
-       release 1.2.1.
+       release 1.2.1. Bits 31:3 read 0 and ignore writes.
    * - 2 to 5 ``COUNT0`` to ``COUNT3``
      - clk
      - read
@@ -495,7 +505,7 @@ The ring carries one register access at a time on ``ring_clk``.
    * - slice
      - lines closed
      - lines parked
-     - lines drained
+     - lines read for the L2 (a dropped line is not counted)
      - cycles a closed line waited for the data macros
    * - top
      - lines written to the L2
@@ -505,8 +515,8 @@ The ring carries one register access at a time on ``ring_clk``.
 
 A ``clk`` register is reached by a request and acknowledge handshake through
 two-flop synchronizers, so an access takes a few ``ring_clk`` cycles more than
-an ID read. A write to ``CONTROL`` and a counter event in the same ``clk``
-cycle: the write wins.
+an ID read. Any write to ``CONTROL``, whatever its value, drops the counter
+events of its ``clk`` cycle at that node.
 
 Resets of one domain
 --------------------
@@ -525,7 +535,8 @@ sequencer, register file, page walker and L2 port of this unit must be reset
 with it. The ring keeps running: an ID read completes normally, and an access
 to a ``clk`` register completes with ``ring_out_error`` set and is not
 performed. An access that was waiting on the ``clk`` side when the reset came
-completes the same way.
+completes the same way. An access to a ``clk`` register taken in the first
+three ``ring_clk`` cycles after ``rst_n`` rises may still be refused.
 
 ``ring_rst_n`` alone: the access on the ring, if any, is lost and never comes
 out. ``ring_in_ready`` and ``ring_out_valid`` are 0 while the ring domain is in

@@ -616,10 +616,9 @@ The checks that release 1.2 passes (bit 2 reading 0 at the other nodes, the
 counters, 64 bytes a cycle once cleared) were seen to fail on scratch
 wrappers at ``vsu``'s ports that kept bit 2 at the slices, ignored a clear,
 kept counting with bit 2, or acted a cycle late; these wrappers are not in the
-repository. The bench keeps one reading of the specification that is open: a
-``CONTROL`` write without bit 1 in a cycle with a counted event loses that
-event, as "the write wins" says, so the case that sets the bit in a running
-stream clears the splitter's counters after it.
+repository. Any ``CONTROL`` write drops the counter events of its cycle, so
+the case that sets the bit in a running stream clears the splitter's counters
+after it.
 
 Coverage
 --------
