@@ -306,7 +306,12 @@ Runs
        flight; ``ID``, ``CONTROL`` and counter accesses during the reset; a
        micro-op offered in the first cycle after it; the stray walk answer;
        ``CONTROL`` and the counters after it; then ``rst_n`` with 32 micro-ops
-       held and the L2 stalled, and traffic from tag 0 after it
+       held and the L2 stalled, and traffic from tag 0 after it; then reads
+       of a stopped ``CONTROL`` and a ``COUNT0`` of 22 at the splitter, slice
+       2 and the top with ``rst_n`` falling 0 ns to two ``ring_clk`` cycles
+       after the read comes out, in steps of 0.85 ns, each answer the value
+       held without an error or ``ring_out_error`` with data 0, and both seen
+       at every register
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone in mid-traffic at 6 cycles and longer, and acting
        in each cycle of a ``CONTROL`` or counter access from its take to
