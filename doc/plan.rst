@@ -337,7 +337,9 @@ to 5), each with its ID, CONTROL and four counters. The ring runs on
 ``ring_clk``. A node reaches its ``clk`` registers by a four-phase request and
 acknowledge handshake through two-flop synchronizers, with address, data and
 read data held while the request or acknowledge is high, and it sees its
-``clk`` domain's reset through a third synchronizer. Only one access is on
+``clk`` domain's reset through a third synchronizer. The ``clk`` side takes
+no access while its domain is in reset, so read data keeps its value until
+the ring side finishes the access or gives it up. Only one access is on
 the ring at a time, so the nodes need no flow control between them.
 
 Clocks, resets and modes

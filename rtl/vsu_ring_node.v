@@ -118,9 +118,11 @@ module vsu_ring_node #(
     .q   (request_seen)
   );
 
-  // the packet register holds address, write flag and data while the
-  // request is high, so the clk side reads it directly
-  wire access = request_seen & ~acknowledge;
+  // The packet register holds address, write flag and data while the
+  // request is high, so the clk side reads it directly. The reset clears the
+  // acknowledge while the request may still be high, so no access is taken
+  // in reset and read data keeps what was loaded as the acknowledge rose.
+  wire access = rst_sync_n & request_seen & ~acknowledge;
   wire control_write = access & ring_out_write & (ring_out_addr[4:0] == 5'd1);
   wire clear = control_write & ring_out_data[1];
 
@@ -179,7 +181,7 @@ module vsu_ring_node #(
     end
   endgenerate
 
-  // read data, held while the acknowledge is high
+  // register read, held until the next access
   always @(*) begin
     case (ring_out_addr[2:0])
       3'd1: register_value = {29'd0, hold_limit, 1'b0, counters_run};

@@ -137,12 +137,12 @@ reason = "the acknowledge and the synchronized clk reset into the ring side's tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.ring_out_write*", "u_ring_node.ring_out_addr*", "u_ring_node.ring_out_data*"]
-reason = "held by the ring side from before the request rises until the acknowledge returns, and read on the clk side only behind the request synchronizer"
+reason = "held by the ring side from before the request rises until the acknowledge returns, or until it drops the request in a clk reset, and read on the clk side only behind the request synchronizer and out of reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.read_data*"]
-reason = "loaded before the acknowledge rises and held until the request falls, and taken on the ring side only behind the acknowledge synchronizer"
+reason = "loaded on the clk edge at which the acknowledge rises and never in a clk reset, held until the next access, and taken on the ring side only behind the acknowledge synchronizer"
 
 # planned feed points: the top's M7 straps, 5.4 um apart across the whole
 # splitter, carry its M8 pairs down to the splitter's M6 straps, and each

@@ -82,8 +82,9 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to $reques
 set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 
 # the address, write flag and data of a held access stay still from
-# before the request rises until the acknowledge returns, so the clk side
-# reads them unsynchronized within one clk period
+# before the request rises until the acknowledge returns, or until the ring
+# side drops the request in a clk reset, when the clk side takes no access,
+# so the clk side reads them unsynchronized within one clk period
 set held_access [get_cells {u_ring_node.ring_out_write* u_ring_node.ring_out_addr* u_ring_node.ring_out_data*}]
 set_max_delay -ignore_clock_latency 1250 -from $held_access -to [get_clocks clk]
 set_false_path -hold -from $held_access -to [get_clocks clk]
@@ -98,8 +99,9 @@ set clk_reset_sync [get_cells u_ring_node.u_clk_reset_sync.stage1*]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to $clk_reset_sync
 set_false_path -hold -from [get_clocks clk] -to $clk_reset_sync
 
-# read data is loaded before the acknowledge rises and stays still until
-# the request falls, so the ring side takes it unsynchronized
+# read data is loaded on the clk edge at which the acknowledge rises, never
+# in a clk reset, and stays still until the next access, so the ring side
+# takes it unsynchronized
 set read_data [get_cells u_ring_node.read_data*]
 set_max_delay -ignore_clock_latency 1250 -from $read_data -to [get_clocks ring_clk]
 set_false_path -hold -from $read_data -to [get_clocks ring_clk]
