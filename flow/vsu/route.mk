@@ -23,7 +23,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
 
 # detailed route and fill
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/route_again.tcl
 
 # the final report's drop analysis needs the values of M8 and M9 that setRC.tcl gives
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/setRC.tcl

@@ -16,4 +16,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
 
 # detailed route and fill
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/route_again.tcl

@@ -17,4 +17,4 @@ export SETUP_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
 
 # detailed route and fill
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/dont_use_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../common/route_again.tcl
