@@ -170,18 +170,18 @@ insertion delay from the ``clk`` port to every flop and SRAM clock pin, and
      - Mean (ps)
      - Skew (ps)
    * - SS
-     - 390.7
-     - 434.8
-     - 408.4
-     - 44.1
+     - 385.8
+     - 420.7
+     - 403.3
+     - 34.9
    * - FF
-     - 231.7
-     - 257.1
-     - 241.8
-     - 25.4
+     - 226.3
+     - 250.4
+     - 237.9
+     - 24.0
 
-The figures are those of ``make clock-tree`` on release 1.3's routed unit,
-the layouts of commit 6be9f52 (build/flat/clock_tree.txt, as in the README's
+The figures are those of ``make clock-tree`` on release 1.3.1's routed unit,
+the layouts of commit 2cb4ea2 (build/flat/clock_tree.txt, as in the README's
 Status). The layout is the same at both clocks, and so are they. The port budgets
 count from the mean, so the register file, sequencer, page walker and L2
 must be built to the same insertion delay at their registers that face the

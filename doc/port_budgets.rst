@@ -269,119 +269,119 @@ have no budget.
      - Left at 1,250 ps
      - Left at 1,111 ps
    * - ``bc_`` out
-     - 410.5
-     - 271.5
-     - 9160.5
-     - 348.4
-     - 238.4
+     - 458.3
+     - 319.3
+     - 9208.3
+     - 388.5
+     - 278.5
    * - ``cp_`` out
-     - 772.9
-     - 633.9
-     - 9522.9
-     - 773.7
-     - 613.7
+     - 792.7
+     - 653.7
+     - 9542.7
+     - 770.2
+     - 610.2
    * - ``cr_`` in
-     - 313.8
-     - 174.8
-     - 9063.8
-     - 42.4
-     - 92.4
+     - 403.9
+     - 264.9
+     - 9153.9
+     - 179.2
+     - 229.2
    * - ``fb_`` out
-     - 531.6
-     - 392.6
-     - 9281.6
-     - 500.3
-     - 310.3
+     - 548.2
+     - 409.2
+     - 9298.2
+     - 537.8
+     - 347.8
    * - ``flt_`` in
-     - 430.5
-     - 291.5
-     - 9180.5
-     - 217.6
-     - 217.6
+     - 369.6
+     - 230.6
+     - 9119.6
+     - 195.7
+     - 195.7
    * - ``ptw_`` in
-     - 223.8
-     - 84.8
-     - 8973.8
-     - -14.5
-     - -14.5
+     - 242.9
+     - 103.9
+     - 8992.9
+     - 50.1
+     - 50.1
    * - ``ptw_`` out
-     - 233.2
-     - 94.2
-     - 8983.2
-     - 45.3
-     - 45.3
+     - 246.5
+     - 107.5
+     - 8996.5
+     - 33.5
+     - 33.5
    * - ``rf_`` in
-     - 244.1
-     - 105.1
-     - 8994.1
-     - 3.8
-     - 3.8
+     - 275.9
+     - 136.9
+     - 9025.9
+     - 8.8
+     - 8.8
    * - ``rf_`` out
-     - 401.1
-     - 262.1
-     - 9151.1
-     - 46.7
-     - 46.7
+     - 418.8
+     - 279.8
+     - 9168.8
+     - 34.0
+     - 34.0
    * - ``ring_in_`` in
-     - 5079.7
-     - 5079.7
-     - 5079.7
-     - 644.3
-     - 644.3
+     - 5102.8
+     - 5102.8
+     - 5102.8
+     - 654.6
+     - 654.6
    * - ``ring_out_`` out
-     - 9310.7
-     - 9310.7
-     - 9310.7
-     - 4533.1
-     - 4533.1
+     - 9252.5
+     - 9252.5
+     - 9252.5
+     - 4447.5
+     - 4447.5
    * - ``ring_rst_n`` in
-     - 9504.5
-     - 9504.5
-     - 9015.6
-     - 4554.5
-     - 4554.5
+     - 9525.7
+     - 9525.7
+     - 9037.8
+     - 4570.7
+     - 4570.7
    * - ``rst_n`` in
-     - 962.2
-     - 823.2
-     - 9151.3
-     - 513.9 in func, 4763.9 in shift
-     - 374.9
+     - 908.0
+     - 769.0
+     - 9131.2
+     - 466.4 in func, 4716.4 in shift
+     - 327.4
    * - ``scan_in[7:0]`` in
-     - 580.5
-     - 441.5
-     - 7130.5
-     - 195.1 in func, 2370.1 in shift
-     - 125.1
+     - 645.1
+     - 506.1
+     - 7195.1
+     - 259.6 in func, 2434.6 in shift
+     - 189.6
    * - ``scan_in[8]`` in
-     - 9466.8
-     - 9466.8
-     - 7266.8
-     - 277.2 in func, 2452.2 in shift
-     - 207.2
+     - 9463.9
+     - 9463.9
+     - 7263.9
+     - 271.0 in func, 2446.0 in shift
+     - 201.0
    * - ``scan_out[7:0]`` out
-     - 374.9
-     - 235.9
-     - 6924.9
-     - 110.4 in func, 2285.4 in shift
-     - 40.4
+     - 644.1
+     - 505.1
+     - 7194.1
+     - 252.2 in func, 2427.2 in shift
+     - 182.2
    * - ``scan_out[8]`` out
-     - 9503.9
-     - 9503.9
-     - 7303.9
-     - 282.7 in func, 2457.7 in shift
-     - 212.7
+     - 9498.1
+     - 9498.1
+     - 7298.1
+     - 282.6 in func, 2457.6 in shift
+     - 212.6
    * - ``seq_`` in
-     - 219.0
-     - 80.0
-     - 8969.0
-     - -31.4
-     - -31.4
+     - 244.2
+     - 105.2
+     - 8994.2
+     - -2.6
+     - -2.6
    * - ``seq_`` out
-     - 246.9
-     - 107.9
-     - 8996.9
-     - 43.3
-     - 43.3
+     - 219.9
+     - 80.9
+     - 8969.9
+     - 43.2
+     - 43.2
 
 .. list-table:: Flat hold slack at FF of the splitter's port groups, and what is left of their budgets (ps)
    :header-rows: 1
@@ -390,38 +390,38 @@ have no budget.
      - Hold slack
      - Left of the hold budget
    * - ``bc_`` out
-     - 34.3
-     - 8.4
+     - 50.9
+     - 22.6
    * - ``cp_`` out
-     - 33.4
-     - 6.7
+     - 61.8
+     - 31.0
    * - ``cr_`` in
-     - 119.6
-     - 83.4
+     - 111.4
+     - 78.1
    * - ``fb_`` out
-     - 92.5
-     - 55.0
+     - 99.3
+     - 51.0
    * - ``flt_`` in
-     - 253.8
-     - 194.9
+     - 248.1
+     - 192.9
    * - ``ptw_`` in
-     - 47.6
-     - 18.7
+     - 27.8
+     - 8.9
    * - ``ptw_`` out
-     - 80.5
-     - 12.8
+     - 55.0
+     - 10.5
    * - ``rf_`` in
-     - 42.2
-     - 18.9
+     - 33.6
+     - 8.9
    * - ``rf_`` out
-     - 85.7
-     - 14.4
+     - 67.2
+     - 10.5
    * - ``ring_in_`` in
-     - 31.2
-     - 20.1
+     - 29.8
+     - 20.8
    * - ``ring_out_`` out
-     - 100.5
-     - 55.3
+     - 100.4
+     - 58.3
    * - ``ring_rst_n`` in
      - no check
      - no check
@@ -429,23 +429,23 @@ have no budget.
      - no check
      - no check
    * - ``scan_in[7:0]`` in
-     - 45.5
-     - 19.5
+     - 34.7
+     - 10.4
    * - ``scan_in[8]`` in
-     - 31.9
-     - 22.7
+     - 34.5
+     - 27.0
    * - ``scan_out[7:0]`` out
-     - 39.1
-     - 14.7
+     - 37.6
+     - 12.0
    * - ``scan_out[8]`` out
-     - 44.0
-     - 18.8
+     - 53.2
+     - 25.6
    * - ``seq_`` in
-     - 41.7
-     - 18.1
+     - 33.2
+     - 9.2
    * - ``seq_`` out
-     - 111.9
-     - 16.3
+     - 90.6
+     - 6.7
 
 .. end of the flat slack of vsu_splitter
 
@@ -549,89 +549,89 @@ for the splitter, the top's shares and derivations are those at 1,250 ps.
      - Left at 1,250 ps
      - Left at 1,111 ps
    * - ``bc_`` in
-     - 410.5 (slice 3)
-     - 271.5 (slice 3)
-     - 9160.5 (slice 3)
-     - 204.3 (slice 3)
-     - 104.3 (slice 3)
+     - 458.3 (slice 3)
+     - 319.3 (slice 3)
+     - 9208.3 (slice 3)
+     - 280.7 (slice 3)
+     - 180.7 (slice 3)
    * - ``cr_`` out
-     - 313.8 (slice 3)
-     - 174.8 (slice 3)
-     - 9063.8 (slice 3)
-     - 279.9 (slice 3)
-     - 139.9 (slice 3)
+     - 403.9 (slice 2)
+     - 264.9 (slice 2)
+     - 9153.9 (slice 2)
+     - 389.7 (slice 2)
+     - 249.7 (slice 2)
    * - ``dr_`` out
-     - 287.1 (slice 1)
-     - 148.1 (slice 1)
-     - 9037.1 (slice 1)
-     - 162.8 (slice 1)
-     - 62.8 (slice 1)
+     - 380.7 (slice 1)
+     - 241.7 (slice 1)
+     - 9130.7 (slice 1)
+     - 225.2 (slice 1)
+     - 125.2 (slice 1)
    * - ``fb_`` in
-     - 531.6 (slice 3)
-     - 392.6 (slice 3)
-     - 9281.6 (slice 3)
-     - 374.0 (slice 3)
-     - 274.0 (slice 3)
+     - 548.2 (slice 3)
+     - 409.2 (slice 3)
+     - 9298.2 (slice 3)
+     - 400.2 (slice 3)
+     - 300.2 (slice 3)
    * - ``gnt_`` in
-     - 291.7 (slice 0)
-     - 152.7 (slice 0)
-     - 9041.7 (slice 0)
-     - 225.9 (slice 0)
-     - 110.9 (slice 0)
+     - 302.7 (slice 0)
+     - 163.7 (slice 0)
+     - 9052.7 (slice 0)
+     - 231.5 (slice 3)
+     - 116.5 (slice 3)
    * - ``hd_`` out
-     - 249.4 (slice 1)
-     - 110.4 (slice 1)
-     - 8999.3 (slice 1)
-     - 288.9 (slice 3)
-     - 98.9 (slice 3)
+     - 254.2 (slice 0)
+     - 115.2 (slice 0)
+     - 9004.2 (slice 0)
+     - 270.9 (slice 0)
+     - 80.9 (slice 0)
    * - ``ring_in_`` in
-     - 9192.4 (slice 2)
-     - 9192.4 (slice 2)
-     - 9192.4 (slice 2)
-     - 4657.5 (slice 2)
-     - 4657.5 (slice 2)
+     - 9144.3 (slice 3)
+     - 9144.3 (slice 3)
+     - 9144.3 (slice 3)
+     - 4671.8 (slice 3)
+     - 4671.8 (slice 3)
    * - ``ring_out_`` out
-     - 9192.4 (slice 1)
-     - 9192.4 (slice 1)
-     - 9192.4 (slice 1)
-     - 4447.1 (slice 1)
-     - 4447.1 (slice 1)
+     - 9144.3 (slice 2)
+     - 9144.3 (slice 2)
+     - 9144.3 (slice 2)
+     - 4367.9 (slice 2)
+     - 4367.9 (slice 2)
    * - ``ring_rst_n`` in
-     - 9509.2 (slice 0)
-     - 9509.2 (slice 0)
-     - 9046.1 (slice 0)
-     - 4561.9 (slice 0)
-     - 4561.9 (slice 0)
+     - 9582.0 (slice 0)
+     - 9582.0 (slice 0)
+     - 9029.9 (slice 0)
+     - 4631.0 (slice 0)
+     - 4631.0 (slice 0)
    * - ``rst_n`` in
-     - 947.6 (slice 0)
-     - 808.6 (slice 0)
-     - 9103.1 (slice 0)
-     - 518.6 (slice 0) in func, 4768.6 (slice 0) in shift
-     - 379.6 (slice 0)
+     - 923.7 (slice 0)
+     - 784.7 (slice 0)
+     - 9203.7 (slice 0)
+     - 477.4 (slice 0) in func, 4727.4 (slice 0) in shift
+     - 338.4 (slice 0)
    * - ``scan_in[5:0]`` in
-     - 637.7 (slice 0)
-     - 498.7 (slice 0)
-     - 7187.7 (slice 0)
-     - 264.0 (slice 0) in func, 2439.0 (slice 0) in shift
-     - 194.0 (slice 0)
+     - 640.5 (slice 0)
+     - 501.5 (slice 0)
+     - 7190.5 (slice 0)
+     - 267.8 (slice 0) in func, 2442.8 (slice 0) in shift
+     - 197.8 (slice 0)
    * - ``scan_in[6]`` in
-     - 9480.1 (slice 0)
-     - 9480.1 (slice 0)
-     - 7280.1 (slice 0)
-     - 280.6 (slice 0) in func, 2455.6 (slice 0) in shift
-     - 210.6 (slice 0)
+     - 9478.0 (slice 1)
+     - 9478.0 (slice 1)
+     - 7278.0 (slice 1)
+     - 279.7 (slice 1) in func, 2454.7 (slice 1) in shift
+     - 209.7 (slice 1)
    * - ``scan_out[5:0]`` out
-     - 657.0 (slice 1)
-     - 518.0 (slice 1)
-     - 7207.0 (slice 1)
-     - 254.9 (slice 1) in func, 2429.9 (slice 1) in shift
-     - 184.9 (slice 1)
+     - 664.8 (slice 1)
+     - 525.8 (slice 1)
+     - 7214.8 (slice 1)
+     - 268.5 (slice 1) in func, 2443.5 (slice 1) in shift
+     - 198.5 (slice 1)
    * - ``scan_out[6]`` out
-     - 9469.4 (slice 0)
-     - 9469.4 (slice 0)
-     - 7269.4 (slice 0)
-     - 279.2 (slice 0) in func, 2454.2 (slice 0) in shift
-     - 209.2 (slice 0)
+     - 9482.1 (slice 0)
+     - 9482.1 (slice 0)
+     - 7282.1 (slice 0)
+     - 288.4 (slice 1) in func, 2463.4 (slice 1) in shift
+     - 218.4 (slice 1)
    * - ``slice_id`` in
      - tied in the top
      -
@@ -646,29 +646,29 @@ for the splitter, the top's shares and derivations are those at 1,250 ps.
      - Hold slack
      - Left of the hold budget
    * - ``bc_`` in
-     - 34.3 (slice 0)
-     - 2.6 (slice 0)
+     - 50.9 (slice 0)
+     - 19.0 (slice 0)
    * - ``cr_`` out
-     - 119.6 (slice 0)
-     - 93.7 (slice 0)
+     - 111.4 (slice 0)
+     - 79.1 (slice 0)
    * - ``dr_`` out
-     - 20.4 (slice 2)
-     - -0.2 (slice 2)
+     - 20.0 (slice 2)
+     - 4.2 (slice 1)
    * - ``fb_`` in
-     - 92.5 (slice 0)
-     - 33.9 (slice 0)
+     - 99.3 (slice 0)
+     - 54.3 (slice 0)
    * - ``gnt_`` in
-     - 121.4 (slice 2)
-     - 88.4 (slice 2)
+     - 118.9 (slice 2)
+     - 84.5 (slice 2)
    * - ``hd_`` out
-     - 75.5 (slice 2)
-     - 66.3 (slice 2)
+     - 145.1 (slice 2)
+     - 113.0 (slice 2)
    * - ``ring_in_`` in
-     - 100.5 (slice 0)
-     - 79.3 (slice 0)
+     - 100.4 (slice 0)
+     - 75.4 (slice 0)
    * - ``ring_out_`` out
-     - 47.5 (slice 3)
-     - 26.0 (slice 3)
+     - 40.8 (slice 3)
+     - 20.7 (slice 3)
    * - ``ring_rst_n`` in
      - no check
      - no check
@@ -676,17 +676,17 @@ for the splitter, the top's shares and derivations are those at 1,250 ps.
      - no check
      - no check
    * - ``scan_in[5:0]`` in
-     - 34.6 (slice 1)
-     - 9.7 (slice 1)
+     - 35.9 (slice 3)
+     - 14.8 (slice 3)
    * - ``scan_in[6]`` in
-     - 26.6 (slice 0)
-     - 20.8 (slice 0)
+     - 28.4 (slice 2)
+     - 22.9 (slice 2)
    * - ``scan_out[5:0]`` out
-     - 31.1 (slice 2)
-     - 20.6 (slice 2)
+     - 28.2 (slice 2)
+     - 21.4 (slice 2)
    * - ``scan_out[6]`` out
-     - 54.8 (slice 2)
-     - 35.3 (slice 2)
+     - 49.5 (slice 2)
+     - 31.6 (slice 2)
    * - ``slice_id`` in
      - tied in the top
      -
@@ -830,14 +830,14 @@ The generated tables of this document come from ``make port-groups`` and
 in build/flat_800 at 1,250 ps and build/flat at 1,111 ps, which read the same
 netlists and parasitics.
 
-- ``build/vsu/final.v`` of 2026-12-25 17:54
-- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-25 17:54
-- ``build/vsu/views/vsu_slice.v`` of 2026-12-25 17:34
-- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-25 17:34
-- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-25 17:34
-- ``build/vsu/views/vsu_splitter.v`` of 2026-12-25 17:34
-- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-25 17:34
-- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-25 17:34
+- ``build/vsu/final.v`` of 2026-12-26 06:25
+- ``build/vsu/reports/6_final/stage.spef`` of 2026-12-26 06:26
+- ``build/vsu/views/vsu_slice.v`` of 2026-12-26 06:20
+- ``build/vsu/views/vsu_slice_fast.spef`` of 2026-12-26 06:20
+- ``build/vsu/views/vsu_slice_slow.spef`` of 2026-12-26 06:20
+- ``build/vsu/views/vsu_splitter.v`` of 2026-12-26 06:21
+- ``build/vsu/views/vsu_splitter_fast.spef`` of 2026-12-26 06:21
+- ``build/vsu/views/vsu_splitter_slow.spef`` of 2026-12-26 06:21
 
 .. end of the flat run
 

@@ -430,6 +430,8 @@ sustained rate. That is 57.6 bytes a cycle for the aligned and the unaligned
 unit-stride store and for the aligned one-beat stream, 0.9 lines a cycle for
 the strided store, 28.8 bytes a cycle for the unaligned one-beat stream and
 the aligned one-slice stream, and 14.4 for the unaligned one-slice stream.
+That last floor is 0.9 of 16, not of the 32 that the specification gives, so
+it would pass that stream at half its rate.
 The strided and indexed runs check line rates
 against the specification's sustained rates, at 0.9 lines a cycle for
 streams spread over the slices and 0.45 for streams in one slice. With the
@@ -1108,7 +1110,10 @@ the rule given and is changed where the specification settles otherwise.
 - A flush behind a faulting micro-op is never issued before the restart, so
   the bench does not decide whether a killed flush clears the buffer.
 - A trimmed line may come out with no byte enabled, but only at the line of
-  the faulting element's first piece.
+  the faulting element's first piece. The interface specification says
+  that no line is written with every enable 0. The bench's line check, in
+  the locked bench, still lets such a line pass and prints how many came
+  out, so that rule has no failing check.
 - ``seq_ready`` is 1 in the first cycle after a ``clk`` reset, and
   ``ring_in_ready`` in the cycle after an access comes out and in the first
   cycle after a ring reset.
