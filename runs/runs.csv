@@ -95,3 +95,8 @@ clean-59f50b5,vsu,signoff,207.5,0.0,4.2,,0,3113.9,23247,59f50b5
 clean-59f50b5,vsu_slice_900,signoff,10.8,0.0,2.9,,0,4408.1,30815,59f50b5
 clean-59f50b5,vsu_splitter_900,signoff,23.5,0.0,9.5,,0,6621.3,48477,59f50b5
 clean-59f50b5,vsu_900,signoff,68.5,0.0,4.2,,0,3113.9,23247,59f50b5
+clone-2cb4ea2,vsu_slice,signoff,4.0,0.0,4.7,,0,4338.3,30126,2cb4ea2
+clone-2cb4ea2,vsu_splitter,signoff,34.2,0.0,11.2,,0,6561.1,47923,2cb4ea2
+clone-2cb4ea2,vsu,signoff,240.3,0.0,6.0,,0,3053.0,22597,2cb4ea2
+clone-2cb4ea2,vsu_slice_900,signoff,10.8,0.0,4.7,,0,4338.3,30126,2cb4ea2
+clone-2cb4ea2,vsu_splitter_900,signoff,22.3,0.0,11.2,,0,6561.1,47923,2cb4ea2
