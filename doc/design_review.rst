@@ -672,7 +672,8 @@ column says what covers it and whether that has been run.
        splitter. The clean sign-off run of 59f50b5 with every level's feed
        points from that grid, run: the top 1.10% and 0.90% at 1111 ps and
        0.98% and 0.80% at 1250 ps, summed with the splitter 1.61% and 1.47%,
-       and 1.43% and 1.31%.
+       and 1.43% and 1.31%. The sign-off of 2cb4ea2's new layouts, run: the
+       top 1.09% and 0.90% at 1111 ps, summed 1.71% and 1.49%.
    * - G5
      - Useful skew was held to the 100 ps skew cap alone. The registers
        that the reports name end port paths, which sign-off holds within

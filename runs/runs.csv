@@ -100,3 +100,4 @@ clone-2cb4ea2,vsu_splitter,signoff,34.2,0.0,11.2,,0,6561.1,47923,2cb4ea2
 clone-2cb4ea2,vsu,signoff,240.3,0.0,6.0,,0,3053.0,22597,2cb4ea2
 clone-2cb4ea2,vsu_slice_900,signoff,10.8,0.0,4.7,,0,4338.3,30126,2cb4ea2
 clone-2cb4ea2,vsu_splitter_900,signoff,22.3,0.0,11.2,,0,6561.1,47923,2cb4ea2
+clone-2cb4ea2,vsu_900,signoff,101.3,0.0,6.0,,0,3053.0,22597,2cb4ea2

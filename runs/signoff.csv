@@ -43,19 +43,19 @@ vsu_900,bench_short_store_limited_bytes_per_cycle,13.6898
 vsu_900,bench_short_store_unaligned_bytes_per_cycle,36.0563
 vsu_900,bench_strided_lines_per_cycle,1
 vsu_900,bench_unit_stride_bytes_per_cycle,64
-vsu_900,cell_area_um2,3113.94
+vsu_900,cell_area_um2,3053.04
 vsu_900,core_area_um2,68099.9
 vsu_900,die_area_um2,68361.9
-vsu_900,excepted_endpoints,1404
+vsu_900,excepted_endpoints,1468
 vsu_900,exceptions,30
-vsu_900,hold_slack_ns,0.00419
+vsu_900,hold_slack_ns,0.006043
 vsu_900,max_delays_ns,12.361
 vsu_900,period_ns,1.111
-vsu_900,power_mw,152.431
-vsu_900,setup_slack_ns,0.068472
-vsu_900,synth_cells,13020
+vsu_900,power_mw,150.584
+vsu_900,setup_slack_ns,0.1013
+vsu_900,synth_cells,12945
 vsu_900,timed_endpoints,26184
-vsu_900,wire_length_um,844034
+vsu_900,wire_length_um,794008
 vsu_slice,bench_cycles,6130
 vsu_slice,cell_area_um2,4338.26
 vsu_slice,core_area_um2,10826.5
